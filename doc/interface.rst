@@ -1,0 +1,142 @@
+Tateyama-EMU interface
+======================
+
+Tateyama-EMU takes 160x120 8-bit luma frames on one AXI4-Stream port, estimates the camera's six motion parameters against the previous frame, and returns a per-pixel inverse depth and time-to-contact map and a frame record on a second AXI4-Stream port. Software configures it over APB3 and is told of finished frames by a level interrupt. This page gives what you can see at the ports and registers. The arithmetic behind the results is in the plan (section Arithmetic), and the reference model follows it bit for bit.
+
+Ports
+-----
+
+``LANES`` is the only parameter (default 2, legal 1 to 3). It changes the throughput and which windows the bank-conflict rule drops, not the ports.
+
+============== ===== ====== ===== ===============================================
+port           dir   width  clock meaning
+============== ===== ====== ===== ===============================================
+clk            in    1            core clock, 1.41 GHz
+rst_n          in    1            core reset, active low, asynchronous assertion
+pix_tdata      in    64     clk   eight pixels, pixel k in bits 8k+7:8k, leftmost in the lowest byte
+pix_tvalid     in    1      clk   beat valid
+pix_tready     out   1      clk   beat accepted when high together with ``pix_tvalid``
+pix_tlast      in    1      clk   last beat of a line (beat 19 of each line)
+pix_tuser      in    1      clk   first beat of a frame
+res_tdata      out   64     clk   two result pixels, or a record word
+res_tvalid     out   1      clk   beat valid
+res_tready     in    1      clk   beat taken when high together with ``res_tvalid``
+res_tlast      out   1      clk   last beat of a frame (last record beat)
+res_tuser      out   1      clk   first beat of a frame (first map beat)
+pclk           in    1            APB clock, 100 MHz, asynchronous to ``clk``
+presetn        in    1            APB reset, active low, asynchronous assertion
+apb_paddr      in    12     pclk  byte address, bits 1:0 ignored
+apb_psel       in    1      pclk  select
+apb_penable    in    1      pclk  access phase
+apb_pwrite     in    1      pclk  write when high
+apb_pwdata     in    32     pclk  write data
+apb_prdata     out   32     pclk  read data, valid in the access phase with ``apb_pready``
+apb_pready     out   1      pclk  transfer completes
+apb_pslverr    out   1      pclk  transfer error, valid with ``apb_pready``
+irq            out   1      pclk  interrupt, level, active high
+scan_en        in    1      both  scan shift enable, held low in functional mode
+scan_in        in    16     both  scan chain inputs
+scan_out       out   16     both  scan chain outputs, low until scan insertion
+============== ===== ====== ===== ===============================================
+
+Pixel stream
+------------
+
+A frame is 120 lines of 20 beats, 2,400 beats, in raster order. ``pix_tuser`` is high on the first beat of the frame and ``pix_tlast`` on the last beat of every line. Beats outside a frame (before the first ``pix_tuser`` after a reset or after a malformed frame) are accepted and dropped.
+
+``pix_tready`` is high while the block can take a frame: after reset, once the core holds a configuration (see Resets), and after each frame, once the final pass has stopped reading the previous frame. It stays high for the whole of a well-formed frame, so a frame enters at up to one beat a cycle. It falls after the last beat of a frame and rises again when the block is ready for the next one.
+
+A frame is malformed when ``pix_tlast`` is missing on beat 19 of a line, present on any other beat, or when ``pix_tuser`` is high on a beat other than the first. The frame is then dropped with no result beats and no record, the interrupt status bit ``MALFORMED`` is set, and the next frame is treated as the first after a reset (it has no previous frame). A wrong ``pix_tlast`` ends the frame at that beat, and later beats are dropped until the next ``pix_tuser``. A ``pix_tuser`` inside a frame drops that frame and starts a new one.
+
+Result stream
+-------------
+
+Each accepted frame gives 9,600 map beats and then five record beats. Map beats follow the pixels in raster order, two pixels a beat. Pixel k of a beat (k = 0, 1, left first) is in bits 32k+31:32k, with the 16-bit inverse depth in the low half and the 16-bit time-to-contact in the high half. ``res_tuser`` is high on the first map beat only. ``res_tlast`` is high on the last record beat only.
+
+========== ======================================= =======================================
+beat       bits 31:0                               bits 63:32
+========== ======================================= =======================================
+record 0   frame number                            flags
+record 1   motion ``tx``                           motion ``ty``
+record 2   motion ``tz``                           motion ``wx``
+record 3   motion ``wy``                           motion ``wz``
+record 4   divergence                              mean inverse depth (bits 15:0)
+========== ======================================= =======================================
+
+The frame number counts the frames that produced output since ``rst_n``, from 0. Flags: bit 0 is set when the frame had no previous frame and ran no estimation, bit 1 when at least one solve of the frame failed and its update was skipped, and bits 7:4 count the failed solves. Other bits are 0. The formats of the motion, the divergence and the per-pixel values are in the plan.
+
+``res_tvalid`` stays high until the beat is taken, and ``res_tdata``, ``res_tlast`` and ``res_tuser`` hold still meanwhile, as the AXI4-Stream protocol requires. ``res_tready`` may be low for any length of time. The results do not depend on it, only their timing does.
+
+APB3 port
+---------
+
+The port is an APB3 slave. A transfer has a setup phase (``apb_psel`` high, ``apb_penable`` low) and an access phase (``apb_penable`` high), as in the reference document *Improving Bug Visibility using System-Level Assertions and Transactions*, section 2.7.3. APB3 adds ``apb_pready`` and ``apb_pslverr``. The register bank has no wait states: outside its reset, ``apb_pready`` is high in every access phase, and a transfer always ends in its first access cycle. ``apb_pslverr`` is high for an access to an unmapped address, for a write to a read-only register, and for a commit while a commit is in flight. A write with an error changes nothing. Reads of unmapped addresses return 0.
+
+Registers
+---------
+
+Configuration registers take effect only through a commit. Writes keep only the defined field bits, and read back as written. Software writes them (the working set), then writes 1 to ``CTRL.COMMIT``. The commit copies the working set into a committed set, which is held unchanged until the core has copied it. The core takes the copy within a few cycles (see Crossings), and starts using it at the next frame start. ``CTRL.BUSY`` reads 1 from the commit until the copy is acknowledged. A commit while ``CTRL.BUSY`` is 1 ends with ``apb_pslverr`` and is ignored. Writes to the working set while busy are allowed and change only the working set. A frame is processed with exactly one committed set, never with a mix: the set that the core holds when the frame's first beat (``pix_tuser``) is taken.
+
+====== ================ ==== ========== =====================================================================
+offset name             type reset      fields
+====== ================ ==== ========== =====================================================================
+0x000  ID               RO   0x54454D55 block identifier
+0x004  CTRL             RW   0          bit 0 COMMIT (write 1), reads as BUSY
+0x008  STATUS           RO   0          bits 15:0 records received, bits 31:16 malformed frames, both since ``presetn`` and wrapping
+0x00C  INT_STATUS       W1C  0          bit 0 FRAME_DONE, bit 1 MALFORMED
+0x010  INT_ENABLE       RW   0          bit 0 FRAME_DONE, bit 1 MALFORMED
+0x020  FOCAL            RW   0x0A00     bits 15:0 focal length f in pixels, Q12.4 (default 160.0)
+0x024  INV_FOCAL        RW   0xCCCD     bits 15:0 round(2^23 / f) (default for f = 160)
+0x028  CENTER           RW   0x0077009F bits 10:0 cx2 = 2 cx, bits 26:16 cy2 = 2 cy, in full-resolution half pixels
+0x02C  PASSES           RW   0x3F       bits 1:0 passes at L2 minus 1, bits 3:2 at L1, bits 5:4 at L0
+0x030  LEVEL0           RW   0x00000829 shifts for L0, fields below
+0x034  LEVEL1           RW   0x00010029 shifts for L1
+0x038  LEVEL2           RW   0x00020029 shifts for L2
+0x03C  DAMPING          RW   0x00010000 bits 30:0 added to each diagonal term before the solve
+0x040  DEPTH_GAIN       RW   0x00000C20 bits 7:0 depth gain, bits 12:8 depth shift
+0x044  RHO_INIT         RW   0x00000800 bits 15:0 initial inverse depth, Q4.12
+0x048  RHO_LIMITS       RW   0xFFFF0040 bits 15:0 minimum, bits 31:16 maximum inverse depth, Q4.12
+0x100  REC_FRAME        RO   0          frame number of the last record; a read takes a snapshot (below)
+0x104  REC_FLAGS        RO   0          flags of the snapshot
+0x108  REC_TX           RO   0          motion of the snapshot, in the order tx, ty, tz, wx, wy, wz
+0x10C  REC_TY           RO   0
+0x110  REC_TZ           RO   0
+0x114  REC_WX           RO   0
+0x118  REC_WY           RO   0
+0x11C  REC_WZ           RO   0
+0x120  REC_DIVERGENCE   RO   0          divergence of the snapshot
+0x124  REC_RHO_MEAN     RO   0          mean inverse depth of the snapshot
+====== ================ ==== ========== =====================================================================
+
+The per-level registers hold, for level L, bits 4:0 the term shift ``ts``, bits 9:5 the residual shift ``rs``, bits 14:10 the normal-matrix shift ``ns`` and bits 18:16 the update shift ``us``. The update is in the motion's own units when us = rs + 8 + L - ts, which the defaults (ts = 9, rs = 1, ns = 2, 0, 0 and us = 0, 1, 2 for L0, L1, L2) keep. A term shift of 8 clips the rotation terms of windows with gradients above 32. The plan derives this.
+
+The record registers show one frame at a time. The core sends each frame's record across when the frame ends, into a latest copy. A read of ``REC_FRAME`` copies the whole latest record into a snapshot and returns its frame number, and the other ``REC_*`` addresses return the snapshot. To read one frame's record whole, read ``REC_FRAME`` first and the rest after it. A record that arrives between your reads changes only the latest copy. Writes to RO registers end with ``apb_pslverr``.
+
+``irq`` is high while ``INT_STATUS & INT_ENABLE`` is non-zero. ``FRAME_DONE`` is set when a record arrives in the latest copy, and ``MALFORMED`` when the core reports a malformed frame. Writing 1 to a status bit clears it. A set and a clear in the same cycle leave it set.
+
+Where requests meet
+-------------------
+
+- A write and a status event on ``INT_STATUS`` in the same pclk cycle: the event wins and the bit stays set.
+- Two records that reach the register bank before software reads ``REC_FRAME``: the latest copy holds the newer one, and the snapshot is untouched until the next ``REC_FRAME`` read.
+- A commit while busy: refused with ``apb_pslverr``, the committed set is unchanged.
+- A commit while a frame is in progress: the core copies the set within a few cycles and applies it at the next frame start. The frame in progress is unaffected.
+
+Resets
+------
+
+Each reset asserts asynchronously and releases on its own clock through two synchronizer flops. While a reset is asserted, the ports behind it accept nothing: ``pix_tready`` and ``res_tvalid`` are low while ``rst_n`` is low, and ``apb_pready`` is low while ``presetn`` is low. They fall without waiting for a clock edge.
+
+========= ========================================= ==============================================================
+reset     minimum low time                           what it does alone
+========= ========================================= ==============================================================
+rst_n     16 clk cycles and 4 pclk cycles (40 ns)    clears the core: any frame in flight and its results, the result stream, the motion and the frame count. The depth store keeps its contents but the next frame has no previous frame. The register bank keeps its registers. A commit in flight is dropped and CTRL.BUSY clears. After release, the core takes the committed set again, and ``pix_tready`` stays low until it holds it (within 8 pclk cycles and 8 clk cycles of the release).
+presetn   4 pclk cycles and 16 clk cycles (40 ns)    clears the register bank to its reset values, the interrupt and the record copies. The core keeps running its frame with the set it holds. After release, the bank sends its reset-value committed set to the core, which applies it at the next frame start.
+========= ========================================= ==============================================================
+
+After either reset ends, the first cycle can carry a transfer. A frame offered in the first clk cycle after ``rst_n`` rises waits on ``pix_tready`` and is then processed with the committed set.
+
+Crossings
+---------
+
+Configuration, records and events cross between the clocks as held data under a four-phase request and acknowledge handshake, each signal through two synchronizer flops. The committed set and the record stay unchanged while their request is high. Each domain's reset state crosses to the other through its own synchronizer, and a reset on either side returns both halves of every handshake to idle.

@@ -1,0 +1,219 @@
+Tateyama-EMU plan
+=================
+
+Tateyama-EMU is the dense direct ego-motion and time-to-contact unit of the drone flight SoC. For each 160x120 frame it estimates the six motion parameters of the camera against the previous frame, coarse to fine over a three-level pyramid, and then updates a per-pixel inverse depth map and computes each pixel's time-to-contact. It is one flat hard macro in ASAP7, top module ``tateyama_emu``, clocked at 1.41 GHz (709 ps), with thirteen ``fakeram7_256x256`` SRAMs. The ports and registers are in the interface specification (doc/interface.rst). This page gives the arithmetic, the memories, the frame sequence, the pipeline and its budgets, and the floorplan and clocking.
+
+Notation
+--------
+
+All values are two's complement integers. A value in Qm.n has n fraction bits.
+
+- ``rne(v, s)`` divides ``v`` by 2^s and rounds to nearest, ties to even. ``rne(v, 0)`` is ``v``. In hardware, with ``q = v >>> s`` (arithmetic shift) and ``r`` the s dropped bits, ``q`` is incremented when ``r > 2^(s-1)``, or ``r = 2^(s-1)`` and ``q`` is odd.
+- ``sat(v, n)`` clamps ``v`` to the n-bit signed range, ``usat(v, n)`` to 0 .. 2^n - 1.
+- ``N(v, s, n) = sat(rne(v, s), n)`` is the narrowing used everywhere. Every intermediate value before a narrowing is exact.
+- ``div(a, d)`` for ``d > 0`` is ``a * 2^24 / d`` rounded to nearest, ties to even, then saturated to 32 bits. Its sign follows ``a``, and ties are decided on the magnitudes.
+
+Levels, windows and passes
+--------------------------
+
+The pyramid has three levels: L0 (160x120), L1 (80x60) and L2 (40x30). Pixel (x, y) of L1 and L2 is ``rne(a + b + c + d, 2)`` of the 2x2 block at (2x, 2y) of the level below, where a, b, c, d are that block's four pixels.
+
+A window is the 2x2 block at (x, y), (x + 1, y), (x, y + 1), (x + 1, y + 1) of the current frame, for 0 <= x <= W - 2 and 0 <= y <= H - 2, so a level has (W - 1)(H - 1) windows. Its pixels are c00, c01 (right), c10 (below) and c11.
+
+A pass visits every window of one level in raster order, ``LANES`` windows a cycle (a group). Group g of row y holds windows x = LANES*g .. LANES*g + LANES - 1. The last group of a row may be partial, and its missing lanes carry no window. Each window uses the inverse depth of full-resolution pixel (x * 2^L, y * 2^L).
+
+A frame with a previous frame runs P2 passes at L2, P1 at L1 and P0 at L0 (``PASSES``), each followed by a solve and a motion update, and then the final pass. A frame without one runs the final pass alone.
+
+The final pass visits every full-resolution pixel in raster order, two pixels a cycle at two and three lanes (lanes 0 and 1, pixel 2g in lane 0) and one a cycle at one lane. A pixel in the last column or the last row has no window and passes its inverse depth through.
+
+Motion
+------
+
+The motion is six 32-bit values in Q8.24, ``theta = (tx, ty, tz, wx, wy, wz)``, scaled so that they give the flow in L0 pixels directly. ``tx, ty, tz`` are the translation times the focal length in pixels, and ``wx, wy, wz`` the rotation in radians times the focal length. A frame starts from the previous frame's final motion, or from zero when it has no previous frame or follows one that had none.
+
+At the start of each pass the warp takes ``tw_k = N(theta_k, 12, 20)`` (Q8.12) for k = 0 .. 5.
+
+Window arithmetic
+-----------------
+
+For a window (x, y) at level L, with ``rho`` its inverse depth (Q4.12, unsigned 16 bits):
+
+Normalized coordinates (Q2.14), from the window centre in full-resolution half pixels::
+
+    dx  = ((x + 1) << (L + 1)) - 1 - cx2
+    dy  = ((y + 1) << (L + 1)) - 1 - cy2
+    xn  = N(dx * inv_f, 10, 16)
+    yn  = N(dy * inv_f, 10, 16)
+    xx  = N(xn * xn, 14, 16)
+    yy  = N(yn * yn, 14, 16)
+    xy  = N(xn * yn, 14, 16)
+
+Flow in L0 pixels (Q8.12)::
+
+    au  = N(rne(xn * tz, 14) - tx, 0, 20)
+    av  = N(rne(yn * tz, 14) - ty, 0, 20)
+    bu  = N(rne(wx * xy, 14) - rne(wy * (16384 + xx), 14) + rne(wz * yn, 14), 0, 20)
+    bv  = N(rne(wx * (16384 + yy), 14) - rne(wy * xy, 14) - rne(wz * xn, 14), 0, 20)
+    uf  = N(rne(rho * au, 12) + bu, 0, 20)
+    vf  = N(rne(rho * av, 12) + bv, 0, 20)
+
+Here tx .. wz stand for tw_0 .. tw_5.
+
+Sample position in level pixels (Q.8), and its integer and fraction parts::
+
+    px  = rne((x << 12) + 2048 + rne(uf, L), 4)
+    py  = rne((y << 12) + 2048 + rne(vf, L), 4)
+    ix  = px >>> 8       fx = px & 255
+    iy  = py >>> 8       fy = py & 255
+
+The window is in frame when 0 <= ix <= W - 2 and 0 <= iy <= H - 2. With no motion the sample lies at the window centre, ix = x and fx = 128.
+
+Previous-frame sample (Q8.4), from the previous frame's pixels p00, p01, p10, p11 at (ix, iy) .. (ix + 1, iy + 1) of the same level::
+
+    top = p00 * (256 - fx) + p01 * fx
+    bot = p10 * (256 - fx) + p11 * fx
+    ip  = rne(top * (256 - fy) + bot * fy, 12)
+
+Current intensity (Q8.4), gradients (9-bit) and residual (10-bit)::
+
+    ic  = (c00 + c01 + c10 + c11) << 2
+    gx  = N((c01 + c11) - (c00 + c10), 1, 9)
+    gy  = N((c10 + c11) - (c00 + c01), 1, 9)
+    R   = N(ip - ic, rs, 10)
+
+Constraint terms, raw in Q.12 and then narrowed to 10 bits::
+
+    t0  = -(gx * rho)
+    t1  = -(gy * rho)
+    s   = N(gx * xn + gy * yn, 10, 16)
+    t2  = rne(s * rho, 4)
+    t3  = rne(gx * xy + gy * (16384 + yy), 2)
+    t4  = rne(-(gx * (16384 + xx) + gy * xy), 2)
+    t5  = rne(gx * yn - gy * xn, 2)
+    C_k = N(t_k, ts, 10)
+
+Products, exact 20-bit: the 21 terms ``C_i * C_j`` for i <= j in the order (0,0), (0,1) .. (0,5), (1,1) .. (5,5), and the 6 terms ``C_k * R``. A window that is dropped (out of frame, or by the bank-conflict rule below) gives 27 zeros.
+
+Accumulators
+------------
+
+Accumulator n (0 to 20 for the normal matrix in the order above, 21 to 26 for the right-hand side) is 48-bit two's complement and wraps. It is cleared at the start of each pass and adds the lane sum (the exact sum of the lanes' products, 22 bits) in every cycle of the pass. The solver reads all 27 in the cycle after the pass's last sum.
+
+Solve and update
+----------------
+
+At the end of a pass at level L, with A the 21 matrix accumulators and b the 6 right-hand ones::
+
+    a_ij = N(A_ij, ns, 32)           for i <= j
+    b_i  = N(b_i, ns, 32)
+    a_jj = sat(a_jj + damping, 32)
+
+The LDL factorization runs column by column, j = 0 .. 5, with all sums exact in 64 bits and one saturation at the end::
+
+    D_j  = sat(a_jj - sum_{k<j} rne(L_jk * E_jk, 24), 32)
+    if D_j <= 0: the solve fails
+    for i = j + 1 .. 5:
+        E_ij = sat(a_ij - sum_{k<j} rne(L_ik * E_jk, 24), 32)
+        L_ij = div(E_ij, D_j)                        (Q8.24)
+
+Here a_ij for i > j means a_ji. Then the three substitutions::
+
+    y_i  = sat(b_i - sum_{k<i} rne(L_ik * y_k, 24), 32)       i = 0 .. 5
+    z_i  = div(y_i, D_i)                                      i = 0 .. 5
+    v_i  = sat(z_i - sum_{k>i} rne(L_ki * v_k, 24), 32)       i = 5 .. 0
+    theta_i = sat(theta_i - sat(v_i << us, 32), 32)
+
+A failed solve leaves the motion unchanged and is counted in the frame record. The solver stops at the first non-positive pivot.
+
+Scaling. With ``C = c * 2^(12 - ts)`` and ``R = r * 2^(4 - rs)`` for the true constraint c (gradient per level pixel times the flow derivative) and the true residual r, the solution v in Q8.24 is the motion step in L0-scaled units times ``2^(ts - rs - 8 - L)``. The update shift ``us = rs + 8 + L - ts`` therefore makes the step exact in the motion's own units. ``ns`` only keeps the normal matrix within 32 bits, and ``damping`` keeps it positive definite on weakly textured scenes.
+
+Depth update and time-to-contact
+--------------------------------
+
+The final pass runs the window arithmetic at L0 with the final motion, and for each pixel with a window that is not dropped::
+
+    a    = N(gx * au + gy * av, 8, 16)
+    d    = N(R * a * gain, dshift, 18)
+    rho' = min(max(rho - d, rho_min), rho_max)
+
+A dropped window or a pixel without a window keeps ``rho' = rho``, without the limits. The final pass forms R with the residual shift of L0. A frame without a previous frame writes ``rho' = rho_init`` for every pixel.
+
+The warp samples the previous frame at the current position plus the flow, so a camera that approaches the scene has a negative ``tz``. Time-to-contact, in frames (Q12.4), uses the closing rate ``c = -tw_2``::
+
+    if the pixel has no window, or no previous frame, or c <= 0, or rho' = 0:  ttc = 0xFFFF
+    k    = rho' * c                           (unsigned, up to 35 bits)
+    e    = index of the leading one of k
+    m    = the 7 bits below the leading one of k (zeros below bit 0)
+    T    = floor((2^16 + 128 + m) / (256 + 2m))   (round(2^15 / (128 + m)), 129 .. 256)
+    v    = f * T                              (f is FOCAL, Q12.4)
+    ttc  = min(rne(v, e - 16), 0xFFFE)        for e >= 16
+    ttc  = min(v << (16 - e), 0xFFFE)         for e < 16
+
+A dropped window still gets a time-to-contact from its unchanged inverse depth. This is ``f / (rho' * c)`` with a 7-bit reciprocal table, about 0.4% accurate.
+
+Frame record
+------------
+
+The record gives the frame number, the flags, the final motion, the divergence and the mean inverse depth::
+
+    S         = sum of rho' over all 19,200 pixels
+    rho_mean  = rne(S * 3495, 26)              (S / 19,200, Q4.12)
+    div       = N(rho_mean * c, 12, 32)        (Q8.12, c = -tw_2 of the final pass)
+
+A frame without a previous frame has zero motion, so its divergence is 0. A positive divergence means the camera approaches the scene.
+
+Memories
+--------
+
+Frame banks. Eight SRAMs, ``frame_bank[g][b]``, group g = 0, 1 and bank b = 2 * (row parity) + (word parity). A word holds 32 pixels of one row, pixel x of the row in byte x mod 32 of word x div 32. L0 rows take 5 words, L1 rows 3 (the last half full) and L2 rows 2 (the last a quarter full), and unused bytes are zero. Word w of row r of level L lies in bank (r mod 2, w mod 2) at address ``base + (r div 2) * n + (w div 2)``:
+
+===== ==================== ==================== ====
+level even-word base and n odd-word base and n  rows
+===== ==================== ==================== ====
+L0    0, 3                 0, 2                 120
+L1    180, 2               120, 1               60
+L2    240, 1               150, 1               30
+===== ==================== ==================== ====
+
+An even-word bank thus holds 255 words and an odd-word bank 165. Ingest writes the current group. The current-frame windows of a group read each bank of the current group at most once, at their integer positions. The previous-frame windows lie at the lanes' predicted positions.
+
+Bank-conflict rule. A previous-frame window at (ix, iy) needs the words that hold columns ix and ix + 1 of rows iy and iy + 1: two words, or four when ix mod 32 = 31. The lanes of a group are taken in order, lane 0 first. A lane is served when each word it needs lies in a bank that no served lane uses, or that a served lane uses at the same address. Otherwise its window is dropped for that pass. A window out of frame is dropped and needs nothing. The model applies the same rule, so the results stay bit-exact and a pass always takes the same number of cycles.
+
+Depth banks. Five SRAMs, ``depth_bank[0..4]``, hold the 16-bit inverse depth of all 19,200 pixels, 16 pixels a word, pixel x of the word in bits 16(x mod 16)+15 : 16(x mod 16). Word j = x div 16 of row y lies in bank j mod 5 at address 2y + j div 5, 1,200 words in all. Because a row has 10 words, the bank sequence of the raster order repeats every five words across rows.
+
+Frame sequence
+--------------
+
+The block waits for a frame, takes it into the current group while it streams, and then runs its passes and the final pass. The final pass writes the depth in place and streams the results, followed by the record. ``pix_tready`` rises for the next frame when the final pass has issued its last pixel and its pipeline has drained, since the next frame overwrites the previous group that the final pass reads. The groups then swap.
+
+At two lanes and four passes a level, a frame takes 4 x (580 + 2,360 + 9,520) = 49,840 pass cycles, 12 solves, the final pass of 9,600 cycles and the drains, about 70,000 cycles (50 us) after its last pixel. At one lane it takes about 130,000 cycles (92 us). The workload run measures this as ``frame_latency_cycles``.
+
+Units and their contracts
+-------------------------
+
+One module a file, in rtl/. The lane units are pure pipelines of fixed depth, with no stall and no reset except on their valid bits. Their depths are the localparams of ``tateyama_pkg`` below, which the engine reads, so that a change of depth in a unit needs no change elsewhere.
+
+================== ============================================================= =====================
+module             job                                                           depth (localparam)
+================== ============================================================= =====================
+``lane_warp``      xn, yn, xx, yy, xy, au, av, bu, bv, uf, vf, sample position   ``WARP_STAGES`` = 4
+``lane_sampler``   current window: gx, gy, ic; previous window: bilinear ip and  ``SAMPLE_STAGES`` = 2
+                   residual R
+``lane_terms``     t0 .. t5 and C0 .. C5                                         ``TERMS_STAGES`` = 2
+``lane_products``  21 + 6 exact products, registered                             ``PRODUCT_STAGES`` = 1
+``depth_update``   a, d, rho', and time-to-contact                               ``DEPTH_STAGES`` = 4,
+                                                                                 ``TTC_STAGES`` = 3
+``accum_array``    lane sums and the 27 accumulators                             ``SUM_STAGES`` = 1
+``ldl_solver``     normalization, LDL, substitutions and motion update           sequential
+================== ============================================================= =====================
+
+The engine (``pass_control``, ``frame_store``, ``depth_store`` and ``res_stream``) issues the groups, reads the banks, resolves bank conflicts, delays each lane's values to where they are used, merges the new inverse depth into the write-back buffer and packs the results.
+
+Lane pipeline and the depth bound
+---------------------------------
+
+Cycle 0 is the SRAM edge that reads a depth word, and the current-frame words of the first group that uses it. The word is registered at cycle 1, and the windows that use it enter the warp from cycle 1, one group a cycle. From entry, a window takes ``WARP_STAGES`` cycles to its sample position, three for the previous-frame read (address and conflict check, SRAM edge, byte select), ``SAMPLE_STAGES`` for the bilinear sample and residual, and ``DEPTH_STAGES`` for the correction and clamp. That is 4 + 3 + 2 + 4 = 13 stages, and the merge into the write-back buffer is one more. In the final pass at two lanes, a depth word's eight pairs enter at cycles 1 to 8, so its last pair is merged at cycle 22 and the word is written back at cycle 23, within the 26 cycles allowed. The RTL asserts this bound on every word.
+
+At one lane a word's 16 windows take 16 cycles, so the word is read a second time in the cycle its ninth window enters, and written twice, windows 1 to 8 at cycle 23 and 9 to 16 at cycle 31. The second write takes the first half's values from the buffer. Reads and writes of one depth bank never fall in one cycle, because a word is written 23 cycles after its read, when the read in progress is at most three words later in the bank sequence, and the RTL asserts this too.
+
+Back-pressure never splits a word. In the final pass, ``pass_control`` reads a depth word only when the result FIFO has free places reserved (credits) for all eight beats that its windows produce, and then issues those windows without a break. A stop on ``res_tready`` therefore holds issue between words. The FIFO holds the credit round trip plus one word's beats, so the final pass runs at full rate while ``res_tready`` is high.

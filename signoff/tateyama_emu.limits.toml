@@ -1,0 +1,77 @@
+# Tateyama-EMU block limits, from the block implementation specification
+
+kind = "block"
+kit = "asap7"
+
+# Ceiling on synthesized cells: twice the estimated 85,000
+cells = 170000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# SRAM power assumed for the static IR drop
+[power]
+macro_mw.fakeram7_256x256 = 6.0
+
+# Functional clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+# Scan shift at 100 MHz on both clocks
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+# Pixel stream from the adjacent scaler
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Result stream to the DMA across the die
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# APB3 and the interrupt on pclk
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# One frame within 100 us of its last pixel at 1.41 GHz
+[[goal]]
+figure = "bench_frame_latency_cycles"
+max = 141000
