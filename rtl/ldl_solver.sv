@@ -1,0 +1,669 @@
+// LDL solver and motion update
+module ldl_solver
+  import tateyama_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst,
+  input  logic                                   start,
+  input  logic [ACCUMULATORS-1:0][ACC_WIDTH-1:0] acc,
+  input  level_config_t                          level_config,
+  input  logic [30:0]                            damping,
+  input  logic                                   motion_clear,
+  output logic                                   busy,
+  output logic                                   done,
+  output logic                                   failed,
+  output logic [TERMS-1:0][31:0]                 theta,
+  output logic [TERMS-1:0][19:0]                 tw
+);
+
+  localparam int ENTRIES = ACCUMULATORS;
+  localparam int LOWER_ENTRIES = 15;
+  localparam int SUM_WIDTH = 42;
+  localparam logic [3:0] ONE_INDEX = 4'd15;
+  localparam logic [31:0] ONE = 32'h0100_0000;
+  localparam logic [4:0] VECTOR_BASE = 5'd21;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    NORMALIZE,
+    FACTOR_ISSUE,
+    FACTOR_DRAIN,
+    FACTOR_DIVIDE,
+    FORWARD_ISSUE,
+    FORWARD_DRAIN,
+    BACKWARD_WAIT,
+    BACKWARD_ISSUE,
+    BACKWARD_DRAIN,
+    UPDATE,
+    UPDATE_DRAIN
+  } state_t;
+
+  // Row-major place of a_ij, i <= j, among the accumulators
+  function automatic logic [4:0] matrix_index(input logic [2:0] row, input logic [2:0] column);
+    logic [4:0] base;
+    case (row)
+      3'd0: base = 5'd0;
+      3'd1: base = 5'd6;
+      3'd2: base = 5'd11;
+      3'd3: base = 5'd15;
+      3'd4: base = 5'd18;
+      default: base = 5'd20;
+    endcase
+    return base + 5'(column) - 5'(row);
+  endfunction
+
+  // Column-major place of L_ij, i > j
+  function automatic logic [3:0] lower_index(input logic [2:0] row, input logic [2:0] column);
+    logic [3:0] base;
+    case (column)
+      3'd0: base = 4'd0;
+      3'd1: base = 4'd5;
+      3'd2: base = 4'd9;
+      3'd3: base = 4'd12;
+      default: base = 4'd14;
+    endcase
+    return base + 4'(row) - 4'(column) - 4'd1;
+  endfunction
+
+  function automatic logic is_diagonal(input logic [4:0] index);
+    case (index)
+      5'd0, 5'd6, 5'd11, 5'd15, 5'd18, 5'd20: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  state_t      state;
+  logic [4:0]  count;
+  logic [2:0]  column;
+  logic [2:0]  row;
+  logic [2:0]  term;
+  logic [4:0]  normal_shift;
+  logic [2:0]  update_shift;
+  logic [30:0] damping_value;
+
+  logic [ENTRIES-1:0][ACC_WIDTH-1:0] entry;
+  logic [LOWER_ENTRIES-1:0][31:0]    lower;
+
+  logic        issue;
+  logic        issue_first;
+  logic        issue_last;
+  logic [3:0]  x_index;
+  logic [4:0]  y_index;
+  logic [4:0]  issue_target;
+  logic [2:0]  pivot_column;
+  logic        divide_start;
+  logic        divide_to_lower;
+  logic [4:0]  divide_target;
+  logic        step_issue;
+  logic        normalize_issue;
+
+  logic        read_issue;
+  logic        read_first;
+  logic        read_last;
+  logic [3:0]  read_x_index;
+  logic [4:0]  read_y_index;
+  logic [4:0]  read_target;
+  logic [2:0]  read_pivot_column;
+  logic        read_divide;
+  logic        read_divide_to_lower;
+  logic [4:0]  read_divide_target;
+  logic        read_step;
+  logic        read_normalize;
+  logic [2:0]  read_row;
+
+  logic [31:0]          x_value;
+  logic [ACC_WIDTH-1:0] y_value;
+  logic [31:0] operand_x;
+  logic [31:0] operand_y;
+  logic [31:0] pivot;
+  logic        pivot_positive;
+
+  logic [4:1]  stage_valid;
+  logic [4:1]  stage_first;
+  logic [4:1]  stage_last;
+  logic [4:0]  stage_target [1:4];
+  logic        write_valid;
+  logic [4:0]  write_target;
+  logic        pipeline_empty;
+
+  logic signed [39:0]          product_high;
+  logic                        product_round_up;
+  logic signed [SUM_WIDTH-1:0] sum;
+  logic        [SUM_WIDTH-1:0] sum_base;
+  logic        [SUM_WIDTH-1:0] sum_term;
+  logic signed [31:0]          sum_narrowed;
+  logic                        sum_carry;
+
+  logic               divider_ready;
+  logic               divider_free;
+  logic               divider_done;
+  logic signed [31:0] quotient;
+  logic               divide_into_lower;
+  logic        [4:0]  divide_into;
+
+  logic               normalizer_valid;
+  logic        [4:0]  normalizer_index;
+  logic signed [31:0] normalizer_value;
+
+  logic               entry_write;
+  logic        [4:0]  entry_write_index;
+  logic        [31:0] entry_write_value;
+
+  logic               shift_valid;
+  logic        [2:0]  shift_index;
+  logic signed [38:0] step_shifted;
+  logic signed [31:0] step_narrowed;
+  logic               step_valid;
+  logic        [2:0]  step_index;
+  logic signed [31:0] step_value;
+  logic signed [32:0] theta_difference;
+  logic signed [31:0] theta_next;
+  logic               round_valid;
+  logic        [2:0]  round_index;
+  logic signed [31:0] round_value;
+  logic signed [19:0] round_high;
+  logic        [11:0] round_dropped;
+  logic               round_up;
+  logic signed [20:0] round_sum;
+
+  assign busy = state != IDLE;
+
+  // Narrow the captured sums in place
+  // Each entry is read once before its narrowed value is written back, and
+  // only the low 32 bits are used from then on.
+  solver_normalizer u_normalizer (
+    .clk         (clk),
+    .rst         (rst),
+    .in_valid    (read_normalize),
+    .in_index    (read_y_index),
+    .in_diagonal (is_diagonal(read_y_index)),
+    .in_value    (y_value),
+    .shift       (normal_shift),
+    .damping     (damping_value),
+    .out_valid   (normalizer_valid),
+    .out_index   (normalizer_index),
+    .out_value   (normalizer_value)
+  );
+
+  // Select each cycle's operation
+  always_comb begin
+    issue = 1'b0;
+    issue_first = term == '0;
+    issue_last = 1'b0;
+    x_index = ONE_INDEX;
+    y_index = '0;
+    issue_target = '0;
+    divide_start = 1'b0;
+    divide_to_lower = 1'b1;
+    divide_target = 5'(lower_index(row, column));
+    step_issue = 1'b0;
+    normalize_issue = 1'b0;
+
+    case (state)
+      NORMALIZE: begin
+        y_index = count;
+        normalize_issue = count < 5'(ENTRIES);
+      end
+      FACTOR_ISSUE: begin
+        issue = 1'b1;
+        issue_last = term == column;
+        issue_target = matrix_index(column, row);
+        if (term == '0) begin
+          y_index = matrix_index(column, row);
+        end else begin
+          x_index = lower_index(row, term - 3'd1);
+          y_index = matrix_index(term - 3'd1, column);
+        end
+      end
+      FACTOR_DRAIN: begin
+        y_index = matrix_index(column, column + 3'd1);
+        divide_target = 5'(lower_index(column + 3'd1, column));
+        divide_start = pipeline_empty && pivot_positive && column != 3'd5;
+      end
+      FACTOR_DIVIDE: begin
+        y_index = matrix_index(column, row + 3'd1);
+        divide_target = 5'(lower_index(row + 3'd1, column));
+        divide_start = divider_free && row != 3'd5;
+      end
+      FORWARD_ISSUE: begin
+        issue = 1'b1;
+        issue_last = term == row;
+        issue_target = VECTOR_BASE + 5'(row);
+        if (term == '0) begin
+          y_index = VECTOR_BASE + 5'(row);
+        end else begin
+          x_index = lower_index(row, term - 3'd1);
+          y_index = VECTOR_BASE + 5'(term) - 5'd1;
+        end
+      end
+      FORWARD_DRAIN: begin
+        y_index = VECTOR_BASE + 5'd5;
+        divide_to_lower = 1'b0;
+        divide_target = VECTOR_BASE + 5'd5;
+        divide_start = pipeline_empty && row == 3'd5;
+      end
+      BACKWARD_WAIT: begin
+        y_index = VECTOR_BASE + 5'(row) - 5'd1;
+        divide_to_lower = 1'b0;
+        divide_target = VECTOR_BASE + 5'(row) - 5'd1;
+        divide_start = divider_free && row != '0;
+      end
+      BACKWARD_ISSUE: begin
+        issue = 1'b1;
+        issue_last = term == 3'd5 - row;
+        issue_target = VECTOR_BASE + 5'(row);
+        if (term == '0) begin
+          y_index = VECTOR_BASE + 5'(row);
+        end else begin
+          x_index = lower_index(row + term, row);
+          y_index = VECTOR_BASE + 5'(row) + 5'(term);
+        end
+      end
+      UPDATE: begin
+        y_index = VECTOR_BASE + 5'(row);
+        step_issue = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Pick the pivot of the running column or division
+  always_comb begin
+    case (state)
+      FORWARD_DRAIN: pivot_column = 3'd5;
+      BACKWARD_WAIT: pivot_column = row - 3'd1;
+      default: pivot_column = column;
+    endcase
+  end
+
+  // Register the operation for the read ports
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_issue <= 1'b0;
+      read_divide <= 1'b0;
+      read_step <= 1'b0;
+      read_normalize <= 1'b0;
+    end else begin
+      read_issue <= issue;
+      read_divide <= divide_start;
+      read_step <= step_issue;
+      read_normalize <= normalize_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_first <= issue_first;
+    read_last <= issue_last;
+    read_x_index <= x_index;
+    read_y_index <= y_index;
+    read_target <= issue_target;
+    read_pivot_column <= pivot_column;
+    read_divide_to_lower <= divide_to_lower;
+    read_divide_target <= divide_target;
+    read_row <= row;
+  end
+
+  // Read the operand ports
+  // The loops leave the unused index codes with a constant, so that no read
+  // passes the end of an array.
+  always_comb begin
+    x_value = ONE;
+    for (int n = 0; n < LOWER_ENTRIES; n++) begin
+      if (read_x_index == 4'(n)) begin
+        x_value = lower[n];
+      end
+    end
+  end
+
+  always_comb begin
+    y_value = '0;
+    for (int n = 0; n < ENTRIES; n++) begin
+      if (read_y_index == 5'(n)) begin
+        y_value = entry[n];
+      end
+    end
+  end
+
+  always_comb begin
+    pivot = '0;
+    for (int j = 0; j < TERMS; j++) begin
+      if (read_pivot_column == 3'(j)) begin
+        pivot = entry[matrix_index(3'(j), 3'(j))][31:0];
+      end
+    end
+  end
+
+  assign pivot_positive = !pivot[31] && pivot != '0;
+
+  // Sequence the solve
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      done <= 1'b0;
+      failed <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= NORMALIZE;
+            count <= '0;
+            normal_shift <= level_config.normal_shift;
+            update_shift <= level_config.update_shift;
+            damping_value <= damping;
+          end
+        end
+        NORMALIZE: begin
+          count <= count + 5'd1;
+          if (count == 5'(ENTRIES + 2)) begin
+            state <= FACTOR_ISSUE;
+            column <= '0;
+            row <= '0;
+            term <= '0;
+          end
+        end
+        FACTOR_ISSUE: begin
+          if (term != column) begin
+            term <= term + 3'd1;
+          end else begin
+            term <= '0;
+            if (row == 3'd5) begin
+              state <= FACTOR_DRAIN;
+            end else begin
+              row <= row + 3'd1;
+            end
+          end
+        end
+        FACTOR_DRAIN: begin
+          if (pipeline_empty) begin
+            if (!pivot_positive) begin
+              state <= IDLE;
+              done <= 1'b1;
+              failed <= 1'b1;
+            end else if (column == 3'd5) begin
+              state <= FORWARD_ISSUE;
+              row <= '0;
+            end else begin
+              state <= FACTOR_DIVIDE;
+              row <= column + 3'd1;
+            end
+          end
+        end
+        FACTOR_DIVIDE: begin
+          if (divider_free) begin
+            if (row == 3'd5) begin
+              state <= FACTOR_ISSUE;
+              column <= column + 3'd1;
+              row <= column + 3'd1;
+            end else begin
+              row <= row + 3'd1;
+            end
+          end
+        end
+        FORWARD_ISSUE: begin
+          if (term != row) begin
+            term <= term + 3'd1;
+          end else begin
+            term <= '0;
+            state <= FORWARD_DRAIN;
+          end
+        end
+        FORWARD_DRAIN: begin
+          if (pipeline_empty) begin
+            if (row == 3'd5) begin
+              state <= BACKWARD_WAIT;
+            end else begin
+              state <= FORWARD_ISSUE;
+              row <= row + 3'd1;
+            end
+          end
+        end
+        BACKWARD_WAIT: begin
+          if (divider_free) begin
+            state <= BACKWARD_ISSUE;
+          end
+        end
+        BACKWARD_ISSUE: begin
+          if (term != 3'd5 - row) begin
+            term <= term + 3'd1;
+          end else begin
+            term <= '0;
+            state <= BACKWARD_DRAIN;
+          end
+        end
+        BACKWARD_DRAIN: begin
+          if (pipeline_empty) begin
+            if (row == '0) begin
+              state <= UPDATE;
+            end else begin
+              state <= BACKWARD_WAIT;
+              row <= row - 3'd1;
+            end
+          end
+        end
+        UPDATE: begin
+          if (row == 3'd5) begin
+            state <= UPDATE_DRAIN;
+          end else begin
+            row <= row + 3'd1;
+          end
+        end
+        UPDATE_DRAIN: begin
+          if (!read_step && !shift_valid && !step_valid && !round_valid) begin
+            state <= IDLE;
+            done <= 1'b1;
+            failed <= 1'b0;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Register the operands
+  always_ff @(posedge clk) begin
+    operand_x <= x_value;
+    operand_y <= y_value[31:0];
+  end
+
+  // Multiply the operands
+  solver_multiplier u_multiplier (
+    .clk          (clk),
+    .multiplicand (operand_x),
+    .multiplier   (operand_y),
+    .product_high (product_high),
+    .round_up     (product_round_up)
+  );
+
+  // Carry each operation's control beside the multiplier
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+      write_valid <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[3:1], read_issue};
+      write_valid <= stage_valid[4] && stage_last[4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_first <= {stage_first[3:1], read_first};
+    stage_last <= {stage_last[3:1], read_last};
+    stage_target[1] <= read_target;
+    for (int k = 2; k <= 4; k++) begin
+      stage_target[k] <= stage_target[k - 1];
+    end
+    write_target <= stage_target[4];
+  end
+
+  assign pipeline_empty = !read_issue && !(|stage_valid) && !write_valid;
+
+  // Accumulate the rounded products
+  // The first operation of a sum loads its term, and later ones subtract.
+  // The rounding increment enters as the carry: acc - (q + r) is
+  // acc + ~q + (1 - r).
+  assign sum_base = stage_first[4] ? '0 : sum;
+  assign sum_term = stage_first[4] ? SUM_WIDTH'(product_high) : ~SUM_WIDTH'(product_high);
+  assign sum_carry = stage_first[4] ~^ product_round_up;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[4]) begin
+      sum <= sum_base + sum_term + SUM_WIDTH'(sum_carry);
+    end
+  end
+
+  // Saturate the sum for write-back
+  always_comb begin
+    if (sum > SUM_WIDTH'(32'sh7fff_ffff)) begin
+      sum_narrowed = 32'sh7fff_ffff;
+    end else if (sum < SUM_WIDTH'(32'sh8000_0000)) begin
+      sum_narrowed = 32'sh8000_0000;
+    end else begin
+      sum_narrowed = sum[31:0];
+    end
+  end
+
+  // Divide by the pivot
+  // The next division is requested in the divider's last cycle, so that
+  // divisions run back to back. The quotient is written in the following
+  // cycle, which is still ahead of any read that the request stage allows.
+  solver_divider u_divider (
+    .clk      (clk),
+    .rst      (rst),
+    .start    (read_divide),
+    .dividend (y_value[31:0]),
+    .divisor  (pivot[30:0]),
+    .ready    (divider_ready),
+    .done     (divider_done),
+    .quotient (quotient)
+  );
+
+  assign divider_free = divider_ready && !read_divide;
+
+  always_ff @(posedge clk) begin
+    if (read_divide) begin
+      divide_into_lower <= read_divide_to_lower;
+      divide_into <= read_divide_target;
+    end
+  end
+
+  // Capture the sums and write the working entries
+  always_comb begin
+    entry_write = 1'b1;
+    entry_write_index = write_target;
+    entry_write_value = sum_narrowed;
+    if (normalizer_valid) begin
+      entry_write_index = normalizer_index;
+      entry_write_value = normalizer_value;
+    end else if (divider_done && !divide_into_lower) begin
+      entry_write_index = divide_into;
+      entry_write_value = quotient;
+    end else if (!write_valid) begin
+      entry_write = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < ENTRIES; n++) begin
+      if (start && state == IDLE) begin
+        entry[n] <= acc[n];
+      end else if (entry_write && entry_write_index == 5'(n)) begin
+        entry[n][31:0] <= entry_write_value;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < LOWER_ENTRIES; n++) begin
+      if (divider_done && divide_into_lower && divide_into == 5'(n)) begin
+        lower[n] <= quotient;
+      end
+    end
+  end
+
+  // Scale each step by the update shift
+  assign step_shifted = 39'(signed'(operand_y)) <<< update_shift;
+
+  always_comb begin
+    if (step_shifted > 39'(32'sh7fff_ffff)) begin
+      step_narrowed = 32'sh7fff_ffff;
+    end else if (step_shifted < 39'(32'sh8000_0000)) begin
+      step_narrowed = 32'sh8000_0000;
+    end else begin
+      step_narrowed = step_shifted[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shift_valid <= 1'b0;
+      step_valid <= 1'b0;
+      round_valid <= 1'b0;
+    end else begin
+      shift_valid <= read_step;
+      step_valid <= shift_valid;
+      round_valid <= step_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shift_index <= read_row;
+    step_value <= step_narrowed;
+    step_index <= shift_index;
+    round_index <= step_index;
+  end
+
+  // Update the motion
+  always_comb begin
+    theta_difference = '0;
+    for (int i = 0; i < TERMS; i++) begin
+      if (step_index == 3'(i)) begin
+        theta_difference = 33'(signed'(theta[i])) - 33'(step_value);
+      end
+    end
+  end
+
+  always_comb begin
+    if (theta_difference > 33'(32'sh7fff_ffff)) begin
+      theta_next = 32'sh7fff_ffff;
+    end else if (theta_difference < 33'(32'sh8000_0000)) begin
+      theta_next = 32'sh8000_0000;
+    end else begin
+      theta_next = theta_difference[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || motion_clear) begin
+      theta <= '0;
+    end else if (step_valid) begin
+      theta[step_index] <= theta_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    round_value <= theta_next;
+  end
+
+  // Round the motion for the warp
+  assign round_high = round_value[31:12];
+  assign round_dropped = round_value[11:0];
+  assign round_up = round_dropped > 12'h800 || (round_dropped == 12'h800 && round_high[0]);
+  assign round_sum = 21'(round_high) + 21'(round_up);
+
+  always_ff @(posedge clk) begin
+    if (rst || motion_clear) begin
+      tw <= '0;
+    end else if (round_valid) begin
+      if (round_sum > 21'sh7_ffff) begin
+        tw[round_index] <= 20'h7_ffff;
+      end else begin
+        tw[round_index] <= round_sum[19:0];
+      end
+    end
+  end
+
+endmodule
