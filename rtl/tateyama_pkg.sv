@@ -10,12 +10,13 @@ package tateyama_pkg;
   localparam int DEPTH_WORDS_PER_ROW = 10;
 
   // Lane unit depths
-  localparam int WARP_STAGES = 4;
-  localparam int SAMPLE_STAGES = 2;
-  localparam int TERMS_STAGES = 2;
+  localparam int WARP_STAGES = 6;
+  localparam int GRADIENT_STAGES = 1;
+  localparam int SAMPLE_STAGES = 3;
+  localparam int TERMS_STAGES = 4;
   localparam int PRODUCT_STAGES = 1;
-  localparam int DEPTH_STAGES = 4;
-  localparam int TTC_STAGES = 3;
+  localparam int DEPTH_STAGES = 3;
+  localparam int TTC_STAGES = 4;
   localparam int SUM_STAGES = 1;
 
   // Depth bound from read to write-back, in cycles
