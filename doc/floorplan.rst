@@ -1,0 +1,107 @@
+Tateyama-EMU floorplan and clocking
+===================================
+
+Tateyama-EMU is one flat block with 13 SRAMs of 33.25 x 84 um. Eight frame banks and five depth banks feed a band of lanes, accumulators and the solver. The floorplan puts the SRAMs in a north and a south row along the core edges, with the datapath in the band between them and the stream and APB logic by their pins. This page derives the outline, the macro rows, the pins, the power grid, the M7 reservation, the scan chains and the clock targets. The scripts in ``flow/`` follow it, and ``make check-floorplan`` holds the placed design to it.
+
+Outline
+-------
+
+The outline is a rectangle 1.5 times as wide as it is tall, in which the synthesized cells with scan and the SRAMs fill 62% of the core. The floorplan stage derives it from the netlist each time it runs and prints the arithmetic:
+
+1. Add up the area of the synthesized cells. Each ``DFFHQNx<n>`` counts as the ``SDFHx<n>`` that replaces it, which is 0.073 um2 larger.
+2. Add the SRAMs, 13 x 33.25 x 84 = 36,309 um2.
+3. Divide by 0.62 for the core area A.
+4. The core height is the square root of A / 1.5. It is rounded to 2k rows of 0.27 um, and the width is 15k sites of 0.054 um, so that the core is exactly 1.5 times as wide as it is tall.
+5. The die adds 2.16 um at the top and bottom and 3.24 um at the sides. The die keeps the core's ratio, and 2.16 um is a whole number of rows and of M4 tracks.
+
+For the first synthesis of the full RTL at ``LANES`` = 2 (152,872 cells, 25,041 registers) the stage printed:
+
+======================================== ===========================================
+quantity                                 value
+======================================== ===========================================
+standard cells                           21,283.3 um2
+growth of the scan flops                 1,825.2 um2
+SRAMs                                    36,309.0 um2
+core needed, (sum) / 0.62                95,834.7 um2
+core height, sqrt(95,834.7 / 1.5)        252.76 um, rounded to 936 rows: 252.72 um
+core                                     379.08 x 252.72 um, at 62.02%
+die                                      385.56 x 257.04 um
+======================================== ===========================================
+
+This is larger than the 342 x 228 um first estimated, because the synthesized cells take 21,000 um2 rather than 12,000. The outline is frozen at RTL freeze from the synthesis of that day.
+
+Rounding k moves the utilization by 0.2 points at most.
+
+Macro rows
+----------
+
+The SRAMs stand upright in two rows, flush with the north and south core edges, so that the band between the rows is free for the datapath. The pins of an SRAM are all on its left edge on M4, so the SRAMs stand in pairs whose pin edges face a vertical channel: the west SRAM of a pair is mirrored (MY) and the east one is not (R0). Pairs stand back to back, 4 um apart, which leaves no row between them. No SRAM is turned by 90 degrees, because its M4 pins would then leave against M4's horizontal direction.
+
+======================== ======================================================================
+row                      SRAMs from west to east
+======================== ======================================================================
+north                    frame group 0 banks 0 and 1, banks 2 and 3, depth banks 0 and 1, depth bank 2
+south                    frame group 1 banks 0 and 1, banks 2 and 3, depth banks 3 and 4
+======================== ======================================================================
+
+The frame banks take the west part of both rows, above and below the samplers, with group 1 directly under group 0. The depth banks take the east part, above and below the warp and depth update. Depth bank 2 stands alone at the north-east corner with its channel to the west, which leaves the south-east corner free for the result stream. The rows end at the east core edge. A row holds 7 x 33.25 + 2 x 4 = 240.75 um of SRAMs and gaps and four channels (three in the south row, whose last pair stands under the north row's). The channels take what the core width leaves beyond a 40 um west strip for ingest and the APB bank, at least 15 um and at most 30 um each. For the core above that is (379.08 - 240.75 - 40) / 4 = 24.58 um, rounded down to 24.57 um on the site grid, and the west strip is 40.05 um wide. The middle band between the rows is 84.7 um tall. The channels hold the first sampler and write-buffer stages, next to the SRAM pins, and room for the hold buffers of the SRAM inputs.
+
+The rows are cut 2 um around each SRAM, so no cell lies within 2 um of one. Each SRAM is snapped to the M4 pitch so that its pins lie on tracks.
+
+Pins
+----
+
+The pins are placed by query on the port names, on M4 at the west and east edges and on M5 at the south edge:
+
+=================================== ===============================================================
+ports                               place
+=================================== ===============================================================
+``pix_*``                           west edge, upper half, next to ingest; ``pix_tdata`` in order
+``apb_*``, ``irq``, ``pclk``,       west edge, lower half, next to the APB bank
+``presetn``
+``res_*``                           east edge, below the north row; ``res_tdata`` in order
+``clk``, ``rst_n``                  middle of the south edge
+``scan_in[15]``, ``scan_out[15]``   west end of the south edge, under the APB bank
+other ``scan_*``                    spread along the south edge, with ``scan_en`` east of ``clk``
+=================================== ===============================================================
+
+Power grid
+----------
+
+The grid is built by the power stage from the following layers. Its M9 straps are the block's supply pins.
+
+======= ========== ========== ========================================================
+layer   width      pitch      use
+======= ========== ========== ========================================================
+M1, M2  0.018 um   0.54 um    rails on the cell rows
+M5      0.12 um    5.4 um     straps over the rows, joined to the rails
+M6      0.288 um   5.4 um     straps over the whole core, SRAMs included
+M7      0.544 um   21.504 um  straps between the reserved stripes
+M8      1.6 um     21.6 um    mesh
+M9      1.6 um     21.6 um    mesh and supply pins
+======= ========== ========== ========================================================
+
+Each SRAM's M4 supply pins run across it every 0.384 um. M5 straps of 0.12 um at a 2.7 um pitch cross them over each SRAM, with vias down to the pins and up to the M6 straps. The V6 cuts are spaced at 0.078 um and the V8 cuts at 0.114 um, because the default via arrays break the V6 spacing rule and the GDS wire check on V8.
+
+M7 reservation
+--------------
+
+A third of the M7 tracks stay free of the block's wires for the top's routes. The power stage lays routing blockages on M7 over the full height of the die, each 14 tracks wide (0.9 um) and repeated every 42 tracks (2.688 um), so the free tracks are spread evenly over the block. A blockage covers its tracks from wire edge to wire edge, so the tracks beside it stay usable. On the outline above 2,016 of the 6,024 M7 tracks (33.5%) stay free. The M7 supply straps stand in the middle of the 28 tracks between two blockages, VDD every eighth period and VSS four periods later, so no supply wire crosses a reserved stripe. The blockages are to be removed before the block's abstract is written, so that the top sees the stripes as free tracks.
+
+Scan
+----
+
+After the floorplan every ``DFFHQNx<n>`` is replaced by ``SDFHx<n>`` of the same drive. SDFH has only a QN output, like DFFHQN, and holds QN = !D while SE is low, so the function is unchanged. The two flops of each ``reset_sync`` have an asynchronous clear, have no scan twin, and stay out of the chains.
+
+After global placement the flops are stitched into 16 chains. Chains 0 to 14 hold the clk flops and chain 15 the pclk flops, as the constraints time their ports. Within a clock the flops are ordered along 10 um vertical strips, up one strip and down the next, and the order is cut into chains of equal length. The clk chains are matched west to east with their scan inputs on the south edge, and each chain starts at the end nearer its scan input. A flop whose D input is reached from the other clock (a synchronizer's first stage, or a register of held data) never ends a chain. SDFH has only QN, so the shifted data inverts at every flop. At the first synthesis of the full RTL the 15 clk chains hold about 1,600 flops each and the pclk chain 1,038, so a full shift takes about 1,600 cycles.
+
+``scan_en`` gets a buffer tree by location: each buffer drives at most 32 enable pins of a cluster that is halved along its longer side, and the clusters' buffers form the next levels up to the port.
+
+Clock targets
+-------------
+
+The port registers stay on the balanced tree, within 30 ps of the mean arrival, and sit near their pins, because the port budgets count from the mean clock arrival.
+
+The SRAM clock pins are to arrive early, so that the about 3,500 SRAM input pins (50 ps hold at every corner, 55 ps with the 10% derate) meet hold by skew rather than by buffers. The offset is built from buffer delay, which at FF is about 0.6 of its SS value. At FF it must exceed the SRAM hold plus the 8 ps hold uncertainty, 55 + 8 = 63 ps, so the clock tree stage aims at an offset of about 100 ps at SS, which gives about 60 ps at FF. Hold buffers make up what the offset does not cover at FF.
+
+The offset helps the SRAM read path, which gains 100 ps at SS. The SRAM address, data and enable paths and the enables of the SRAM clock gates pay for it, so they are budgeted at 709 - 100 = 609 ps less uncertainty at SS. Each SRAM's clock comes from its own clock gate in ``sram_256x256``, so the offset is taken by hanging the 13 gates on an early branch of the tree, in the SRAM channels, and not by moving any register.

@@ -1,0 +1,75 @@
+Tateyama-EMU layout flow
+========================
+
+The flow takes the RTL through synthesis to a placed layout with scan. Each stage is one Tcl script in ``flow/`` that opens the database of the stage before it, does its work with plain layout commands and saves a new database and a DEF. Make drives the stages from the repository root. The tools that run each step, and their versions, are listed in ``tools/README.rst``.
+
+Running the flow
+----------------
+
+=========================== =========================================================================
+target                      what it does
+=========================== =========================================================================
+``make synth``              synthesizes the RTL at the slow corner to ``synth.v``
+``make floorplan``          runs the stages up to and including the scan flop swap
+``make place``              runs all stages to ``placed.odb`` and ``placed.def``, and draws ``placed.png``
+``make check-floorplan``    holds the placed design and the flow settings to the floorplan and scan targets
+``make early``              runs the early sign-off (constraints and taps) on ``placed.def``
+=========================== =========================================================================
+
+Each stage is redone only when the content of one of its inputs changes: its script, ``flow/open.tcl``, ``flow/settings.tcl``, the constraints, the previous database and the tool command. A digest of these is kept beside the database, so touching a file without changing it redoes nothing. You can set ``LANES`` (default 2) and ``TOOL_THREADS`` (default 8) on the make command line. A stage that runs longer than ``STAGE_TIMEOUT`` seconds (default 3,600) fails.
+
+Stages
+------
+
+================== ================================================================================
+stage              work
+================== ================================================================================
+synthesis          slow corner, LVT and RVT cells, every RTL register kept under its own name
+``floorplan``      outline from the synthesized area, rows and routing tracks
+``macros``         the 13 SRAMs in a north and a south row, by query on their names
+``pins``           ports on their edges, by query on their names
+``power``          tap cells, the power grid and the M7 blockage stripes
+``scan_swap``      every ``DFFHQNx<n>`` replaced by ``SDFHx<n>``, scan enables joined to ``scan_en``
+``global_place``   timing- and routability-driven global placement
+``scan_stitch``    16 scan chains stitched by location, and a buffer tree for ``scan_en``
+``repair``         ``repair_design`` and ``repair_timing`` for setup at the slow corner
+``detail_place``   legal placement, written as ``placed.odb`` and ``placed.def``
+================== ================================================================================
+
+Every layout stage sources ``flow/open.tcl``, which reads the technology and cell LEF, the slow corner's Liberty (LVT, RVT and the SRAM), the previous database and ``constraints/func.sdc``. Values that several stages or the check share are in ``flow/settings.tcl``, grouped by stage. The floorplan, macro, pin, power and scan decisions are derived in ``doc/floorplan.rst``.
+
+Where the results go
+--------------------
+
+All results are written below ``build/tateyama_emu/``:
+
+======================= =====================================================================
+path                    content
+======================= =====================================================================
+``synth.v``             synthesized netlist, with ``stages/`` for equivalence checking
+``STAGE.odb``           database after each layout stage, for the layout tool
+``STAGE.def``           the same as DEF, for the open tools and the sign-off
+``placed.odb``          the placed design (a copy of ``detail_place.odb``)
+``placed.def``          the placed design as DEF
+``placed.png``          picture of the placed design
+``logs/``               one log for each stage
+``reports/``            placed setup paths, electrical violations and the scan chain order
+======================= =====================================================================
+
+``reports/scan_chains.txt`` lists each chain from its scan input to its scan output, flop by flop. The scan shift simulation reads it. ``FLOW_DIR`` on the make command line moves all of it elsewhere.
+
+The floorplan check
+-------------------
+
+``make check-floorplan`` reads ``placed.def`` and the synthesized netlist and prints one line for each item. It exits with an error if any item fails or cannot be judged. It checks the following:
+
+- The settings ask for 62% starting utilization, an aspect of 1.5, signals up to M7, the mesh on M8 and M9, a third of the M7 tracks and 16 chains.
+- Die and core are 1.5 times as wide as they are tall, and the synthesized cells with scan and the SRAMs fill 62% of the core (within half a point).
+- There are 13 SRAMs, none turned by 90 degrees, inside the core, on their rows, with their pin edges facing a channel at least 10 um wide.
+- No cell and no row lies within the halo of an SRAM.
+- Every port lies on its edge, and ``clk`` and ``rst_n`` lie in the middle third of the south edge.
+- VDD and VSS have straps on M8 and M9, and no signal net is routed yet.
+- At least a third of the M7 tracks lie under the blockage stripes and clear of the supply straps.
+- The 16 chains reach from ``scan_in[i]`` to ``scan_out[i]`` and hold every scan flop. Each chain shifts on one clock, and the constraints time its ports on that clock. Chain lengths within a clock differ by one flop at most. No chain ends on a flop that receives data from the other clock, and ``scan_en`` reaches every scan enable through buffers that drive 64 pins at most.
+
+The placed utilization is printed for information. The check judges no routed wiring yet and stops with an error if it finds any.

@@ -1,0 +1,81 @@
+# Synthesis and layout through placement
+
+FLOW_DIR ?= $(BUILD)/tateyama_emu
+FLOW_LOGS := $(FLOW_DIR)/logs
+FLOW_REPORTS := $(FLOW_DIR)/reports
+RTL_FILES ?= rtl/tateyama_pkg.sv $(filter-out rtl/tateyama_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+LAYOUT_COMMON := flow/open.tcl flow/settings.tcl $(SDC_FILES)
+
+export PLATFORM_DIR
+export FLOW_THREADS := $(TOOL_THREADS)
+export FLOW_REPORTS
+
+.PHONY: FORCE flow synth floorplan place check-floorplan early
+FORCE:
+
+flow: place
+
+# Write a digest of the inputs, touched only when their content changes
+# $(call digest,files,words): make then redoes a stage only for new content.
+define digest
+	@mkdir -p $(dir $@) $(FLOW_LOGS) $(FLOW_REPORTS)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(FLOW_DIR)/synth.digest: FORCE
+	$(call digest,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTHESIZE) $(RTL_FILES) LANES=$(LANES))
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.digest
+	@echo "synthesis: $(words $(RTL_FILES)) files, LANES=$(LANES)"
+	SYNTH_OUT=$(FLOW_DIR) SYNTH_TOP=tateyama_emu SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_SDC=constraints/func.sdc SYNTH_THREADS=$(TOOL_THREADS) \
+	timeout $(STAGE_TIMEOUT) $(SYNTHESIZE) > $(FLOW_LOGS)/synth.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(FLOW_LOGS)/synth.log
+
+# Layout stages, each from the database of the one before
+# $(call layout_stage,stage,input)
+define layout_stage
+$(FLOW_DIR)/$(1).digest: $(2) FORCE
+	$$(call digest,flow/$(1).tcl $(LAYOUT_COMMON) $(2),$$(LAYOUT) $$(PLATFORM_DIR))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).digest
+	@echo "layout: $(1)"
+	FLOW_IN=$(2) FLOW_OUT=$(FLOW_DIR)/$(1) timeout $$(STAGE_TIMEOUT) $$(LAYOUT) flow/$(1).tcl \
+	  > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,$(FLOW_DIR)/synth.v))
+$(eval $(call layout_stage,macros,$(FLOW_DIR)/floorplan.odb))
+$(eval $(call layout_stage,pins,$(FLOW_DIR)/macros.odb))
+$(eval $(call layout_stage,power,$(FLOW_DIR)/pins.odb))
+$(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/power.odb))
+$(eval $(call layout_stage,global_place,$(FLOW_DIR)/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
+$(eval $(call layout_stage,repair,$(FLOW_DIR)/scan_stitch.odb))
+$(eval $(call layout_stage,detail_place,$(FLOW_DIR)/repair.odb))
+
+# Placed design
+$(FLOW_DIR)/placed.def: $(FLOW_DIR)/detail_place.odb
+	cp $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/placed.odb
+	cp $(FLOW_DIR)/detail_place.def $@
+
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) timeout 600 $(PICTURE) flow/picture.tcl \
+	  > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/scan_swap.odb
+place: $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.png
+	@grep -hE "^(Design area|worst slack|tns)" $(FLOW_LOGS)/detail_place.log
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_DIR)/placed.def
+	FLOW_IN=$< CHECK_NETLIST=$(FLOW_DIR)/synth.v timeout 600 $(LAYOUT) flow/check_floorplan.tcl
+
+# Constraints and taps before routing
+early: $(FLOW_DIR)/placed.def
+	signoff run signoff/tateyama_emu.toml --early $<

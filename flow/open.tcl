@@ -1,0 +1,43 @@
+# Libraries, constraints and the previous stage
+
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(FLOW_THREADS)
+source flow/settings.tcl
+
+# Read the technology, cells and SRAM
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeram7_256x256.lef
+
+# Read the slow corner
+foreach vt {L R} {
+  foreach library [list AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+                     OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+                     SEQ_${vt}VT_SS_nldm_220123.lib] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$library
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+
+# Open the previous stage
+switch [file extension $::env(FLOW_IN)] {
+  .odb { read_db $::env(FLOW_IN) }
+  .def { read_def $::env(FLOW_IN) }
+  default {
+    read_verilog $::env(FLOW_IN)
+    link_design tateyama_emu
+  }
+}
+
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+# Bar cells without a scan twin and those that crowd the pins
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
+
+# Keep signals on M7 and below
+# A netlist has no tracks yet, so the floorplan sets the layers itself.
+if {[file extension $::env(FLOW_IN)] in {.odb .def}} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}

@@ -1,0 +1,16 @@
+# Layout picture
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeram7_256x256.lef
+read_def $::env(PICTURE_DEF)
+
+# Draw cells, SRAMs and pins over the M8 and M9 mesh
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {Misc/Instances/Names false}
+save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
