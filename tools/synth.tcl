@@ -5,10 +5,12 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set lef_dir $::env(PLATFORM_DIR)/lef
 set_thread_count $::env(SYNTH_THREADS)
 
-# Read LVT and RVT at SS, then the SRAM
-# The SRAM's Liberty is in ns and pF, so it comes last and the first cell
-# library sets the units (ps and fF).
-foreach vt {L R} {
+# Read LVT at SS, then the SRAM
+# LVT is unrestricted and RVT is slower at the same area, so synthesis maps
+# to LVT alone and placement repair spends the SLVT share. The SRAM's
+# Liberty is in ns and pF, so it comes last and the first cell library sets
+# the units (ps and fF).
+foreach vt {L} {
   read_liberty -dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*} [list \
     $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
@@ -21,7 +23,6 @@ read_liberty $lib_dir/fakeram7_256x256.lib
 # Read wires and cell sizes
 read_lef [list $lef_dir/asap7_tech_1x_201209.lef \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
   $lef_dir/fakeram7_256x256.lef]
 
 # Keep every register of the RTL
