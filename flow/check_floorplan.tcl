@@ -71,6 +71,18 @@ foreach inst [$block getInsts] {
 }
 puts [format "info  placed utilization %.2f%% with taps and repair" [expr {100 * $placed_area / $core_area}]]
 
+# Hold the SLVT share to a quarter of the cells
+set core_cells 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} { continue }
+  incr core_cells
+  if {[string match *_SL [$master getName]]} { incr slvt_count }
+}
+set slvt_share [expr {$core_cells > 0 ? 100.0 * $slvt_count / $core_cells : 100.0}]
+judge [expr {$core_cells > 0 && $slvt_share <= 25.0}] [format "SLVT on %.1f%% of %d cells, at most 25%%" $slvt_share $core_cells]
+
 # Check the SRAMs
 puts "SRAMs"
 set srams [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] { list $inst [[$inst getMaster] getName] }] fakeram7_256x256]

@@ -3,8 +3,15 @@
 source flow/open.tcl
 
 detailed_placement
+
+# Repair what legalization moved
+# SLVT stays barred here, so the share set by the repair stage holds.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_slvt_share
 
 # Report the placed design at the slow corner
 estimate_parasitics -placement

@@ -7,11 +7,11 @@ source flow/settings.tcl
 # Read the technology, cells and SRAM
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 
-# Read the slow corner
-foreach vt {L R} {
+# Read the slow corner, LVT and SLVT
+foreach vt {L SL} {
   foreach library [list AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
                      OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
                      SEQ_${vt}VT_SS_nldm_220123.lib] {
@@ -36,8 +36,27 @@ source $platform/setRC.tcl
 # Bar cells without a scan twin and those that crowd the pins
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
 
+# Hold SLVT back until the last repair step
+# The specification allows SLVT on at most a quarter of the cells, so only
+# the final setup repair may swap to it, on the paths that still fail.
+set slvt_cells {*_ASAP7_75t_SL}
+set_dont_use $slvt_cells
+
 # Keep signals on M7 and below
 # A netlist has no tracks yet, so the floorplan sets the layers itself.
 if {[file extension $::env(FLOW_IN)] in {.odb .def}} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Report the SLVT share of the core cells
+proc report_slvt_share {} {
+  set slvt 0
+  set counted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} { continue }
+    incr counted
+    if {[string match *_SL [$master getName]]} { incr slvt }
+  }
+  puts [format "SLVT share %.1f%% (%d of %d core cells)" [expr {100.0 * $slvt / $counted}] $slvt $counted]
 }

@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Cut the rows around the SRAMs and place taps
 # The rows stop one halo short of each SRAM, which keeps cells off its pins.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Join every supply pin

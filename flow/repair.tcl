@@ -8,6 +8,17 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
+# Swap failing paths to SLVT
+unset_dont_use $slvt_cells
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
+repair_timing -setup -repair_tns 100 -sequence vt_swap
+
+# Give the spare slack back to LVT
+# The swap above moves whole groups of cells at once, which leaves SLVT on
+# paths that meet without it.
+repair_timing -recover_power 100
+
+report_slvt_share
 report_worst_slack -max
 report_tns
 

@@ -208,7 +208,7 @@ proc halve {sinks limit} {
 }
 
 # Take down buffers and inverter pairs that placement put on scan_en
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set scan_enable [$block findNet scan_en]
 set sinks {}
 set queue [list [list $scan_enable 0]]

@@ -96,7 +96,7 @@ static test_case_t cases[] = {
   },
   {
     .name = "quick", .scene = &workload_scene, .frames = 3,
-    .lanes = {2}, .lane_count = 1,
+    .lanes = {1, 2}, .lane_count = 2,
     .writes = {
       {0, REG_FOCAL, 0x00000A00},
       {0, REG_INV_FOCAL, 0x0000CCCD},
@@ -108,7 +108,7 @@ static test_case_t cases[] = {
   },
   {
     .name = "conflict", .scene = &conflict_scene, .frames = 3,
-    .lanes = {2, 3}, .lane_count = 2,
+    .lanes = {1, 2, 3}, .lane_count = 3,
     .writes = {
       {0, REG_FOCAL, 0x00000A00},
       {0, REG_INV_FOCAL, 0x0000CCCD},
@@ -120,7 +120,7 @@ static test_case_t cases[] = {
   },
   {
     .name = "commit", .scene = &workload_scene, .frames = 4,
-    .lanes = {2}, .lane_count = 1,
+    .lanes = {1, 2}, .lane_count = 2,
     .writes = {
       {0, REG_FOCAL, 0x00000A00},
       {0, REG_INV_FOCAL, 0x0000CCCD},
@@ -145,7 +145,7 @@ static test_case_t cases[] = {
   },
   {
     .name = "malformed", .scene = &workload_scene, .frames = 4,
-    .lanes = {2}, .lane_count = 1,
+    .lanes = {1, 2}, .lane_count = 2,
     .writes = {
       {0, REG_FOCAL, 0x00000A00},
       {0, REG_INV_FOCAL, 0x0000CCCD},

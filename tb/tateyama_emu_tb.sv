@@ -29,7 +29,7 @@ module tateyama_emu_tb;
   localparam int RESULT_BEATS = MAP_BEATS + RECORD_BEATS;
 
   // Vector storage
-  localparam string LANES_FOLDER = "lanes2";
+  localparam string LANES_FOLDER = "lanes1";
   localparam int MAX_FRAMES = 8;
   localparam int MAX_PIXEL_BEATS = MAX_FRAMES * FRAME_BEATS;
   localparam int MAX_RESULT_BEATS = MAX_FRAMES * RESULT_BEATS;
@@ -539,11 +539,11 @@ module tateyama_emu_tb;
       6: return 32'h0000CCCD;
       7: return 32'h0077009F;
       8: return 32'h0000003F;
-      9: return 32'h00010828;
-      10: return 32'h00020028;
-      11: return 32'h00030028;
+      9: return 32'h00000829;
+      10: return 32'h00010029;
+      11: return 32'h00020029;
       12: return 32'h00010000;
-      13: return 32'h00000E20;
+      13: return 32'h00000C20;
       14: return 32'h00000800;
       15: return 32'hFFFF0040;
       default: return 32'h0;

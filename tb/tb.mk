@@ -6,7 +6,7 @@ TB_PERIOD_NS ?= 0.709
 TB_MODELS := tb/fakeram7_256x256_model.sv tb/cells/ICGx2_ASAP7_75t_L.sv
 TB_RTL := rtl/tateyama_pkg.sv $(filter-out rtl/tateyama_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_FILES := $(TB_RTL) $(TB_MODELS) tb/tateyama_emu_tb.sv
-TB_BINARY := $(TB_DIR)/lanes2/simulation
+TB_BINARY := $(TB_DIR)/default/simulation
 
 # Runs of the signed-off bench
 TB_RUNS := workload backpressure apb commit malformed conflict reset_core reset_apb reset_both
@@ -26,10 +26,10 @@ TB_FOURSTATE_ARGS := $(TB_ARGS_$(FOURSTATE_TEST))
 .PHONY: bench bench-lanes bench-poppy
 
 $(TB_BINARY): $(TB_FILES)
-	@mkdir -p $(TB_DIR)/lanes2
+	@mkdir -p $(TB_DIR)/default
 	@echo "Building the testbench"
-	$(call SIM_BUILD,$(TB_TOP),$(TB_DIR)/lanes2,$(TB_FILES)) > $(TB_DIR)/lanes2/build.log 2>&1 \
-		|| { tail -n 40 $(TB_DIR)/lanes2/build.log; exit 1; }
+	$(call SIM_BUILD,$(TB_TOP),$(TB_DIR)/default,$(TB_FILES)) > $(TB_DIR)/default/build.log 2>&1 \
+		|| { tail -n 40 $(TB_DIR)/default/build.log; exit 1; }
 
 # Run one bench run and append its verdict to the summary
 define tb_run
@@ -48,7 +48,7 @@ endef
 bench: $(TB_BINARY)
 	@mkdir -p $(TB_DIR)/logs
 	@rm -f $(TB_DIR)/summary.txt
-	$(foreach run,$(TB_RUNS),$(call tb_run,$(run),$(TB_DIR)/lanes2,$(TB_ARGS_$(run))))
+	$(foreach run,$(TB_RUNS),$(call tb_run,$(run),$(TB_DIR)/default,$(TB_ARGS_$(run))))
 	@echo "Bench summary"
 	@cat $(TB_DIR)/summary.txt
 	@! grep -q " FAIL " $(TB_DIR)/summary.txt
@@ -57,7 +57,7 @@ bench: $(TB_BINARY)
 bench-lanes:
 	@mkdir -p $(TB_DIR)/lanes$(LANES) $(TB_DIR)/logs
 	@rm -f $(TB_DIR)/summary.txt
-	sed -e 's/tateyama_emu dut (/tateyama_emu #(.LANES($(LANES))) dut (/' -e 's/"lanes2"/"lanes$(LANES)"/' \
+	sed -e 's/tateyama_emu dut (/tateyama_emu #(.LANES($(LANES))) dut (/' -e 's/"lanes1"/"lanes$(LANES)"/' \
 		tb/tateyama_emu_tb.sv > $(TB_DIR)/lanes$(LANES)/tateyama_emu_tb.sv
 	@grep -q "#(.LANES($(LANES))) dut" $(TB_DIR)/lanes$(LANES)/tateyama_emu_tb.sv
 	@grep -q '"lanes$(LANES)"' $(TB_DIR)/lanes$(LANES)/tateyama_emu_tb.sv
