@@ -17,7 +17,7 @@ include flow/flow.mk
 # Sign-off groups that need only the sources
 .PHONY: signoff-function
 signoff-function:
-	signoff run signoff/tateyama_emu.toml --only lock,design,bench
+	signoff run signoff/tateyama_emu.toml --only lock,design,bench,mutants
 
 # Continuous integration
 .PHONY: ci

@@ -196,12 +196,12 @@ One module a file, in rtl/. The lane units are pure pipelines of fixed depth, wi
 ================== ============================================================= =====================
 module             job                                                           depth (localparam)
 ================== ============================================================= =====================
-``lane_warp``      xn, yn, xx, yy, xy, au, av, bu, bv, uf, vf, sample position   ``WARP_STAGES`` = 4
-``lane_sampler``   current window: gx, gy, ic; previous window: bilinear ip and  ``SAMPLE_STAGES`` = 2
-                   residual R
+``lane_warp``      xn, yn, xx, yy, xy, au, av, bu, bv, uf, vf, sample position   ``WARP_STAGES`` = 6
+``lane_sampler``   current window: gx, gy, ic; previous window: bilinear ip and  ``SAMPLE_STAGES`` = 3
+                   residual R (``GRADIENT_STAGES`` = 1)
 ``lane_terms``     t0 .. t5 and C0 .. C5                                         ``TERMS_STAGES`` = 2
 ``lane_products``  21 + 6 exact products, registered                             ``PRODUCT_STAGES`` = 1
-``depth_update``   a, d, rho', and time-to-contact                               ``DEPTH_STAGES`` = 4,
+``depth_update``   a, d, rho', and time-to-contact                               ``DEPTH_STAGES`` = 3,
                                                                                  ``TTC_STAGES`` = 3
 ``accum_array``    lane sums and the 27 accumulators                             ``SUM_STAGES`` = 1
 ``ldl_solver``     normalization, LDL, substitutions and motion update           sequential
@@ -212,8 +212,13 @@ The engine (``pass_control``, ``frame_store``, ``depth_store`` and ``res_stream`
 Lane pipeline and the depth bound
 ---------------------------------
 
-Cycle 0 is the SRAM edge that reads a depth word, and the current-frame words of the first group that uses it. The word is registered at cycle 1, and the windows that use it enter the warp from cycle 1, one group a cycle. From entry, a window takes ``WARP_STAGES`` cycles to its sample position, three for the previous-frame read (address and conflict check, SRAM edge, byte select), ``SAMPLE_STAGES`` for the bilinear sample and residual, and ``DEPTH_STAGES`` for the correction and clamp. That is 4 + 3 + 2 + 4 = 13 stages, and the merge into the write-back buffer is one more. In the final pass at two lanes, a depth word's eight pairs enter at cycles 1 to 8, so its last pair is merged at cycle 22 and the word is written back at cycle 23, within the 26 cycles allowed. The RTL asserts this bound on every word.
+Cycle 0 is the SRAM edge that reads a depth word, and the current-frame words of the first group that uses it. The word is registered at cycle 1, and the windows that use it enter the warp from cycle 1, one group a cycle. From entry, a window takes ``WARP_STAGES`` (6) cycles to its sample position, three for the previous-frame read (address and conflict check, SRAM edge, byte select), ``SAMPLE_STAGES`` (3) for the bilinear sample and residual, and ``DEPTH_STAGES`` (3) for the correction and clamp. That is 15 stages, and the merge into the write-back buffer is one more. In the final pass at two lanes, a depth word's eight pairs enter at cycles 1 to 8, so its last pair is merged at cycle 24 and the word is written back at cycle 25, within the 26 cycles allowed. Each stage holds at most one multiply, because a registered 16x20 multiply alone takes 650 to 680 ps at SS in LVT. The RTL asserts the bound on every word.
 
-At one lane a word's 16 windows take 16 cycles, so the word is read a second time in the cycle its ninth window enters, and written twice, windows 1 to 8 at cycle 23 and 9 to 16 at cycle 31. The second write takes the first half's values from the buffer. Reads and writes of one depth bank never fall in one cycle, because a word is written 23 cycles after its read, when the read in progress is at most three words later in the bank sequence, and the RTL asserts this too.
+At one lane a word's 16 windows take 16 cycles, so the word is read a second time in the cycle its ninth window enters, and written twice, windows 1 to 8 at cycle 25 and 9 to 16 at cycle 33. The second write takes the first half's values from the buffer. Reads and writes of one depth bank never fall in one cycle, because a word is written 25 cycles after its read, when the read in progress is at most three words later in the bank sequence, and the RTL asserts this too.
 
 Back-pressure never splits a word. In the final pass, ``pass_control`` reads a depth word only when the result FIFO has free places reserved (credits) for all eight beats that its windows produce, and then issues those windows without a break. A stop on ``res_tready`` therefore holds issue between words. The FIFO holds the credit round trip plus one word's beats, so the final pass runs at full rate while ``res_tready`` is high.
+
+Size and lane count
+-------------------
+
+The first synthesis at two lanes gave 152,872 cells: about 41,000 a lane (warp 18,300, terms 8,900, products 6,700, depth update 5,500, sampler 1,400, delays and glue 2,500) and 69,000 shared (solver 15,400, frame store 10,400, result stream 9,700, accumulators 8,400, ingest 7,800, register bank 4,800, depth store 4,400, pass control 800). The plan had estimated 26,500 a lane and 44,000 shared. ``LANES`` is therefore 1, the legal value nearest 85,000 cells, which gives 107,614 cells. A frame then takes 125,497 cycles (89 us) after its last pixel in the workload run, against the 141,000 allowed. At two lanes it takes 66,885 cycles and at three 50,153.

@@ -106,3 +106,8 @@ A commit refused while busy is issued back to back with the accepted one, becaus
 The transfer started in the first ``pclk`` cycle after ``presetn`` rises may see wait states while the reset synchronizer releases. The bench allows up to three.
 
 Neither status counter is run to its wrap, which would need 65,536 frames.
+
+Not checked
+-----------
+
+The ``STATUS`` counters are not run to their wrap, which needs 65,536 frames. The signed-off bench runs at the default ``LANES`` of 1, so the bank-conflict rule between lanes is exercised only by ``make bench-lanes LANES=2`` and ``LANES=3``.
