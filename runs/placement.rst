@@ -35,3 +35,8 @@ Not run: the clock tree, routing, extraction and the sign-off command's timing. 
 
 .. image:: placed_lanes1.png
    :width: 600
+
+Early sign-off on place-lanes1-lvt
+----------------------------------
+
+``signoff run signoff/tateyama_emu.toml --early`` on the placed DEF ended in SIGNOFF PARTIAL: lock, placement (taps), exceptions (3 of 3), constrained (19 of 19) and sdc (21 of 21) passed, with 89,662 timed endpoints and 10 exceptions covering 2,152 endpoints. It notes that ``rst_n`` and ``presetn`` are timed by set_max_delay alone.
