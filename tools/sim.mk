@@ -2,7 +2,7 @@
 
 # Build a two-state binary: $(call SIM_BUILD,top,folder,files)
 SIM_JOBS ?= 2
-SIM_BUILD = verilator --binary --timing -j $(SIM_JOBS) --timescale 1ns/1ps \
+SIM_BUILD = verilator --binary --timing --assert -j $(SIM_JOBS) --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style --top-module $(1) --Mdir $(2) -o simulation $(3)
 
 # Run it from the repository root: $(call SIM_RUN,folder,plusargs)
