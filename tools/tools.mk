@@ -12,7 +12,8 @@ SYNTHESIZE = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # Layout, one Tcl script a stage
 LAYOUT_TOOL := laypnr
-LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(TOOL_THREADS) -exit
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT = env FLOW_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 
 # Pictures and timing in the open tools
 PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
