@@ -1,20 +1,21 @@
 # Synthesis and layout through placement
 
 FLOW_DIR ?= $(BUILD)/tateyama_emu
+PYTHON ?= python3
 FLOW_LOGS := $(FLOW_DIR)/logs
 FLOW_REPORTS := $(FLOW_DIR)/reports
 RTL_FILES ?= rtl/tateyama_pkg.sv $(filter-out rtl/tateyama_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-LAYOUT_COMMON := flow/open.tcl flow/settings.tcl $(SDC_FILES)
+LAYOUT_COMMON := flow/open.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
 
 export PLATFORM_DIR
 export FLOW_THREADS := $(TOOL_THREADS)
 export FLOW_REPORTS
 
-.PHONY: FORCE flow synth floorplan place check-floorplan early
+.PHONY: FORCE flow synth floorplan place clock route final check-floorplan early
 FORCE:
 
-flow: place
+flow: final
 
 # Write a digest of the inputs, touched only when their content changes
 # $(call digest,files,words): make then redoes a stage only for new content.
@@ -57,6 +58,12 @@ $(eval $(call layout_stage,global_place,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
 $(eval $(call layout_stage,repair,$(FLOW_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,detail_place,$(FLOW_DIR)/repair.odb))
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/detail_place.odb))
+$(eval $(call layout_stage,cts_repair,$(FLOW_DIR)/cts.odb))
+$(eval $(call layout_stage,global_route,$(FLOW_DIR)/cts_repair.odb))
+$(eval $(call layout_stage,detail_route,$(FLOW_DIR)/global_route.odb))
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route.odb))
+$(eval $(call layout_stage,final,$(FLOW_DIR)/eco.odb))
 
 # Placed design
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/detail_place.odb
@@ -71,6 +78,23 @@ synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/scan_swap.odb
 place: $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.png
 	@grep -hE "^(Design area|worst slack|tns)" $(FLOW_LOGS)/detail_place.log
+
+clock: $(FLOW_DIR)/cts_repair.odb
+	@grep -hE "^(SRAM clock leads|worst slack|tns)" $(FLOW_LOGS)/cts.log $(FLOW_LOGS)/cts_repair.log
+
+route: $(FLOW_DIR)/eco.odb
+	@grep -hE "^(Routed slack|ECO:|worst slack|tns)" $(FLOW_LOGS)/eco.log
+
+# Final design, merged with the cells' layouts
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
+	timeout 1200 $(PYTHON) flow/merge_gds.py $(FLOW_DIR)/final.def $@ \
+	  > $(FLOW_LOGS)/merge_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/merge_gds.log; exit 1; }
+
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $@) timeout 600 $(PICTURE) flow/picture.tcl \
+	  > $(FLOW_LOGS)/routed_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/routed_picture.log; exit 1; }
+
+final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/placed.def

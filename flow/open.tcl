@@ -4,21 +4,41 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
 source flow/settings.tcl
 
+# Take the layout tool's own settings
+set clock_tree_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+
 # Read the technology, cells and SRAM
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 
-# Read the slow corner, LVT and SLVT
-foreach vt {L SL} {
-  foreach library [list AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-                     OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
-                     SEQ_${vt}VT_SS_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$library
-  }
+# Read the corners, LVT and SLVT
+# Stages up to placement time the slow corner alone. Later stages set
+# timing_corners to {SS FF} first, so that hold is repaired where it binds.
+if {![info exists timing_corners]} {
+  set timing_corners {SS}
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+set corner_option {}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+  if {[llength $timing_corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt {L SL} {
+    foreach library [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+                       OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+                       SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+      read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_$library
+    }
+  }
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeram7_256x256.lib
+}
 
 # Open the previous stage
 switch [file extension $::env(FLOW_IN)] {
@@ -30,8 +50,18 @@ switch [file extension $::env(FLOW_IN)] {
   }
 }
 
-read_sdc constraints/func.sdc
+# Read the constraints
+# After the clock tree, stages set clock_tree_built first, so that the port
+# budgets count from the built clock's mean arrival.
 source $platform/setRC.tcl
+if {[info exists clock_tree_built] && $clock_tree_built} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+read_sdc constraints/func.sdc
+if {[info exists clock_tree_built] && $clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # Bar cells without a scan twin and those that crowd the pins
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}

@@ -24,3 +24,20 @@ set reserved_period 42
 # Scan
 set scan_chains 16
 set pclk_chains {15}
+
+# Clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_fanout 24
+set clock_leaf_span 40
+set clock_skew 25
+set sram_clock_lead 155
+set hold_margin 10
+set sram_gate_cell ICGx5_ASAP7_75t_L
+set sram_trunk_buffer BUFx24_ASAP7_75t_L
+set sram_group_buffer BUFx12f_ASAP7_75t_L
+set sram_group_gap 40
+set register_delay_buffer BUFx6f_ASAP7_75t_L
+
+# Routing
+set routing_adjustment 0.25
