@@ -82,7 +82,7 @@ module frame_store
   logic [1:0][BANKS-1:0]        bank_we;
   logic [1:0][BANKS-1:0][7:0]   bank_addr;
   logic [1:0][BANKS-1:0][255:0] bank_rdata;
-  logic [255:0]                 write_data;
+  logic [1:0][BANKS/2-1:0][255:0] write_data;
 
   logic [BANKS-1:0]             write_hit;
   logic [7:0]                   write_addr;
@@ -282,9 +282,16 @@ module frame_store
     end
   end
 
+  // Hold a copy of the write data at each pair of banks
+  // A pair's banks face each other across one channel. A single copy would
+  // cross the die to eight banks whose clocks arrive early.
   always_ff @(posedge clk) begin
     if (wr_valid) begin
-      write_data <= wr_data;
+      for (int g = 0; g < 2; g++) begin
+        for (int p = 0; p < BANKS / 2; p++) begin
+          write_data[g][p] <= wr_data;
+        end
+      end
     end
   end
 
@@ -296,7 +303,7 @@ module frame_store
         .ce     (bank_ce[g][b]),
         .we     (bank_we[g][b]),
         .addr   (bank_addr[g][b]),
-        .wdata  (write_data),
+        .wdata  (write_data[g][b/2]),
         .rdata  (bank_rdata[g][b])
       );
     end

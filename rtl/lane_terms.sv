@@ -40,9 +40,9 @@ module lane_terms
   logic signed [15:0] s_2;
   logic signed [9:0]  c0_2;
   logic signed [9:0]  c1_2;
-  logic signed [9:0]  c3_2;
-  logic signed [9:0]  c4_2;
-  logic signed [9:0]  c5_2;
+  logic signed [28:0] q3_2;
+  logic signed [28:0] q4_2;
+  logic signed [28:0] q5_2;
   logic [15:0]        rho_2;
   logic [4:0]         shift_2;
 
@@ -117,14 +117,16 @@ module lane_terms
 
   // Round s and narrow the terms that need no second product
   // The sum of two products lies within +-2^24, so s stays within +-2^14
-  // and its narrowing to 16 bits never saturates.
+  // and its narrowing to 16 bits never saturates. Sums of two products are
+  // only rounded to quarters here and shifted in the next stage, which
+  // holds no other logic for them.
   always_ff @(posedge clk) begin
     s_2 <= s_sum[25:10] + 16'(s_sum[9] & ((|s_sum[8:0]) | s_sum[10]));
     c0_2 <= saturate_negated(round_shift(29'(gx_rho_1), shift_1));
     c1_2 <= saturate_negated(round_shift(29'(gy_rho_1), shift_1));
-    c3_2 <= saturate(round_shift(quarter(t3_sum), shift_1));
-    c4_2 <= saturate_negated(round_shift(quarter(t4_sum), shift_1));
-    c5_2 <= saturate(round_shift(quarter(27'(t5_sum)), shift_1));
+    q3_2 <= quarter(t3_sum);
+    q4_2 <= quarter(t4_sum);
+    q5_2 <= quarter(27'(t5_sum));
     rho_2 <= rho_1;
     shift_2 <= shift_1;
   end
@@ -137,9 +139,9 @@ module lane_terms
     t2_up_3 <= s_rho_product[3] & ((|s_rho_product[2:0]) | s_rho_product[4]);
     c0_3 <= c0_2;
     c1_3 <= c1_2;
-    c3_3 <= c3_2;
-    c4_3 <= c4_2;
-    c5_3 <= c5_2;
+    c3_3 <= saturate(round_shift(q3_2, shift_2));
+    c4_3 <= saturate_negated(round_shift(q4_2, shift_2));
+    c5_3 <= saturate(round_shift(q5_2, shift_2));
     shift_3 <= shift_2;
   end
 
