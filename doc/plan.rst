@@ -212,9 +212,9 @@ The engine (``pass_control``, ``frame_store``, ``depth_store`` and ``res_stream`
 Lane pipeline and the depth bound
 ---------------------------------
 
-Cycle 0 is the SRAM edge that reads a depth word, and the current-frame words of the first group that uses it. The word is registered at cycle 1, and the windows that use it enter the warp from cycle 1, one group a cycle. From entry, a window takes ``WARP_STAGES`` (6) cycles to its sample position, four for the previous-frame read (address and conflict register, SRAM edge, raw data register, byte select), ``SAMPLE_STAGES`` (3) for the bilinear sample and residual, and ``DEPTH_STAGES`` (3) for the correction and clamp. That is 16 stages. The word's last pixels go straight into the write data rather than through a merge register, so the write-back costs no further stage. In the final pass at two lanes, a depth word's eight pairs enter at cycles 1 to 8, so its last pair is merged at cycle 24 and the word is written back at cycle 25, within the 26 cycles allowed. Each stage holds at most one multiply, because a registered 16x20 multiply alone takes 650 to 680 ps at SS in LVT. The RTL asserts the bound on every word.
+Cycle 0 is the SRAM edge that reads a depth word, and the current-frame words of the first group that uses it. The word is registered at cycle 1, and the windows that use it enter the warp from cycle 1, one group a cycle. From entry, a window takes ``WARP_STAGES`` (6) cycles to its sample position, four for the previous-frame read (address and conflict register, SRAM edge, raw data register, byte select), ``SAMPLE_STAGES`` (3) for the bilinear sample and residual, and ``DEPTH_STAGES`` (3) for the correction and clamp. That is 16 stages. The depth banks' clocks arrive early, so every bank input comes straight from a register beside the banks. The new inverse depth is therefore merged into a copy of the word at each pair of banks, and the bank writes that copy in the next cycle. In the final pass at two lanes, a depth word's eight pairs enter at cycles 1 to 8, so its last pair has its new inverse depth at cycle 24 and is merged at cycle 25, and the word is written back at cycle 26, the last of the 26 cycles allowed. Each stage holds at most one multiply, because a registered 16x20 multiply alone takes 650 to 680 ps at SS in LVT. The RTL asserts the bound on every word.
 
-At one lane a word's 16 windows take 16 cycles, so the word is read a second time in the cycle its ninth window enters, and written twice, windows 1 to 8 at cycle 25 and 9 to 16 at cycle 33. The second write takes the first half's values from the buffer. Reads and writes of one depth bank never fall in one cycle, because a word is written 25 cycles after its read, when the read in progress is at most three words later in the bank sequence, and the RTL asserts this too.
+At one lane a word's 16 windows take 16 cycles, so the word is read a second time in the cycle its ninth window enters, and written twice, windows 1 to 8 at cycle 26 and 9 to 16 at cycle 34. The second write takes the first half's values from the buffer. Reads and writes of one depth bank never fall in one cycle, because a word is written 26 cycles after its read, when the read in progress is at most three words later in the bank sequence, and the RTL asserts this too.
 
 Back-pressure never splits a word. In the final pass, ``pass_control`` reads a depth word only when the result FIFO has free places reserved (credits) for all eight beats that its windows produce, and then issues those windows without a break. A stop on ``res_tready`` therefore holds issue between words. The FIFO holds the credit round trip plus one word's beats, so the final pass runs at full rate while ``res_tready`` is high.
 

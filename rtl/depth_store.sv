@@ -24,6 +24,7 @@ module depth_store
 );
 
   localparam int BANKS = 5;
+  localparam int COPIES = 3;
   localparam int FINAL_LANES = (LANES >= 2) ? 2 : 1;
   localparam int AGE_WIDTH = 6;
 
@@ -51,21 +52,17 @@ module depth_store
   logic [1:0][255:0]                 slot_data;
   logic [BANKS-1:0]                  read_ce;
   logic [BANKS-1:0][7:0]             read_addr;
-  logic [BANKS-1:0]                  read_ce_q;
-  logic [BANKS-1:0][7:0]             read_addr_q;
   logic [2:0][LANES-1:0][4:0]        select;
 
   logic [3:0]                        merge_pixel;
   logic [6:0]                        write_row;
   logic [3:0]                        write_word;
-  logic [15:0][15:0]                 assembly;
-  logic [15:0][15:0]                 write_data;
+  logic [COPIES-1:0][15:0][15:0]     assembly;
   logic                              merge;
   logic                              word_done;
   logic                              word_next;
   logic                              half_next;
   logic                              write_pending;
-  logic                              write_half;
   logic [2:0]                        write_bank;
   logic [7:0]                        write_addr;
   logic [BANKS-1:0]                  write_ce;
@@ -73,6 +70,12 @@ module depth_store
   // Bank of a word within its row
   function automatic logic [2:0] word_bank(input logic [3:0] word);
     return (word >= 4'd5) ? 3'(word - 4'd5) : word[2:0];
+  endfunction
+
+  // Copy of the word that a bank writes
+  // Banks 0 and 1 and banks 3 and 4 are pairs, and bank 2 stands alone.
+  function automatic int bank_copy(input int bank);
+    return (bank < 2) ? 0 : (bank == 2) ? 1 : 2;
   endfunction
 
   // Hold the level next to the read logic
@@ -137,28 +140,29 @@ module depth_store
     end
   end
 
-  // Register the read inputs next to the banks
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_ce_q <= '0;
-    end else begin
-      read_ce_q <= read_ce;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_addr_q <= read_addr;
-  end
-
-  // Drive the banks
-  // A word is written back within the depth bound of its read, when the
+  // Register every bank input next to the banks
+  // The banks' clocks arrive early, so each bank pin comes straight from a
+  // register. A word is written back 26 cycles after its read, when the
   // reads in progress are at most three words later and so in other banks.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       write_ce[b] = write_pending & (write_bank == 3'(b));
-      bank_ce[b] = read_ce_q[b] | write_ce[b];
-      bank_we[b] = write_ce[b];
-      bank_addr[b] = write_ce[b] ? write_addr : read_addr_q[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_ce <= '0;
+      bank_we <= '0;
+    end else begin
+      bank_ce <= read_ce | write_ce;
+      bank_we <= write_ce;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_addr[b] <= write_ce[b] ? write_addr : read_addr[b];
     end
   end
 
@@ -169,7 +173,7 @@ module depth_store
       .ce     (bank_ce[b]),
       .we     (bank_we[b]),
       .addr   (bank_addr[b]),
-      .wdata  (write_data),
+      .wdata  (assembly[bank_copy(b)]),
       .rdata  (bank_rdata[b])
     );
   end
@@ -226,15 +230,21 @@ module depth_store
   assign word_next = merge & (merge_pixel == 4'(16 - 2 * FINAL_LANES));
   assign half_next = merge & (LANES == 1) & (merge_pixel == 4'd6);
 
-  // Start a one-lane word from its old values, which its first write-back
-  // carries for the second half
+  // Build the word in one copy at each pair of banks
+  // Each copy drives its banks' write data straight, since the pairs lie far
+  // apart and their clocks arrive early. A bank writes a cycle after the
+  // word's last pixels, before the next word's first pixels replace any. A
+  // one-lane word starts from its old values, which its first write-back
+  // carries for the second half.
   always_ff @(posedge clk) begin
     if (merge) begin
-      if (LANES == 1 && merge_pixel == '0) begin
-        assembly <= slot_data[write_word[0]];
-      end
-      for (int k = 0; k < FINAL_LANES; k++) begin
-        assembly[merge_pixel + 4'(k)] <= rho_new[k];
+      for (int c = 0; c < COPIES; c++) begin
+        if (LANES == 1 && merge_pixel == '0) begin
+          assembly[c] <= slot_data[write_word[0]];
+        end
+        for (int k = 0; k < FINAL_LANES; k++) begin
+          assembly[c][merge_pixel + 4'(k)] <= rho_new[k];
+        end
       end
     end
   end
@@ -257,9 +267,8 @@ module depth_store
     end
   end
 
-  // Write the word back in the cycle of its last pixels
-  // The bank is set up a cycle ahead, and the last pixels go from the lanes
-  // straight into the write data, so the word needs no merge cycle.
+  // Set up the write a cycle before the last pixels
+  // Only the bank decode then lies before the bank registers.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pending <= 1'b0;
@@ -269,23 +278,8 @@ module depth_store
   end
 
   always_ff @(posedge clk) begin
-    write_half <= half_next;
     write_bank <= word_bank(write_word);
     write_addr <= {write_row, write_word >= 4'd5};
-  end
-
-  always_comb begin
-    write_data = assembly;
-    if (LANES == 1) begin
-      if (write_half) begin
-        write_data[7] = rho_new[0];
-      end else begin
-        write_data[15] = rho_new[0];
-      end
-    end else begin
-      write_data[14] = rho_new[0];
-      write_data[15] = rho_new[1];
-    end
   end
 
   // Arm the checks after a reset
@@ -302,22 +296,24 @@ module depth_store
   end
 
   // Never read and write one bank in a cycle
+  // A write would take the bank register, and the read would be lost.
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    a_bank_alone: assert property (@(posedge clk) disable iff (rst || !checks_armed) !(read_ce_q[b] && write_ce[b]));
+    a_bank_alone: assert property (@(posedge clk) disable iff (rst || !checks_armed) !(read_ce[b] && write_ce[b]));
   end
 
-  // Take the last pixels of a word in its write cycle
+  // Decode a write only with the word's last pixels
   a_last_pixels: assert property (@(posedge clk) disable iff (rst || !checks_armed) write_pending |-> merge);
 
   // Age of each final-pass read until its write-back
-  // At one lane a word is read and written twice, so each bank keeps the
-  // ages of two reads and a write-back retires the older one.
+  // The ages run from the bank's read edge to its write edge. At one lane a
+  // word is read and written twice, so each bank keeps the ages of two reads
+  // and a write-back retires the older one.
   for (genvar b = 0; b < BANKS; b++) begin : g_bound
     logic [1:0]                read_open;
     logic [1:0][AGE_WIDTH-1:0] read_age;
     logic                      read_event;
 
-    assign read_event = final_pass & read_ce_q[b];
+    assign read_event = final_pass & bank_ce[b] & !bank_we[b];
 
     always_ff @(posedge clk) begin
       if (rst || pass_start) begin
@@ -329,7 +325,7 @@ module depth_store
             read_age[n] <= read_age[n] + 1'b1;
           end
         end
-        if (write_ce[b]) begin
+        if (bank_we[b]) begin
           read_open <= {1'b0, read_open[1]};
           read_age[0] <= read_age[1] + 1'b1;
         end else if (read_event) begin
@@ -345,7 +341,7 @@ module depth_store
     end
 
     a_write_after_read: assert property (@(posedge clk) disable iff (rst || !checks_armed)
-      write_ce[b] |-> read_open[0] && read_age[0] <= AGE_WIDTH'(DEPTH_BOUND));
+      bank_we[b] |-> read_open[0] && read_age[0] <= AGE_WIDTH'(DEPTH_BOUND));
     a_read_bound: assert property (@(posedge clk) disable iff (rst || !checks_armed)
       read_open[0] |-> read_age[0] <= AGE_WIDTH'(DEPTH_BOUND));
     a_read_depth: assert property (@(posedge clk) disable iff (rst || !checks_armed)
