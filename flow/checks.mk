@@ -1,0 +1,186 @@
+# Clock tree, timing and routed layout checks
+
+# Name CHECK_SPEF on the command line to time from that file instead of
+# extracting the routed wires.
+CHECK_DIR ?= $(BUILD)/lchecks
+CHECK_DB ?= $(FLOW_DIR)/final.odb
+TREE_DB ?= $(FLOW_DIR)/cts.odb
+CHECK_TIMEOUT ?= 1800
+CLOCK_CORNERS := SS TT FF
+
+.PHONY: layout-checks check-routed clock-report accumulator-slack check-exceptions layout-checks-bad-input
+
+layout-checks: check-routed clock-report accumulator-slack check-exceptions
+
+$(CHECK_DIR):
+	mkdir -p $@
+
+# Run a check script on a database, keeping its log
+# The layout command may begin with settings of its own, so env runs it.
+# $(call run_check,script,database,log,environment)
+run_check = set -o pipefail; FLOW_IN=$(2) FLOW_THREADS=$(TOOL_THREADS) CHECK_DIR=$(CHECK_DIR) $(4) timeout $(CHECK_TIMEOUT) env $(LAYOUT) $(1) 2>&1 | tee $(CHECK_DIR)/$(3).log
+
+# Layers, supply mesh and M7 reservation of the routed layout
+check-routed: | $(CHECK_DIR)
+	$(call run_check,flow/check_routed.tcl,$(CHECK_DB),check_routed)
+
+# Clock tree at each corner, one session a corner
+# Every corner runs even if one fails, so that the report is complete.
+clock-report: | $(CHECK_DIR)
+	@mkdir -p $(FLOW_REPORTS)
+	@rm -f $(FLOW_REPORTS)/clock_tree.rpt $(CLOCK_CORNERS:%=$(CHECK_DIR)/clock_%.rpt)
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  echo "clock report: $$corner"; \
+	  ( $(call run_check,flow/clock_report.tcl,$(CHECK_DB),clock_$$corner,CHECK_CORNER=$$corner CHECK_REPORT=$(CHECK_DIR)/clock_$$corner.rpt) ) || status=1; \
+	done; \
+	cat $(CLOCK_CORNERS:%=$(CHECK_DIR)/clock_%.rpt) > $(FLOW_REPORTS)/clock_tree.rpt || status=1; \
+	exit $$status
+
+# Setup slack of the accumulator loops at SS
+accumulator-slack: | $(CHECK_DIR)
+	@mkdir -p $(FLOW_REPORTS)
+	@rm -f $(FLOW_REPORTS)/accumulator_slack.rpt
+	$(call run_check,flow/accumulator_slack.tcl,$(CHECK_DB),accumulator_slack,CHECK_REPORT=$(FLOW_REPORTS)/accumulator_slack.rpt)
+
+# Timing exceptions of both modes against the accumulators
+check-exceptions: | $(CHECK_DIR)
+	$(call run_check,flow/check_exceptions.tcl,$(CHECK_DB),check_exceptions)
+
+# Bad routed database
+# A signal wire on M8, a special signal wire on M9, a signal wire through a
+# reserved stripe and a wide supply shape on M7 each break one rule.
+define spoil_routed
+read_db $::env(FLOW_IN)
+source flow/settings.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set m7 [$tech findLayer M7]
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] origin count step
+
+proc add_path {net layer points} {
+  set wire [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  if {$wire eq "NULL"} {
+    $encoder begin [odb::dbWire_create $net]
+  } else {
+    $encoder append $wire
+  }
+  $encoder newPath $layer ROUTED
+  foreach {x y} $points { $encoder addPoint $x $y }
+  $encoder end
+}
+
+set nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} { lappend nets $net }
+}
+
+# Put a signal wire on M8 and a special signal wire on M9
+set x [expr {$origin + 200 * $step}]
+add_path [lindex $nets 0] [$tech findLayer M8] [list $x [expr {20 * $dbu}] [expr {$x + 10 * $dbu}] [expr {20 * $dbu}]]
+set swire [odb::dbSWire_create [lindex $nets 1] ROUTED]
+odb::dbSBox_create $swire [$tech findLayer M9] $x [expr {30 * $dbu}] [expr {$x + 2 * $dbu}] [expr {40 * $dbu}] STRIPE
+
+# Run a signal wire along a track of the fourth reserved stripe
+set x [expr {$origin + (3 * $reserved_period + 5) * $step}]
+add_path [lindex $nets 2] $m7 [list $x [expr {10 * $dbu}] $x [expr {20 * $dbu}]]
+
+# Lay a supply shape across nearly the whole die on M7
+set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+odb::dbSBox_create $swire $m7 [expr {[$die xMin] + 5 * $dbu}] [expr {1 * $dbu}] [expr {[$die xMax] - 5 * $dbu}] [expr {2 * $dbu}] STRIPE
+
+puts "spoiled [[lindex $nets 0] getName], [[lindex $nets 1] getName], [[lindex $nets 2] getName] and VDD"
+write_db $::env(FLOW_OUT)
+endef
+
+# Bad clock tree: every SRAM clock pin moved onto a register's leaf net
+define spoil_clock
+read_db $::env(FLOW_IN)
+set block [ord::get_db_block]
+
+# Find a leaf net of the register tree
+set leaf NULL
+foreach inst [$block getInsts] {
+  if {[string match {u_accum.acc*} [$inst getName]]} {
+    set leaf [[$inst findITerm CLK] getNet]
+    break
+  }
+}
+if {$leaf eq "NULL"} { error "no accumulator register" }
+
+# Move the SRAM clock pins onto it
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  $pin disconnect
+  $pin connect $leaf
+  puts "moved [$inst getName] onto [$leaf getName]"
+}
+write_db $::env(FLOW_OUT)
+endef
+
+# Bad constraints: five exceptions that each touch an accumulator
+define bad_exceptions
+
+# Exceptions on the accumulators
+set_false_path -to [get_cells -regexp {u_accum\.acc\[100\].*}]
+set_multicycle_path 2 -setup -through [get_nets -of_objects [get_pins -of_objects [get_cells -regexp {u_accum\.acc\[200\].*}] -filter "name == D"]]
+set_false_path -setup -from [get_clocks clk] -to [get_clocks clk]
+set_disable_timing [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells -regexp {u_accum\.acc\[300\].*}] -filter "name == D"]] -filter "direction == output"]]
+set_case_analysis 0 [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells -regexp {u_accum\.acc\[400\].*}] -filter "name == D"]] -filter "direction == output"]
+endef
+
+# Bad clock: a period that no accumulator loop meets
+define bad_period
+
+# Tighten the clock
+create_clock -name clk -period 300 [get_ports clk]
+endef
+
+$(CHECK_DIR)/spoil_routed.tcl $(CHECK_DIR)/spoil_clock.tcl: $(CHECK_DIR)/spoil_%.tcl: flow/checks.mk | $(CHECK_DIR)
+	$(file > $@,$(value spoil_$*))
+
+$(CHECK_DIR)/bad_func.sdc: constraints/func.sdc flow/checks.mk | $(CHECK_DIR)
+	$(file > $@,$(file < constraints/func.sdc)$(value bad_exceptions))
+
+$(CHECK_DIR)/bad_period.sdc: constraints/func.sdc flow/checks.mk | $(CHECK_DIR)
+	$(file > $@,$(file < constraints/func.sdc)$(value bad_period))
+
+$(CHECK_DIR)/bad_routed.odb: $(CHECK_DIR)/spoil_routed.tcl FORCE
+	FLOW_IN=$(CHECK_DB) FLOW_OUT=$@ timeout $(CHECK_TIMEOUT) env $(LAYOUT) $< > $(CHECK_DIR)/spoil_routed.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/spoil_routed.log; exit 1; }
+
+$(CHECK_DIR)/bad_clock.odb: $(CHECK_DIR)/spoil_clock.tcl FORCE
+	FLOW_IN=$(TREE_DB) FLOW_OUT=$@ timeout $(CHECK_TIMEOUT) env $(LAYOUT) $< > $(CHECK_DIR)/spoil_clock.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/spoil_clock.log; exit 1; }
+
+# Run a check on a bad input and demand that it finds the faults
+# A check that cannot run, or reports fewer faulty lines than were put in,
+# fails here too.
+# $(call expect_failure,name,script,database,environment,pattern,count)
+define expect_failure
+	@echo "bad input $(1): $(2)"
+	@log=$(CHECK_DIR)/bad_$(1).log; \
+	if FLOW_IN=$(3) FLOW_THREADS=$(TOOL_THREADS) CHECK_DIR=$(CHECK_DIR) $(4) \
+	  timeout $(CHECK_TIMEOUT) env $(LAYOUT) $(2) > $$log 2>&1; then \
+	  echo "FAIL  $(2) passed on bad input $(1)"; exit 1; \
+	fi; \
+	if grep "cannot run" $$log; then echo "FAIL  $(2) did not run on bad input $(1)"; exit 1; fi; \
+	found=$$(grep -cE '$(5)' $$log); \
+	grep -E '$(5)' $$log | head -5; \
+	if [ $$found -lt $(6) ]; then echo "FAIL  $(2) reported $$found of $(6) faults of bad input $(1)"; exit 1; fi; \
+	echo "pass  $(2) failed on bad input $(1) with $$found faults"
+endef
+
+ROUTED_FAULTS := ^FAIL  ([0-9]+ signal nets above|M8 and M9 carry|[0-9]+ of [0-9]+ M7 tracks|[0-9]+ signal shapes on the reserved|[0-9]+ supply shapes on the reserved)
+
+layout-checks-bad-input: $(CHECK_DIR)/bad_routed.odb $(CHECK_DIR)/bad_clock.odb $(CHECK_DIR)/bad_func.sdc $(CHECK_DIR)/bad_period.sdc
+	$(call expect_failure,routed,flow/check_routed.tcl,$(CHECK_DIR)/bad_routed.odb,,$(ROUTED_FAULTS),5)
+	$(call expect_failure,clock,flow/clock_report.tcl,$(CHECK_DIR)/bad_clock.odb,CHECK_CORNER=FF CHECK_REPORT=$(CHECK_DIR)/bad_clock.rpt,^FAIL  u_.*u_macro early by,13)
+	$(call expect_failure,exceptions,flow/check_exceptions.tcl,$(CHECK_DB),CHECK_SDC="$(CHECK_DIR)/bad_func.sdc constraints/shift.sdc",^FAIL  bad_func: ,5)
+	$(call expect_failure,period,flow/accumulator_slack.tcl,$(CHECK_DB),CHECK_SDC=$(CHECK_DIR)/bad_period.sdc CHECK_REPORT=$(CHECK_DIR)/bad_period.rpt,^FAIL  u_accum.g_acc.* slack,27)
+	$(call expect_failure,loops,flow/accumulator_slack.tcl,$(CHECK_DB),CHECK_SDC=$(CHECK_DIR)/bad_func.sdc CHECK_REPORT=$(CHECK_DIR)/bad_loops.rpt,0 loop paths,27)
+	@echo "layout checks fail on every bad input"
