@@ -48,9 +48,10 @@
       "+test=commit +seed=3",
       "+test=malformed +seed=4",
       "+test=conflict +seed=5",
+      "+test=limits +seed=9",
       "+test=reset_core +seed=6",
       "+test=reset_apb +seed=7",
-      "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+1191"
     ]
   },
   "spec": "doc/plan.rst",

@@ -155,6 +155,35 @@ static test_case_t cases[] = {
     .write_count = 4,
     .malformed_frame = 1,
   },
+  {
+    .name = "limits", .scene = &workload_scene, .frames = 6,
+    .lanes = {1, 2}, .lane_count = 2,
+    .writes = {
+      {0, REG_FOCAL, 0x00000A00},
+      {0, REG_INV_FOCAL, 0x0000CCCD},
+      {0, REG_CENTER, 0x0077009F},
+      {0, REG_PASSES, 0x00000000},
+      {1, REG_FOCAL, 0x0000FFFF},
+      {2, REG_FOCAL, 0x00000A00},
+      {2, REG_CENTER, 0x07FF0000},
+      {2, REG_INV_FOCAL, 0x0000FFFF},
+      {3, REG_CENTER, 0x0077009F},
+      {3, REG_INV_FOCAL, 0x0000CCCD},
+      {3, REG_LEVEL0, 0x00004C29},
+      {3, REG_LEVEL1, 0x00014C29},
+      {3, REG_LEVEL2, 0x00024C29},
+      {3, REG_DAMPING, 0x00000000},
+      {4, REG_LEVEL0, 0x00000011},
+      {4, REG_LEVEL1, 0x00010011},
+      {4, REG_LEVEL2, 0x00020011},
+      {4, REG_DAMPING, 0x00000001},
+      {5, REG_LEVEL0, 0x00030010},
+      {5, REG_LEVEL1, 0x00015019},
+      {5, REG_LEVEL2, 0x0004005B},
+    },
+    .write_count = 21,
+    .malformed_frame = -1,
+  },
 };
 
 #define CASE_COUNT ((int)(sizeof cases / sizeof cases[0]))
@@ -755,7 +784,7 @@ static void usage(void)
         "                 [--trace FRAME LEVEL PASS X Y] [--dump] [--saturations]\n"
         "       emu_model replay PATH... [--trace FRAME LEVEL PASS X Y] [--dump]\n"
         "       emu_model selftest\n"
-        "cases: workload quick conflict commit malformed\n"
+        "cases: workload quick conflict commit malformed limits\n"
         "PASS is 0 to 3 for an estimation pass, or final (with LEVEL 0)\n",
         stderr);
   exit(2);

@@ -43,6 +43,13 @@ module tateyama_emu_tb;
   localparam int BUSY_POLLS = 40;
   localparam int DETAIL_LIMIT = 60;
   localparam int MAP_DETAIL_LIMIT = 8;
+  localparam real SLOW_PCLK_PERIOD_NS = 200.0;
+  localparam int MALFORMED_BURST = 3000;
+
+  // Map beats held back at the end of a frame
+  // With these still to leave, the result FIFO has fewer free places than the
+  // five that the frame's record needs.
+  localparam int STALLED_BEATS = 31;
 
   // Expected output of one frame
   localparam int EXPECT_VECTOR = 0;
@@ -62,6 +69,7 @@ module tateyama_emu_tb;
   // Result stall modes
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
 
   // Reset kinds
   localparam int RESET_CORE = 0;
@@ -74,6 +82,7 @@ module tateyama_emu_tb;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
   real clk_period_ns = 0.709;
+  real pclk_period_ns = PCLK_PERIOD_NS;
   real reset_min_ns = 40.0;
 
   // Pixel stream
@@ -301,8 +310,8 @@ module tateyama_emu_tb;
     offset_ps = 1 + int'((32'(seed) * 32'd7919 + 32'd1237) % 32'd9998);
     #(real'(offset_ps) / 1000.0);
     forever begin
-      #(PCLK_PERIOD_NS / 2.0) pclk = 1'b1;
-      #(PCLK_PERIOD_NS / 2.0) pclk = 1'b0;
+      #(pclk_period_ns / 2.0) pclk = 1'b1;
+      #(pclk_period_ns / 2.0) pclk = 1'b0;
     end
   end
 
@@ -443,9 +452,9 @@ module tateyama_emu_tb;
         last_progress <= cycle;
       end
     end
-    if (scan_out !== 16'h0) begin
-      fail("scan_out is not low in functional mode");
-    end
+    // Leave scan_out unchecked
+    // The RTL ties it low, but after layout each bit is the last flop of a
+    // chain and follows that flop in functional mode too.
 
     // Stop a run that makes no progress
     if (bus_transfers != bus_transfers_seen) begin
@@ -463,6 +472,8 @@ module tateyama_emu_tb;
   always @(negedge clk) begin
     if (ready_mode == READY_HIGH) begin
       res_tready <= 1'b1;
+    end else if (ready_mode == READY_LOW) begin
+      res_tready <= 1'b0;
     end else begin
       if (ready_run == 0) begin
         ready_state = !ready_state;
@@ -1046,6 +1057,27 @@ module tateyama_emu_tb;
     wait_results();
   endtask
 
+  // Offer a run of first beats back to back, then a beat with a stray pix_tlast
+  // Each pix_tuser after the first drops the frame it interrupts, and the
+  // pix_tlast on beat 1 drops the last one, so the run counts one malformed
+  // frame a beat.
+  task automatic malformed_burst(input int beats);
+    @(negedge clk);
+    for (int beat = 0; beat < beats; beat++) begin
+      drive_beat({4'b0010, random_next(), random_next()}, 0);
+    end
+    drive_beat({4'b0001, random_next(), random_next()}, 0);
+    pix_tvalid = 1'b0;
+  endtask
+
+  // Stop taking results with the last words of a frame still to come
+  task automatic stall_frame_end(input int beats_left);
+    while (!(expect_queue.size() != 0 && result_beat >= MAP_BEATS - beats_left)) begin
+      @(negedge clk);
+    end
+    ready_mode = READY_LOW;
+  endtask
+
   // Check the status counters and interrupts around malformed frames
   task automatic run_malformed();
     int records;
@@ -1113,6 +1145,59 @@ module tateyama_emu_tb;
     malformed++;
     note("frame cut by pix_tuser mid-line dropped, next frame checked as a first frame");
     wait_results();
+
+    // Drop a beat that carries both pix_tuser and pix_tlast outside a frame
+    @(negedge clk);
+    drive_beat({4'b0011, random_next(), random_next()}, 0);
+    pix_tvalid = 1'b0;
+    malformed++;
+
+    // Hold the end of a first frame's map so that its record waits for FIFO credits
+    fork
+      offer_frame(0, first_expect(committed_rho_init, records));
+      stall_frame_end(STALLED_BEATS);
+    join
+    records++;
+    note($sformatf("res_tready held low from map beat %0d", result_beat));
+
+    // Break a frame with the same beat
+    // The interrupted frame and the frame that the beat starts are both dropped.
+    @(negedge clk);
+    for (int beat = 0; beat < 40; beat++) begin
+      drive_beat(pixel_beats[frame_first_beat[0] + beat], 0);
+    end
+    drive_beat({4'b0011, random_next(), random_next()}, 0);
+    pix_tvalid = 1'b0;
+    malformed += 2;
+    note("beats with pix_tuser and pix_tlast dropped outside and inside a frame");
+
+    // Offer a first frame while the earlier record still waits
+    offer_frame(0, first_expect(committed_rho_init, records));
+    records++;
+    repeat (200) @(negedge clk);
+    check(frames_received == records - 2 && result_beat >= MAP_BEATS - STALLED_BEATS,
+          $sformatf("run premise: the stalled frame was still at map beat %0d when the next frame arrived", result_beat));
+    ready_mode = READY_HIGH;
+    wait_results();
+    note("first frame waited behind the stalled record");
+    wait_register(ADDR_STATUS, {16'(malformed), 16'(records)}, "STATUS after the stalled record");
+
+    // Count malformed frames that arrive faster than the bank takes them
+    malformed_burst(MALFORMED_BURST);
+    malformed += MALFORMED_BURST;
+    wait_register(ADDR_STATUS, {16'(malformed), 16'(records)}, "STATUS after a burst of malformed frames");
+    note($sformatf("%0d malformed frames back to back counted", MALFORMED_BURST));
+
+    // Repeat the burst with a slow bus clock
+    // Each crossing to the bank then spans more than 512 clk cycles, so more
+    // than 512 malformed frames wait for one transfer.
+    pclk_period_ns = SLOW_PCLK_PERIOD_NS;
+    malformed_burst(MALFORMED_BURST);
+    malformed += MALFORMED_BURST;
+    repeat (4000) @(negedge clk);
+    pclk_period_ns = PCLK_PERIOD_NS;
+    wait_register(ADDR_STATUS, {16'(malformed), 16'(records)}, "STATUS after a burst under a slow pclk");
+    note($sformatf("%0d malformed frames counted with pclk at %0.0f ns", MALFORMED_BURST, SLOW_PCLK_PERIOD_NS));
 
     // Check the counters
     wait_register(ADDR_STATUS, {16'(malformed), 16'(records)}, "STATUS at the end");
@@ -1558,6 +1643,7 @@ module tateyama_emu_tb;
     case (test_name)
       "workload": run_workload("workload");
       "conflict": run_workload("conflict");
+      "limits": run_workload("limits");
       "backpressure": run_backpressure();
       "apb": run_apb();
       "commit": run_commit();

@@ -9,16 +9,19 @@ TB_FILES := $(TB_RTL) $(TB_MODELS) tb/tateyama_emu_tb.sv
 TB_BINARY := $(TB_DIR)/default/simulation
 
 # Runs of the signed-off bench
-TB_RUNS := workload backpressure apb commit malformed conflict reset_core reset_apb reset_both
+TB_RUNS := workload backpressure apb commit malformed conflict limits reset_core reset_apb reset_both
 TB_ARGS_workload := +test=workload
 TB_ARGS_backpressure := +test=backpressure +seed=1
 TB_ARGS_apb := +test=apb +seed=2
 TB_ARGS_commit := +test=commit +seed=3
 TB_ARGS_malformed := +test=malformed +seed=4
 TB_ARGS_conflict := +test=conflict +seed=5
+TB_ARGS_limits := +test=limits +seed=9
 TB_ARGS_reset_core := +test=reset_core +seed=6
 TB_ARGS_reset_apb := +test=reset_apb +seed=7
-TB_ARGS_reset_both = +test=reset_both +seed=8 $(call SIM_RANDOM_START,8)
+# Start 1191 leaves the lane clock gate's countdown at zero, so that only the
+# gate's reset term lets the lane's valid bits see their reset.
+TB_ARGS_reset_both = +test=reset_both +seed=8 $(call SIM_RANDOM_START,1191)
 
 FOURSTATE_TEST ?= reset_core
 TB_FOURSTATE_ARGS := $(TB_ARGS_$(FOURSTATE_TEST))
