@@ -17,7 +17,7 @@ target                  what it does
 ``make model-selftest`` checks rne, sat and div on hand-worked values, ties included
 ======================= ==============================================================================
 
-``make vectors`` takes about four seconds. It prints each case as it goes, with the number of beats, the branches the case reaches (windows out of frame, conflicts, four-word windows, failed solves, clamps of the inverse depth, both time-to-contact shifts) and the narrowings that saturated.
+``make vectors`` takes about eight seconds. It prints each case as it goes, with the number of beats, the branches the case reaches (windows out of frame, conflicts, four-word windows, failed solves, clamps of the inverse depth, both time-to-contact shifts) and the narrowings that saturated.
 
 The binary has four commands:
 
@@ -80,19 +80,27 @@ Each case folder ``tests/cases/CASE/lanesN/`` holds ``meta.hex``, ``config.hex``
 case          lanes   frames configuration and purpose
 ============= ======= ====== ==================================================================================
 ``workload``  1, 2, 3 4      reset values, four passes a level
-``quick``     1, 2, 3 3      ``PASSES`` = 0, one pass a level
-``conflict``  2, 3    3      ``PASSES`` = 0, conflict scene
-``commit``    2       4      new sets before frames 0, 2 and 3 (passes, level shifts, damping, depth gain,
+``quick``     1, 2    3      ``PASSES`` = 0, one pass a level
+``conflict``  1, 2, 3 3      ``PASSES`` = 0, conflict scene. A single lane never conflicts, so at one lane the
+                             case drops windows only out of frame
+``commit``    1, 2    4      new sets before frames 0, 2 and 3 (passes, level shifts, damping, depth gain,
                              inverse-depth limits). The set before frame 3 makes the L2 solve fail and forces
                              the inverse depth to 1 to 4, which reaches the short time-to-contact branch and its
                              clamp
-``malformed`` 2       4      frame 1 lacks ``pix_tlast`` on beat 19 of line 5 (lines counted from 0) and is cut
+``malformed`` 1, 2    4      frame 1 lacks ``pix_tlast`` on beat 19 of line 5 (lines counted from 0) and is cut
                              after 7 beats of line 6 by the first beat of frame 2
+``limits``    1, 2    6      ``PASSES`` = 0, a new set before each frame from 1 to 5 that drives the arithmetic
+                             to its limits. Frame 1 sets ``FOCAL`` to 0xFFFF, so the time-to-contact saturates.
+                             Frame 2 sets ``CENTER`` to cx2 = 0 and cy2 = 0x7FF and ``INV_FOCAL`` to 0xFFFF,
+                             so the warp saturates. Frame 3 restores them and uses a normal-matrix shift of 19
+                             at every level with ``DAMPING`` at 0, which gives negative pivots at all three
+                             levels. Frames 4 and 5 change the level shifts again, which gives divider
+                             overflows of both signs and a negative saturation in the back-substitution
 ============= ======= ====== ==================================================================================
 
-When it writes the commit case, the generator runs the case again without each write made before frames 2 and 3. It stops with an error if that frame's results do not change, so a frame run with a stale or mixed set cannot match.
+For each case, the generator also runs the case again without each write made before a frame after frame 0. It stops with an error if that frame's results do not change, so a frame run with a stale or mixed set cannot match. In the limits case each of its 17 later writes changes its frame.
 
-The ten folders take 7.4 MB. Each frame that produces output adds 9,605 result lines and each offered frame 2,400 pixel lines, at 18 bytes a line.
+The 14 folders take about 11.5 MB. Each frame that produces output adds 9,605 result lines and each offered frame 2,400 pixel lines, at 18 bytes a line.
 
 Convergence
 -----------
@@ -129,7 +137,7 @@ Tracing a window
 
 When the testbench reports a mismatch, replay the case folder with a trace of the pixel or window in question::
 
-    build/model/emu_model replay tests/cases/workload/lanes2 --trace 1 0 final 100 50
+    build/model/emu_model replay tests/cases/workload/lanes1 --trace 1 0 final 100 50
     build/model/emu_model run workload --lanes 3 --quiet --trace 2 1 3 40 20
 
 ``FRAME`` is the frame number of the record (frames that produced output, from 0), ``LEVEL`` is 0 to 2, and ``PASS`` counts the passes of that level from 0, or is ``final`` with level 0. In the final pass ``X`` and ``Y`` name the pixel, and in an estimation pass the window at that level. The trace shows the warp values (``tw``, ``rho``, ``dx`` to ``xy``, ``au`` to ``vf``, ``px`` to ``fy``), ``in_frame``, the previous-frame banks and addresses the window needs, ``served``, the current window (``c00`` to ``c11``, ``gx``, ``gy``, ``ic``), the previous sample (``p00`` to ``p11``, ``top``, ``bot``, ``ip``, ``R``), and then ``s``, ``t0`` to ``t5`` and ``C0`` to ``C5`` in an estimation pass, or ``a``, ``d``, ``rho'``, the reciprocal steps (``k``, ``e``, ``m``, ``T``, ``v``) and ``ttc`` in the final pass.

@@ -6,7 +6,7 @@ The block is verified at its ports by one self-checking testbench, ``tateyama_em
 Testbench
 ---------
 
-The core clock period comes from ``+period_ns`` (0.709 ns when it is not given). ``pclk`` runs at 10 ns with a start phase that ``+seed`` sets, so that runs with different seeds meet the clock crossings at different phases. ``+seed`` also seeds the bench's own random numbers, which are drawn the same way in every simulator.
+The core clock period comes from ``+period_ns`` (0.709 ns when it is not given). ``pclk`` runs at 10 ns with a start phase that ``+seed`` sets, so that runs with different seeds meet the clock crossings at different phases. The malformed run slows it to 200 ns for a while, which the interface allows because ``pclk`` may run at any rate up to 100 MHz. ``+seed`` also seeds the bench's own random numbers, which are drawn the same way in every simulator.
 
 Inputs change on the falling edge of their clock, and monitors sample on the rising edge. The pixel driver offers the beats of a frame in order and waits on ``pix_tready``. Before frame N it makes the configuration writes of that frame from config.hex, commits them and polls ``CTRL`` until ``BUSY`` reads 0. The APB master makes one transfer at a time, with an idle cycle between transfers unless a run asks for back-to-back transfers.
 
@@ -17,8 +17,9 @@ The following checks are active in every run:
 * While ``res_tvalid`` is high and ``res_tready`` low, the beat is held unchanged.
 * ``pix_tready`` stays high from the first to the last beat of a well-formed frame.
 * ``res_tuser`` marks the first map beat and ``res_tlast`` the last record beat of every frame, and no result beat comes without an expected frame.
-* ``scan_out`` stays low.
 * A watchdog ends the run when no stream or bus transfer completes for 400,000 core cycles, or after 4,000,000 cycles in all.
+
+The bench does not check ``scan_out``. The RTL ties it low, but after layout each bit follows the last flop of its chain, in functional mode too. When the bench still required it low, the workload on the final netlist failed on that check alone, with no result beat mismatched. The scan chains have their own check (see below).
 
 A frame without a previous frame is checked against computed values, because its results depend only on the committed ``RHO_INIT``. Each map beat then holds ``rho_init`` and a time-to-contact of 0xFFFF for both pixels. The record holds the frame number, flags 0x1, zero motion and divergence, and the mean ``rne(19200 * rho_init * 3495, 26)``. The bench uses this to see which committed set a first frame ran with.
 
@@ -30,7 +31,7 @@ The reference model writes each case into tests/cases/CASE/lanesN/, where N is t
 Runs
 ----
 
-Each run is selected with ``+test=NAME``. All runs use the lanes2 vectors.
+Each run is selected with ``+test=NAME``. The signed-off bench has ten runs. It instantiates the block at its default ``LANES`` of 1 and reads the lanes1 vectors.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +44,7 @@ Each run is selected with ``+test=NAME``. All runs use the lanes2 vectors.
    * - workload
      - ``+test=workload``
      - The workload case with ``res_tready`` held high and no pixel gaps. Every map and record beat is compared, and the run prints ``FIGURE frame_latency_cycles``, the largest count of core cycles from a frame's last pixel handshake to its last record handshake.
-     -
+     - R4
    * - backpressure
      - ``+test=backpressure +seed=1``
      - The quick case with random ``res_tready`` that includes stops of 300 to 3,000 cycles through the final pass, and random gaps in ``pix_tvalid``. The results must not change, and the RTL's depth-bound and bank assertions stay active.
@@ -58,11 +59,15 @@ Each run is selected with ``+test=NAME``. All runs use the lanes2 vectors.
      - R2
    * - malformed
      - ``+test=malformed +seed=4``
-     - Loose beats before the first frame, then the malformed case. Three more malformed frames follow (a missing ``pix_tlast``, an early one, and a frame cut mid-line by ``pix_tuser``), each followed by a first frame. ``STATUS`` counts and ``INT_STATUS`` are checked.
+     - Loose beats before the first frame, then the malformed case. Three more malformed frames follow (a missing ``pix_tlast``, an early one, and a frame cut mid-line by ``pix_tuser``), each followed by a first frame. A beat that carries both ``pix_tuser`` and ``pix_tlast`` is then dropped outside a frame, where it counts one malformed frame, and inside one, where it counts two. Around the second, ``res_tready`` is held low for the last 31 map beats of a first frame, so that its record waits while the dropped frames and another first frame arrive. Last, 3,000 malformed frames arrive back to back, once with ``pclk`` at 10 ns and once at 200 ns. At 200 ns more than 512 of them wait for one crossing into the register bank. ``STATUS`` counts and ``INT_STATUS`` are checked throughout.
      -
    * - conflict
      - ``+test=conflict +seed=5``
-     - The conflict case, whose large motion makes the bank-conflict rule drop windows.
+     - The conflict case, whose large motion sends many windows out of frame. At more than one lane it also makes the bank-conflict rule drop windows.
+     -
+   * - limits
+     - ``+test=limits +seed=9``
+     - The limits case, compared bit for bit over its six frames. Frame 1 sets ``FOCAL`` to 0xFFFF, so that the time-to-contact saturates. Frame 2 moves ``CENTER`` and ``INV_FOCAL`` so that the warp saturates. Frame 3 uses a normal-matrix shift of 19 with ``DAMPING`` at 0, which gives negative pivots at all three levels. Frames 4 and 5 give divider overflows of both signs and a negative saturation in the back-substitution.
      -
    * - reset_core
      - ``+test=reset_core +seed=6``
@@ -73,28 +78,81 @@ Each run is selected with ``+test=NAME``. All runs use the lanes2 vectors.
      - ``presetn`` during an access phase, once while a frame runs its passes and once in a result stream, held for 40 ns. ``apb_pready`` must fall at once. A write started in the first ``pclk`` cycle after the release must complete. All registers, ``STATUS``, the record copies and ``irq`` return to reset values, while the frames in flight finish with results equal to the vectors.
      - R5
    * - reset_both
-     - ``+test=reset_both +seed=8``, with the simulator's random start options
-     - A random start state. ``rst_n`` alone, ``presetn`` alone and both together are asserted for 40 ns at each core cycle of a commit handshake. After each, ``BUSY`` must clear, a new commit must complete, and no interrupt may be raised. After each sweep, a first frame shows the last committed ``RHO_INIT``.
+     - ``+test=reset_both +seed=8``, with the simulator's random start state from seed 1191
+     - A random start state. ``rst_n`` alone, ``presetn`` alone and both together are asserted for 40 ns at each core cycle of a commit handshake. After each, ``BUSY`` must clear, a new commit must complete, and no interrupt may be raised. After each sweep, a first frame shows the last committed ``RHO_INIT``. Start seed 1191 leaves the lane clock gate's countdown at zero, so the lane's valid bits see their reset only through the gate's reset term.
      - R2, R3
 
-The findings are those of the design review. Finding R4 is covered by ``make bench-lanes LANES=1``, and the three-lane part of R1 by ``make bench-lanes LANES=3``. Both run the workload with the RTL's assertions active.
+The findings are those of the design review. Because the bench runs at one lane, the workload run covers finding R4 with the RTL's bank and bound assertions active, and so does every other run that completes a frame. Finding R1 is about two and three lanes. ``make bench-lanes LANES=2`` and ``LANES=3`` run the workload, back-pressure and conflict runs there with the same assertions, so the back-pressure run's random ``res_tready`` stops meet the final pass at two and three lanes.
 
 Make targets
 ------------
 
-``make bench`` builds the bench and runs every run above, with a summary of verdicts and run times. ``make bench-lanes LANES=1`` (or 3) writes a copy of the bench under build/tb/ that sets the parameter on the instance and reads the matching lanesN vectors, and runs the workload with it. ``make bench-poppy`` runs one run four-state (``reset_core`` unless ``FOURSTATE_TEST`` names another). The simulator command lines, including the random start options, are in tools/.
+``make bench`` builds the bench and runs every run above, with a summary of verdicts and run times. ``make bench-lanes LANES=2`` (or 3) writes a copy of the bench under build/tb/ that sets the parameter on the instance and reads the matching lanesN vectors, and runs the workload, back-pressure and conflict runs with it. ``make bench-poppy`` runs one run four-state (``reset_core`` unless ``FOURSTATE_TEST`` names another). The simulator command lines, including the random start options, are in tools/.
 
 Behavioral models stand in for the kit's cells in these runs. ``tb/fakeram7_256x256_model.sv`` reads the old word on an enabled edge, overwrites the whole word on a write, and holds its output while ``ce_in`` is low. ``tb/cells/ICGx2_ASAP7_75t_L.sv`` latches ``ENA`` or ``SE`` while ``CLK`` is low.
+
+Checks beside the bench
+-----------------------
+
+Two checks in checks/ cover what the bench cannot see at the ports in two-state simulation.
+
+``make reset-check`` runs the RTL four-state from an all-X start, with both resets low for 40 ns. After the release, ``pix_tready``, ``res_tvalid``, ``res_tlast``, ``res_tuser``, ``apb_pready``, ``apb_pslverr``, ``irq`` and ``scan_out`` must be known. ``res_tdata`` and ``apb_prdata`` carry data, so their state is only reported.
+
+``make scan-flush`` traces the 16 scan chains of the final netlist. It then shifts a walking 1 and a 0011 pattern through each chain in four-state simulation with the kit's cell models.
+
+``make checks-bad-input`` shows both checks failing on faulty inputs. The scan flush gets a netlist with a cut chain, a scan input swapped between two chains and a flop held out of shift mode. The reset check gets a copy of the RTL in which ``res_stream`` lacks a reset.
 
 Checking the bench
 ------------------
 
-Before the RTL was complete, the bench was run against a behavioral stand-in of the block kept outside the repository. All nine runs passed on it, in both simulators. Seeded faults in the stand-in were then caught by the run named in brackets: a reset synchronizer without an asynchronous clear on either side (reset_core, reset_apb), no ``apb_pslverr`` on unmapped reads (apb), ``REC_*`` reads of the latest copy instead of the snapshot (apb), a W1C write that wins over a status event (apb), a commit handshake left half open by ``rst_n`` (reset_both), a core that runs the first frame after ``rst_n`` on reset values (reset_core), one flipped map bit (workload), a result beat that changes while stalled (backpressure), a one-cycle drop of ``pix_tready`` inside a frame, ``res_tlast`` on the wrong beat, and a result stream that stops (watchdog).
+Before the RTL was complete, the bench was run against a behavioral stand-in of the block kept outside the repository. The nine runs that the bench had then all passed on it, in both simulators. Seeded faults in the stand-in were then caught by the run named in brackets: a reset synchronizer without an asynchronous clear on either side (reset_core, reset_apb), no ``apb_pslverr`` on unmapped reads (apb), ``REC_*`` reads of the latest copy instead of the snapshot (apb), a W1C write that wins over a status event (apb), a commit handshake left half open by ``rst_n`` (reset_both), a core that runs the first frame after ``rst_n`` on reset values (reset_core), one flipped map bit (workload), a result beat that changes while stalled (backpressure), a one-cycle drop of ``pix_tready`` inside a frame, ``res_tlast`` on the wrong beat, and a result stream that stops (watchdog).
+
+Mutants
+-------
+
+The sign-off's mutants check runs the bench against faults seeded in the RTL. In its last run it caught 28 of 30 mutants spread over all modules and 16 of 20 in the control logic, against bars of 85% and 70%. The limits run catches mutant 91 on the negative-pivot path, and the slow-``pclk`` burst in the malformed run catches mutant 93 on bit 9 of ``malformed_pending``.
+
+The design was not changed for the six survivors, and each stands as a known weakness. Mutants 11, 98, 106 and 109 cannot change the ports in legal use. Mutant 112 was not seen to change them, and whether mutant 16 is caught depends on the start state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - mutant
+     - change
+     - why it survives
+   * - 11
+     - rtl/depth_update.sv:223, one bit of ``leading`` inverted
+     - The bit matters only when rho' * c is below 32. There the time-to-contact is 0xFFFE either way when f is at least 1, since f * T is then at least 129, and 0 when f is 0.
+   * - 16
+     - rtl/tateyama_emu.sv:294, ``lane_rst`` inverted in the lane gate's enable
+     - The RTL bench kills it in reset_both from start seed 1191. The mutants check simulates a netlist whose registers are named differently, so the same seed gives other start values there and the mutant survives.
+   * - 98
+     - rtl/accum_array.sv:61, decrement of accumulator 11
+     - Accumulator 11 sums C2 squared, which is never negative, so the decrement is never chosen.
+   * - 106
+     - rtl/ldl_solver.sv:571, ``state == IDLE`` stuck at 1
+     - A start comes only while the solver is idle. ``pass_control`` waits for done, and the two are reset together.
+   * - 109
+     - rtl/pass_control.sv:194, ``level[0]`` stuck at 1 in the branch that ends ingest
+     - ``level`` changes only while idle or ingesting, when nothing reads it. It is set when ingest ends, a cycle before any use.
+   * - 112
+     - rtl/solver_divider.sv:106, ``count == 0`` stuck at 1
+     - The result changes only when an overflowing division's remainder wraps below the divisor, as in 0x7FFFFF00 / 0xC00000. In the scenes, overflowing divisions have pivots below 1,000, where that cannot happen, and a search of 750 random settings with a bit-exact model of the divider found no such case. The overflow path itself is checked by frames 4 and 5 of the limits run.
+
+Coverage
+--------
+
+The sign-off's coverage group measures the RTL under the bench. It reached 99.65% of lines (1706 of 1712) and 99.38% of branches (645 of 649), against a bar of 90%. Before the limits run and the checks added to malformed and reset_both, the figures were 99.13% and 97.07%. These points are not reached:
+
+* depth_store.sv:100, a partial group, which occurs only at ``LANES`` of 2 or more.
+* The default arms at ldl_solver.sv:459 and pass_control.sv:295, which only unused state codes select.
+* solver_divider.sv:116. ``positive_limit`` needs a dividend of at least 2^32, so this is dead logic.
 
 Status
 ------
 
-Against the RTL of this checkpoint, the nine runs take about 4.5 s together in the two-state simulator, and ``reset_core`` and ``reset_both`` also pass four-state. First frames match the computed values, and every protocol, register and reset check passes. The results of frames with a previous frame still differ from the vectors, and from a random start state one of the RTL's own depth-store assertions fires at the first clock edge. tb/pending lists these misses.
+Against the current RTL, all ten runs pass at ``LANES`` = 1 and take about 13 s together in the two-state simulator. The sign-off's bench group passed all 14 of its items.
 
 Open points
 -----------
@@ -105,9 +163,13 @@ A commit refused while busy is issued back to back with the accepted one, becaus
 
 The transfer started in the first ``pclk`` cycle after ``presetn`` rises may see wait states while the reset synchronizer releases. The bench allows up to three.
 
-Neither status counter is run to its wrap, which would need 65,536 frames.
+Known weaknesses
+----------------
 
-Not checked
------------
+The ``STATUS`` counters are not run to their wrap, which needs 65,536 frames.
 
-The ``STATUS`` counters are not run to their wrap, which needs 65,536 frames. The signed-off bench runs at the default ``LANES`` of 1, so the bank-conflict rule between lanes is exercised only by ``make bench-lanes LANES=2`` and ``LANES=3``.
+A single lane never meets a bank conflict, so the signed-off bench never sees the conflict rule drop a window. Only ``make bench-lanes LANES=2`` and ``LANES=3`` exercise it, where the model's workload case drops 707 and 1,298 windows by the rule. These targets are not part of the sign-off's bench.
+
+What reset_both covers depends on its start seed. Seed 1191 was chosen because it leaves ``lane_countdown`` at zero, and renaming that register or its place in the hierarchy changes the start values that the seed gives without any warning. The same effect lets mutant 16 survive in the mutants check.
+
+Apart from mutant 16 in the RTL bench, no run catches the surviving mutants above.

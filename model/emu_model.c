@@ -96,7 +96,7 @@ static test_case_t cases[] = {
   },
   {
     .name = "quick", .scene = &workload_scene, .frames = 3,
-    .lanes = {1, 2}, .lane_count = 2,
+    .lanes = {1, 2, 3}, .lane_count = 3,
     .writes = {
       {0, REG_FOCAL, 0x00000A00},
       {0, REG_INV_FOCAL, 0x0000CCCD},

@@ -56,7 +56,8 @@ bench: $(TB_BINARY)
 	@cat $(TB_DIR)/summary.txt
 	@! grep -q " FAIL " $(TB_DIR)/summary.txt
 
-# Copy the bench with the lane count set, and run the workload at it
+# Copy the bench with the lane count set, and run the workload, back-pressure
+# and conflict runs at it
 bench-lanes:
 	@mkdir -p $(TB_DIR)/lanes$(LANES) $(TB_DIR)/logs
 	@rm -f $(TB_DIR)/summary.txt
@@ -68,6 +69,8 @@ bench-lanes:
 	$(call SIM_BUILD,$(TB_TOP),$(TB_DIR)/lanes$(LANES),$(TB_RTL) $(TB_MODELS) $(TB_DIR)/lanes$(LANES)/tateyama_emu_tb.sv) \
 		> $(TB_DIR)/lanes$(LANES)/build.log 2>&1 || { tail -n 40 $(TB_DIR)/lanes$(LANES)/build.log; exit 1; }
 	$(call tb_run,workload_lanes$(LANES),$(TB_DIR)/lanes$(LANES),+test=workload)
+	$(call tb_run,backpressure_lanes$(LANES),$(TB_DIR)/lanes$(LANES),+test=backpressure +seed=1)
+	$(call tb_run,conflict_lanes$(LANES),$(TB_DIR)/lanes$(LANES),+test=conflict +seed=5)
 	@! grep -q " FAIL " $(TB_DIR)/summary.txt
 
 # Run one run four-state
