@@ -167,8 +167,14 @@ module lane_warp
   logic               rho_av_term_up;
   logic signed [23:0] bu_sum;
   logic signed [23:0] bv_sum;
-  logic signed [19:0] bu;
-  logic signed [19:0] bv;
+  logic               bu_over;
+  logic               bv_over;
+  logic signed [25:0] uf_open;
+  logic signed [25:0] vf_open;
+  logic signed [25:0] uf_high;
+  logic signed [25:0] vf_high;
+  logic signed [25:0] uf_low;
+  logic signed [25:0] vf_low;
   logic signed [25:0] uf_sum;
   logic signed [25:0] vf_sum;
   logic signed [19:0] uf_5;
@@ -407,15 +413,27 @@ module lane_warp
   assign rho_au_term_up = rho_au_up_4 & ~au_high_4 & ~au_low_4;
   assign rho_av_term_up = rho_av_up_4 & ~av_high_4 & ~av_low_4;
 
-  // Sum the rotational flow
+  // Sum the rotational flow and find where it saturates
+  // Three terms of 22 bits stay within 3 * 2^21, so the sums never wrap.
   assign bu_sum = 24'(wx_xy_term) + 24'(wx_xy_term_up) - 24'(wy_xx_term) - 24'(wy_xx_term_up) + 24'(wz_yn_4);
   assign bv_sum = 24'(wx_yy_term) + 24'(wx_yy_term_up) - 24'(wy_xy_term) - 24'(wy_xy_term_up) - 24'(wz_xn_4);
-  assign bu = (bu_sum[23:19] == {5{bu_sum[19]}}) ? bu_sum[19:0] : {bu_sum[23], {19{~bu_sum[23]}}};
-  assign bv = (bv_sum[23:19] == {5{bv_sum[19]}}) ? bv_sum[19:0] : {bv_sum[23], {19{~bv_sum[23]}}};
+  assign bu_over = bu_sum[23:19] != {5{bu_sum[19]}};
+  assign bv_over = bv_sum[23:19] != {5{bv_sum[19]}};
 
-  // Add the translational flow
-  assign uf_sum = 26'(rho_au_term) + 26'(rho_au_term_up) + 26'(bu);
-  assign vf_sum = 26'(rho_av_term) + 26'(rho_av_term_up) + 26'(bv);
+  // Add the translational flow beside it
+  // Where the rotational flow stays within 20 bits, the whole flow is one
+  // sum of seven operands, with one carry chain instead of two in a row.
+  // Where it saturates, the flow is the translational part plus the limit.
+  assign uf_open = 26'(rho_au_term) + 26'(rho_au_term_up) + 26'(wx_xy_term) + 26'(wx_xy_term_up)
+                 - 26'(wy_xx_term) - 26'(wy_xx_term_up) + 26'(wz_yn_4);
+  assign vf_open = 26'(rho_av_term) + 26'(rho_av_term_up) + 26'(wx_yy_term) + 26'(wx_yy_term_up)
+                 - 26'(wy_xy_term) - 26'(wy_xy_term_up) - 26'(wz_xn_4);
+  assign uf_high = 26'(rho_au_term) + 26'(rho_au_term_up) + 26'sd524287;
+  assign vf_high = 26'(rho_av_term) + 26'(rho_av_term_up) + 26'sd524287;
+  assign uf_low = 26'(rho_au_term) + 26'(rho_au_term_up) - 26'sd524288;
+  assign vf_low = 26'(rho_av_term) + 26'(rho_av_term_up) - 26'sd524288;
+  assign uf_sum = !bu_over ? uf_open : bu_sum[23] ? uf_low : uf_high;
+  assign vf_sum = !bv_over ? vf_open : bv_sum[23] ? vf_low : vf_high;
 
   // Saturate and register the flow
   always_ff @(posedge clk) begin
