@@ -9,9 +9,10 @@ set_thread_count $::env(SYNTH_THREADS)
 # LVT is unrestricted and RVT is slower at the same area, so synthesis maps
 # to LVT alone and placement repair spends the SLVT share. The SRAM's
 # Liberty is in ns and pF, so it comes last and the first cell library sets
-# the units (ps and fF).
+# the units (ps and fF). FAx1 is barred because the router sets vias beside
+# its inner V1 cuts closer than the kit's corner rule V1.S.2 allows.
 foreach vt {L} {
-  read_liberty -dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*} [list \
+  read_liberty -dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* FAx1*} [list \
     $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
     $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
