@@ -14,7 +14,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 unset_dont_use $slvt_cells
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
+set_dont_use $barred_cells
 repair_timing -setup -repair_tns 100 -sequence vt_swap
 set_dont_use $slvt_cells
 

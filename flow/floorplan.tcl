@@ -64,6 +64,16 @@ puts [format "  height sqrt(%.1f / %.1f) = %.2f um, snapped to %d rows: %.2f um"
 puts [format "  core %.2f x %.2f um, utilization %.2f%%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
 
+# Hold the frozen outline
+# From the RTL freeze on, the core keeps its frozen rows, and the derivation
+# above is only printed beside it.
+if {[info exists frozen_core_rows]} {
+  set core_height [expr {$frozen_core_rows * 0.27}]
+  set core_width [expr {$frozen_core_rows * 0.405}]
+  puts [format "  frozen core %.2f x %.2f um (%d rows), utilization %.2f%%" $core_width $core_height $frozen_core_rows \
+    [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
+}
+
 # Make the die with margins in the same ratio
 # The margins are 2.16 um (8 rows, 45 M4 tracks) at top and bottom and 3.24 um
 # at the sides, so the die keeps the core's ratio of 1.5.

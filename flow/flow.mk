@@ -91,7 +91,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
 	  > $(FLOW_LOGS)/merge_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/merge_gds.log; exit 1; }
 
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $@) timeout 600 $(PICTURE) flow/picture.tcl \
+	PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $@) timeout 600 $(PICTURE) flow/picture.tcl \
 	  > $(FLOW_LOGS)/routed_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/routed_picture.log; exit 1; }
 
 final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png

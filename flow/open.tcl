@@ -63,8 +63,8 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Bar cells without a scan twin and those that crowd the pins
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
+# Bar the cells that settings.tcl lists
+set_dont_use $barred_cells
 
 # Hold SLVT back until the last repair step
 # The specification allows SLVT on at most a quarter of the cells, so only

@@ -8,8 +8,13 @@ read_lef $platform/lef/fakeram7_256x256.lef
 read_def $::env(PICTURE_DEF)
 
 # Draw cells, SRAMs and pins over the M8 and M9 mesh
+# A routed picture shows the signal layers M2 to M7 instead of the mesh.
+set hidden {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  set hidden {M1 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+}
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Misc/Instances/Names false}

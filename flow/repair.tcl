@@ -2,6 +2,12 @@
 
 source flow/open.tcl
 
+# Buffer the ports
+# Every port that switches gets a buffer of its own, so that the outside
+# driver and load see one known cell. The clocks get their root buffers from
+# the tree, and scan_en its buffer tree from the stitching.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout, then setup
 estimate_parasitics -placement
 repair_design
@@ -10,7 +16,7 @@ repair_timing -setup -repair_tns 100
 
 # Swap failing paths to SLVT
 unset_dont_use $slvt_cells
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
+set_dont_use $barred_cells
 repair_timing -setup -repair_tns 100 -sequence vt_swap
 
 # Give the spare slack back to LVT

@@ -1,8 +1,14 @@
 # Layout settings by stage
 
+# Cells barred from synthesis and repair
+# FAx1's inner V1 cuts draw router vias within the kit's corner spacing
+# (V1.S.2), which the LEF does not state.
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* FAx1*}
+
 # Floorplan
 set core_utilization 0.62
 set core_aspect 1.5
+set frozen_core_rows 892
 
 # Macros
 set macro_halo 2.0
