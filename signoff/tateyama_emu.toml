@@ -33,6 +33,30 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each synchronized in its own domain by reset_sync"
 
+# Clock-domain crossings of the register bank
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_config_crossing.acknowledge", "u_regs.u_config_crossing.source_request",
+        "u_regs.u_event_crossing.acknowledge", "u_regs.u_event_crossing.source_request",
+        "u_regs.u_record_crossing.acknowledge", "u_regs.u_record_crossing.source_request"]
+reason = "four-phase handshakes: request and acknowledge each pass two synchronizer flops in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_reset.rst_n_out", "u_pclk_reset.rst_n_out"]
+reason = "each domain's synchronized reset reaches the other domain only through a ready synchronizer, which holds the handshakes and apb_pready"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.committed", "u_regs.record_held", "u_regs.malformed_held"]
+reason = "held data of the handshakes: stable from the request to the acknowledge, and taken only on the synchronized request"
+
+# APB byte address
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are whole words, so the byte address bits are ignored"
+
 # Scan ports, the clocks and resets, and every port in shift
 [[timing.port]]
 name = "scan_*"
