@@ -65,16 +65,22 @@ pdngen
 # Reserve the M7 stripes by routing blockages
 # Each blockage covers 14 tracks edge to edge, so the tracks beside it stay
 # usable. They are to be removed before the block's abstract is written.
+# The last stripe stops at the die's last track, so the share stays at a
+# third however the track count falls.
 set die [$block getDieArea]
 set half_wire [expr {[$m7 getWidth] / 2}]
+set last_track [expr {$track_origin + ($track_count - 1) * $track_step}]
 set stripes 0
-for {set start $track_origin} {$start + ($reserved_tracks - 1) * $track_step <= [$die xMax]} {incr start [expr {$reserved_period * $track_step}]} {
-  set left [expr {$start - $half_wire}]
-  set right [expr {$start + ($reserved_tracks - 1) * $track_step + $half_wire}]
-  odb::dbObstruction_create $block $m7 $left [$die yMin] $right [$die yMax]
+set reserved 0
+for {set start $track_origin} {$start <= $last_track} {incr start [expr {$reserved_period * $track_step}]} {
+  set end [expr {min($start + ($reserved_tracks - 1) * $track_step, $last_track)}]
+  odb::dbObstruction_create $block $m7 [expr {$start - $half_wire}] [$die yMin] \
+    [expr {min($end + $half_wire, [$die xMax])}] [$die yMax]
   incr stripes
+  incr reserved [expr {($end - $start) / $track_step + 1}]
 }
-puts [format "Reserved %d stripes of %d M7 tracks every %d tracks" $stripes $reserved_tracks $reserved_period]
+puts [format "Reserved %d M7 tracks of %d in %d stripes of up to %d every %d tracks" \
+  $reserved $track_count $stripes $reserved_tracks $reserved_period]
 
 write_db $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def

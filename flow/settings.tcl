@@ -8,7 +8,7 @@ set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* FAx1*}
 # Floorplan
 set core_utilization 0.62
 set core_aspect 1.5
-set frozen_core_rows 892
+set frozen_core_rows 902
 
 # Macros
 set macro_halo 2.0
