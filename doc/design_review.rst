@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and were asked to break it with concrete cases. A second reading of the plan later added cases S1 to S3. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name.
+This table holds the findings of the plan's design review, R1 to R10, and cases S1 to S3 from a second reading of the plan. Each finding is a concrete case that breaks the plan. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - Final pass at two lanes: credits run out after four pairs of a depth word, ``res_tready`` stops, and the word's last pairs enter late, so its write-back misses the 26-cycle bound (224 cycles after a 200-cycle stop) and a read and a write meet on one bank. At three lanes the stream's two pixels a cycle stretched a word to 27 to 30 cycles.
      - serious
      - A depth word is read only when credits for all its beats are reserved, and its windows then issue without a break. The FIFO holds the credit round trip plus one word. The final pass issues at most two windows a cycle at any lane count.
-     - ``backpressure`` with the RTL's bound and bank assertions active, and ``make bench-lanes LANES=3``
+     - ``make bench-lanes LANES=2`` and ``LANES=3``, which run ``backpressure`` (random ``res_tready`` stops), ``conflict`` and ``workload`` at two and three lanes with the RTL's bound and bank assertions active. The signed-off bench runs at one lane, where the case cannot occur.
    * - R2
      - Software commits a set and then writes the next threshold while the core waits up to a frame to copy it. The core copies a mix of old and new values, and a second commit while the request is high signals nothing.
      - serious
@@ -31,7 +31,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - At one lane, with word j of a row in bank x/32, words 2m and 2m+1 shared a bank, and a write at cycle 24 met the next word's second read.
      - moderate
      - Word j lies in bank j mod 5 at address 2y + j div 5, and the second read falls in the cycle the ninth window enters.
-     - ``make bench-lanes LANES=1`` with the bank and bound assertions active
+     - every run of the signed-off bench, which runs at one lane with the bank and bound assertions active
    * - R5
      - ``rst_n`` falls just after an edge, and through a synchronous reset path ``pix_tready`` falls two or three edges later, so a beat is taken in reset and lost. The same held for ``res_tvalid`` and ``apb_pready``.
      - moderate
@@ -40,18 +40,18 @@ The plan was reviewed before any design work by reviewers who had only the requi
    * - R6
      - An early SRAM clock helps the read path, not the SRAM input paths. A 50 ps offset at SS is about 29 ps at FF, below the 50 ps SRAM hold plus 8 ps uncertainty.
      - moderate
-     - The offset is set at FF above hold plus uncertainty (about 60 ps there, 100 ps at SS), the SRAM input and clock-gate enable paths are budgeted for it at SS, and hold buffers cover the rest.
-     - clock-tree stage's SRAM offset table at each corner, and hold slack at FF in the sign-off run (not run yet)
+     - The lead is set at FF above hold plus uncertainty: the SRAM gates hang on a clock branch of their own, and the register tree is delayed until every SRAM leads by at least 155 ps at SS, which gives 91 to 108 ps at FF. Every SRAM input and clock-gate enable comes straight from a register beside its banks, budgeted for the lead at SS. No hold buffer drives an SRAM pin.
+     - ``make clock-report`` (the SRAM lead at SS, TT and FF against 63 ps, and the clock-gate enable slack), and hold slack at FF in the sign-off run (runs/signoff.rst)
    * - R7
      - Sixteen chains of 800 flops cannot hold the roughly 12,000 registers.
      - moderate
      - Sixteen chains with lengths set from the first synthesis, balanced within each clock domain.
-     - ``make check-floorplan`` (chain count and domains) and the scan flush simulation (not run yet)
+     - ``make check-floorplan`` (chain count, lengths and domains) and ``make scan-flush`` on the final netlist
    * - R8
      - The result outputs were timed from an ideal clock at the pin and found 75 ps short.
      - not a fault
      - The sign-off counts port budgets from the mean clock arrival at the registers, so insertion delay cancels. The port registers stay on the balanced tree next to their pins.
-     - sign-off ``sdc``, ``clocks`` and ``slack`` on the routed layout (not run yet)
+     - sign-off ``sdc``, ``clocks`` and ``slack`` on the routed layout (runs/signoff.rst)
    * - R9
      - The unit estimates add to 97k cells, not 94k.
      - minor
@@ -66,7 +66,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - At power-up a lane's valid flops hold ones while ``pass_control`` holds a state that closes the lane's clock gate. The valid flops reset synchronously and never see an edge, and the stale valids later move on as extra sums or beats.
      - serious
      - Each lane's clock gate is forced open while that lane's reset is asserted. The minimum reset length counts those edges.
-     - ``reset_both`` from a random start state
+     - ``reset_both`` from random start 1191, which leaves the lane gate's countdown at zero so only the gate's reset term clears the lane
    * - S2
      - Software reads three motion words of frame N, frame N+1's record then arrives, and the other words come from N+1.
      - moderate

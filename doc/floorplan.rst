@@ -14,21 +14,21 @@ The outline is a rectangle 1.5 times as wide as it is tall, in which the synthes
 4. The core height is the square root of A / 1.5. It is rounded to 2k rows of 0.27 um, and the width is 15k sites of 0.054 um, so that the core is exactly 1.5 times as wide as it is tall.
 5. The die adds 2.16 um at the top and bottom and 3.24 um at the sides. The die keeps the core's ratio, and 2.16 um is a whole number of rows and of M4 tracks.
 
-For the first synthesis of the full RTL at ``LANES`` = 2 (152,872 cells, 25,041 registers) the stage printed:
+The outline is frozen with the RTL (``frozen_core_rows`` in ``flow/settings.tcl``). For the frozen RTL at ``LANES`` = 1 (121,737 cells, 21,991 registers) the stage printed:
 
 ======================================== ===========================================
 quantity                                 value
 ======================================== ===========================================
-standard cells                           21,283.3 um2
-growth of the scan flops                 1,825.2 um2
+standard cells                           17,225.7 um2
+growth of the scan flops                 1,602.9 um2
 SRAMs                                    36,309.0 um2
-core needed, (sum) / 0.62                95,834.7 um2
-core height, sqrt(95,834.7 / 1.5)        252.76 um, rounded to 936 rows: 252.72 um
-core                                     379.08 x 252.72 um, at 62.02%
-die                                      385.56 x 257.04 um
+core needed, (sum) / 0.62                88,931.5 um2
+core height, sqrt(88,931.5 / 1.5)        243.49 um, rounded to 902 rows: 243.54 um
+core                                     365.31 x 243.54 um, at 61.97%
+die                                      371.79 x 247.86 um
 ======================================== ===========================================
 
-This is larger than the 342 x 228 um first estimated, because the synthesized cells take 21,000 um2 rather than 12,000. The outline is frozen at RTL freeze from the synthesis of that day.
+The die is 371.79 um wide and 247.86 um tall. The first synthesis at two lanes (152,872 cells) had asked for a core of 379.08 x 252.72 um. One lane is the legal value nearest the planned 85,000 cells.
 
 Rounding k moves the utilization by 0.2 points at most.
 
@@ -44,7 +44,7 @@ north                    frame group 0 banks 0 and 1, banks 2 and 3, depth banks
 south                    frame group 1 banks 0 and 1, banks 2 and 3, depth banks 3 and 4
 ======================== ======================================================================
 
-The frame banks take the west part of both rows, above and below the samplers, with group 1 directly under group 0. The depth banks take the east part, above and below the warp and depth update. Depth bank 2 stands alone at the north-east corner with its channel to the west, which leaves the south-east corner free for the result stream. The rows end at the east core edge. A row holds 7 x 33.25 + 2 x 4 = 240.75 um of SRAMs and gaps and four channels (three in the south row, whose last pair stands under the north row's). The channels take what the core width leaves beyond a 40 um west strip for ingest and the APB bank, at least 15 um and at most 30 um each. For the core above that is (379.08 - 240.75 - 40) / 4 = 24.58 um, rounded down to 24.57 um on the site grid, and the west strip is 40.05 um wide. The middle band between the rows is 84.7 um tall. The channels hold the first sampler and write-buffer stages, next to the SRAM pins, and room for the hold buffers of the SRAM inputs.
+The frame banks take the west part of both rows, above and below the samplers, with group 1 directly under group 0. The depth banks take the east part, above and below the warp and depth update. Depth bank 2 stands alone at the north-east corner with its channel to the west, which leaves the south-east corner free for the result stream. The rows end at the east core edge. A row holds 7 x 33.25 + 2 x 4 = 240.75 um of SRAMs and gaps and four channels (three in the south row, whose last pair stands under the north row's). The channels take what the core width leaves beyond a 40 um west strip for ingest and the APB bank, at least 15 um and at most 30 um each. For the frozen core that is (365.31 - 240.75 - 40) / 4 = 21.14 um, rounded down to 21.11 um on the site grid, and the west strip is 40.10 um wide. The middle band between the rows is about 75.5 um tall. The channels hold the first sampler and write-buffer stages, next to the SRAM pins, and room for the hold buffers of the SRAM inputs.
 
 The rows are cut 2 um around each SRAM, so no cell lies within 2 um of one. Each SRAM is snapped to the M4 pitch so that its pins lie on tracks.
 
@@ -86,14 +86,14 @@ Each SRAM's M4 supply pins run across it every 0.384 um. M5 straps of 0.12 um at
 M7 reservation
 --------------
 
-A third of the M7 tracks stay free of the block's wires for the top's routes. The power stage lays routing blockages on M7 over the full height of the die, each 14 tracks wide (0.9 um) and repeated every 42 tracks (2.688 um), so the free tracks are spread evenly over the block. A blockage covers its tracks from wire edge to wire edge, so the tracks beside it stay usable. On the outline above 2,016 of the 6,024 M7 tracks (33.5%) stay free. The M7 supply straps stand in the middle of the 28 tracks between two blockages, VDD every eighth period and VSS four periods later, so no supply wire crosses a reserved stripe. The blockages are to be removed before the block's abstract is written, so that the top sees the stripes as free tracks.
+A third of the M7 tracks stay free of the block's wires for the top's routes. The power stage lays routing blockages on M7 over the full height of the die, each 14 tracks wide (0.9 um) and repeated every 42 tracks (2.688 um), so the free tracks are spread evenly over the block. A blockage covers its tracks from wire edge to wire edge, so the tracks beside it stay usable. On the frozen outline 1,945 of the 5,809 M7 tracks (33.5%) stay free, in 139 stripes. The last stripe stops at the die's last track, so the share holds at any width. On the routed layout 3,109 tracks (53.5%) carry none of the block's wires. The M7 supply straps stand in the middle of the 28 tracks between two blockages, VDD every eighth period and VSS four periods later, so no supply wire crosses a reserved stripe. The blockages are to be removed before the block's abstract is written, so that the top sees the stripes as free tracks.
 
 Scan
 ----
 
 After the floorplan every ``DFFHQNx<n>`` is replaced by ``SDFHx<n>`` of the same drive. SDFH has only a QN output, like DFFHQN, and holds QN = !D while SE is low, so the function is unchanged. The two flops of each ``reset_sync`` have an asynchronous clear, have no scan twin, and stay out of the chains.
 
-After global placement the flops are stitched into 16 chains. Chains 0 to 14 hold the clk flops and chain 15 the pclk flops, as the constraints time their ports. Within a clock the flops are ordered along 10 um vertical strips, up one strip and down the next, and the order is cut into chains of equal length. The clk chains are matched west to east with their scan inputs on the south edge, and each chain starts at the end nearer its scan input. A flop whose D input is reached from the other clock (a synchronizer's first stage, or a register of held data) never ends a chain. SDFH has only QN, so the shifted data inverts at every flop. At the first synthesis of the full RTL the 15 clk chains hold about 1,600 flops each and the pclk chain 1,038, so a full shift takes about 1,600 cycles.
+After global placement the flops are stitched into 16 chains. Chains 0 to 14 hold the clk flops and chain 15 the pclk flops, as the constraints time their ports. Within a clock the flops are ordered along 10 um vertical strips, up one strip and down the next, and the order is cut into chains of equal length. The clk chains are matched west to east with their scan inputs on the south edge, and each chain starts at the end nearer its scan input. A flop whose D input is reached from the other clock (a synchronizer's first stage, or a register of held data) never ends a chain. SDFH has only QN, so the shifted data inverts at every flop. On the frozen RTL the 15 clk chains hold 1,395 or 1,396 flops each and the pclk chain 1,055, so a full shift takes 1,396 cycles. ``make scan-flush`` shifts a pattern through each chain of the final netlist.
 
 ``scan_en`` gets a buffer tree by location: each buffer drives at most 32 enable pins of a cluster that is halved along its longer side, and the clusters' buffers form the next levels up to the port.
 
@@ -102,6 +102,8 @@ Clock targets
 
 The port registers stay on the balanced tree, within 30 ps of the mean arrival, and sit near their pins, because the port budgets count from the mean clock arrival.
 
-The SRAM clock pins are to arrive early, so that the about 3,500 SRAM input pins (50 ps hold at every corner, 55 ps with the 10% derate) meet hold by skew rather than by buffers. The offset is built from buffer delay, which at FF is about 0.6 of its SS value. At FF it must exceed the SRAM hold plus the 8 ps hold uncertainty, 55 + 8 = 63 ps, so the clock tree stage aims at an offset of about 100 ps at SS, which gives about 60 ps at FF. Hold buffers make up what the offset does not cover at FF.
+The SRAM clock pins arrive early, so that the 3,471 SRAM input pins (50 ps hold at every corner) meet hold by skew rather than by buffers. At FF the lead must exceed the SRAM hold plus the 8 ps hold uncertainty, and the clock report holds it to 1.1 x 50 + 8 = 63 ps there. The lead is built from buffer and wire delay, which at FF is about 0.45 of its SS value on these paths, so the clock tree stage aims at a lead of at least 155 ps at SS.
 
-The offset helps the SRAM read path, which gains 100 ps at SS. The SRAM address, data and enable paths and the enables of the SRAM clock gates pay for it, so they are budgeted at 709 - 100 = 609 ps less uncertainty at SS. Each SRAM's clock comes from its own clock gate in ``sram_256x256``, so the offset is taken by hanging the 13 gates on an early branch of the tree, in the SRAM channels, and not by moving any register.
+Each SRAM's clock comes from its own clock gate in ``sram_256x256``, upsized to ``ICGx5`` because an SRAM clock pin loads it with 25 fF. The gates leave the register tree before it is built. Once it is, the clock port drives a branch of its own: a root buffer, a trunk buffer for each SRAM row and a buffer for each pair of gates, three levels against the register tree's nine. Buffers are then put in ahead of the register tree's root, one at a time, until every SRAM leads the mean register arrival by the target. The registers share these buffers, so they add no skew between registers, and the ports follow them because their budgets count from the mean.
+
+The lead helps the SRAM read path. The SRAM address, data and enable pins and the enables of the SRAM clock gates pay for it, so every one of them is driven by a register beside its banks: the bank controls and the write data of both stores are registered per bank or per bank pair.

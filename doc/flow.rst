@@ -1,7 +1,7 @@
 Tateyama-EMU layout flow
 ========================
 
-The flow takes the RTL through synthesis to a placed layout with scan. Each stage is one Tcl script in ``flow/`` that opens the database of the stage before it, does its work with plain layout commands and saves a new database and a DEF. Make drives the stages from the repository root. The tools that run each step, and their versions, are listed in ``tools/README.rst``.
+The flow takes the RTL through synthesis, placement with scan, the clock tree and routing to a filled layout and its GDS. Each stage is one Tcl script in ``flow/`` that opens the database of the stage before it, does its work with plain layout commands and saves a new database and a DEF. Make drives the stages from the repository root. The tools that run each step, and their versions, are listed in ``tools/README.rst``.
 
 Running the flow
 ----------------
@@ -12,11 +12,19 @@ target                      what it does
 ``make synth``              synthesizes the RTL at the slow corner to ``synth.v``
 ``make floorplan``          runs the stages up to and including the scan flop swap
 ``make place``              runs all stages to ``placed.odb`` and ``placed.def``, and draws ``placed.png``
+``make clock``              runs the stages to the repaired clock tree
+``make route``              runs the stages to the routed and repaired layout
+``make final``              fills the layout, writes ``final.def``, ``final.v`` and ``final.gds``, and draws ``routed.png``
 ``make check-floorplan``    holds the placed design and the flow settings to the floorplan and scan targets
 ``make early``              runs the early sign-off (constraints and taps) on ``placed.def``
+``make layout-checks``      checks the routed layers, the M7 share, the clock tree at each corner, the accumulator slack and the exceptions
+``make scan-flush``         shifts a pattern through every chain of ``final.v`` in simulation
+``make reset-check``        checks in four-state simulation that no control output is unknown after reset
+``make equiv``              proves ``final.v`` equal to the RTL
+``make signoff``            runs the whole sign-off and every own check on the final layout
 =========================== =========================================================================
 
-Each stage is redone only when the content of one of its inputs changes: its script, ``flow/open.tcl``, ``flow/settings.tcl``, the constraints, the previous database and the tool command. A digest of these is kept beside the database, so touching a file without changing it redoes nothing. You can set ``LANES`` (default 2) and ``TOOL_THREADS`` (default 8) on the make command line. A stage that runs longer than ``STAGE_TIMEOUT`` seconds (default 3,600) fails.
+Each stage is redone only when the content of one of its inputs changes: its script, ``flow/open.tcl``, ``flow/settings.tcl``, the constraints, the previous database and the tool command. A digest of these is kept beside the database, so touching a file without changing it redoes nothing. You can set ``LANES`` (default 1) and ``TOOL_THREADS`` (default 8) on the make command line. A stage that runs longer than ``STAGE_TIMEOUT`` seconds (default 3,600) fails.
 
 Stages
 ------
@@ -24,7 +32,7 @@ Stages
 ================== ================================================================================
 stage              work
 ================== ================================================================================
-synthesis          slow corner, LVT and RVT cells, every RTL register kept under its own name
+synthesis          slow corner, LVT cells, every RTL register kept under its own name
 ``floorplan``      outline from the synthesized area, rows and routing tracks
 ``macros``         the 13 SRAMs in a north and a south row, by query on their names
 ``pins``           ports on their edges, by query on their names
@@ -32,11 +40,23 @@ synthesis          slow corner, LVT and RVT cells, every RTL register kept under
 ``scan_swap``      every ``DFFHQNx<n>`` replaced by ``SDFHx<n>``, scan enables joined to ``scan_en``
 ``global_place``   timing- and routability-driven global placement
 ``scan_stitch``    16 scan chains stitched by location, and a buffer tree for ``scan_en``
-``repair``         ``repair_design`` and ``repair_timing`` for setup at the slow corner
+``repair``         ``repair_design`` and ``repair_timing`` for setup at the slow corner, then SLVT on
+                   the paths that still fail, and spare slack given back
 ``detail_place``   legal placement, written as ``placed.odb`` and ``placed.def``
+``cts``            clock trees of ``clk`` and ``pclk``, the SRAM clock branch and the delay that
+                   makes the SRAMs lead
+``cts_repair``     the constraints read again with the tree built, setup repair at SS and hold
+                   repair at FF, with the scan shift paths timed
+``global_route``   global route on M2 to M7, repair on the routed estimate, incremental route
+``detail_route``   detailed route and the antenna check
+``eco``            extraction of the routed wires, and repair with rerouting of the changed nets
+                   where setup or hold misses
+``final``          fillers and decaps, the router's DRC check, ``final.def`` and ``final.v``
 ================== ================================================================================
 
-Every layout stage sources ``flow/open.tcl``, which reads the technology and cell LEF, the slow corner's Liberty (LVT, RVT and the SRAM), the previous database and ``constraints/func.sdc``. Values that several stages or the check share are in ``flow/settings.tcl``, grouped by stage. The floorplan, macro, pin, power and scan decisions are derived in ``doc/floorplan.rst``.
+Every stage after ``cts`` reads the slow and the fast corner, sets ``clock_tree_built`` before it reads the constraints, and so counts the port budgets from the built clock's mean arrival. The constraints hold ``scan_en`` low in the functional mode. These stages lift that case analysis, so that the paths from one scan flop to the next are repaired for hold as the shift mode needs. Settings that only the layout tool understands, such as the clock tree's skew bound, are in ``tools/layout_hooks.tcl``, which ``flow/open.tcl`` sources when ``FLOW_HOOKS`` names it.
+
+Every layout stage sources ``flow/open.tcl``, which reads the technology and cell LEF, the Liberty of its corners (LVT, SLVT and the SRAM), the previous database and ``constraints/func.sdc``. Values that several stages or the check share are in ``flow/settings.tcl``, grouped by stage. The floorplan, macro, pin, power and scan decisions are derived in ``doc/floorplan.rst``.
 
 Where the results go
 --------------------
@@ -52,8 +72,13 @@ path                    content
 ``placed.odb``          the placed design (a copy of ``detail_place.odb``)
 ``placed.def``          the placed design as DEF
 ``placed.png``          picture of the placed design
+``final.def``           the filled, routed design for the sign-off
+``final.v``             its netlist, without taps, fillers and decaps
+``final.gds``           the routed design merged with the cells' layouts (``flow/merge_gds.py``)
+``routed.png``          picture of the routed design, layers M2 to M7
 ``logs/``               one log for each stage
-``reports/``            placed setup paths, electrical violations and the scan chain order
+``reports/``            worst paths of each stage, congestion, router DRC, clock tree and
+                        accumulator tables, and the scan chain order
 ======================= =====================================================================
 
 ``reports/scan_chains.txt`` lists each chain from its scan input to its scan output, flop by flop. The scan shift simulation reads it. ``FLOW_DIR`` on the make command line moves all of it elsewhere.

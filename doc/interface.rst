@@ -23,7 +23,7 @@ res_tvalid     out   1      clk   beat valid
 res_tready     in    1      clk   beat taken when high together with ``res_tvalid``
 res_tlast      out   1      clk   last beat of a frame (last record beat)
 res_tuser      out   1      clk   first beat of a frame (first map beat)
-pclk           in    1            APB clock, 100 MHz, asynchronous to ``clk``
+pclk           in    1            APB clock, up to 100 MHz, asynchronous to ``clk``
 presetn        in    1            APB reset, active low, asynchronous assertion
 apb_paddr      in    12     pclk  byte address, bits 1:0 ignored
 apb_psel       in    1      pclk  select

@@ -199,10 +199,10 @@ module             job                                                          
 ``lane_warp``      xn, yn, xx, yy, xy, au, av, bu, bv, uf, vf, sample position   ``WARP_STAGES`` = 6
 ``lane_sampler``   current window: gx, gy, ic; previous window: bilinear ip and  ``SAMPLE_STAGES`` = 3
                    residual R (``GRADIENT_STAGES`` = 1)
-``lane_terms``     t0 .. t5 and C0 .. C5                                         ``TERMS_STAGES`` = 2
+``lane_terms``     t0 .. t5 and C0 .. C5                                         ``TERMS_STAGES`` = 4
 ``lane_products``  21 + 6 exact products, registered                             ``PRODUCT_STAGES`` = 1
 ``depth_update``   a, d, rho', and time-to-contact                               ``DEPTH_STAGES`` = 3,
-                                                                                 ``TTC_STAGES`` = 3
+                                                                                 ``TTC_STAGES`` = 4
 ``accum_array``    lane sums and the 27 accumulators                             ``SUM_STAGES`` = 1
 ``ldl_solver``     normalization, LDL, substitutions and motion update           sequential
 ================== ============================================================= =====================
@@ -222,3 +222,27 @@ Size and lane count
 -------------------
 
 The first synthesis at two lanes gave 152,872 cells: about 41,000 a lane (warp 18,300, terms 8,900, products 6,700, depth update 5,500, sampler 1,400, delays and glue 2,500) and 69,000 shared (solver 15,400, frame store 10,400, result stream 9,700, accumulators 8,400, ingest 7,800, register bank 4,800, depth store 4,400, pass control 800). The plan had estimated 26,500 a lane and 44,000 shared. ``LANES`` is therefore 1, the legal value nearest 85,000 cells, which gives 107,614 cells. A frame then takes 125,497 cycles (89 us) after its last pixel in the workload run, against the 141,000 allowed. At two lanes it takes 66,885 cycles and at three 50,153.
+
+The RTL changes that the layout called for (write data copies at each frame bank pair, registered depth bank inputs, the terms' shift a stage later, the warp flow in one carry chain) and the barring of ``FAx1``, whose inner vias draw V1 corner-spacing faults from the router, bring the count at one lane to 121,737 cells and 21,991 registers.
+
+Frozen outline
+--------------
+
+The outline is held fixed from the RTL freeze on. It is derived from the synthesis of the frozen RTL at ``LANES`` = 1, as the floorplan stage prints it:
+
+1. The synthesized cells take 17,225.7 um2, and swapping each ``DFFHQNx<n>`` for its scan twin ``SDFHx<n>`` adds 1,602.9 um2.
+2. The 13 SRAMs take 13 x 33.25 x 84 = 36,309.0 um2.
+3. At 62% starting utilization the core needs (17,225.7 + 1,602.9 + 36,309.0) / 0.62 = 88,931.5 um2.
+4. A core 1.5 times as wide as it is tall is sqrt(88,931.5 / 1.5) = 243.49 um tall. Rounded to 902 rows of 0.27 um it is 243.54 um tall and 365.31 um wide, at 61.97%.
+5. The die adds 2.16 um at the top and bottom and 3.24 um at the sides.
+
+======================= ==================
+quantity                value
+======================= ==================
+core                    365.31 x 243.54 um
+die                     371.79 x 247.86 um
+aspect                  1.5
+starting utilization    61.97%
+======================= ==================
+
+The floorplan page (Tateyama-EMU floorplan and clocking, sections Outline and Macro rows) places the SRAM rows, channels and pins on this outline. A later RTL change needs a reason from a report, a review or a failing test, and leaves the outline as it is.
