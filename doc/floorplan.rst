@@ -102,7 +102,7 @@ Clock targets
 
 The port registers stay on the balanced tree, within 30 ps of the mean arrival, and sit near their pins, because the port budgets count from the mean clock arrival.
 
-The SRAM clock pins arrive early, so that the 3,471 SRAM input pins (50 ps hold at every corner) meet hold by skew rather than by buffers. At FF the lead must exceed the SRAM hold plus the 8 ps hold uncertainty, and the clock report holds it to 1.1 x 50 + 8 = 63 ps there. The lead is built from buffer and wire delay, which at FF is about 0.45 of its SS value on these paths, so the clock tree stage aims at a lead of at least 155 ps at SS.
+The SRAM clock pins arrive early, so that the 3,471 SRAM input pins (50 ps hold at every corner) meet hold by skew rather than by buffers. At FF the lead must exceed the SRAM hold plus the 8 ps hold uncertainty, and the clock report holds it to 1.1 x 50 + 8 = 63 ps there. The lead is built from buffer and wire delay, which at FF is about half its SS value on these paths (81 to 98 ps at FF against 160 to 177 ps at SS on the final layout), so the clock tree stage aims at a lead of at least 155 ps at SS.
 
 Each SRAM's clock comes from its own clock gate in ``sram_256x256``, upsized to ``ICGx5`` because an SRAM clock pin loads it with 25 fF. The gates leave the register tree before it is built. Once it is, the clock port drives a branch of its own: a root buffer, a trunk buffer for each SRAM row and a buffer for each pair of gates, three levels against the register tree's nine. Buffers are then put in ahead of the register tree's root, one at a time, until every SRAM leads the mean register arrival by the target. The registers share these buffers, so they add no skew between registers, and the ports follow them because their budgets count from the mean.
 

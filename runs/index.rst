@@ -1,13 +1,19 @@
 Runs
 ====
 
-Each row is one layout run of the full-size design, named by its commit. Timing is the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the 10% SRAM derate and 21 ps setup uncertainty, from the layout tool's placement estimate. No run has reached the clock tree or routing yet, so hold, overflow and DRC are not measured.
+Each row is one layout run of the full-size design. Timing is the layout tool's own: the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV, the 10% SRAM derate and the specification's uncertainty, from the placement estimate up to the clock tree, the global routes at ``global_route`` and extracted wires after routing. The sign-off's own figures are in ``signoff.rst``. Overflow counts the gcell edges over the router's adjusted capacity, every one of which still had free tracks.
 
-=================== ======= ============= ======== ========== ==== ======== ===== ============ ===========
-run                 LANES   stage         WNS (ps) TNS (ns)   hold overflow DRC   cells        utilization
-=================== ======= ============= ======== ========== ==== ======== ===== ============ ===========
-place-lanes2-rvt    2       detail place  -203     -246       --   --       --    152,872      63.7%
-place-lanes1-lvt    1       detail place  +6       0          --   --       --    107,614      64%
-=================== ======= ============= ======== ========== ==== ======== ===== ============ ===========
+=================== ======= ============= ======== ========== ====== ======== ===== ============ =========== ========
+run                 LANES   stage         WNS (ps) TNS (ns)   hold   overflow DRC   cells        utilization commit
+=================== ======= ============= ======== ========== ====== ======== ===== ============ =========== ========
+place-lanes2-rvt    2       detail place  -203     -246       --     --       --    152,872      63.7%       --
+place-lanes1-lvt    1       detail place  +6       0          --     --       --    107,614      64%         faf689a
+cts-dev             1       clock tree    -76.9    -3.42      --     --       --    107,614      64%         82fa7dc
+r1                  1       routed, ECO   -12.4    -0.40      +12.8  42       0     110,527      64%         63788d5
+flow3               1       routed, ECO   +0.2     0          +13.8  59       0     112,260      66%         b7d4682
+f2                  1       routed, ECO   -15.9    -0.69      +12.8  --       0     112,260      65%         b7d4682
+f4                  1       routed, ECO   -20.7    -0.48      +13.2  --       0     110,389      65%         b7d4682
+final               1       routed, fill  +6.0     0          +8.5   102      0     121,737      65%         56964b1
+=================== ======= ============= ======== ========== ====== ======== ===== ============ =========== ========
 
-The record of each run that decided something is in ``placement.rst``.
+Cells are the synthesized count. cts-dev, r1, f2 and f4 ran working-tree changes on top of the commit named: the new clock-tree stages (cts-dev), the frame write copies (r1), a buffer on every port (f2) and copies of the warp's saturation flags (f4), which ``clock_and_route.rst`` describes. The records of the runs that decided something are in ``placement.rst``, ``clock_and_route.rst`` and ``signoff.rst``.
