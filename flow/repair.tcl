@@ -8,6 +8,19 @@ source flow/open.tcl
 # the tree, and scan_en its buffer tree from the stitching.
 buffer_ports -inputs -outputs
 
+# Hold the port buffers
+# Later repair steps may otherwise rebuild a port's first gates without them.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # Repair slew, load and fanout, then setup
 estimate_parasitics -placement
 repair_design
