@@ -52,4 +52,4 @@ The port buffer that ``buffer_ports`` gave ``apb_pwrite`` was taken out again by
 Port buffers held (f7, the commit after 9c376ca)
 -------------------------------------------------
 
-The repair stage now sets every port buffer dont_touch right after ``buffer_ports``. On the layout rebuilt with that change, a run of the two affected groups on a scratch copy of the configuration (``--only electrical,slack``, 12 minutes) gave ``PASS electrical 13 of 13 items passed`` and ``PASS slack 42 of 42 items passed``, with setup +9.0 ps and hold +8.3 ps. The whole sign-off has not been repeated on this layout.
+The repair stage now sets every port buffer dont_touch right after ``buffer_ports``. On the layout rebuilt with that change, a run of the two affected groups on a scratch copy of the configuration (``--only electrical,slack``, 12 minutes) gave ``PASS electrical 13 of 13 items passed`` and ``PASS slack 42 of 42 items passed``, with setup +9.0 ps and hold +8.3 ps. ``make final`` at 12d1e64 rebuilt the same DEF, and ``make own-checks`` passed on it. The whole sign-off has not been repeated on this layout.
