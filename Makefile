@@ -25,15 +25,16 @@ signoff-function:
 
 # Own checks on the final layout and netlist
 .PHONY: own-checks
-own-checks: check-floorplan layout-checks scan-flush reset-check equiv
+own-checks: check-floorplan layout-checks check-views scan-flush reset-check equiv
 
 # Whole sign-off: every group in both modes, then the own checks
 # Make goes on past a failed check, so that every check is run and reported.
+# The views come first, since sign-off compares the committed ones with them.
 .PHONY: signoff signoff-run
-signoff-run: final
+signoff-run: final views
 	signoff run signoff/tateyama_emu.toml
 
-signoff: final
+signoff: final views
 	$(MAKE) -k signoff-run own-checks
 
 # Continuous integration
@@ -46,5 +47,6 @@ ci: vectors-check
 	$(MAKE) final
 	$(MAKE) layout-checks
 	$(MAKE) equiv
-	signoff run signoff/tateyama_emu.toml --only constrained,sdc,exceptions,placement,macros,grid,routing,antenna,slack \
+	$(MAKE) check-views
+	signoff run signoff/tateyama_emu.toml --only constrained,sdc,exceptions,placement,macros,grid,routing,antenna,slack,rebuilt \
 	  --out $(BUILD)/signoff/layout

@@ -21,6 +21,8 @@ target                      what it does
 ``make scan-flush``         shifts a pattern through every chain of ``final.v`` in simulation
 ``make reset-check``        checks in four-state simulation that no control output is unknown after reset
 ``make equiv``              proves ``final.v`` equal to the RTL
+``make views``              writes the hand-off views of the final layout to ``build/views/``
+``make check-views``        holds the views to the final layout and to each other
 ``make signoff``            runs the whole sign-off and every own check on the final layout
 =========================== =========================================================================
 
@@ -98,3 +100,31 @@ The floorplan check
 - The 16 chains reach from ``scan_in[i]`` to ``scan_out[i]`` and hold every scan flop. Each chain shifts on one clock, and the constraints time its ports on that clock. Chain lengths within a clock differ by one flop at most. No chain ends on a flop that receives data from the other clock, and ``scan_en`` reaches every scan enable through buffers that drive 64 pins at most.
 
 The placed utilization is printed for information. The check judges no routed wiring yet and stops with an error if it finds any.
+
+Hand-off views
+--------------
+
+``make views`` writes what chip integration takes from the block, below ``build/views/``, from ``final.odb`` by ``flow/views.tcl``:
+
+=========================== =====================================================================
+file                        content
+=========================== =====================================================================
+``tateyama_emu.gds``        the merged GDS (a copy of ``final.gds``)
+``tateyama_emu.v``          the final netlist (a copy of ``final.v``)
+``tateyama_emu.lef``        LEF abstract: the die, the signal pins on M4 and M5 at the edges,
+                            VDD and VSS as pins on the M9 straps, M1 to M6, M8 and M9 blocked over
+                            the die, and M7 blocked only over the block's own metal
+``tateyama_emu.spef``       parasitics of the routed wires, from the extraction rules' one model
+``tateyama_emu_func.sdc``   the func mode's constraints as the final layout was timed
+``tateyama_emu_shift.sdc``  the same for the shift mode
+``tateyama_emu_ss.lib``     timing model of the func mode at SS, with the routed parasitics
+``tateyama_emu_ff.lib``     the same at FF
+=========================== =====================================================================
+
+Each view comes from a session of its own. A timing model loads only its own corner's libraries: with both loaded, the fast model could take the slow corner's clock-to-output and hide hold misses at the top level. The models are written without the input driving cell that the block's constraints set, because its delay would enter every arc from an input, and the top level times its own driver. The writer leaves out path exceptions with ``-through`` or ``-to`` (the crossings' bounds), so the models may be tighter than the block's own timing there. The Liberty area is the die's.
+
+The abstract leaves the reserved M7 stripes open. The block's router kept to a third of the M7 tracks under blockage stripes, which the abstract drops, and its M7 obstructions follow the block's own M7 metal, merged across gaps too narrow for another wire. ``make check-views`` counts 3,087 of 5,809 M7 tracks (53.1%) clear of the abstract's obstructions with the layer's spacing on both sides (final layout of 12d1e64).
+
+The abstract and the two models are committed in ``views/``, and the sign-off's ``rebuilt`` group compares them with the ones just built: a layout change that is not carried into the committed views fails it.
+
+``make check-views`` (``flow/check_views.py``) holds the views to the layout and to each other: the LEF's size is the die, its pins are the netlist's ports with their directions, at the die's edge, with the supplies on M9; at least a third of the M7 tracks are open; each model has every port, setup and hold checks and an arc on every output; the FF model runs at the higher supply and is faster on every clock-to-output arc; the SDCs set each mode's periods, and the SPEF names the design. ``make check-views-bad-input`` gives it an FF model copied from the SS one and an abstract without the ``irq`` pin and with M7 blocked over the die, and requires the four failures.

@@ -103,3 +103,53 @@ check-floorplan: $(FLOW_DIR)/placed.def
 # Constraints and taps before routing
 early: $(FLOW_DIR)/placed.def
 	signoff run signoff/tateyama_emu.toml --early $<
+
+# Hand-off views: LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC by
+# mode and GDS. Each timing model comes from a session of its own.
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_KINDS := abstract shift SS FF
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/tateyama_emu,.lef .spef _func.sdc _shift.sdc _ss.lib _ff.lib .v .gds)
+
+$(VIEWS_DIR)/%.done: $(FLOW_DIR)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	VIEW_KIND=$* VIEW_OUT=$(VIEWS_DIR)/tateyama_emu FLOW_IN=$< timeout $(STAGE_TIMEOUT) $(LAYOUT) flow/views.tcl \
+	  > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+	touch $@
+
+$(VIEWS_DIR)/tateyama_emu.v: $(FLOW_DIR)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/final.v $@
+
+$(VIEWS_DIR)/tateyama_emu.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+.PHONY: views
+views: $(VIEW_KINDS:%=$(VIEWS_DIR)/%.done) $(VIEWS_DIR)/tateyama_emu.v $(VIEWS_DIR)/tateyama_emu.gds
+	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file missing or empty"; exit 1; }; done
+	@echo "views: $(notdir $(VIEW_FILES))"
+
+# Hold the views to the final layout and to each other
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+.PHONY: check-views check-views-bad-input
+check-views: views
+	set -o pipefail; $(PYTHON) flow/check_views.py $(VIEWS_DIR) $(FLOW_DIR)/final.def $(TECH_LEF) | tee $(FLOW_LOGS)/check_views.log
+
+# Bad views: the FF model is a copy of the SS model, the LEF has lost the irq
+# pin and blocks the whole of M7. Four items must fail.
+BAD_VIEWS := $(BUILD)/views_bad
+check-views-bad-input: views
+	rm -rf $(BAD_VIEWS) && mkdir -p $(BAD_VIEWS)
+	for file in $(VIEW_FILES); do ln -s $(abspath $$file) $(BAD_VIEWS)/; done
+	rm $(BAD_VIEWS)/tateyama_emu_ff.lib $(BAD_VIEWS)/tateyama_emu.lef
+	cp $(VIEWS_DIR)/tateyama_emu_ss.lib $(BAD_VIEWS)/tateyama_emu_ff.lib
+	sed '/^  PIN irq$$/,/^  END irq$$/d' $(VIEWS_DIR)/tateyama_emu.lef \
+	  | awk '/^  OBS/ { obs = 1 } obs && /^    LAYER M7 ;/ { print; print "     RECT  0 0 371.79 247.86 ;"; skip = 1; next } \
+	         skip && /^     RECT/ { next } { skip = 0; print }' > $(BAD_VIEWS)/tateyama_emu.lef
+	@log=$(BAD_VIEWS)/check.log; \
+	if $(PYTHON) flow/check_views.py $(BAD_VIEWS) $(FLOW_DIR)/final.def $(TECH_LEF) > $$log 2>&1; then \
+	  cat $$log; echo "FAIL  the views check passed on bad views"; exit 1; fi; \
+	if grep "cannot run" $$log; then echo "FAIL  the views check did not run on bad views"; exit 1; fi; \
+	grep "^FAIL" $$log; found=$$(grep -c "^FAIL" $$log); \
+	if [ $$found -lt 4 ]; then echo "FAIL  the views check found $$found of 4 faults"; exit 1; fi; \
+	echo "pass  the views check failed on bad views with $$found faults"
