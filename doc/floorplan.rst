@@ -86,7 +86,7 @@ Each SRAM's M4 supply pins run across it every 0.384 um. M5 straps of 0.12 um at
 M7 reservation
 --------------
 
-A third of the M7 tracks stay free of the block's wires for the top's routes. The power stage lays routing blockages on M7 over the full height of the die, each 14 tracks wide (0.9 um) and repeated every 42 tracks (2.688 um), so the free tracks are spread evenly over the block. A blockage covers its tracks from wire edge to wire edge, so the tracks beside it stay usable. On the frozen outline 1,945 of the 5,809 M7 tracks (33.5%) stay free, in 139 stripes. The last stripe stops at the die's last track, so the share holds at any width. On the routed layout 3,109 tracks (53.5%) carry none of the block's wires. The M7 supply straps stand in the middle of the 28 tracks between two blockages, VDD every eighth period and VSS four periods later, so no supply wire crosses a reserved stripe. The blockages are to be removed before the block's abstract is written, so that the top sees the stripes as free tracks.
+A third of the M7 tracks stay free of the block's wires for the top's routes. The power stage lays routing blockages on M7 over the full height of the die, each 14 tracks wide (0.9 um) and repeated every 42 tracks (2.688 um), so the free tracks are spread evenly over the block. A blockage covers its tracks from wire edge to wire edge, so the tracks beside it stay usable. On the frozen outline 1,945 of the 5,809 M7 tracks (33.5%) stay free, in 139 stripes. The last stripe stops at the die's last track, so the share holds at any width. On the routed layout 3,109 tracks (53.5%) carry none of the block's wires. The M7 supply straps stand in the middle of the 28 tracks between two blockages, VDD every eighth period and VSS four periods later, so no supply wire crosses a reserved stripe. The views stage drops the blockages before it writes the block's abstract, so that the top sees the stripes as free tracks (doc/flow.rst, section Hand-off views).
 
 Scan
 ----

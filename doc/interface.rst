@@ -140,3 +140,14 @@ Crossings
 ---------
 
 Configuration, records and events cross between the clocks as held data under a four-phase request and acknowledge handshake, each signal through two synchronizer flops. The committed set and the record stay unchanged while their request is high. Each domain's reset state crosses to the other through its own synchronizer, and a reset on either side returns both halves of every handshake to idle.
+
+Integration notes
+-----------------
+
+The hand-off views are built by ``make views`` and described in doc/flow.rst (section Hand-off views). For the top level:
+
+- The block is a hard macro of 371.79 x 247.86 um, to be placed unrotated. Signal pins are on M4 and M5 at the die's edges. VDD and VSS are pins on the block's M9 straps, which the top's grid joins from above; M8 and M9 are otherwise the block's own.
+- M1 to M6 are blocked over the whole block. On M7 the abstract blocks only the block's own metal: the top may route over the block on the free M7 tracks, a third of them or more, in vertical stripes every 2.688 um.
+- The timing models are of the func mode at SS and FF. They include the block's clock tree (``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk`` and ``pclk``), so the top balances its own tree against them. They leave out the block's bounded crossing paths, and so can be tighter there than the block's own timing.
+- ``apb_prdata`` and ``apb_pslverr`` depend combinationally on the APB address, ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and, for ``apb_pslverr``, ``apb_pwdata``, within the ``pclk`` cycle of the access phase; the models carry these arcs.
+- The SRAM views are typical-only, so every figure through an SRAM is an estimate (the sign-off derates them by 10%).
