@@ -40,7 +40,7 @@ This table holds the findings of the plan's design review, R1 to R10, and cases 
    * - R6
      - An early SRAM clock helps the read path, not the SRAM input paths. A 50 ps offset at SS is about 29 ps at FF, below the 50 ps SRAM hold plus 8 ps uncertainty.
      - moderate
-     - The lead is set at FF above hold plus uncertainty: the SRAM gates hang on a clock branch of their own, and the register tree is delayed until every SRAM leads by at least 155 ps at SS, which gives 81 to 98 ps at FF on the final layout. Every SRAM input and clock-gate enable comes straight from a register beside its banks, budgeted for the lead at SS. No hold buffer drives an SRAM pin.
+     - The lead is set at FF above hold plus uncertainty: the SRAM gates hang on a clock branch of their own, and the register tree is delayed until every SRAM leads by at least 155 ps at SS, which gives 70.6 to 88.1 ps at FF on the signed-off layout (signoff-4). Every SRAM input and clock-gate enable comes straight from a register beside its banks, budgeted for the lead at SS. No hold buffer drives an SRAM pin.
      - ``make clock-report`` (the SRAM lead at SS, TT and FF against 63 ps, and the clock-gate enable slack), and hold slack at FF in the sign-off run (runs/signoff.rst)
    * - R7
      - Sixteen chains of 800 flops cannot hold the roughly 12,000 registers.

@@ -86,7 +86,7 @@ Each SRAM's M4 supply pins run across it every 0.384 um. M5 straps of 0.12 um at
 M7 reservation
 --------------
 
-A third of the M7 tracks stay free of the block's wires for the top's routes. The power stage lays routing blockages on M7 over the full height of the die, each 14 tracks wide (0.9 um) and repeated every 42 tracks (2.688 um), so the free tracks are spread evenly over the block. A blockage covers its tracks from wire edge to wire edge, so the tracks beside it stay usable. On the frozen outline 1,945 of the 5,809 M7 tracks (33.5%) stay free, in 139 stripes. The last stripe stops at the die's last track, so the share holds at any width. On the routed layout 3,109 tracks (53.5%) carry none of the block's wires. The M7 supply straps stand in the middle of the 28 tracks between two blockages, VDD every eighth period and VSS four periods later, so no supply wire crosses a reserved stripe. The views stage drops the blockages before it writes the block's abstract, so that the top sees the stripes as free tracks (doc/flow.rst, section Hand-off views).
+A third of the M7 tracks stay free of the block's wires for the top's routes. The power stage lays routing blockages on M7 over the full height of the die, each 14 tracks wide (0.9 um) and repeated every 42 tracks (2.688 um), so the free tracks are spread evenly over the block. A blockage covers its tracks from wire edge to wire edge, so the tracks beside it stay usable. On the frozen outline 1,945 of the 5,809 M7 tracks (33.5%) stay free, in 139 stripes. The last stripe stops at the die's last track, so the share holds at any width. On the signed-off layout (signoff-4) 3,128 tracks (53.8%) carry none of the block's wires. The M7 supply straps stand in the middle of the 28 tracks between two blockages, VDD every eighth period and VSS four periods later, so no supply wire crosses a reserved stripe. The views stage drops the blockages before it writes the block's abstract, so that the top sees the stripes as free tracks (doc/flow.rst, section Hand-off views).
 
 Scan
 ----
@@ -102,7 +102,7 @@ Clock targets
 
 The port registers stay on the balanced tree, within 30 ps of the mean arrival, and sit near their pins, because the port budgets count from the mean clock arrival.
 
-The SRAM clock pins arrive early, so that the 3,471 SRAM input pins (50 ps hold at every corner) meet hold by skew rather than by buffers. At FF the lead must exceed the SRAM hold plus the 8 ps hold uncertainty, and the clock report holds it to 1.1 x 50 + 8 = 63 ps there. The lead is built from buffer and wire delay, which at FF is about half its SS value on these paths (81 to 98 ps at FF against 160 to 177 ps at SS on the final layout), so the clock tree stage aims at a lead of at least 155 ps at SS.
+The SRAM clock pins arrive early, so that the 3,471 SRAM input pins (50 ps hold at every corner) meet hold by skew rather than by buffers. At FF the lead must exceed the SRAM hold plus the 8 ps hold uncertainty, and the clock report holds it to 1.1 x 50 + 8 = 63 ps there. The lead is built from buffer and wire delay, which at FF is about half its SS value on these paths so the clock tree stage aims at a lead of at least 155 ps at SS on its own estimate. The signed-off layout (signoff-4) has 70.6 to 88.1 ps at FF against 148.2 to 166.3 ps at SS, after routing.
 
 Each SRAM's clock comes from its own clock gate in ``sram_256x256``, upsized to ``ICGx5`` because an SRAM clock pin loads it with 25 fF. The gates leave the register tree before it is built. Once it is, the clock port drives a branch of its own: a root buffer, a trunk buffer for each SRAM row and a buffer for each pair of gates, three levels against the register tree's nine. Buffers are then put in ahead of the register tree's root, one at a time, until every SRAM leads the mean register arrival by the target. The registers share these buffers, so they add no skew between registers, and the ports follow them because their budgets count from the mean.
 

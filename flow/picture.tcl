@@ -18,4 +18,9 @@ foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Misc/Instances/Names false}
-save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
+# PICTURE_RESOLUTION, in um a pixel, makes a smaller picture for the records
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

@@ -14,6 +14,7 @@ flow3               1       routed, ECO   +0.2     0          +13.8  59       0 
 f2                  1       routed, ECO   -15.9    -0.69      +12.8  --       0     112,260      65%         b7d4682
 f4                  1       routed, ECO   -20.7    -0.48      +13.2  --       0     110,389      65%         b7d4682
 final               1       routed, fill  +6.0     0          +8.5   102      0     121,737      65%         56964b1
+final-2             1       routed, fill  +5.4     0          +8.1   69       0     121,737      64%         12d1e64
 =================== ======= ============= ======== ========== ====== ======== ===== ============ =========== ========
 
-Cells are the synthesized count. cts-dev, r1, f2 and f4 ran working-tree changes on top of the commit named: the new clock-tree stages (cts-dev), the frame write copies (r1), a buffer on every port (f2) and copies of the warp's saturation flags (f4), which ``clock_and_route.rst`` describes. The records of the runs that decided something are in ``placement.rst``, ``clock_and_route.rst`` and ``signoff.rst``.
+Cells are the synthesized count. final-2 is the layout that signoff-3 and signoff-4 signed off, rebuilt unchanged from clean checkouts of 6a00ec9 and 5e93d72; its overflow is counted after the repair's incremental route (159 edges after the first route, none short of tracks). cts-dev, r1, f2 and f4 ran working-tree changes on top of the commit named: the new clock-tree stages (cts-dev), the frame write copies (r1), a buffer on every port (f2) and copies of the warp's saturation flags (f4), which ``clock_and_route.rst`` describes. The records of the runs that decided something are in ``placement.rst``, ``clock_and_route.rst`` and ``signoff.rst``.

@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-Each run is one whole ``signoff run signoff/tateyama_emu.toml -j 4`` on the layout that ``make final`` built at the commit named, in both modes (``func`` and ``shift``) and at SS, TT and FF. Lines in ``code`` are quoted from the command's output.
+Each run is one whole ``signoff run signoff/tateyama_emu.toml`` on the layout that ``make final`` built at the commit named, in both modes (``func`` and ``shift``) and at SS, TT and FF; signoff-1 and signoff-2 ran with ``-j 4``, later runs with the command's default. Lines in ``code`` are quoted from the command's output.
 
 signoff-1 (flow3, working tree on b7d4682)
 ------------------------------------------
@@ -53,3 +53,43 @@ Port buffers held (f7, the commit after 9c376ca)
 -------------------------------------------------
 
 The repair stage now sets every port buffer dont_touch right after ``buffer_ports``. On the layout rebuilt with that change, a run of the two affected groups on a scratch copy of the configuration (``--only electrical,slack``, 12 minutes) gave ``PASS electrical 13 of 13 items passed`` and ``PASS slack 42 of 42 items passed``, with setup +9.0 ps and hold +8.3 ps. ``make final`` at 12d1e64 rebuilt the same DEF, and ``make own-checks`` passed on it. The whole sign-off has not been repeated on this layout.
+
+
+signoff-3 (clean checkout of 6a00ec9)
+-------------------------------------
+
+``make signoff`` in a fresh clone of 6a00ec9, with ``build/`` a link to an empty folder: synthesis, every layout stage to the merged GDS, the whole sign-off and then every own check. Synthesis and the layout stages to the GDS took under 5 minutes, the sign-off 28 minutes (1,668 s). Its final DEF and synthesized netlist are byte for byte those that ``make final`` built at 12d1e64 in the working checkout.
+
+The verdict was ``SIGNOFF PASS tateyama_emu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The own checks that ``make signoff`` runs after it all passed: the floorplan check, the routed check, the clock report at SS, TT and FF, the accumulator table (``worst slack 44.2 ps``), the exception check, the scan flush (``SCAN FLUSH PASS``, 16 chains), the reset check (``RESET CHECK PASS``) and the equivalence proof (``equiv: PASS``). ``signoff/pending`` was empty, and there is no ``tb/pending``. The output's check lines are in ``reports/signoff_3.txt``, and the clock and accumulator tables of this layout in ``reports/clock_tree.txt`` and ``reports/accumulator_slack.txt``.
+
+=========================== ===================================================================
+group                       result
+=========================== ===================================================================
+slack                       ``42 of 42 items passed``: setup +9.0 ps (``func``, SS), hold
+                            +8.3 ps (FF, both modes)
+electrical                  ``13 of 13 items passed``: every port that switches has its buffer
+drc                         ``3 of 3 items passed``, 0 violations on 190 of the die's 950
+                            windows; ``107051 markers lie in 16 rules that stock blocks break
+                            too, and are not judged``
+lvs                         passed, traced without a kit deck, the SRAM a black box
+gatesim                     ``20 of 20 items passed``
+mutants                     93.3% of all and 80% of control mutants caught; survivors 11, 16,
+                            98, 106, 109 and 112, as in doc/verification.rst
+coverage                    99.65% of lines, 99.23% of branches
+power, ir                   155.3 mW at the workload (87.2 mW of it the SRAMs' Liberty
+                            figures), static drop 2.29% (16.1 mV)
+record                      ``16 of 16 items passed``: the figures lie within 2% of
+                            ``signoff.csv`` (written by signoff-2)
+=========================== ===================================================================
+
+The SRAM clock pins lead their registers by 70.6 to 88.1 ps at FF (63 ps needed, 7.6 ps the least margin) and 148.2 to 166.3 ps at SS; clock skew at the registers is 23.8 ps at SS. The ``rebuilt`` group was not applicable, since this commit names no committed view.
+
+
+signoff-4 (clean checkout of 5e93d72)
+-------------------------------------
+
+The same ``make signoff`` in a fresh clone of 5e93d72, which adds the hand-off views (``make views``, run before the sign-off), their own check and the ``rebuilt`` entries that compare the committed LEF abstract and timing models with the built ones. The layout is the one of signoff-3: the flow's inputs did not change, and every figure of the two runs' reports is equal but the simulator's run time.
+
+The verdict was ``SIGNOFF PASS tateyama_emu: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``PASS rebuilt 3 of 3 items passed``. The own checks passed as in signoff-3, and ``views check: pass``. The sign-off took 30 minutes (1,806 s). Its output's check lines and the own checks' verdicts are in ``reports/signoff_4.txt``. The figures are those of signoff-3 above; ``signoff.csv`` still holds signoff-2's, within the record check's 2%.
+
+Not applicable, as the command reports: ``frozen`` (the configuration freezes nothing), ``antenna`` (the kit has no antenna rules), ``levels`` (no hardened block inside) and ``faults`` (no project fault is listed; each own check's bad-input target stands for it).
