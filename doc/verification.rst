@@ -87,7 +87,7 @@ The findings are those of the design review. Because the bench runs at one lane,
 Make targets
 ------------
 
-``make bench`` builds the bench and runs every run above, with a summary of verdicts and run times. ``make bench-lanes LANES=2`` (or 3) writes a copy of the bench under build/tb/ that sets the parameter on the instance and reads the matching lanesN vectors, and runs the workload, back-pressure and conflict runs with it. ``make bench-poppy`` runs one run four-state (``reset_core`` unless ``FOURSTATE_TEST`` names another). The simulator command lines, including the random start options, are in tools/.
+``make bench`` builds the bench and runs every run above, with a summary of verdicts and run times. ``make bench-lanes LANES=2`` (or 3) writes a copy of the bench under build/tb/ that sets the parameter on the instance and reads the matching lanesN vectors, and runs the workload, back-pressure and conflict runs with it. ``make bench-fourstate`` runs one run four-state (``reset_core`` unless ``FOURSTATE_TEST`` names another). The simulator command lines, including the random start options, are in tools/.
 
 Behavioral models stand in for the kit's cells in these runs. ``tb/fakeram7_256x256_model.sv`` reads the old word on an enabled edge, overwrites the whole word on a write, and holds its output while ``ce_in`` is low. ``tb/cells/ICGx2_ASAP7_75t_L.sv`` latches ``ENA`` or ``SE`` while ``CLK`` is low.
 

@@ -26,7 +26,7 @@ TB_ARGS_reset_both = +test=reset_both +seed=8 $(call SIM_RANDOM_START,1191)
 FOURSTATE_TEST ?= reset_core
 TB_FOURSTATE_ARGS := $(TB_ARGS_$(FOURSTATE_TEST))
 
-.PHONY: bench bench-lanes bench-poppy
+.PHONY: bench bench-lanes bench-fourstate
 
 $(TB_BINARY): $(TB_FILES)
 	@mkdir -p $(TB_DIR)/default
@@ -74,7 +74,7 @@ bench-lanes:
 	@! grep -q " FAIL " $(TB_DIR)/summary.txt
 
 # Run one run four-state
-bench-poppy:
+bench-fourstate:
 	@mkdir -p $(TB_DIR)/fourstate $(TB_DIR)/logs
 	@echo "Running $(FOURSTATE_TEST) four-state"
 	$(call SIM_FOURSTATE,$(TB_TOP),$(TB_FILES),$(TB_FOURSTATE_ARGS) +period_ns=$(TB_PERIOD_NS),$(TB_DIR)/fourstate) \
