@@ -1,0 +1,70 @@
+# Equivalence of a netlist with the RTL
+
+EQUIV_TOOL := eqcheck
+NETLIST ?= $(FLOW_DIR)/final.v
+EQUIV_STAGES ?= $(FLOW_DIR)/stages
+EQUIV_THREADS ?= 4
+EQUIV_WALL ?= 3600
+EQUIV_REMOVE_PORTS := scan_out
+EQUIV_FAULT_PORT := apb_prdata
+
+# Run in the real build folder, each job one level down
+# The checker refuses a path through a link and inputs in its working folder.
+EQUIV_DIR = $(shell readlink -f $(BUILD))/equiv
+
+.PHONY: equiv equiv-bad-input
+
+# Write a job folder: $(call equiv_job,job,options of the netlist copy)
+define equiv_job
+	@test -f $(NETLIST) || { echo "equiv $(1): no netlist $(NETLIST)"; exit 1; }
+	@test -f $(EQUIV_STAGES)/hints.lec || { echo "equiv $(1): no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
+	@rm -rf $(EQUIV_DIR)/$(1)
+	@mkdir -p $(EQUIV_DIR)/$(1)
+	@echo "equiv $(1): reference from $(words $(RTL_FILES)) files, LANES=$(LANES)"
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=tateyama_emu SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_PARAMETERS="LANES=$(LANES)" EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
+	EQUIV_REFERENCE=$(EQUIV_DIR)/$(1)/ref.v timeout 600 $(SYNTH_TOOL) tools/equiv/reference.tcl \
+	  > $(EQUIV_DIR)/$(1)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1)/reference.log; exit 1; }
+	@echo "equiv $(1): netlist copy of $(NETLIST)"
+	timeout 600 tclsh tools/equiv/prepare_netlist.tcl $(NETLIST) $(EQUIV_DIR)/$(1)/net.v \
+	  $(addprefix -remove-port ,$(EQUIV_REMOVE_PORTS)) $(2)
+	@echo "equiv $(1): hints from $(EQUIV_STAGES)"
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/$(1)/stages
+	sed -e 's#@JOB@#$(1)#g' -e 's#@THREADS@#$(EQUIV_THREADS)#' -e 's#@WALL@#$(EQUIV_WALL)#' \
+	  -e "s#@LIBRARY_DIR@#$$(readlink -f $(PLATFORM_DIR)/lib/NLDM)#" \
+	  tools/equiv/job.yaml.in > $(EQUIV_DIR)/$(1)/job.yaml
+endef
+
+# Run a job, keeping its exit code in the job folder: $(call equiv_run,job)
+define equiv_run
+	@echo "equiv $(1): $(EQUIV_TOOL) on $(EQUIV_THREADS) threads, at most $(EQUIV_WALL) s"
+	cd $(EQUIV_DIR) && { timeout $$(( $(EQUIV_WALL) + 600 )) $(EQUIV_TOOL) --config $(1)/job.yaml \
+	  > $(1)/run.log 2>&1; echo $$? > $(1)/exit; }
+	@grep -h "Verdict" $(EQUIV_DIR)/$(1)/run.log || tail -5 $(EQUIV_DIR)/$(1)/run.log
+	@echo "equiv $(1): exit $$(cat $(EQUIV_DIR)/$(1)/exit), $$(grep -o '"resources":{[^}]*}' \
+	  $(EQUIV_DIR)/$(1)/report.json 2>/dev/null | sed -E 's/.*"wall_s":([0-9]+)[^,]*,"cpu_s":([0-9]+)[^,]*,"peak_rss_mb":([0-9]+).*/\1 s wall, \2 s CPU, \3 MB peak/')"
+endef
+
+# Prove the netlist equal to the RTL
+# Only exit 0 with a verdict of equivalence passes.
+equiv:
+	$(call equiv_job,check,)
+	$(call equiv_run,check)
+	@test "$$(cat $(EQUIV_DIR)/check/exit)" = 0 \
+	  && grep -q '"verdict":"EQUIVALENT"' $(EQUIV_DIR)/check/report.json \
+	  || { echo "equiv: FAIL, see $(EQUIV_DIR)/check/run.log"; exit 1; }
+	@echo "equiv: PASS, $(NETLIST) is equivalent to the RTL"
+
+# Check that the same job fails on a planted fault
+# A difference (exit 1) passes, and so does no proof (exit 2) where the search
+# ended before its budget. A refused input, a crash or a timeout fails, since
+# the check then did not run in full.
+equiv-bad-input:
+	$(call equiv_job,bad_input,-plant-fault $(EQUIV_FAULT_PORT))
+	$(call equiv_run,bad_input)
+	@exit_code=$$(cat $(EQUIV_DIR)/bad_input/exit); \
+	if [ "$$exit_code" = 1 ] || { [ "$$exit_code" = 2 ] && grep -q '"budget":null' $(EQUIV_DIR)/bad_input/report.json; }; then \
+	  echo "equiv-bad-input: PASS, the planted fault was not proved equal"; \
+	else \
+	  echo "equiv-bad-input: FAIL, see $(EQUIV_DIR)/bad_input/run.log"; exit 1; \
+	fi
