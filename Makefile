@@ -8,7 +8,7 @@ all: vectors-check bench flow
 
 include tools/tools.mk
 include tools/checks.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include model/model.mk
 include tb/tb.mk
 include tests/units/units.mk
