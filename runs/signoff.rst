@@ -90,7 +90,7 @@ signoff-4 (clean checkout of 5e93d72)
 
 The same ``make signoff`` in a fresh clone of 5e93d72, which adds the hand-off views (``make views``, run before the sign-off), their own check and the ``rebuilt`` entries that compare the committed LEF abstract and timing models with the built ones. The layout is the one of signoff-3: the flow's inputs did not change, and every figure of the two runs' reports is equal but the simulator's run time.
 
-The verdict was ``SIGNOFF PASS tateyama_emu: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``PASS rebuilt 3 of 3 items passed``. The own checks passed as in signoff-3, and ``views check: pass``. The sign-off took 30 minutes (1,806 s). Its output's check lines and the own checks' verdicts are in ``reports/signoff_4.txt``. The figures are those of signoff-3 above; ``signoff.csv`` still holds signoff-2's, within the record check's 2%.
+The verdict was ``SIGNOFF PASS tateyama_emu: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``PASS rebuilt 3 of 3 items passed``. The own checks passed as in signoff-3, and ``views check: pass``. The sign-off took 30 minutes (1,806 s). Its output matched signoff-5's below line for line but for the run times, and its excerpt gave way to that one. The figures are those of signoff-3 above; ``signoff.csv`` still holds signoff-2's, within the record check's 2%.
 
 Not applicable, as the command reports: ``frozen`` (the configuration freezes nothing), ``antenna`` (the kit has no antenna rules), ``levels`` (no hardened block inside) and ``faults`` (no project fault is listed; each own check's bad-input target stands for it).
 
@@ -99,3 +99,9 @@ More DRC windows (signoff-4's layout)
 -------------------------------------
 
 The ``drc`` group runs the deck on a draw of 190 of the die's 950 windows, and ``--seed`` draws others. On the signed-off layout (the working checkout's ``make final``, byte for byte the DEF of signoff-4), ``signoff run signoff/tateyama_emu.toml --only drc --seed N --out build/signoff/drc_seedN`` ran for N = 2, 3, 4 and 5, one at a time, 11 to 13 minutes each. Each ended ``PASS drc 3 of 3 items passed``, with 106,753 to 111,209 markers in the 14 to 16 rules that stock blocks break too. The draws overlap, so the five draws with signoff-4's own still leave part of the die unread by the deck.
+
+
+signoff-5 (clean checkout of 9af3b38)
+-------------------------------------
+
+``make signoff`` once more in a fresh clone of 9af3b38, after the records above, the equivalence make include's new name and the four-state bench target's new name. The layout is byte for byte signoff-4's, and so is every figure of the report but the simulator's run time. The verdict was ``SIGNOFF PASS tateyama_emu: 30 passed; not applicable: frozen, antenna, levels, faults``, and every own check passed, ``views check: pass`` and ``equiv: PASS`` among them. Synthesis and layout to the GDS took under 4 minutes, the sign-off 27 minutes. The output's check lines and the own checks' verdicts are in ``reports/signoff_5.txt``.
