@@ -75,3 +75,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_frame_latency_cycles"
 max = 141000
+
+# Frozen outline: a 1.5:1 die of 371.79 x 247.86 um, sized at RTL freeze for 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 92152
