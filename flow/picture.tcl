@@ -13,7 +13,20 @@ set hidden {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8}
 if {[info exists ::env(PICTURE_ROUTED)]} {
   set hidden {M1 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
 }
+
+# An overview draws cells, SRAMs, pins, supply straps and M7 stripes over a
+# routed design. Its signal wires are dropped from the session, since they
+# would cover the rest, and the pins stay drawn only on visible layers.
 set options {}
+if {[info exists ::env(PICTURE_OVERVIEW)]} {
+  set hidden {M1 M2 M3 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend options -display_option [list "Instances/Physical/Fill cell" false]
+}
 foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
