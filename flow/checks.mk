@@ -184,3 +184,33 @@ layout-checks-bad-input: $(CHECK_DIR)/bad_routed.odb $(CHECK_DIR)/bad_clock.odb 
 	$(call expect_failure,period,flow/accumulator_slack.tcl,$(CHECK_DB),CHECK_SDC=$(CHECK_DIR)/bad_period.sdc CHECK_REPORT=$(CHECK_DIR)/bad_period.rpt,^FAIL  u_accum.g_acc.* slack,27)
 	$(call expect_failure,loops,flow/accumulator_slack.tcl,$(CHECK_DB),CHECK_SDC=$(CHECK_DIR)/bad_func.sdc CHECK_REPORT=$(CHECK_DIR)/bad_loops.rpt,0 loop paths,27)
 	@echo "layout checks fail on every bad input"
+
+# Windows that the DRC draws read together
+# DRC_DRAWS lists sign-off output folders of one layout, each from a run with
+# the drc group (a whole run or --only drc --seed N).
+DRC_DRAWS ?= $(sort $(wildcard $(BUILD)/signoff/drc_seed*))
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+.PHONY: drc-windows drc-windows-bad-input
+
+drc-windows:
+	@mkdir -p $(FLOW_REPORTS)
+	set -o pipefail; $(PYTHON) flow/drc_windows.py $(FLOW_DIR)/final.def $(MACRO_LEF) $(DRC_DRAWS) \
+	  | tee $(FLOW_REPORTS)/drc_windows.rpt
+
+# Bad draws: one whose window files were doubled, and one without a report
+BAD_DRAWS := $(BUILD)/drc_bad
+drc-windows-bad-input:
+	@test -n "$(DRC_DRAWS)" || { echo "drc-windows-bad-input: no draw in DRC_DRAWS"; exit 1; }
+	rm -rf $(BAD_DRAWS) && mkdir -p $(BAD_DRAWS)/doubled/drc $(BAD_DRAWS)/unreported/drc
+	draw=$(firstword $(DRC_DRAWS)); \
+	cp $$draw/report.json $(BAD_DRAWS)/doubled/; \
+	for file in $$draw/drc/window*.gds; do ln -s $$(readlink -f $$file) $(BAD_DRAWS)/doubled/drc/; done; \
+	rm $(BAD_DRAWS)/doubled/drc/window1.gds; ln -s $$(readlink -f $$draw/drc/window0.gds) $(BAD_DRAWS)/doubled/drc/window1.gds; \
+	for file in $$draw/drc/window*.gds; do ln -s $$(readlink -f $$file) $(BAD_DRAWS)/unreported/drc/; done
+	@for bad in doubled unreported; do \
+	  if $(PYTHON) flow/drc_windows.py $(FLOW_DIR)/final.def $(MACRO_LEF) $(BAD_DRAWS)/$$bad > $(BAD_DRAWS)/$$bad.log 2>&1; then \
+	    echo "FAIL  drc_windows.py passed on bad draw $$bad"; exit 1; \
+	  fi; \
+	  grep "^drc windows: FAIL" $(BAD_DRAWS)/$$bad.log || { echo "FAIL  drc_windows.py stopped without a verdict on $$bad"; tail -5 $(BAD_DRAWS)/$$bad.log; exit 1; }; \
+	done
+	@echo "drc-windows fails on both bad draws"
