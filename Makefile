@@ -32,12 +32,20 @@ own-checks: check-floorplan layout-checks check-views scan-flush reset-check equ
 # Whole sign-off: every group in both modes, then the own checks
 # Make goes on past a failed check, so that every check is run and reported.
 # The views come first, since sign-off compares the committed ones with them.
-.PHONY: signoff signoff-run
+# SIGNOFF_FLAGS adds options of the command, such as --record.
+.PHONY: signoff signoff-run release release-run
 signoff-run: final views
-	signoff run signoff/tateyama_emu.toml
+	signoff run signoff/tateyama_emu.toml $(SIGNOFF_FLAGS)
 
 signoff: final views
 	$(MAKE) -k signoff-run own-checks
+
+# Release: the same with the release bars, under which nothing may stay open
+release-run: final views
+	signoff run signoff/tateyama_emu.toml --release $(SIGNOFF_FLAGS)
+
+release: final views
+	$(MAKE) -k release-run own-checks
 
 # Continuous integration
 # The function groups need only the sources, so they run beside the layout
