@@ -77,4 +77,22 @@ module accum_array
     end
   end
 
+  // Arm the checks after two reset cycles in a row
+  // The checks sample state that is unknown until a reset has cleared it.
+  logic [1:0] check_arm = '0;
+
+  always_ff @(posedge clk) begin
+    check_arm <= {check_arm[1] | (rst & check_arm[0]), rst};
+  end
+
+  // Never take a negative sum into a square term
+  // The accumulators of C_i * C_i only ever count up, so their decrement
+  // path stays unused.
+  for (genvar i = 0; i < TERMS; i++) begin : g_square
+    localparam int PLACE = i * TERMS - i * (i - 1) / 2;
+
+    a_square_sum: assert property (@(posedge clk) disable iff (rst || !check_arm[1])
+      !lane_sum[PLACE][SUM_WIDTH-1]);
+  end
+
 endmodule

@@ -263,4 +263,18 @@ module depth_update
     ttc <= no_contact_6 ? 16'hFFFF : scale_down_6 ? (right_over ? 16'hFFFE : right_value) : (left_over ? 16'hFFFE : left_value);
   end
 
+  // Arm the checks after two reset cycles in a row
+  // The checks sample state that is unknown until a reset has cleared it.
+  logic [1:0] check_arm = '0;
+
+  always_ff @(posedge clk) begin
+    check_arm <= {check_arm[1] | (rst & check_arm[0]), rst};
+  end
+
+  // Saturate whenever k is below 32
+  // The low bits of the leading-one position matter only here, where f * T
+  // of at least 129 gives 0xFFFE and f = 0 gives 0.
+  a_small_product: assert property (@(posedge clk) disable iff (rst || !check_arm[1])
+    valid_pipe[5] && !no_contact_6 && !scale_down_6 && exponent_6 < 4'd5 |-> left_over || v_6 == '0);
+
 endmodule

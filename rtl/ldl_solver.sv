@@ -666,4 +666,17 @@ module ldl_solver
     end
   end
 
+  // Arm the checks after two reset cycles in a row
+  // The checks sample state that is unknown until a reset has cleared it.
+  logic [1:0] check_arm = '0;
+
+  always_ff @(posedge clk) begin
+    check_arm <= {check_arm[1] | (rst & check_arm[0]), rst};
+  end
+
+  // Take a start only while idle
+  // The entries load from the accumulators on any start, so a start in a
+  // solve would overwrite it.
+  a_start_idle: assert property (@(posedge clk) disable iff (rst || !check_arm[1]) start |-> state == IDLE);
+
 endmodule

@@ -362,4 +362,18 @@ module pass_control
     end
   end
 
+  // Arm the checks after two reset cycles in a row
+  // The checks sample state that is unknown until a reset has cleared it.
+  logic [1:0] check_arm = '0;
+
+  always_ff @(posedge clk) begin
+    check_arm <= {check_arm[1] | (rst & check_arm[0]), rst};
+  end
+
+  // Leave level unread while idle or ingesting
+  // level is written in these states and set when ingest ends, so no window
+  // may be issued, carried to a lane or in a lane here.
+  a_level_unread: assert property (@(posedge clk) disable iff (rst || !check_arm[1])
+    (state == IDLE || state == INGEST) |-> !issue_valid && stage_valid == '0 && entry_valid == '0 && lane_countdown == '0);
+
 endmodule

@@ -46,7 +46,9 @@ module accum_tb;
   endfunction
 
   // Draw a product as lane_products gives it: C_i * C_j or C_k * R
-  function automatic logic [PRODUCT_WIDTH-1:0] draw_product();
+  // A square term takes C_i * C_i, because the array asserts that the sums of
+  // those places are never negative.
+  function automatic logic [PRODUCT_WIDTH-1:0] draw_product(input int place);
     longint first;
     longint second;
     case (draw_below(4))
@@ -59,6 +61,11 @@ module accum_tb;
         second = longint'(draw_below(1024)) - 512;
       end
     endcase
+    for (int i = 0; i < TERMS; i++) begin
+      if (place == i * TERMS - i * (i - 1) / 2) begin
+        second = first;
+      end
+    end
     return PRODUCT_WIDTH'(first * second);
   endfunction
 
@@ -107,7 +114,7 @@ module accum_tb;
     for (int l = 0; l < LANES; l++) begin
       for (int n = 0; n < ACCUMULATORS; n++) begin
         if (products_valid[l] || products_valid == '0) begin
-          products[l][n] = draw_product();
+          products[l][n] = draw_product(n);
         end else begin
           products[l][n] = '0;
         end

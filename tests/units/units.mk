@@ -25,3 +25,5 @@ units: $(UNITS_DIR)/simulation
 # Trace the listed windows in the model again and rewrite the unit vectors
 unit-windows: $(MODEL_BIN)
 	$(TCLSH) tests/units/model_windows.tcl $(MODEL_BIN) $(UNITS_WINDOWS)
+
+include tests/units/assertions.mk
