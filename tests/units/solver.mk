@@ -53,3 +53,33 @@ unit-accum: $(foreach lanes,$(ACCUM_UNIT_LANES),$(UNIT_DIR)/accum$(lanes)/simula
 # Write the solver vectors from the reference model's solve dumps
 solver-vectors: $(MODEL_BIN)
 	tclsh tests/units/solver_vectors.tcl $(MODEL_BIN) $(CASES_DIR) $(SOLVER_VECTORS) $(SOLVER_VECTOR_CASES)
+
+# Divider unit bench against the model's divisions
+DIVIDER_UNIT_FILES := rtl/solver_divider.sv tests/units/divider_tb.sv
+DIVIDER_VECTORS := tests/cases/units/divider.txt
+DIVIDER_GENERATOR := $(UNIT_DIR)/divider/divider_vectors
+
+.PHONY: unit-divider divider-vectors
+
+units: unit-divider
+
+$(UNIT_DIR)/divider/simulation: $(DIVIDER_UNIT_FILES)
+	@mkdir -p $(UNIT_DIR)/divider
+	@echo "Building the divider unit bench"
+	@$(call SIM_BUILD,divider_tb,$(UNIT_DIR)/divider,$(DIVIDER_UNIT_FILES)) > $(UNIT_DIR)/divider/build.log 2>&1 \
+		|| { tail -n 40 $(UNIT_DIR)/divider/build.log; exit 1; }
+
+$(DIVIDER_GENERATOR): tests/units/divider_vectors.c model/emu_core.c $(MODEL_HEADERS)
+	@mkdir -p $(UNIT_DIR)/divider
+	gcc $(MODEL_CFLAGS) -Imodel -o $@ tests/units/divider_vectors.c model/emu_core.c
+
+# Check the committed vectors against the model, then run them
+unit-divider: $(UNIT_DIR)/divider/simulation $(DIVIDER_GENERATOR)
+	@$(DIVIDER_GENERATOR) $(UNIT_DIR)/divider/vectors.txt > /dev/null
+	@cmp -s $(UNIT_DIR)/divider/vectors.txt $(DIVIDER_VECTORS) \
+		|| { echo "$(DIVIDER_VECTORS) differs from the model's divisions, see make divider-vectors"; exit 1; }
+	$(call unit_run,divider,$(UNIT_DIR)/divider,+vectors=$(DIVIDER_VECTORS))
+
+# Write the divider vectors from the model's emu_div
+divider-vectors: $(DIVIDER_GENERATOR)
+	$(DIVIDER_GENERATOR) $(DIVIDER_VECTORS)
