@@ -51,7 +51,9 @@
       "+test=limits +seed=9",
       "+test=reset_core +seed=6",
       "+test=reset_apb +seed=7",
-      "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+1191"
+      "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+1191",
+      "+test=power_up +seed=10 +verilator+rand+reset+2 +verilator+seed+40",
+      "+test=power_up +seed=10 +verilator+rand+reset+2 +verilator+seed+100"
     ]
   },
   "spec": "doc/plan.rst",

@@ -66,7 +66,7 @@ This table holds the findings of the plan's design review, R1 to R10, and cases 
      - At power-up a lane's valid flops hold ones while ``pass_control`` holds a state that closes the lane's clock gate. The valid flops reset synchronously and never see an edge, and the stale valids later move on as extra sums or beats.
      - serious
      - Each lane's clock gate is forced open while that lane's reset is asserted. The minimum reset length counts those edges.
-     - ``reset_both`` from random start 1191, which leaves the lane gate's countdown at zero so only the gate's reset term clears the lane
+     - ``reset_both`` from random start 1191 and ``power_up`` from random starts 40 and 100, each of which leaves the lane gate's countdown at zero so only the gate's reset term clears the lane. ``power_up`` fails on stray result beats after the power-on reset. Starts 1191 and 40 reach the case in the RTL, and start 100 in the flat netlist of the mutants check. Each catch depends on its start state (Tateyama-EMU verification, Known weaknesses).
    * - S2
      - Software reads three motion words of frame N, frame N+1's record then arrives, and the other words come from N+1.
      - moderate

@@ -31,7 +31,7 @@ The reference model writes each case into tests/cases/CASE/lanesN/, where N is t
 Runs
 ----
 
-Each run is selected with ``+test=NAME``. The signed-off bench has ten runs. It instantiates the block at its default ``LANES`` of 1 and reads the lanes1 vectors.
+Each run is selected with ``+test=NAME``. The signed-off bench has twelve runs. It instantiates the block at its default ``LANES`` of 1 and reads the lanes1 vectors.
 
 .. list-table::
    :header-rows: 1
@@ -81,13 +81,53 @@ Each run is selected with ``+test=NAME``. The signed-off bench has ten runs. It 
      - ``+test=reset_both +seed=8``, with the simulator's random start state from seed 1191
      - A random start state. ``rst_n`` alone, ``presetn`` alone and both together are asserted for 40 ns at each core cycle of a commit handshake. After each, ``BUSY`` must clear, a new commit must complete, and no interrupt may be raised. After each sweep, a first frame shows the last committed ``RHO_INIT``. Start seed 1191 leaves the lane clock gate's countdown at zero, so the lane's valid bits see their reset only through the gate's reset term.
      - R2, R3
+   * - power_up
+     - ``+test=power_up +seed=10``, with the simulator's random start state from seed 40, and in a second run from seed 100
+     - A random start state and the power-on reset. For 200 cycles after the release no frame is offered, so no result beat may appear, and the run prints how many stray beats it saw. Frames 0 and 1 of the quick case then run against the vectors. Start 40 leaves a lane's valid bits set and its clock gate's countdown at zero in the RTL, and start 100 does the same in the flat netlist that the mutants check simulates. In both, the valid bits see their reset only through the gate's reset term.
+     - S1
 
 The findings are those of the design review. Because the bench runs at one lane, the workload run covers finding R4 with the RTL's bank and bound assertions active, and so does every other run that completes a frame. Finding R1 is about two and three lanes. ``make bench-lanes LANES=2`` and ``LANES=3`` run the workload, back-pressure and conflict runs there with the same assertions, so the back-pressure run's random ``res_tready`` stops meet the final pass at two and three lanes.
+
+Assertions
+----------
+
+The RTL holds concurrent assertions that every RTL run checks, the bench's and the unit benches' alike. The synthesis and the mutants check read the RTL without them. Each is armed only after two reset cycles in a row, because before that it would sample state that no reset has cleared. The bank, bound and FIFO assertions of ``depth_store``, ``frame_store`` and ``res_stream`` guard the design's timing rules. The four below guard the step on which the case for a surviving mutant rests (see Mutants), so that a change that makes that case reachable fails a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 52 10
+
+   * - assertion
+     - module
+     - what must hold
+     - mutant
+   * - ``g_square[i].a_square_sum``
+     - ``accum_array``
+     - The lane sum taken into the accumulator of each square term C_i * C_i (places 0, 6, 11, 15, 18 and 20) is never negative.
+     - 98
+   * - ``a_start_idle``
+     - ``ldl_solver``
+     - ``start`` is high only while the solver is idle.
+     - 106
+   * - ``a_level_unread``
+     - ``pass_control``
+     - While the controller is idle or ingesting, no window is issued, carried to a lane or in a lane (``issue_valid``, ``stage_valid``, ``entry_valid`` low and every ``lane_countdown`` at zero).
+     - 109
+   * - ``a_small_product``
+     - ``depth_update``
+     - A valid window with contact whose product k = rho' * c is below 32 either overflows the scale-up, which gives 0xFFFE, or has f * T = 0.
+     - 11
+
+``make assertions-bad-input`` shows each of the four failing. The bench tests/units/assertions_tb.sv drives each module twice, once legally, where the run must end without an assertion, and once with a fault, where exactly the named assertion must fire. The faults are a sum of -1 into accumulator 11, a second ``start`` three cycles into a solve, ``pass_control`` forced to its idle state while its first final-pass windows are in flight, and a reciprocal forced to 1 under a product k = 5 with f = 1, which gives a time-to-contact of 0x4000 in place of 0xFFFE. The last two need a force on a register, because no input of the module reaches them.
+
+The assertions leave the netlist unchanged. A synthesis of the RTL with them wrote a synth.v identical to the signed-off one, byte for byte (md5 ddf5fd3c6e8098281abe6be9f7f2e621).
 
 Make targets
 ------------
 
 ``make bench`` builds the bench and runs every run above, with a summary of verdicts and run times. ``make bench-lanes LANES=2`` (or 3) writes a copy of the bench under build/tb/ that sets the parameter on the instance and reads the matching lanesN vectors, and runs the workload, back-pressure and conflict runs with it. ``make bench-fourstate`` runs one run four-state (``reset_core`` unless ``FOURSTATE_TEST`` names another). The simulator command lines, including the random start options, are in tools/.
+
+``make unit-divider``, which ``make units`` includes, runs ``solver_divider`` alone over tests/cases/units/divider.txt and compares every quotient. The file holds 8,569 divisions by the reference model's ``emu_div``: the wrapping overflow 0x7FFFFF00 / 0xC00000 with both operands moved by up to 8 and both signs, edge operands, 300 divisors at the overflow boundary a = 128 * d, rounding ties and 4,000 random operands of every size. Of these, 3,696 saturate. The target first rebuilds the file from the model with tests/units/divider_vectors.c and fails when it differs from the committed one, and ``make divider-vectors`` rewrites it.
 
 Behavioral models stand in for the kit's cells in these runs. ``tb/fakeram7_256x256_model.sv`` reads the old word on an enabled edge, overwrites the whole word on a write, and holds its output while ``ce_in`` is low. ``tb/cells/ICGx2_ASAP7_75t_L.sv`` latches ``ENA`` or ``SE`` while ``CLK`` is low.
 
@@ -110,9 +150,9 @@ Before the RTL was complete, the bench was run against a behavioral stand-in of 
 Mutants
 -------
 
-The sign-off's mutants check runs the bench against faults seeded in the RTL. In its last run it caught 28 of 30 mutants spread over all modules and 16 of 20 in the control logic, against bars of 85% and 70%. The limits run catches mutant 91 on the negative-pivot path, and the slow-``pclk`` burst in the malformed run catches mutant 93 on bit 9 of ``malformed_pending``.
+The sign-off's mutants check runs the bench against faults seeded in the RTL. In its last run it caught 29 of 30 mutants spread over all modules and 16 of 20 in the control logic, against bars of 85% and 70%, on the same draw as the run before, which caught 28 and 16. The limits run catches mutant 91 on the negative-pivot path, the slow-``pclk`` burst in the malformed run catches mutant 93 on bit 9 of ``malformed_pending``, and the power_up run from start 100 catches mutant 16.
 
-The design was not changed for the six survivors, and each stands as a known weakness. Mutants 11, 98, 106 and 109 cannot change the ports in legal use. Mutant 112 was not seen to change them, and whether mutant 16 is caught depends on the start state.
+The design was not changed for the five survivors, and each stands as a known weakness. Mutants 11, 98, 106 and 109 cannot change the ports in legal use, and an assertion in the RTL now guards the step that each of these arguments rests on (see Assertions). The mutants check reads the RTL without assertions, so they do not catch the mutants there. Mutant 112 was not seen at the ports of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -123,36 +163,36 @@ The design was not changed for the six survivors, and each stands as a known wea
      - why it survives
    * - 11
      - rtl/depth_update.sv:223, one bit of ``leading`` inverted
-     - The bit matters only when rho' * c is below 32. There the time-to-contact is 0xFFFE either way when f is at least 1, since f * T is then at least 129, and 0 when f is 0.
-   * - 16
-     - rtl/tateyama_emu.sv:294, ``lane_rst`` inverted in the lane gate's enable
-     - The RTL bench kills it in reset_both from start seed 1191. The mutants check simulates a netlist whose registers are named differently, so the same seed gives other start values there and the mutant survives.
+     - The bit matters only when rho' * c is below 32. There the time-to-contact is 0xFFFE either way when f is at least 1, since f * T is then at least 129, and 0 when f is 0. ``a_small_product`` checks that step.
    * - 98
      - rtl/accum_array.sv:61, decrement of accumulator 11
-     - Accumulator 11 sums C2 squared, which is never negative, so the decrement is never chosen.
+     - Accumulator 11 sums C2 squared, which is never negative, so the decrement is never chosen. ``a_square_sum`` checks the sums of all six square terms.
    * - 106
      - rtl/ldl_solver.sv:571, ``state == IDLE`` stuck at 1
-     - A start comes only while the solver is idle. ``pass_control`` waits for done, and the two are reset together.
+     - A start comes only while the solver is idle. ``pass_control`` waits for done, and the two are reset together. ``a_start_idle`` checks it.
    * - 109
      - rtl/pass_control.sv:194, ``level[0]`` stuck at 1 in the branch that ends ingest
-     - ``level`` changes only while idle or ingesting, when nothing reads it. It is set when ingest ends, a cycle before any use.
+     - ``level`` changes only while idle or ingesting, when nothing reads it. It is set when ingest ends, a cycle before any use. ``a_level_unread`` checks that no window is issued or in flight in those states.
    * - 112
      - rtl/solver_divider.sv:106, ``count == 0`` stuck at 1
-     - The result changes only when an overflowing division's remainder wraps below the divisor, as in 0x7FFFFF00 / 0xC00000. In the scenes, overflowing divisions have pivots below 1,000, where that cannot happen, and a search of 750 random settings with a bit-exact model of the divider found no such case. The overflow path itself is checked by frames 4 and 5 of the limits run.
+     - The result changes only when an overflowing division's remainder wraps below the divisor, as in 0x7FFFFF00 / 0xC00000. ``make unit-divider`` fails on this mutant with 374 of its 8,569 divisions wrong, all of them among the 592 around 0x7FFFFF00 / 0xC00000. Its edge, boundary, tie and 4,000 random divisions all pass on it. At the top level, no setting was found that takes the solver through an overflowing division with a pivot above 1,000 (see Known weaknesses).
+
+Mutant 16 (rtl/tateyama_emu.sv:294, ``lane_rst`` inverted in the lane gate's enable) is caught, but only from chosen start states. It closes the lane's gate through the reset whenever the gate's countdown is zero, so the lane keeps the valid bits of its start state, and it opens the gate for good after the release, so those bits leave as result beats before any frame. The state that shows it needs the registered resets and the gate's countdown to start in a few of their values, which 0.5% to 0.75% of random starts give. Of starts 1 to 2,000 with the mutant applied by hand, 10 failed the power_up run in the RTL (40, 187, 202, 1051, 1191, 1273, 1353, 1445, 1552 and 1924) and 15 on the flat netlist of the mutants check (100, 129, 318, 406, 519, 575, 854, 1258, 1316, 1371, 1729, 1823, 1901, 1932 and 1942). No start failed in both, nor did any of 17 further RTL failures from starts 2,001 to about 3,300. Without the mutant, the power_up run passed from all 25 of these starts in both. The bench therefore holds one start for each, 40 and 100. Start 100 was picked on the netlist of the mutants run before the last. The last run wrote a netlist whose unnamed wires are numbered differently, and start 100 still caught the mutant, but nothing keeps it so.
 
 Coverage
 --------
 
-The sign-off's coverage group measures the RTL under the bench. It reached 99.65% of lines (1706 of 1712) and 99.38% of branches (645 of 649), against a bar of 90%. Before the limits run and the checks added to malformed and reset_both, the figures were 99.13% and 97.07%. These points are not reached:
+The sign-off's coverage group measures the RTL under the bench. It reached 99.77% of lines (1720 of 1724) and 99.69% of branches (651 of 653), against a bar of 90%. Before the power_up runs the figures were 99.65% and 99.38%, and before the limits run and the checks added to malformed and reset_both, 99.13% and 97.07%. These points are not reached:
 
-* depth_store.sv:100, a partial group, which occurs only at ``LANES`` of 2 or more.
-* The default arms at ldl_solver.sv:459 and pass_control.sv:295, which only unused state codes select.
+* The default arm at pass_control.sv:295, which only unused state codes select.
 * solver_divider.sv:116. ``positive_limit`` needs a dividend of at least 2^32, so this is dead logic.
+
+The partial group at depth_store.sv:100, which occurs in legal use only at ``LANES`` of 2 or more, and the default arm at ldl_solver.sv:459 are now reached. No legal input at one lane selects either, so they come from the random start states of the power_up runs before the reset has acted.
 
 Status
 ------
 
-Against the current RTL, all ten runs pass at ``LANES`` = 1 and take about 13 s together in the two-state simulator. The sign-off's bench group passed all 14 of its items.
+Against the current RTL, all twelve runs pass at ``LANES`` = 1 and take about 11 s together in the two-state simulator (10.1 s in the sign-off's bench group, which passed all 16 of its items).
 
 Open points
 -----------
@@ -170,6 +210,6 @@ The ``STATUS`` counters are not run to their wrap, which needs 65,536 frames.
 
 A single lane never meets a bank conflict, so the signed-off bench never sees the conflict rule drop a window. Only ``make bench-lanes LANES=2`` and ``LANES=3`` exercise it, where the model's workload case drops 707 and 1,298 windows by the rule. These targets are not part of the sign-off's bench.
 
-What reset_both covers depends on its start seed. Seed 1191 was chosen because it leaves ``lane_countdown`` at zero, and renaming that register or its place in the hierarchy changes the start values that the seed gives without any warning. The same effect lets mutant 16 survive in the mutants check.
+What reset_both and power_up cover depends on their start seeds. Seeds 1191 and 40 were chosen because they leave ``lane_countdown`` at zero with a lane's valid bits set in the RTL, and seed 100 because it does so in the mutants check's netlist. Renaming a register, moving it in the hierarchy or a change in how that netlist is written can change the start values that a seed gives without any warning, and mutant 16 then survives again. A catch that holds for any naming would need many random starts, which a run cannot have, since each run starts once and the bench is at its limit of twelve runs. Another bench of the same top with its own runs would count for the mutants check but not at a release. The failing state itself cannot be seen at the ports of a correct design, because the gate's reset term clears it, so a run can report it only through the stray beats of a faulty one.
 
-Apart from mutant 16 in the RTL bench, no run catches the surviving mutants above.
+Mutant 112 is seen only by ``make unit-divider``, which is not part of the sign-off's bench. At the top level, a wrapping overflow needs a pivot of about 2^13 or more and a dividend at least 128 times the pivot. In the model's solves of the committed cases, every division by a pivot above 1,000 has a dividend at most 5 times the pivot (at most 2.1 times outside the limits case), and the pivots of the workload, quick, conflict and commit cases lie between 89,996 and 49,231,126. Overflowing divisions occur only where a large normal-matrix shift rounds a pivot down to a few units, as in the limits case (pivots 2 to 169). A search of 600 random settings of the level registers, ``PASSES`` and ``DAMPING`` on the workload, quick and conflict cases in the model found overflowing divisions in 2 settings, with pivots of at most 12, and none with a pivot above 1,000. No case in tests/cases takes the bench through one, so none was added.

@@ -45,6 +45,7 @@ module tateyama_emu_tb;
   localparam int MAP_DETAIL_LIMIT = 8;
   localparam real SLOW_PCLK_PERIOD_NS = 200.0;
   localparam int MALFORMED_BURST = 3000;
+  localparam int STRAY_CYCLES = 200;
 
   // Map beats held back at the end of a frame
   // With these still to leave, the result FIFO has fewer free places than the
@@ -165,6 +166,7 @@ module tateyama_emu_tb;
   int config_lines = 0;
   int output_frames = 0;
   int stray_beats = 0;
+  int stray_results = 0;
   int frame_first_beat [0:MAX_FRAMES-1];
   int frame_length [0:MAX_FRAMES-1];
   bit frame_good [0:MAX_FRAMES-1];
@@ -348,6 +350,7 @@ module tateyama_emu_tb;
     bit expected_last;
     int record_beat;
     if (expect_queue.size() == 0) begin
+      stray_results++;
       fail($sformatf("result beat with no frame expected (tuser %b tlast %b data %h)", res_tuser, res_tlast, res_tdata));
       return;
     end
@@ -1631,6 +1634,17 @@ module tateyama_emu_tb;
     end
   endtask
 
+  // Look for stray result beats after the power-on reset, then run two frames
+  // A lane whose clock gate stays closed through the reset keeps the valid
+  // bits of the start state, which leave as map beats once it is released.
+  task automatic run_power_up();
+    load_case("quick");
+    repeat (STRAY_CYCLES) @(negedge clk);
+    note($sformatf("%0d stray result beats after the reset", stray_results));
+    run_frames(0, 1);
+    wait_results();
+  endtask
+
   // Pick the run
   initial begin : main
     read_options();
@@ -1651,6 +1665,7 @@ module tateyama_emu_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();
+      "power_up": run_power_up();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

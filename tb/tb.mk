@@ -9,7 +9,8 @@ TB_FILES := $(TB_RTL) $(TB_MODELS) tb/tateyama_emu_tb.sv
 TB_BINARY := $(TB_DIR)/default/simulation
 
 # Runs of the signed-off bench
-TB_RUNS := workload backpressure apb commit malformed conflict limits reset_core reset_apb reset_both
+TB_RUNS := workload backpressure apb commit malformed conflict limits reset_core reset_apb reset_both \
+	power_up_40 power_up_100
 TB_ARGS_workload := +test=workload
 TB_ARGS_backpressure := +test=backpressure +seed=1
 TB_ARGS_apb := +test=apb +seed=2
@@ -22,6 +23,10 @@ TB_ARGS_reset_apb := +test=reset_apb +seed=7
 # Start 1191 leaves the lane clock gate's countdown at zero, so that only the
 # gate's reset term lets the lane's valid bits see their reset.
 TB_ARGS_reset_both = +test=reset_both +seed=8 $(call SIM_RANDOM_START,1191)
+# Start 40 leaves a lane's valid bits set and its gate's countdown at zero
+# in the RTL, and start 100 does so in the flat netlist of the mutants check.
+TB_ARGS_power_up_40 = +test=power_up +seed=10 $(call SIM_RANDOM_START,40)
+TB_ARGS_power_up_100 = +test=power_up +seed=10 $(call SIM_RANDOM_START,100)
 
 FOURSTATE_TEST ?= reset_core
 TB_FOURSTATE_ARGS := $(TB_ARGS_$(FOURSTATE_TEST))
