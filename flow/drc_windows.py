@@ -115,10 +115,11 @@ def main():
         files, total, inputs = read_draw(folder)
         if total != columns * rows:
             fail(f"{folder}: {total} windows on the die, {columns} x {rows} expected")
-        layouts.add(tuple(sorted((name, digest) for name, digest in inputs.items() if name.endswith((".def", ".gds")))))
+        # Compare the DEFs only: a GDS also holds the date it was written
+        layouts.add(tuple(sorted((name, digest) for name, digest in inputs.items() if name.endswith(".def"))))
         draws[folder] = files
-    if len(layouts) != 1:
-        fail("the draws read different layouts")
+    if len(layouts) != 1 or not next(iter(layouts)):
+        fail("the draws read different layouts, or name no DEF")
 
     # Place each window on the grid by the centre of its small shapes
     every_file = [path for files in draws.values() for path in files]
