@@ -105,3 +105,32 @@ signoff-5 (clean checkout of 9af3b38)
 -------------------------------------
 
 ``make signoff`` once more in a fresh clone of 9af3b38, after the records above, the equivalence make include's new name and the four-state bench target's new name. The layout is byte for byte signoff-4's, and so is every figure of the report but the simulator's run time. The verdict was ``SIGNOFF PASS tateyama_emu: 30 passed; not applicable: frozen, antenna, levels, faults``, and every own check passed, ``views check: pass`` and ``equiv: PASS`` among them. Synthesis and layout to the GDS took under 4 minutes, the sign-off 27 minutes. The output's check lines and the own checks' verdicts are in ``reports/signoff_5.txt``.
+
+
+signoff-6 (clean checkout of 559ffb8, complete limits)
+------------------------------------------------------
+
+The limits now hold the frozen outline as a goal, a die area of at most 92,152 um2. ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 559ffb8 with ``build/`` a link to an empty folder, after the new assertions, the ``power_up`` runs and the divider unit run. The synthesized netlist and the final DEF are byte for byte those of signoff-3 to signoff-5, since the assertions leave synthesis unchanged, and so are the layout's figures. The sign-off's last group ended 1,542 s into the command, and the whole ``make signoff``, with synthesis, layout, views and the own checks, took 31.6 minutes (1,894 s).
+
+The verdict was ``SIGNOFF PASS tateyama_emu: 29 passed; not applicable: frozen, antenna, levels, faults, record``. ``record`` was not applicable because the run wrote ``signoff.csv`` (``14 figures were written to runs/signoff.csv, not compared``), which now holds this run's figures in place of signoff-2's. Every own check that ``make signoff`` runs after it passed. The output's check lines are in ``reports/signoff_6.txt``, and the clock and accumulator tables of the run in ``reports/clock_tree.txt`` and ``reports/accumulator_slack.txt``.
+
+=========================== ===================================================================
+group                       result
+=========================== ===================================================================
+goals                       ``2 of 2 items passed``: frame latency 125,497 cycles (at most
+                            141,000), die area 92,152 um2 (at most 92,152)
+lock                        ``2 of 2 items passed``, with the die area goal carried over
+slack                       ``42 of 42 items passed``: setup +9.0 ps (``func``, SS), hold
+                            +8.3 ps (FF)
+bench                       ``16 of 16 items passed``, twelve runs
+gatesim                     ``24 of 24 items passed``, the twelve runs on both netlists
+mutants                     96.7% of all (29 of 30) and 80% of control mutants (16 of 20)
+                            caught. Mutant 16 is now caught by ``power_up``. Survivors 11,
+                            98, 106, 109 and 112
+coverage                    99.77% of lines (1720 of 1724), 99.69% of branches (651 of 653)
+power, ir                   155.3 mW at the workload, 87.2 mW of it the SRAMs; static drop
+                            2.29% (16.1 mV) on VDD, 1.24% (8.7 mV) on VSS
+drc                         ``3 of 3 items passed`` on this run's draw of 190 windows
+=========================== ===================================================================
+
+The mutants and coverage figures changed with the bench: before the ``power_up`` runs they were 93.3% and 80%, and 99.65% and 99.23%. The accumulator table (worst loop +44.2 ps at SS) and the clock table are equal to signoff-3's line for line.
