@@ -128,3 +128,5 @@ The abstract leaves the reserved M7 stripes open. The block's router kept to a t
 The abstract and the two models are committed in ``views/``, and the sign-off's ``rebuilt`` group compares them with the ones just built: a layout change that is not carried into the committed views fails it.
 
 ``make check-views`` (``flow/check_views.py``) holds the views to the layout and to each other: the LEF's size is the die, its pins are the netlist's ports with their directions, at the die's edge, with the supplies on M9; at least a third of the M7 tracks are open; each model has every port, setup and hold checks and an arc on every output; the FF model runs at the higher supply and is faster on every clock-to-output arc; the SDCs set each mode's periods, and the SPEF names the design. ``make check-views-bad-input`` gives it an FF model copied from the SS one and an abstract without the ``irq`` pin and with M7 blocked over the die, and requires the four failures.
+
+The views of release 1.0 come from the release run (doc/release.rst), which builds them from a clean checkout before the sign-off compares the committed ones. The interface specification (section Integration notes) gives what the top level needs beyond them: the clock insertion delays at SS and FF, the port budgets, the reserved M7 stripes, the supplies and the IR drop share, the resets and the scan chains.

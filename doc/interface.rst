@@ -151,3 +151,39 @@ The hand-off views are built by ``make views`` and described in doc/flow.rst (se
 - The timing models are of the func mode at SS and FF. They include the block's clock tree (``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk`` and ``pclk``), so the top balances its own tree against them. They leave out the block's bounded crossing paths, and so can be tighter there than the block's own timing.
 - ``apb_prdata`` and ``apb_pslverr`` depend combinationally on the APB address, ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and, for ``apb_pslverr``, ``apb_pwdata``, within the ``pclk`` cycle of the access phase; the models carry these arcs.
 - The SRAM views are typical-only, so every figure through an SRAM is an estimate (the sign-off derates them by 10%).
+
+The figures below come from the release run (release-1, doc/release.rst) unless a row says otherwise. The layout is the one that signoff-3 to signoff-6 signed off.
+
+Clock insertion delay at the registers, from the block's clock port to the register clock pins, midway between early and late arrival, with the routed parasitics (``make clock-report``, runs/reports/clock_tree.txt). The top level balances its tree against the mean.
+
+======= ======== ========== ========= ========= ========= ===========
+clock   corner   registers  min (ps)  mean (ps) max (ps)  spread (ps)
+======= ======== ========== ========= ========= ========= ===========
+clk     SS       20,934     383.8     393.7     407.6     23.8
+clk     FF       20,934     217.6     227.8     235.5     17.9
+pclk    SS       1,057      189.1     190.8     192.6     3.5
+pclk    FF       1,057      115.9     117.4     119.0     3.1
+======= ======== ========== ========= ========= ========= ===========
+
+Port budgets as timed (constraints/ports.sdc and constraints/scan.sdc). Each delay counts from the clock's mean arrival at the block's registers, so that the top sees the budget at its own clock edge. Every minimum delay is 0.
+
+=========================================================== ======= ==================================
+ports                                                       clock   outside the block, max
+=========================================================== ======= ==================================
+``pix_tdata``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``  clk     285 ps input delay
+``pix_tready``                                              clk     285 ps output delay
+``res_tready``                                              clk     355 ps input delay
+``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tuser``  clk     355 ps output delay
+APB inputs                                                  pclk    4,500 ps input delay
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq``    pclk    4,500 ps output delay
+``scan_in``, ``scan_out`` 0 to 14                           clk     40% of the period
+``scan_in[15]``, ``scan_out[15]``                           pclk    40% of the period
+=========================================================== ======= ==================================
+
+Reserved M7 stripes. The block keeps 14 of every 42 M7 tracks (0.9 um every 2.688 um, 139 stripes over the full height) free of its wires, 1,945 of the 5,809 tracks. On the final layout 3,128 tracks (53.8%) carry none of the block's wires, and the LEF abstract leaves 3,087 (53.1%) open (doc/floorplan.rst, section M7 reservation).
+
+Supplies and IR drop. VDD and VSS are 17 pin shapes each on the block's M9 straps. The static drop inside the block, with ideal supplies at those pins, is 2.29% of the supply (16.1 mV) on VDD and 1.24% (8.7 mV) on VSS at the workload's activity (sign-off ``ir``). Against the specification's 3% per rail, the top's grid may lose at most 0.71% on VDD and 1.76% on VSS up to the block's pins. The power and drop take each SRAM at what its typical Liberty view gives at the workload's activity and the specification's 6 mW per SRAM, 87.2 mW for the thirteen of the block's 155.3 mW. Both are estimates.
+
+Resets. ``rst_n`` and ``presetn`` need no order. Either can be asserted alone or with the other, at any time, for at least 40 ns (16 ``clk`` cycles and 4 ``pclk`` cycles), and each releases through its own two-flop synchronizer (section Resets). Both clocks must run during a reset.
+
+Scan. The block has 16 chains, ``scan_in[k]`` to ``scan_out[k]``, enabled by ``scan_en``. Chains 0 to 14 shift on ``clk`` and hold 1,395 or 1,396 flops each (eight of 1,395, seven of 1,396). Chain 15 shifts on ``pclk`` and holds 1,055 flops. The chains invert, because the scan flop has only an inverted output: ``make scan-flush`` shifts a pattern through each and checks it. The shift mode is timed with both clocks at 10 ns (100 MHz), with ``scan_en`` held at 1 (constraints/shift.sdc). The release has no test patterns.

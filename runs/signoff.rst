@@ -134,3 +134,11 @@ drc                         ``3 of 3 items passed`` on this run's draw of 190 wi
 =========================== ===================================================================
 
 The mutants and coverage figures changed with the bench: before the ``power_up`` runs they were 93.3% and 80%, and 99.65% and 99.23%. The accumulator table (worst loop +44.2 ps at SS) and the clock table are equal to signoff-3's line for line.
+
+
+DRC windows
+-----------
+
+The ``drc`` group reads a draw of 190 of the die's 950 windows, and ``--seed`` draws others. The command's output gives only the count, so ``make drc-windows`` (flow/drc_windows.py) places each window from the GDS that the draw leaves in its log folder, by the centre of its small shapes, on a grid of 38 x 25 windows of 9.78 x 9.91 um, and prints the map of reads. It fails on a draw without a report and on a window that falls on one place twice in a draw (``make drc-windows-bad-input``).
+
+On the signed-off layout, ``signoff run signoff/tateyama_emu.toml --only drc --seed N --out build/signoff/drc_seedN`` ran for N = 2 to 8, one at a time in the background, 11 to 42 minutes each, and each ended ``PASS drc 3 of 3 items passed``. With signoff-6's own draw, the eight draws read 499 of the 950 windows (52.5% of the die), and 451 stayed unread: 350 lie mostly over the thirteen SRAMs, which the deck takes as black boxes at their LEF pins, and 101 over cells. The draws favour windows dense with cells: the five draws of signoff-4's records read 444 windows, and the three after them added 55. A window over cells that no draw read can still hold a violation that the deck would find. The map is in ``reports/drc_windows.txt``.
