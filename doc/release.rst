@@ -40,7 +40,7 @@ The sign-off's ``rebuilt`` group compares the committed LEF and both models with
 Sign-off
 --------
 
-The release run, release-1, is ``make release SIGNOFF_FLAGS=--record`` in a fresh clone of the release commit with an empty build folder. It runs the installed ``signoff`` command with ``--release``, under which no item may stay open, in both modes at SS, TT and FF, and then every own check. runs/signoff.rst (section release-1) gives its verdict and the command's check lines, and runs/signoff.csv its figures.
+The release run, release-1, is ``make release`` in a fresh clone of the release commit with an empty build folder. It runs the installed ``signoff`` command with ``--release``, under which no item may stay open, in both modes at SS, TT and FF, and then every own check. runs/signoff.rst (section release-1) gives its verdict and the command's check lines. A release run can't write runs/signoff.csv, so the file holds the figures of signoff-6, and the release run's ``record`` group holds its own figures to them.
 
 =================================== ===================== =======================================
 target                              specification         release-1
