@@ -1,7 +1,7 @@
 Tateyama-EMU release 1.0
 ========================
 
-Release 1.0 hands the block to chip integration as one flat hard macro in ASAP7, signed off at 1.41 GHz (709 ps) on ``clk`` and 100 MHz on ``pclk``. The README names the release commit. A clean checkout of it rebuilds everything below with ``make release``: the synthesized netlist, every layout stage to a filled GDS, the hand-off views, the whole sign-off under the release bars and every own check. Nothing outside the checkout is read but the installed tools and the kit.
+Release 1.0 hands the block to chip integration as one flat hard macro in ASAP7, signed off at 1.41 GHz (709 ps) on ``clk`` and 100 MHz on ``pclk``. The release commit is 6d41294. A clean checkout of it rebuilds everything below with ``make release``: the synthesized netlist, every layout stage to a filled GDS, the hand-off views, the whole sign-off under the release bars and every own check. Nothing outside the checkout is read but the installed tools and the kit.
 
 Contents
 --------
@@ -42,6 +42,8 @@ Sign-off
 
 The release run, release-1, is ``make release`` in a fresh clone of the release commit with an empty build folder. It runs the installed ``signoff`` command with ``--release``, under which no item may stay open, in both modes at SS, TT and FF, and then every own check. runs/signoff.rst (section release-1) gives its verdict and the command's check lines. A release run can't write runs/signoff.csv, so the file holds the figures of signoff-6, and the release run's ``record`` group holds its own figures to them.
 
+The release run ended in ``SIGNOFF PASS tateyama_emu: 30 passed; not applicable: frozen, antenna, levels, faults`` after 30.4 minutes, and every own check passed. Its 14 recorded figures equal signoff-6's, and its synthesized netlist and final DEF are byte for byte those of signoff-3 to signoff-6.
+
 =================================== ===================== =======================================
 target                              specification         release-1
 =================================== ===================== =======================================
@@ -60,7 +62,40 @@ mutants                             85% all, 70% control  96.7% all, 80% control
 equivalence with the RTL            proved                proved (sign-off equiv, ``make equiv``)
 =================================== ===================== =======================================
 
-The accumulator slack of each of the 27 loops at SS is in runs/reports/accumulator_slack.txt, and the clock insertion delays in runs/reports/clock_tree.txt, both from the release run.
+The clock insertion delays are in runs/reports/clock_tree.txt and the integration notes. Each of the 27 accumulator loops must close in one ``clk`` cycle with no timing exception. Their setup slack at SS on the release run's final layout, with the routed parasitics and propagated clocks, is below, worst first, as in runs/reports/accumulator_slack.txt (``make accumulator-slack``). The path shown is each loop's worst, from one register of the accumulator to another of the same accumulator.
+
+================= ========== ============ ================================== =================================
+loop              slack (ps) arrival (ps) from                               to
+================= ========== ============ ================================== =================================
+u_accum.g_acc[8]  44.2       1039.8       ``u_accum.acc[408]$_DFFE_PP_/QN``  ``u_accum.acc[431]$_DFFE_PP_/D``
+u_accum.g_acc[14] 48.7       1016.9       ``u_accum.acc[696]$_DFFE_PP_/QN``  ``u_accum.acc[718]$_DFFE_PP_/D``
+u_accum.g_acc[20] 49.1       1013.5       ``u_accum.acc[960]$_DFF_P_/QN``    ``u_accum.acc[1006]$_DFFE_PP_/D``
+u_accum.g_acc[11] 54.4       1011.1       ``u_accum.acc[552]$_DFFE_PP_/QN``  ``u_accum.acc[575]$_DFFE_PP_/D``
+u_accum.g_acc[9]  54.7       1020.7       ``u_accum.acc[456]$_DFFE_PP_/QN``  ``u_accum.acc[479]$_DFFE_PP_/D``
+u_accum.g_acc[4]  55.4       1021.3       ``u_accum.acc[220]$_DFFE_PP_/QN``  ``u_accum.acc[236]$_DFFE_PP_/D``
+u_accum.g_acc[3]  56.2       1027.9       ``u_accum.acc[168]$_DFFE_PP_/QN``  ``u_accum.acc[188]$_DFFE_PP_/D``
+u_accum.g_acc[22] 56.8       996.6        ``u_accum.acc[1082]$_DFFE_PP_/QN`` ``u_accum.acc[1102]$_DFFE_PP_/D``
+u_accum.g_acc[16] 57.2       1020.0       ``u_accum.acc[794]$_DFFE_PP_/QN``  ``u_accum.acc[813]$_DFFE_PP_/D``
+u_accum.g_acc[7]  58.5       1018.9       ``u_accum.acc[360]$_DFFE_PP_/QN``  ``u_accum.acc[381]$_DFFE_PP_/D``
+u_accum.g_acc[19] 58.6       1016.8       ``u_accum.acc[936]$_DFFE_PP_/QN``  ``u_accum.acc[958]$_DFFE_PP_/D``
+u_accum.g_acc[6]  58.7       1020.1       ``u_accum.acc[312]$_DFFE_PP_/QN``  ``u_accum.acc[332]$_DFFE_PP_/D``
+u_accum.g_acc[1]  58.8       1013.2       ``u_accum.acc[75]$_DFFE_PP_/QN``   ``u_accum.acc[94]$_DFFE_PP_/D``
+u_accum.g_acc[18] 59.4       1008.8       ``u_accum.acc[888]$_DFFE_PP_/QN``  ``u_accum.acc[910]$_DFFE_PP_/D``
+u_accum.g_acc[2]  61.8       1007.8       ``u_accum.acc[120]$_DFFE_PP_/QN``  ``u_accum.acc[139]$_DFFE_PP_/D``
+u_accum.g_acc[21] 63.8       1010.8       ``u_accum.acc[1033]$_DFFE_PP_/QN`` ``u_accum.acc[1054]$_DFFE_PP_/D``
+u_accum.g_acc[10] 64.0       1014.5       ``u_accum.acc[506]$_DFFE_PP_/QN``  ``u_accum.acc[525]$_DFFE_PP_/D``
+u_accum.g_acc[15] 66.9       1002.8       ``u_accum.acc[745]$_DFFE_PP_/QN``  ``u_accum.acc[767]$_DFFE_PP_/D``
+u_accum.g_acc[25] 67.2       1002.6       ``u_accum.acc[1224]$_DFFE_PP_/QN`` ``u_accum.acc[1247]$_DFFE_PP_/D``
+u_accum.g_acc[12] 67.6       1006.4       ``u_accum.acc[601]$_DFFE_PP_/QN``  ``u_accum.acc[622]$_DFFE_PP_/D``
+u_accum.g_acc[13] 68.0       1017.1       ``u_accum.acc[648]$_DFFE_PP_/QN``  ``u_accum.acc[669]$_DFFE_PP_/D``
+u_accum.g_acc[17] 70.2       1014.1       ``u_accum.acc[842]$_DFFE_PP_/QN``  ``u_accum.acc[863]$_DFFE_PP_/D``
+u_accum.g_acc[5]  70.7       1004.2       ``u_accum.acc[264]$_DFFE_PP_/QN``  ``u_accum.acc[286]$_DFFE_PP_/D``
+u_accum.g_acc[0]  71.5       1014.1       ``u_accum.acc[24]$_DFFE_PP_/QN``   ``u_accum.acc[47]$_DFFE_PP_/D``
+u_accum.g_acc[26] 71.7       997.7        ``u_accum.acc[1272]$_DFFE_PP_/QN`` ``u_accum.acc[1294]$_DFFE_PP_/D``
+u_accum.g_acc[24] 74.2       1002.5       ``u_accum.acc[1176]$_DFFE_PP_/QN`` ``u_accum.acc[1196]$_DFFE_PP_/D``
+u_accum.g_acc[23] 96.4       987.9        ``u_accum.acc[1128]$_DFFE_PP_/QN`` ``u_accum.acc[1151]$_DFFE_PP_/D``
+================= ========== ============ ================================== =================================
+
 
 Open points
 -----------

@@ -17,4 +17,4 @@ final               1       routed, fill  +6.0     0          +8.5   102      0 
 final-2             1       routed, fill  +5.4     0          +8.1   69       0     121,737      64%         12d1e64
 =================== ======= ============= ======== ========== ====== ======== ===== ============ =========== ========
 
-Cells are the synthesized count. final-2 is the layout that signoff-3 to signoff-6 and the release run signed off, rebuilt unchanged from clean checkouts of 6a00ec9, 5e93d72, 9af3b38, 559ffb8 and f472c6a; its overflow is counted after the repair's incremental route (159 edges after the first route, none short of tracks). cts-dev, r1, f2 and f4 ran working-tree changes on top of the commit named: the new clock-tree stages (cts-dev), the frame write copies (r1), a buffer on every port (f2) and copies of the warp's saturation flags (f4), which ``clock_and_route.rst`` describes. The records of the runs that decided something are in ``placement.rst``, ``clock_and_route.rst`` and ``signoff.rst``.
+Cells are the synthesized count. final-2 is the layout that signoff-3 to signoff-6 and the release run signed off, rebuilt unchanged from clean checkouts of 6a00ec9, 5e93d72, 9af3b38, 559ffb8 and 6d41294; its overflow is counted after the repair's incremental route (159 edges after the first route, none short of tracks). cts-dev, r1, f2 and f4 ran working-tree changes on top of the commit named: the new clock-tree stages (cts-dev), the frame write copies (r1), a buffer on every port (f2) and copies of the warp's saturation flags (f4), which ``clock_and_route.rst`` describes. The records of the runs that decided something are in ``placement.rst``, ``clock_and_route.rst`` and ``signoff.rst``.

@@ -142,3 +142,13 @@ DRC windows
 The ``drc`` group reads a draw of 190 of the die's 950 windows, and ``--seed`` draws others. The command's output gives only the count, so ``make drc-windows`` (flow/drc_windows.py) places each window from the GDS that the draw leaves in its log folder, by the centre of its small shapes, on a grid of 38 x 25 windows of 9.78 x 9.91 um, and prints the map of reads. It fails on a draw without a report and on a window that falls on one place twice in a draw (``make drc-windows-bad-input``).
 
 On the signed-off layout, ``signoff run signoff/tateyama_emu.toml --only drc --seed N --out build/signoff/drc_seedN`` ran for N = 2 to 8, one at a time in the background, 11 to 42 minutes each, and each ended ``PASS drc 3 of 3 items passed``. With signoff-6's own draw, the eight draws read 499 of the 950 windows (52.5% of the die), and 451 stayed unread: 350 lie mostly over the thirteen SRAMs, which the deck takes as black boxes at their LEF pins, and 101 over cells. The draws favour windows dense with cells: the five draws of signoff-4's records read 444 windows, and the three after them added 55. A window over cells that no draw read can still hold a violation that the deck would find. The map is in ``reports/drc_windows.txt``.
+
+
+release-1 (clean checkout of 6d41294, release bars)
+---------------------------------------------------
+
+The release run of release 1.0 (doc/release.rst) is ``make release`` in a fresh clone of 6d41294 with ``build/`` a link to an empty folder: synthesis, every layout stage to the merged GDS, the hand-off views, ``signoff run signoff/tateyama_emu.toml --release`` and then every own check. It took 30.4 minutes (1,823 s). The synthesized netlist (md5 ddf5fd3c) and the final DEF (md5 5bbe25b3) are byte for byte those of signoff-3 to signoff-6.
+
+The verdict was ``SIGNOFF PASS tateyama_emu: 30 passed; not applicable: frozen, antenna, levels, faults``, under the release bars, with the report's ``release`` flag set. ``record`` passed 16 of 16 items: each of the 14 figures equals the one signoff-6 wrote to ``signoff.csv`` (for example ``setup_slack_ns | 0.009003, recorded as 0.009003``). ``rebuilt`` passed 3 of 3: the committed LEF abstract equals the built one, and the two timing models differ in no entry. The own checks all passed: the floorplan check, the routed check, the clock report at SS, TT and FF, the accumulator table (``worst slack 44.2 ps``), the exception check, ``views check: pass``, ``SCAN FLUSH PASS``, ``RESET CHECK PASS`` and ``equiv: PASS``. The output's check lines are in ``reports/release_1.txt``. The clock and accumulator tables in ``reports/`` now name this run, and their figures equal signoff-6's line for line.
+
+A first release run at f472c6a was started as ``make release SIGNOFF_FLAGS=--record``. The command stopped before any check with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, so ``signoff.csv`` keeps signoff-6's figures, and the release notes say so. The run was repeated without the option, from a fresh clone and an empty build folder, at 6d41294, which changes only the release notes' account of it.
