@@ -109,7 +109,7 @@ These stay open in release 1.0. None is a miss against a limit of the specificat
 - Global route. It ends with 69 gcell edges over the router's adjusted capacity after repair, none short of tracks. Detailed routing is clean.
 - Mutants. Of the 50 mutants that the sign-off draws, 11, 98, 106, 109 and 112 survive. Mutant 16 is caught only from chosen random start states (40 and 100), which a renamed register or another netlist writer can lose. Mutant 112 is seen only by the divider unit run, not by the bench. Mutants 11, 98, 106 and 109 cannot change the ports in legal use, and an RTL assertion guards the step each argument rests on. The verification guide (Mutants, Known weaknesses) gives the details.
 - Coverage. Two points that no legal input at one lane reaches (the partial group of ``depth_store`` and a default arm of ``ldl_solver``) are counted as reached because the ``power_up`` runs start from random states.
-- DRC. The deck reads a draw of 190 of the die's 950 windows a run. Each draw passed. The draw of signoff-6, which the release run repeats, and seven more on the same layout (seeds 2 to 8) read 499 of the 950 windows together (52.5% of the die). Of the 451 windows left unread, 350 lie mostly over the SRAMs, which the deck reads as black boxes at their LEF pins, and 101 over cells (runs/signoff.rst, section DRC windows). The draws favour windows dense with cells, so further draws add fewer new windows each time.
+- DRC. The deck reads a draw of 190 of the die's 950 windows a run. Each draw passed. The release run's draw, which is signoff-6's, and eleven more on the same layout (seeds 2 to 12) read 546 of the 950 windows together (57.5% of the die). Of the 404 windows left unread, 319 lie mostly over the SRAMs, which the deck reads as black boxes at their LEF pins, and 85 over cells (runs/signoff.rst, section DRC windows). A window over cells that no draw read can still hold a violation. The draws favour windows dense with cells, so further draws add fewer new windows each time.
 - LVS. The kit has no LVS deck. The sign-off's LVS holds each cell's layout to its library's and traces the GDS's metal and vias to every pin, with the SRAM a black box at its LEF pins. No device is extracted.
 - Timing models. They leave out the path exceptions with ``-through`` or ``-to`` (the bounded crossing paths), so they can be tighter than the block's own timing there. There is one SPEF, since the kit's extraction rules hold one model.
 - Scan. The chains are checked by an own shift simulation through every chain (``make scan-flush``), not by the sign-off, and no test patterns are delivered.

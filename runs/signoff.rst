@@ -141,7 +141,17 @@ DRC windows
 
 The ``drc`` group reads a draw of 190 of the die's 950 windows, and ``--seed`` draws others. The command's output gives only the count, so ``make drc-windows`` (flow/drc_windows.py) places each window from the GDS that the draw leaves in its log folder, by the centre of its small shapes, on a grid of 38 x 25 windows of 9.78 x 9.91 um, and prints the map of reads. It fails on a draw without a report and on a window that falls on one place twice in a draw (``make drc-windows-bad-input``).
 
-On the signed-off layout, ``signoff run signoff/tateyama_emu.toml --only drc --seed N --out build/signoff/drc_seedN`` ran for N = 2 to 8, one at a time in the background, 11 to 42 minutes each, and each ended ``PASS drc 3 of 3 items passed``. With signoff-6's own draw, the eight draws read 499 of the 950 windows (52.5% of the die), and 451 stayed unread: 350 lie mostly over the thirteen SRAMs, which the deck takes as black boxes at their LEF pins, and 101 over cells. The draws favour windows dense with cells: the five draws of signoff-4's records read 444 windows, and the three after them added 55. A window over cells that no draw read can still hold a violation that the deck would find. The map is in ``reports/drc_windows.txt``.
+On the signed-off layout, ``signoff run signoff/tateyama_emu.toml --only drc --seed N --out build/signoff/drc_seedN`` ran for N = 2 to 12, one at a time in the background on 5 cores, 11 to 42 minutes each, and each ended ``PASS drc 3 of 3 items passed``, with 104,231 to 111,209 markers in the 14 to 16 rules that stock blocks break too. The release run's own draw is signoff-6's, since the seed and the layout are the same. With it, the twelve draws read 546 of the 950 windows (57.5% of the die), and 404 stayed unread: 319 lie mostly over the thirteen SRAMs, which the deck takes as black boxes at their LEF pins, and 85 over cells. The draws favour windows dense with cells, and each adds fewer new ones:
+
+============================== ============= ==============
+draws                          windows read  share of die
+============================== ============= ==============
+signoff-6's and seeds 2 to 5   444           46.7%
+and seeds 6 to 8               499           52.5%
+and seeds 9 to 12              546           57.5%
+============================== ============= ==============
+
+A window over cells that no draw read can still hold a violation that the deck would find. The map is in ``reports/drc_windows.txt``.
 
 
 release-1 (clean checkout of 6d41294, release bars)
