@@ -246,3 +246,64 @@ starting utilization    61.97%
 ======================= ==================
 
 The floorplan page (Tateyama-EMU floorplan and clocking, sections Outline and Macro rows) places the SRAM rows, channels and pins on this outline. A later RTL change needs a reason from a report, a review or a failing test, and leaves the outline as it is.
+
+Clocking
+--------
+
+The block has two clocks, ``clk`` at 709 ps for the datapath and ``pclk`` at 10 ns for the APB side of the register bank. In release 1.0 only the lane and the 13 SRAM banks have clock gates, so every other register is clocked in every cycle. The release run's power group (release-1, workload activity) gives 155.3 mW, 87.2 mW of it the SRAMs. Of the block's own 68 mW, the flip-flops take 37.7 mW and the clock tree buffers 16.0 mW, and most of both is the clock at the flip-flops' clock pins and in the tree. Leakage is 0.3 mW, too small for a threshold-voltage recovery to matter.
+
+Release 1.1 gates the register groups that work in only part of a frame. Each gate is a ``clock_gate`` instance (``ICGx2``) beside its group, with ``scan_en`` on its test enable.
+
+Gated groups
+~~~~~~~~~~~~
+
+The duty is the share of the workload run's 405,626 cycles in which the enable is high, measured in the RTL simulation with the enable's terms as listed (``make gate-duty``). The saving is the group's flip-flop power in release-1 times the share of cycles in which it is off, without the tree.
+
+======================= ================================================ ====== ======= ========= =======
+gate                    group                                            flops  duty    group mW  saving
+======================= ================================================ ====== ======= ========= =======
+``u_ingest`` stages     pyramid stages r1 to r7, the L0, L1 and L2        2,840  2.4%    4.9       4.7
+                        assemblies, both line delays, the held L1 and
+                        L2 words, the write port
+``u_frame_store`` write write data copies at the four bank pairs          1,024  0.8%    1.8       1.8
+``u_solver``            the whole solver with its multiplier, divider     3,198  5.3%    5.4       5.1
+                        and normalizer, ``theta`` and ``tw``
+``u_stream`` FIFO       the result FIFO's entries                         2,112  9.5%    3.6       3.3
+``u_stream`` record     the record, its arithmetic and the frame's sums     560  under   1.0       0.9
+                                                                                  10%
+``u_regs`` held         the held configuration, record and malformed        540  0.02%   0.9       0.9
+                        words on ``clk``
+======================= ================================================ ====== ======= ========= =======
+
+The six groups hold about 10,300 of the 21,991 registers, so the tree below their gates stops with them. Nearly all of the tree's power is in its lower levels, which drive the clock pins, so the tree should give up about 16.0 x 0.8 x 10,300 / 21,991 x 0.95, or 5.7 mW. With the flip-flops' 16.7 mW the block should then need about 155.3 - 22.4 = 133 mW at the workload, against the project's target of at most 140 mW. The gates themselves and the ungated port stages stay on the free clock and add a few tenths of a milliwatt.
+
+The other registers stay on the free clock. The accumulators, the depth store, the frame banks' read path and the pass control work in every pass cycle, and the lane already has its gate (92% duty).
+
+Enables
+~~~~~~~
+
+Each enable is the OR of every condition that can change any flop of its group:
+
+- the unit's own work, for example a valid bit in any stage, a pending word or the solver's state,
+- every synchronous clear or load that another unit drives, such as ``motion_clear``, which clears ``theta`` and ``tw`` while the solver is idle, ``record_start`` and the frame's start in the result stream,
+- the unit's reset while it is asserted,
+- the cycle that returns a pulse flop (``done``, ``failed``, ``record_valid``, ``wr_valid``) to 0,
+- for free-running data registers in a pipeline, a short countdown that keeps the gate open until the last change of their source has passed through.
+
+A group's flops lose their own load condition where it equals the gate's enable, so the gate is then their only enable and a fault in it changes the results. Each gate therefore has an RTL assertion that, while its enable is low, every flop of its group would keep its value if it were clocked (``a_<group>_hold``). ``make gates-bad-input`` builds the design with one term dropped from each enable in turn and requires that gate's assertion to fire in a bench run.
+
+The enables come from registered bits through a few gates, never from a port. ``pix_tvalid`` arrives 285 ps and ``res_tready`` 355 ps after the mean register clock, too late for a gate's clock pin, which the tree reaches earlier than the registers. The port stages of ingest (``pix_tready``, the input registers, ``in_valid``, the beat, line and state registers and the frame pulses) and of the result stream (the output and skid registers, their valid bits and the FIFO's read side) therefore stay on the free clock, and the gates sit behind them. A gate on the whole of ingest would close after the last word of a frame and never load ``pix_tready`` again when ``accept`` rises.
+
+In the register bank, the held registers on ``clk`` are gated with their load strobes. The synchronizer stages and the handshake flops stay on the free clock, since a gate inside a synchronizer breaks its scheme, and the ``pclk`` side stays ungated because it would save about 0.13 mW.
+
+Timing
+~~~~~~
+
+A gate's clock pin sits above its group's branch of the tree, so at SS it is reached about 100 to 150 ps before the registers (mean arrival 393.7 ps in release-1). An enable launched from a register of the block at the mean arrival, through the register (about 50 ps) and an OR of up to ten terms (about 60 ps), reaches the gate about 500 ps after the clock edge at the port. It must be there before the next edge at the gate, 709 + 250 ps minus the gate's setup, so about 400 ps are left. The lane gate's enable, built the same way, has 144.9 ps of setup slack in release-1 (runs/reports/clock_tree.txt).
+
+Scan, resets and aborted frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In scan shift ``scan_en`` holds every gate open, so the chains shift through gated and free registers alike. In capture the gates work as in function.
+
+Each unit's reset is a term of its gate's enable, so a group sees its reset even when idle. A frame that breaks in ingest (``malformed``) flushes the stage valids and pending words. The ingest gate stays open while the flush and the last valid bits clear, and closes when the stages are idle again. A malformed frame leaves the solver idle, and its gate opens for the ``motion_clear`` that a later first frame sends, so ``theta`` and ``tw`` clear as in release 1.0.

@@ -2,6 +2,11 @@ include = "signoff/tateyama_emu.limits.toml"
 design = "design.json"
 patience = 3
 
+# Power at the workload: the project's own target, set by the clock gating plan
+[[goal]]
+figure = "power_mw"
+max = 140
+
 [files]
 synth = "build/tateyama_emu/synth.v"
 def = "build/tateyama_emu/final.def"
