@@ -14,6 +14,7 @@ include tb/tb.mk
 include tests/units/units.mk
 include tests/units/solver.mk
 include tests/units/io.mk
+include tests/units/gates.mk
 include flow/flow.mk
 include flow/checks.mk
 include checks/checks.mk

@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table holds the findings of the plan's design review, R1 to R10, and cases S1 to S3 from a second reading of the plan. Each finding is a concrete case that breaks the plan. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name.
+This table holds the findings of the plan's design review, R1 to R10, cases S1 to S3 from a second reading of the plan, and G1 to G11 from the review of release 1.1's clock gating plan (Tateyama-EMU plan, section Clocking). G1 to G5 came from reading the gating plan against the RTL, and G6 to G11 from a reviewer who had no part in the plan. Each finding is a concrete case that breaks the plan. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,58 @@ This table holds the findings of the plan's design review, R1 to R10, and cases 
      - moderate
      - ``apb_pready`` is the AND of the synchronizer output and the bank's released reset register.
      - ``reset_apb`` (an access held across the release)
+   * - G1
+     - A gate on the whole of ingest, enabled by its state or valid bits, closes after the last word of a frame is written. ``pix_tready`` is then never loaded again when ``accept`` rises, so the next frame is never taken, and after a reset none is. Putting the port in the enable misses setup by about 90 ps at SS.
+     - serious
+     - The port stage of ingest (``pix_tready``, the input registers, ``in_valid``, beat, line, state and the frame pulses) stays on the free clock, and the gate sits behind it.
+     - ``workload`` and ``reset_core``, which stream several frames and offer one in the first cycle after each reset, and ``make port-trace`` (every output equal to release 1.0's at every edge)
+   * - G2
+     - Frame A is good and leaves ``theta`` nonzero, frame B is malformed, and at the end of frame C's ingest ``motion_clear`` pulses while the solver is idle. With the solver's gate enabled only by its own work, ``theta`` and ``tw`` keep A's motion. The same holds for ``total`` in the result stream, the handshake halves on one reset alone, and pulse flops such as ``record_valid`` and ``frame_done``.
+     - serious
+     - Each enable is the OR of every condition that can change a flop of its group, including clears from other units, the reset and the cycle that ends a pulse. Each gate has a hold assertion.
+     - the hold assertions, active in every bench run, ``make gates-bad-input`` (cases ``solver_clear`` in ``malformed``, ``stream_record``, ``stream_fifo``, ``regs_config``), and the unit run ``solver_idle_clear`` of ``make unit-solver`` (a solve, idle cycles, then ``motion_clear`` alone)
+   * - G3
+     - The floorplan check reads placed.def, before the clock tree. Chains stitched again after it would pass a check made on the chains they replaced, and the scan flush does not fail on unbalanced lengths or on a chain that ends on a flop fed from the other clock.
+     - serious
+     - The chain check also runs on the final database.
+     - ``make check-chains`` in ``make signoff``'s own checks and in CI, seen to fail by ``make check-chains-bad-input``
+   * - G4
+     - Dropping the hold margin to zero would let the routed ECO stop at 0 ps in the flow's timer, and the sign-off reads 0.2 to 0.4 ps less.
+     - minor
+     - The margin is derived from the measured drift from placement to routing and the gap to the sign-off's timer (Tateyama-EMU flow, section Hold margin).
+     - hold slack of the release run (runs/signoff.rst)
+   * - G5
+     - Most of the register bank's power is in its ``clk`` flops, so gating ``pclk`` saves about 0.13 mW.
+     - minor
+     - The held registers on ``clk`` are gated with their load strobes. The synchronizers and handshake flops stay on the free clock, since the crossings group's synchronizer scheme admits no gate.
+     - sign-off ``crossings``, ``apb`` and ``commit``, and ``make gates-bad-input`` cases ``regs_config``, ``regs_record`` and ``regs_malformed``
+   * - G6
+     - The plan's enable budget of about 400 ps was optimistic. The tree builder hangs a gate just below the root, so its clock pin is reached about 190 ps before the registers at SS, the scan flop's clock-to-output is 77 ps, and the lane's seven-bit countdown test already takes 195 ps of the remaining 340 ps. Terms from other units (``record_valid``, ``wr_valid``, ``start``, ``motion_clear``) travel far.
+     - serious
+     - The budget now counts from the measured lane path. Each enable is an OR of flops and short terms, and the gate enable table of the clock report is read after the tree. A term that leaves less than 50 ps at SS is registered beside its gate.
+     - ``make clock-report`` (clock gate enable slack at SS, TT and FF) and the sign-off's gating checks in ``slack``
+   * - G7
+     - ``in_data`` follows ``pix_tdata`` in every cycle, also while ``pix_tready`` is low, and ``r1_data`` copied it in every cycle. A beat offered before the port opens changes ``r1_data`` under a closed gate.
+     - serious
+     - ``r1_data`` loads only on ``in_valid``, and ``in_valid`` restarts the pyramid's countdown.
+     - ``limits``, ``commit`` and ``malformed`` with ``a_pyramid_hold`` active, and ``make gates-bad-input`` case ``ingest_valid``
+   * - G8
+     - ``round_value`` in the solver changes one edge after ``motion_clear``, when the solver is idle and ``motion_clear`` is low again.
+     - minor
+     - Every term of the solver's enable (work, ``motion_clear``, reset) restarts its settling countdown.
+     - ``malformed`` and ``apb`` with ``a_solver_hold`` active
+   * - G9
+     - ``malformed_pending`` is a counter that adds every ``malformed`` pulse and clears while ``pclk_ready`` is low, not a register loaded by a strobe. Gated with the strobes, it would lose pulses. A reset term on a held word without a reset only keeps its multiplexer.
+     - minor
+     - Each held word has its own gate: ``core_config`` with its capture and the reset of ``config_valid``, ``record_held`` with its load alone, and the malformed count with ``malformed``, its send, the reset and ``!pclk_ready``. ``core_config`` keeps its load condition, so the crossing stays qualified in logic.
+     - ``malformed`` and ``apb``, and ``make gates-bad-input`` case ``regs_malformed``. No bench run drops ``pclk_ready`` with a count pending, so the ``!pclk_ready`` term has no bad-input case (Tateyama-EMU verification, Known weaknesses).
+   * - G10
+     - In four-state simulation the locked clock gate model passes edges on an unknown enable, so a hold assertion sees nothing wrong with a missing reset term there, and a comparison with ``==`` fails on registers that stay unknown until their first load.
+     - minor
+     - The hold assertions compare with ``===`` and stay live through each reset. The reset terms are shown in two-state runs.
+     - ``make gates-bad-input`` cases ``ingest_reset`` and ``regs_config`` (reset term dropped, ``reset_core``), ``make reset-check``. No check requires an enable to be known after reset (Known weaknesses).
+   * - G11
+     - The bench checks data and order, and measures latency only in the workload run, so nothing shows that the outputs are unchanged cycle for cycle.
+     - minor
+     - A trace of every output at every edge is compared with release 1.0's for each bench run from a known start.
+     - ``make port-trace`` (nine runs) and ``make port-trace-bad-input``

@@ -257,27 +257,30 @@ Release 1.1 gates the register groups that work in only part of a frame. Each ga
 Gated groups
 ~~~~~~~~~~~~
 
-The duty is the share of the workload run's 405,626 cycles in which the enable is high, measured in the RTL simulation with the enable's terms as listed (``make gate-duty``). The saving is the group's flip-flop power in release-1 times the share of cycles in which it is off, without the tree.
+The duty is the share of the workload run's 405,626 cycles in which the gate is open, measured in the RTL simulation (``make gate-duty``). The saving is the group's flip-flop power in release-1 times the share of cycles in which it is off, without the tree.
 
-======================= ================================================ ====== ======= ========= =======
-gate                    group                                            flops  duty    group mW  saving
-======================= ================================================ ====== ======= ========= =======
-``u_ingest`` stages     pyramid stages r1 to r7, the L0, L1 and L2        2,840  2.4%    4.9       4.7
-                        assemblies, both line delays, the held L1 and
-                        L2 words, the write port
-``u_frame_store`` write write data copies at the four bank pairs          1,024  0.8%    1.8       1.8
-``u_solver``            the whole solver with its multiplier, divider     3,198  5.3%    5.4       5.1
-                        and normalizer, ``theta`` and ``tw``
-``u_stream`` FIFO       the result FIFO's entries                         2,112  9.5%    3.6       3.3
-``u_stream`` record     the record, its arithmetic and the frame's sums     560  under   1.0       0.9
-                                                                                  10%
-``u_regs`` held         the held configuration, record and malformed        540  0.02%   0.9       0.9
-                        words on ``clk``
-======================= ================================================ ====== ======= ========= =======
+============================================ ================================================ ====== ======= ======== =======
+gate                                         group                                            flops  duty    group mW saving
+============================================ ================================================ ====== ======= ======== =======
+``u_ingest.u_pyramid_gate``                  pyramid stages r1 to r7, the L0, L1 and L2       2,846  2.39%   4.9      4.8
+                                             assemblies, both line delays, the held L1 and
+                                             L2 words, the write port, a 3-bit countdown
+``u_frame_store.u_write_gate``               write data copies at the four bank pairs         1,024  0.83%   1.8      1.8
+``u_solver.u_solver_gate``                   the whole solver with its multiplier, divider    3,202  5.34%   5.4      5.1
+                                             and normalizer, ``theta`` and ``tw``
+``u_stream.u_fifo_gate``                     the result FIFO's entries, ``first_beat`` and    2,144  9.49%   3.7      3.3
+                                             ``total``
+``u_stream.g_single.u_packer_gate``          the packer's held pixel                             33  18.9%   0.1      0.0
+``u_stream.u_record_gate``                   the record, its state and the frame count          342  0.02%   0.6      0.6
+``u_stream.u_record_math.u_math_gate``       divergence and mean inverse depth                  180  0.05%   0.3      0.3
+``u_regs.u_config_gate``                     ``core_config`` and ``config_valid``               207  0.02%   0.4      0.4
+``u_regs.u_record_gate``                     ``record_held``                                    304  0.00%   0.5      0.5
+``u_regs.u_malformed_gate``                  the malformed count and its held copy               32  0.02%   0.1      0.1
+============================================ ================================================ ====== ======= ======== =======
 
-The six groups hold about 10,300 of the 21,991 registers, so the tree below their gates stops with them. Nearly all of the tree's power is in its lower levels, which drive the clock pins, so the tree should give up about 16.0 x 0.8 x 10,300 / 21,991 x 0.95, or 5.7 mW. With the flip-flops' 16.7 mW the block should then need about 155.3 - 22.4 = 133 mW at the workload, against the project's target of at most 140 mW. The gates themselves and the ungated port stages stay on the free clock and add a few tenths of a milliwatt.
+The ten groups hold 10,314 of the 21,997 registers, so the tree below their gates stops with them. Nearly all of the tree's power is in its lower levels, which drive the clock pins, so the tree should give up about 16.0 x 0.8 x 10,314 / 21,997 x 0.95, or 5.7 mW. With the flip-flops' 16.9 mW the block should then need about 155.3 - 22.6 = 133 mW at the workload, against the project's target of at most 140 mW. The gates themselves, the countdowns and the ungated port stages stay on the free clock and add a few tenths of a milliwatt.
 
-The other registers stay on the free clock. The accumulators, the depth store, the frame banks' read path and the pass control work in every pass cycle, and the lane already has its gate (92% duty).
+The other registers stay on the free clock. The accumulators, the depth store, the frame banks' read path and the pass control work in every pass cycle, and the lane already has its gate (92% duty). In the result stream the write pointer, the output and skid registers, the read pointer, the fill count and the credits stay free, since they move with ``res_tready``.
 
 Enables
 ~~~~~~~
@@ -288,9 +291,9 @@ Each enable is the OR of every condition that can change any flop of its group:
 - every synchronous clear or load that another unit drives, such as ``motion_clear``, which clears ``theta`` and ``tw`` while the solver is idle, ``record_start`` and the frame's start in the result stream,
 - the unit's reset while it is asserted,
 - the cycle that returns a pulse flop (``done``, ``failed``, ``record_valid``, ``wr_valid``) to 0,
-- for free-running data registers in a pipeline, a short countdown that keeps the gate open until the last change of their source has passed through.
+- for free-running data registers in a pipeline, a short countdown that keeps the gate open until the last change of their source has passed through. Every other term restarts it.
 
-A group's flops lose their own load condition where it equals the gate's enable, so the gate is then their only enable and a fault in it changes the results. Each gate therefore has an RTL assertion that, while its enable is low, every flop of its group would keep its value if it were clocked (``a_<group>_hold``). ``make gates-bad-input`` builds the design with one term dropped from each enable in turn and requires that gate's assertion to fire in a bench run.
+A group's flops lose their own load condition where it equals the gate's enable, so the gate is then their only enable and a fault in it changes the results. The frame write copies and ``record_held`` load on every gated edge in this way. Each gate has an RTL assertion that, while its enable is low, every flop of its group would keep its value if it were clocked (``a_<group>_hold``, with ``===`` so that registers still unknown before their first load count as held in four-state runs). ``make gates-bad-input`` builds the design with one term dropped from an enable and requires that gate's assertion to fire in a bench run, in twelve cases that cover every gate. ``make port-trace`` compares every output at every edge with release 1.0 in the nine bench runs that start from a known state.
 
 The enables come from registered bits through a few gates, never from a port. ``pix_tvalid`` arrives 285 ps and ``res_tready`` 355 ps after the mean register clock, too late for a gate's clock pin, which the tree reaches earlier than the registers. The port stages of ingest (``pix_tready``, the input registers, ``in_valid``, the beat, line and state registers and the frame pulses) and of the result stream (the output and skid registers, their valid bits and the FIFO's read side) therefore stay on the free clock, and the gates sit behind them. A gate on the whole of ingest would close after the last word of a frame and never load ``pix_tready`` again when ``accept`` rises.
 
@@ -299,7 +302,7 @@ In the register bank, the held registers on ``clk`` are gated with their load st
 Timing
 ~~~~~~
 
-A gate's clock pin sits above its group's branch of the tree, so at SS it is reached about 100 to 150 ps before the registers (mean arrival 393.7 ps in release-1). An enable launched from a register of the block at the mean arrival, through the register (about 50 ps) and an OR of up to ten terms (about 60 ps), reaches the gate about 500 ps after the clock edge at the port. It must be there before the next edge at the gate, 709 + 250 ps minus the gate's setup, so about 400 ps are left. The lane gate's enable, built the same way, has 144.9 ps of setup slack in release-1 (runs/reports/clock_tree.txt).
+The tree builder hangs each gate just below the root, so at SS its clock pin is reached about 190 ps before the registers (the lane gate at 202 ps against the registers' mean of 393.7 ps in release-1). An enable launched from a scan flop (77 ps from clock to output at SS) then has about 340 ps of wire and logic before the gate's setup (51 ps) at the next edge. The lane gate's seven-bit countdown test takes 195 ps of it and has 144.9 ps of setup slack (runs/reports/clock_tree.txt). Each new enable is therefore an OR of registered bits and short terms. The terms that come from another unit (``wr_valid`` to the frame write gate, ``record_valid`` to the register bank, ``start`` and ``motion_clear`` to the solver, ``record_start`` to the result stream) are read in the clock report's gate enable table after the tree is built. A term that leaves less than 50 ps at SS is registered beside its gate, where the units around it allow the extra cycle.
 
 Scan, resets and aborted frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -16,6 +16,7 @@ module apb_regs
   output logic        irq,
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        rst_sync_n,
   input  record_t     record,
   input  logic        record_valid,
@@ -122,6 +123,18 @@ module apb_regs
 
   logic        clk_ready;
   logic        pclk_ready;
+
+  logic        config_enable;
+  logic        config_clk;
+  config_t     core_config_next;
+  logic        config_valid_next;
+  logic        record_enable;
+  logic        record_clk;
+  record_t     record_held_next;
+  logic        malformed_enable;
+  logic        malformed_clk;
+  logic [15:0] malformed_pending_next;
+  logic [15:0] malformed_held_next;
 
   // Open the port only when the bank leaves its reset
   assign apb_pready = preset_sync_n & !prst;
@@ -300,28 +313,63 @@ module apb_regs
     .destination_capture   (config_capture)
   );
 
+  // Clock the core's pending copy on a capture or a reset
+  assign config_enable = config_capture
+                       | rst;
+
+  clock_gate u_config_gate (
+    .clk        (clk),
+    .enable     (config_enable),
+    .test_enable(scan_en),
+    .gated_clk  (config_clk)
+  );
+
+  // Check that the copy holds while the gate is closed
+  // Case equality counts an unknown as held, because the held copies stay
+  // unknown in four-state runs until their first load.
+  a_config_hold: assert property (@(posedge clk) !config_enable |->
+    ({core_config_next, config_valid_next} === {core_config, config_valid}));
+
   // Core's pending copy
-  always_ff @(posedge clk) begin
+  always_comb begin
+    core_config_next = core_config;
+    config_valid_next = config_valid;
     if (config_capture) begin
-      core_config <= committed;
+      core_config_next = committed;
+    end
+    if (rst) begin
+      config_valid_next = 1'b0;
+    end else if (config_capture) begin
+      config_valid_next = 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      config_valid <= 1'b0;
-    end else if (config_capture) begin
-      config_valid <= 1'b1;
-    end
+  always_ff @(posedge config_clk) begin
+    core_config <= core_config_next;
+    config_valid <= config_valid_next;
   end
 
   // Hold each record for its transfer to pclk
   assign record_load = record_valid & !record_request & pclk_ready & !rst;
 
-  always_ff @(posedge clk) begin
-    if (record_load) begin
-      record_held <= record;
-    end
+  // Clock the held record only when it loads
+  assign record_enable = record_load;
+
+  clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (record_enable),
+    .test_enable(scan_en),
+    .gated_clk  (record_clk)
+  );
+
+  a_record_hold: assert property (@(posedge clk) !record_enable |-> (record_held_next === record_held));
+
+  assign record_held_next = record_load ? record : record_held;
+
+  // Load the held record on every gated edge
+  // The gate opens exactly on record_load, so it is the register's only enable.
+  always_ff @(posedge record_clk) begin
+    record_held <= record;
   end
 
   handshake_crossing #(
@@ -342,20 +390,39 @@ module apb_regs
   // Count malformed frames until the bank takes them
   assign malformed_send = (malformed_pending != '0) & !malformed_busy & pclk_ready & !rst;
 
-  always_ff @(posedge clk) begin
+  // Clock the count on an event, a send or a clear
+  assign malformed_enable = malformed
+                          | malformed_send
+                          | rst
+                          | !pclk_ready;
+
+  clock_gate u_malformed_gate (
+    .clk        (clk),
+    .enable     (malformed_enable),
+    .test_enable(scan_en),
+    .gated_clk  (malformed_clk)
+  );
+
+  a_malformed_hold: assert property (@(posedge clk) !malformed_enable |->
+    ({malformed_pending_next, malformed_held_next} === {malformed_pending, malformed_held}));
+
+  always_comb begin
+    malformed_held_next = malformed_held;
     if (rst || !pclk_ready) begin
-      malformed_pending <= '0;
+      malformed_pending_next = '0;
     end else if (malformed_send) begin
-      malformed_pending <= {15'd0, malformed};
+      malformed_pending_next = {15'd0, malformed};
     end else begin
-      malformed_pending <= malformed_pending + {15'd0, malformed};
+      malformed_pending_next = malformed_pending + {15'd0, malformed};
+    end
+    if (malformed_send) begin
+      malformed_held_next = malformed_pending;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (malformed_send) begin
-      malformed_held <= malformed_pending;
-    end
+  always_ff @(posedge malformed_clk) begin
+    malformed_pending <= malformed_pending_next;
+    malformed_held <= malformed_held_next;
   end
 
   handshake_crossing #(

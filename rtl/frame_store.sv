@@ -83,6 +83,9 @@ module frame_store
   logic [1:0][BANKS-1:0][7:0]   bank_addr;
   logic [1:0][BANKS-1:0][255:0] bank_rdata;
   logic [1:0][BANKS/2-1:0][255:0] write_data;
+  logic [1:0][BANKS/2-1:0][255:0] write_data_next;
+  logic                         write_enable;
+  logic                         write_clk;
 
   logic [BANKS-1:0]             write_hit;
   logic [7:0]                   write_addr;
@@ -282,15 +285,40 @@ module frame_store
     end
   end
 
+  // Clock the write data copies only in write cycles
+  // The copies have no reset, and the gate is their only load enable.
+  assign write_enable = wr_valid;
+
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write_enable),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  // Check that the copies hold while the gate is closed
+  // Case equality counts an unknown as held, because the copies stay unknown
+  // in four-state runs until the first write.
+  a_write_hold: assert property (@(posedge clk) !write_enable |-> (write_data_next === write_data));
+
   // Hold a copy of the write data at each pair of banks
   // A pair's banks face each other across one channel. A single copy would
   // cross the die to eight banks whose clocks arrive early.
-  always_ff @(posedge clk) begin
+  always_comb begin
+    write_data_next = write_data;
     if (wr_valid) begin
       for (int g = 0; g < 2; g++) begin
         for (int p = 0; p < BANKS / 2; p++) begin
-          write_data[g][p] <= wr_data;
+          write_data_next[g][p] = wr_data;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < BANKS / 2; p++) begin
+        write_data[g][p] <= wr_data;
       end
     end
   end

@@ -4,6 +4,7 @@ module ldl_solver
 (
   input  logic                                   clk,
   input  logic                                   rst,
+  input  logic                                   scan_en,
   input  logic                                   start,
   input  logic [ACCUMULATORS-1:0][ACC_WIDTH-1:0] acc,
   input  level_config_t                          level_config,
@@ -22,6 +23,7 @@ module ldl_solver
   localparam logic [3:0] ONE_INDEX = 4'd15;
   localparam logic [31:0] ONE = 32'h0100_0000;
   localparam logic [4:0] VECTOR_BASE = 5'd21;
+  localparam logic [2:0] SETTLE_CYCLES = 3'd6;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -157,7 +159,7 @@ module ldl_solver
   logic        [2:0]  step_index;
   logic signed [31:0] step_value;
   logic signed [32:0] theta_difference;
-  logic signed [31:0] theta_next;
+  logic signed [31:0] theta_updated;
   logic               round_valid;
   logic        [2:0]  round_index;
   logic signed [31:0] round_value;
@@ -166,13 +168,133 @@ module ldl_solver
   logic               round_up;
   logic signed [20:0] round_sum;
 
+  logic        solver_enable;
+  logic        solver_clk;
+  logic        multiplier_settled;
+  logic        divider_settled;
+  logic        normalizer_settled;
+
+  state_t      state_next;
+  logic [4:0]  count_next;
+  logic [2:0]  column_next;
+  logic [2:0]  row_next;
+  logic [2:0]  term_next;
+  logic [4:0]  normal_shift_next;
+  logic [2:0]  update_shift_next;
+  logic [30:0] damping_value_next;
+  logic        done_next;
+  logic        failed_next;
+
+  logic        read_issue_next;
+  logic        read_first_next;
+  logic        read_last_next;
+  logic [3:0]  read_x_index_next;
+  logic [4:0]  read_y_index_next;
+  logic [4:0]  read_target_next;
+  logic [2:0]  read_pivot_column_next;
+  logic        read_divide_next;
+  logic        read_divide_to_lower_next;
+  logic [4:0]  read_divide_target_next;
+  logic        read_step_next;
+  logic        read_normalize_next;
+  logic [2:0]  read_row_next;
+
+  logic [31:0] operand_x_next;
+  logic [31:0] operand_y_next;
+  logic [4:1]  stage_valid_next;
+  logic [4:1]  stage_first_next;
+  logic [4:1]  stage_last_next;
+  logic [4:0]  stage_target_next [1:4];
+  logic        write_valid_next;
+  logic [4:0]  write_target_next;
+  logic signed [SUM_WIDTH-1:0] sum_next;
+  logic        divide_into_lower_next;
+  logic [4:0]  divide_into_next;
+
+  logic [ENTRIES-1:0][ACC_WIDTH-1:0] entry_next;
+  logic [LOWER_ENTRIES-1:0][31:0]    lower_next;
+
+  logic               shift_valid_next;
+  logic        [2:0]  shift_index_next;
+  logic               step_valid_next;
+  logic        [2:0]  step_index_next;
+  logic signed [31:0] step_value_next;
+  logic               round_valid_next;
+  logic        [2:0]  round_index_next;
+  logic signed [31:0] round_value_next;
+  logic [TERMS-1:0][31:0] theta_next;
+  logic [TERMS-1:0][19:0] tw_next;
+
   assign busy = state != IDLE;
+
+  // Clock the solver in a solve and while its datapath drains
+  // The registers that load in every cycle settle six edges after the
+  // sequence stops, and round_value one edge after motion_clear, so the
+  // countdown keeps the clock on for as long. It also covers the edge that
+  // ends the done pulse.
+  logic [2:0] settle_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || busy || motion_clear) begin
+      settle_count <= SETTLE_CYCLES;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
+
+  assign solver_enable = busy
+                       | start
+                       | motion_clear
+                       | rst
+                       | (settle_count != '0);
+
+  clock_gate u_solver_gate (
+    .clk        (clk),
+    .enable     (solver_enable),
+    .test_enable(scan_en),
+    .gated_clk  (solver_clk)
+  );
+
+  // Arm the hold check at the first reset
+  // Before any reset reaches the solver its start state may change under a
+  // closed gate. The check stays live through the reset, so that a missing
+  // reset term fires it.
+  logic hold_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    hold_armed <= hold_armed | rst;
+  end
+
+  a_solver_hold: assert property (@(posedge clk) disable iff (!hold_armed) !solver_enable |->
+    ({state_next, count_next, column_next, row_next, term_next, normal_shift_next, update_shift_next,
+      damping_value_next, done_next, failed_next,
+      read_issue_next, read_first_next, read_last_next, read_x_index_next, read_y_index_next, read_target_next,
+      read_pivot_column_next, read_divide_next, read_divide_to_lower_next, read_divide_target_next,
+      read_step_next, read_normalize_next, read_row_next,
+      operand_x_next, operand_y_next, stage_valid_next, stage_first_next, stage_last_next,
+      stage_target_next[1], stage_target_next[2], stage_target_next[3], stage_target_next[4],
+      write_valid_next, write_target_next, sum_next, divide_into_lower_next, divide_into_next,
+      entry_next, lower_next,
+      shift_valid_next, shift_index_next, step_valid_next, step_index_next, step_value_next,
+      round_valid_next, round_index_next, round_value_next, theta_next, tw_next} ===
+     {state, count, column, row, term, normal_shift, update_shift,
+      damping_value, done, failed,
+      read_issue, read_first, read_last, read_x_index, read_y_index, read_target,
+      read_pivot_column, read_divide, read_divide_to_lower, read_divide_target,
+      read_step, read_normalize, read_row,
+      operand_x, operand_y, stage_valid, stage_first, stage_last,
+      stage_target[1], stage_target[2], stage_target[3], stage_target[4],
+      write_valid, write_target, sum, divide_into_lower, divide_into,
+      entry, lower,
+      shift_valid, shift_index, step_valid, step_index, step_value,
+      round_valid, round_index, round_value, theta, tw}) &&
+    multiplier_settled && divider_settled && normalizer_settled);
 
   // Narrow the captured sums in place
   // Each entry is read once before its narrowed value is written back, and
   // only the low 32 bits are used from then on.
   solver_normalizer u_normalizer (
-    .clk         (clk),
+    .clk         (solver_clk),
     .rst         (rst),
     .in_valid    (read_normalize),
     .in_index    (read_y_index),
@@ -182,7 +304,8 @@ module ldl_solver
     .damping     (damping_value),
     .out_valid   (normalizer_valid),
     .out_index   (normalizer_index),
-    .out_value   (normalizer_value)
+    .out_value   (normalizer_value),
+    .settled     (normalizer_settled)
   );
 
   // Select each cycle's operation
@@ -278,30 +401,44 @@ module ldl_solver
   end
 
   // Register the operation for the read ports
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (rst) begin
-      read_issue <= 1'b0;
-      read_divide <= 1'b0;
-      read_step <= 1'b0;
-      read_normalize <= 1'b0;
+      read_issue_next = 1'b0;
+      read_divide_next = 1'b0;
+      read_step_next = 1'b0;
+      read_normalize_next = 1'b0;
     end else begin
-      read_issue <= issue;
-      read_divide <= divide_start;
-      read_step <= step_issue;
-      read_normalize <= normalize_issue;
+      read_issue_next = issue;
+      read_divide_next = divide_start;
+      read_step_next = step_issue;
+      read_normalize_next = normalize_issue;
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_first <= issue_first;
-    read_last <= issue_last;
-    read_x_index <= x_index;
-    read_y_index <= y_index;
-    read_target <= issue_target;
-    read_pivot_column <= pivot_column;
-    read_divide_to_lower <= divide_to_lower;
-    read_divide_target <= divide_target;
-    read_row <= row;
+  assign read_first_next = issue_first;
+  assign read_last_next = issue_last;
+  assign read_x_index_next = x_index;
+  assign read_y_index_next = y_index;
+  assign read_target_next = issue_target;
+  assign read_pivot_column_next = pivot_column;
+  assign read_divide_to_lower_next = divide_to_lower;
+  assign read_divide_target_next = divide_target;
+  assign read_row_next = row;
+
+  always_ff @(posedge solver_clk) begin
+    read_issue <= read_issue_next;
+    read_divide <= read_divide_next;
+    read_step <= read_step_next;
+    read_normalize <= read_normalize_next;
+    read_first <= read_first_next;
+    read_last <= read_last_next;
+    read_x_index <= read_x_index_next;
+    read_y_index <= read_y_index_next;
+    read_target <= read_target_next;
+    read_pivot_column <= read_pivot_column_next;
+    read_divide_to_lower <= read_divide_to_lower_next;
+    read_divide_target <= read_divide_target_next;
+    read_row <= read_row_next;
   end
 
   // Read the operand ports
@@ -337,166 +474,200 @@ module ldl_solver
   assign pivot_positive = !pivot[31] && pivot != '0;
 
   // Sequence the solve
-  always_ff @(posedge clk) begin
+  always_comb begin
+    state_next = state;
+    count_next = count;
+    column_next = column;
+    row_next = row;
+    term_next = term;
+    normal_shift_next = normal_shift;
+    update_shift_next = update_shift;
+    damping_value_next = damping_value;
+    done_next = 1'b0;
+    failed_next = failed;
     if (rst) begin
-      state <= IDLE;
-      done <= 1'b0;
-      failed <= 1'b0;
+      state_next = IDLE;
+      failed_next = 1'b0;
     end else begin
-      done <= 1'b0;
       case (state)
         IDLE: begin
           if (start) begin
-            state <= NORMALIZE;
-            count <= '0;
-            normal_shift <= level_config.normal_shift;
-            update_shift <= level_config.update_shift;
-            damping_value <= damping;
+            state_next = NORMALIZE;
+            count_next = '0;
+            normal_shift_next = level_config.normal_shift;
+            update_shift_next = level_config.update_shift;
+            damping_value_next = damping;
           end
         end
         NORMALIZE: begin
-          count <= count + 5'd1;
+          count_next = count + 5'd1;
           if (count == 5'(ENTRIES + 2)) begin
-            state <= FACTOR_ISSUE;
-            column <= '0;
-            row <= '0;
-            term <= '0;
+            state_next = FACTOR_ISSUE;
+            column_next = '0;
+            row_next = '0;
+            term_next = '0;
           end
         end
         FACTOR_ISSUE: begin
           if (term != column) begin
-            term <= term + 3'd1;
+            term_next = term + 3'd1;
           end else begin
-            term <= '0;
+            term_next = '0;
             if (row == 3'd5) begin
-              state <= FACTOR_DRAIN;
+              state_next = FACTOR_DRAIN;
             end else begin
-              row <= row + 3'd1;
+              row_next = row + 3'd1;
             end
           end
         end
         FACTOR_DRAIN: begin
           if (pipeline_empty) begin
             if (!pivot_positive) begin
-              state <= IDLE;
-              done <= 1'b1;
-              failed <= 1'b1;
+              state_next = IDLE;
+              done_next = 1'b1;
+              failed_next = 1'b1;
             end else if (column == 3'd5) begin
-              state <= FORWARD_ISSUE;
-              row <= '0;
+              state_next = FORWARD_ISSUE;
+              row_next = '0;
             end else begin
-              state <= FACTOR_DIVIDE;
-              row <= column + 3'd1;
+              state_next = FACTOR_DIVIDE;
+              row_next = column + 3'd1;
             end
           end
         end
         FACTOR_DIVIDE: begin
           if (divider_free) begin
             if (row == 3'd5) begin
-              state <= FACTOR_ISSUE;
-              column <= column + 3'd1;
-              row <= column + 3'd1;
+              state_next = FACTOR_ISSUE;
+              column_next = column + 3'd1;
+              row_next = column + 3'd1;
             end else begin
-              row <= row + 3'd1;
+              row_next = row + 3'd1;
             end
           end
         end
         FORWARD_ISSUE: begin
           if (term != row) begin
-            term <= term + 3'd1;
+            term_next = term + 3'd1;
           end else begin
-            term <= '0;
-            state <= FORWARD_DRAIN;
+            term_next = '0;
+            state_next = FORWARD_DRAIN;
           end
         end
         FORWARD_DRAIN: begin
           if (pipeline_empty) begin
             if (row == 3'd5) begin
-              state <= BACKWARD_WAIT;
+              state_next = BACKWARD_WAIT;
             end else begin
-              state <= FORWARD_ISSUE;
-              row <= row + 3'd1;
+              state_next = FORWARD_ISSUE;
+              row_next = row + 3'd1;
             end
           end
         end
         BACKWARD_WAIT: begin
           if (divider_free) begin
-            state <= BACKWARD_ISSUE;
+            state_next = BACKWARD_ISSUE;
           end
         end
         BACKWARD_ISSUE: begin
           if (term != 3'd5 - row) begin
-            term <= term + 3'd1;
+            term_next = term + 3'd1;
           end else begin
-            term <= '0;
-            state <= BACKWARD_DRAIN;
+            term_next = '0;
+            state_next = BACKWARD_DRAIN;
           end
         end
         BACKWARD_DRAIN: begin
           if (pipeline_empty) begin
             if (row == '0) begin
-              state <= UPDATE;
+              state_next = UPDATE;
             end else begin
-              state <= BACKWARD_WAIT;
-              row <= row - 3'd1;
+              state_next = BACKWARD_WAIT;
+              row_next = row - 3'd1;
             end
           end
         end
         UPDATE: begin
           if (row == 3'd5) begin
-            state <= UPDATE_DRAIN;
+            state_next = UPDATE_DRAIN;
           end else begin
-            row <= row + 3'd1;
+            row_next = row + 3'd1;
           end
         end
         UPDATE_DRAIN: begin
           if (!read_step && !shift_valid && !step_valid && !round_valid) begin
-            state <= IDLE;
-            done <= 1'b1;
-            failed <= 1'b0;
+            state_next = IDLE;
+            done_next = 1'b1;
+            failed_next = 1'b0;
           end
         end
         default: begin
-          state <= IDLE;
+          state_next = IDLE;
         end
       endcase
     end
   end
 
+  always_ff @(posedge solver_clk) begin
+    state <= state_next;
+    count <= count_next;
+    column <= column_next;
+    row <= row_next;
+    term <= term_next;
+    normal_shift <= normal_shift_next;
+    update_shift <= update_shift_next;
+    damping_value <= damping_value_next;
+    done <= done_next;
+    failed <= failed_next;
+  end
+
   // Register the operands
-  always_ff @(posedge clk) begin
-    operand_x <= x_value;
-    operand_y <= y_value[31:0];
+  assign operand_x_next = x_value;
+  assign operand_y_next = y_value[31:0];
+
+  always_ff @(posedge solver_clk) begin
+    operand_x <= operand_x_next;
+    operand_y <= operand_y_next;
   end
 
   // Multiply the operands
   solver_multiplier u_multiplier (
-    .clk          (clk),
+    .clk          (solver_clk),
     .multiplicand (operand_x),
     .multiplier   (operand_y),
     .product_high (product_high),
-    .round_up     (product_round_up)
+    .round_up     (product_round_up),
+    .settled      (multiplier_settled)
   );
 
   // Carry each operation's control beside the multiplier
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (rst) begin
-      stage_valid <= '0;
-      write_valid <= 1'b0;
+      stage_valid_next = '0;
+      write_valid_next = 1'b0;
     end else begin
-      stage_valid <= {stage_valid[3:1], read_issue};
-      write_valid <= stage_valid[4] && stage_last[4];
+      stage_valid_next = {stage_valid[3:1], read_issue};
+      write_valid_next = stage_valid[4] && stage_last[4];
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_first <= {stage_first[3:1], read_first};
-    stage_last <= {stage_last[3:1], read_last};
-    stage_target[1] <= read_target;
+  always_comb begin
+    stage_first_next = {stage_first[3:1], read_first};
+    stage_last_next = {stage_last[3:1], read_last};
+    stage_target_next[1] = read_target;
     for (int k = 2; k <= 4; k++) begin
-      stage_target[k] <= stage_target[k - 1];
+      stage_target_next[k] = stage_target[k - 1];
     end
-    write_target <= stage_target[4];
+    write_target_next = stage_target[4];
+  end
+
+  always_ff @(posedge solver_clk) begin
+    stage_valid <= stage_valid_next;
+    write_valid <= write_valid_next;
+    stage_first <= stage_first_next;
+    stage_last <= stage_last_next;
+    stage_target <= stage_target_next;
+    write_target <= write_target_next;
   end
 
   assign pipeline_empty = !read_issue && !(|stage_valid) && !write_valid;
@@ -509,10 +680,10 @@ module ldl_solver
   assign sum_term = stage_first[4] ? SUM_WIDTH'(product_high) : ~SUM_WIDTH'(product_high);
   assign sum_carry = stage_first[4] ~^ product_round_up;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[4]) begin
-      sum <= sum_base + sum_term + SUM_WIDTH'(sum_carry);
-    end
+  assign sum_next = stage_valid[4] ? sum_base + sum_term + SUM_WIDTH'(sum_carry) : sum;
+
+  always_ff @(posedge solver_clk) begin
+    sum <= sum_next;
   end
 
   // Saturate the sum for write-back
@@ -531,23 +702,25 @@ module ldl_solver
   // divisions run back to back. The quotient is written in the following
   // cycle, which is still ahead of any read that the request stage allows.
   solver_divider u_divider (
-    .clk      (clk),
+    .clk      (solver_clk),
     .rst      (rst),
     .start    (read_divide),
     .dividend (y_value[31:0]),
     .divisor  (pivot[30:0]),
     .ready    (divider_ready),
     .done     (divider_done),
-    .quotient (quotient)
+    .quotient (quotient),
+    .settled  (divider_settled)
   );
 
   assign divider_free = divider_ready && !read_divide;
 
-  always_ff @(posedge clk) begin
-    if (read_divide) begin
-      divide_into_lower <= read_divide_to_lower;
-      divide_into <= read_divide_target;
-    end
+  assign divide_into_lower_next = read_divide ? read_divide_to_lower : divide_into_lower;
+  assign divide_into_next = read_divide ? read_divide_target : divide_into;
+
+  always_ff @(posedge solver_clk) begin
+    divide_into_lower <= divide_into_lower_next;
+    divide_into <= divide_into_next;
   end
 
   // Capture the sums and write the working entries
@@ -566,22 +739,29 @@ module ldl_solver
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    entry_next = entry;
     for (int n = 0; n < ENTRIES; n++) begin
       if (start && state == IDLE) begin
-        entry[n] <= acc[n];
+        entry_next[n] = acc[n];
       end else if (entry_write && entry_write_index == 5'(n)) begin
-        entry[n][31:0] <= entry_write_value;
+        entry_next[n][31:0] = entry_write_value;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    lower_next = lower;
     for (int n = 0; n < LOWER_ENTRIES; n++) begin
       if (divider_done && divide_into_lower && divide_into == 5'(n)) begin
-        lower[n] <= quotient;
+        lower_next[n] = quotient;
       end
     end
+  end
+
+  always_ff @(posedge solver_clk) begin
+    entry <= entry_next;
+    lower <= lower_next;
   end
 
   // Scale each step by the update shift
@@ -597,23 +777,31 @@ module ldl_solver
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (rst) begin
-      shift_valid <= 1'b0;
-      step_valid <= 1'b0;
-      round_valid <= 1'b0;
+      shift_valid_next = 1'b0;
+      step_valid_next = 1'b0;
+      round_valid_next = 1'b0;
     end else begin
-      shift_valid <= read_step;
-      step_valid <= shift_valid;
-      round_valid <= step_valid;
+      shift_valid_next = read_step;
+      step_valid_next = shift_valid;
+      round_valid_next = step_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    shift_index <= read_row;
-    step_value <= step_narrowed;
-    step_index <= shift_index;
-    round_index <= step_index;
+  assign shift_index_next = read_row;
+  assign step_value_next = step_narrowed;
+  assign step_index_next = shift_index;
+  assign round_index_next = step_index;
+
+  always_ff @(posedge solver_clk) begin
+    shift_valid <= shift_valid_next;
+    step_valid <= step_valid_next;
+    round_valid <= round_valid_next;
+    shift_index <= shift_index_next;
+    step_value <= step_value_next;
+    step_index <= step_index_next;
+    round_index <= round_index_next;
   end
 
   // Update the motion
@@ -628,24 +816,28 @@ module ldl_solver
 
   always_comb begin
     if (theta_difference > 33'(32'sh7fff_ffff)) begin
-      theta_next = 32'sh7fff_ffff;
+      theta_updated = 32'sh7fff_ffff;
     end else if (theta_difference < 33'(32'sh8000_0000)) begin
-      theta_next = 32'sh8000_0000;
+      theta_updated = 32'sh8000_0000;
     end else begin
-      theta_next = theta_difference[31:0];
+      theta_updated = theta_difference[31:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    theta_next = theta;
     if (rst || motion_clear) begin
-      theta <= '0;
+      theta_next = '0;
     end else if (step_valid) begin
-      theta[step_index] <= theta_next;
+      theta_next[step_index] = theta_updated;
     end
   end
 
-  always_ff @(posedge clk) begin
-    round_value <= theta_next;
+  assign round_value_next = theta_updated;
+
+  always_ff @(posedge solver_clk) begin
+    theta <= theta_next;
+    round_value <= round_value_next;
   end
 
   // Round the motion for the warp
@@ -654,16 +846,21 @@ module ldl_solver
   assign round_up = round_dropped > 12'h800 || (round_dropped == 12'h800 && round_high[0]);
   assign round_sum = 21'(round_high) + 21'(round_up);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    tw_next = tw;
     if (rst || motion_clear) begin
-      tw <= '0;
+      tw_next = '0;
     end else if (round_valid) begin
       if (round_sum > 21'sh7_ffff) begin
-        tw[round_index] <= 20'h7_ffff;
+        tw_next[round_index] = 20'h7_ffff;
       end else begin
-        tw[round_index] <= round_sum[19:0];
+        tw_next[round_index] = round_sum[19:0];
       end
     end
+  end
+
+  always_ff @(posedge solver_clk) begin
+    tw <= tw_next;
   end
 
   // Arm the checks after two reset cycles in a row

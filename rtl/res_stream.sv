@@ -6,6 +6,7 @@ module res_stream
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic [1:0]             result_valid,
   input  logic [1:0][15:0]       result_rho,
@@ -81,6 +82,20 @@ module res_stream
   logic [ENTRY_WIDTH-1:0]               skid_entry;
   logic                                 out_load;
 
+  logic                                 fifo_enable;
+  logic                                 fifo_clk;
+  logic [FIFO_DEPTH-1:0][ENTRY_WIDTH-1:0] fifo_next;
+  logic                                 first_beat_next;
+  logic [30:0]                          total_next;
+
+  logic                                 record_enable;
+  logic                                 record_clk;
+  record_state_t                        record_state_next;
+  logic [2:0]                           record_beat_next;
+  logic [31:0]                          frame_count_next;
+  record_t                              record_next;
+  logic                                 record_valid_next;
+
   // Pack two pixels a beat, inverse depth low and time-to-contact high
   if (LANES >= 2) begin : g_pair
     assign map_push = result_valid[0];
@@ -89,19 +104,40 @@ module res_stream
   end else begin : g_single
     logic        held_valid;
     logic [31:0] held;
+    logic        held_valid_next;
+    logic [31:0] held_next;
+    logic        packer_enable;
+    logic        packer_clk;
 
-    always_ff @(posedge clk) begin
+    // Open the packer's gate for a result or a reset
+    assign packer_enable = result_valid[0]
+                         | rst;
+
+    clock_gate u_packer_gate (
+      .clk        (clk),
+      .enable     (packer_enable),
+      .test_enable(scan_en),
+      .gated_clk  (packer_clk)
+    );
+
+    a_packer_hold: assert property (@(posedge clk) !packer_enable |-> ({held_valid_next, held_next} === {held_valid, held}));
+
+    always_comb begin
+      held_valid_next = held_valid;
+      held_next = held;
       if (rst) begin
-        held_valid <= 1'b0;
+        held_valid_next = 1'b0;
       end else if (result_valid[0]) begin
-        held_valid <= !held_valid;
+        held_valid_next = !held_valid;
+      end
+      if (result_valid[0] && !held_valid) begin
+        held_next = {result_ttc[0], result_rho[0]};
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (result_valid[0] && !held_valid) begin
-        held <= {result_ttc[0], result_rho[0]};
-      end
+    always_ff @(posedge packer_clk) begin
+      held_valid <= held_valid_next;
+      held <= held_next;
     end
 
     assign map_push = result_valid[0] & held_valid;
@@ -109,23 +145,42 @@ module res_stream
     assign map_sum = 17'(result_rho[0]) + 17'(held[15:0]);
   end
 
+  // Gate the map side: FIFO entries, first-beat marker and frame sum
+  // total sits here rather than with the record, because it adds on every
+  // map beat and would keep the record's gate open through the final pass.
+  assign fifo_enable = map_push
+                     | record_start
+                     | rst
+                     | record_push;
+
+  clock_gate u_fifo_gate (
+    .clk        (clk),
+    .enable     (fifo_enable),
+    .test_enable(scan_en),
+    .gated_clk  (fifo_clk)
+  );
+
+  a_fifo_hold: assert property (@(posedge clk) !fifo_enable |-> ({fifo_next, first_beat_next, total_next} === {fifo, first_beat, total}));
+
   // Sum the frame's inverse depth
-  always_ff @(posedge clk) begin
+  always_comb begin
+    total_next = total;
     if (rst || record_start) begin
-      total <= '0;
+      total_next = '0;
     end else if (map_push) begin
-      total <= total + 31'(map_sum);
+      total_next = total + 31'(map_sum);
     end
   end
 
   // Mark the first map beat of each frame
-  always_ff @(posedge clk) begin
+  always_comb begin
+    first_beat_next = first_beat;
     if (rst) begin
-      first_beat <= 1'b1;
+      first_beat_next = 1'b1;
     end else if (record_push && record_beat == 3'(RECORD_BEATS - 1)) begin
-      first_beat <= 1'b1;
+      first_beat_next = 1'b1;
     end else if (map_push) begin
-      first_beat <= 1'b0;
+      first_beat_next = 1'b0;
     end
   end
 
@@ -133,6 +188,7 @@ module res_stream
   record_math u_record_math (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .start     (record_start),
     .total     (total),
     .tz        (tz),
@@ -141,34 +197,56 @@ module res_stream
     .divergence(divergence)
   );
 
-  always_ff @(posedge clk) begin
+  // Gate the record
+  assign record_enable = record_push
+                       | record_start
+                       | math_done
+                       | record_valid
+                       | rst
+                       | record_take;
+
+  clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (record_enable),
+    .test_enable(scan_en),
+    .gated_clk  (record_clk)
+  );
+
+  a_record_hold: assert property (@(posedge clk) !record_enable |->
+    ({record_state_next, record_beat_next, frame_count_next, record_next, record_valid_next}
+     === {record_state, record_beat, frame_count, record, record_valid}));
+
+  always_comb begin
+    record_state_next = record_state;
+    record_beat_next = record_beat;
+    frame_count_next = frame_count;
     if (rst) begin
-      record_state <= RECORD_IDLE;
-      record_beat <= '0;
-      frame_count <= '0;
+      record_state_next = RECORD_IDLE;
+      record_beat_next = '0;
+      frame_count_next = '0;
     end else begin
       case (record_state)
         RECORD_IDLE: begin
           if (record_start) begin
-            record_state <= RECORD_MATH;
+            record_state_next = RECORD_MATH;
           end
         end
         RECORD_MATH: begin
           if (math_done) begin
-            record_state <= RECORD_WAIT;
+            record_state_next = RECORD_WAIT;
           end
         end
         RECORD_WAIT: begin
           if (record_take) begin
-            record_beat <= '0;
-            record_state <= RECORD_PUSH;
+            record_beat_next = '0;
+            record_state_next = RECORD_PUSH;
           end
         end
         default: begin
-          record_beat <= record_beat + 3'd1;
+          record_beat_next = record_beat + 3'd1;
           if (record_beat == 3'(RECORD_BEATS - 1)) begin
-            frame_count <= frame_count + 32'd1;
-            record_state <= RECORD_IDLE;
+            frame_count_next = frame_count + 32'd1;
+            record_state_next = RECORD_IDLE;
           end
         end
       endcase
@@ -180,24 +258,27 @@ module res_stream
   assign record_push = record_state == RECORD_PUSH;
 
   // Hold the record for the register bank
-  always_ff @(posedge clk) begin
+  always_comb begin
+    record_next = record;
     if (record_start) begin
-      record.frame_number <= frame_count;
-      record.flags <= {24'd0, failed_count, 2'b00, failed_count != '0, no_previous};
-      record.theta <= theta;
+      record_next.frame_number = frame_count;
+      record_next.flags = {24'd0, failed_count, 2'b00, failed_count != '0, no_previous};
+      record_next.theta = theta;
     end
     if (math_done) begin
-      record.divergence <= divergence;
-      record.rho_mean <= rho_mean;
+      record_next.divergence = divergence;
+      record_next.rho_mean = rho_mean;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      record_valid <= 1'b0;
-    end else begin
-      record_valid <= record_push & (record_beat == 3'(RECORD_BEATS - 1));
-    end
+  assign record_valid_next = !rst & record_push & (record_beat == 3'(RECORD_BEATS - 1));
+
+  always_ff @(posedge record_clk) begin
+    record_state <= record_state_next;
+    record_beat <= record_beat_next;
+    frame_count <= frame_count_next;
+    record <= record_next;
+    record_valid <= record_valid_next;
   end
 
   always_comb begin
@@ -217,10 +298,17 @@ module res_stream
   assign push_entry = record_push ? {1'b0, record_beat == 3'(RECORD_BEATS - 1), record_data}
                                   : {first_beat, 1'b0, map_beat};
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    fifo_next = fifo;
     if (push) begin
-      fifo[write_pointer] <= push_entry;
+      fifo_next[write_pointer] = push_entry;
     end
+  end
+
+  always_ff @(posedge fifo_clk) begin
+    fifo <= fifo_next;
+    first_beat <= first_beat_next;
+    total <= total_next;
   end
 
   always_ff @(posedge clk) begin

@@ -7,7 +7,8 @@ module solver_divider (
   input  logic        [30:0] divisor,
   output logic               ready,
   output logic               done,
-  output logic signed [31:0] quotient
+  output logic signed [31:0] quotient,
+  output logic               settled
 );
 
   typedef enum logic [1:0] {
@@ -31,6 +32,16 @@ module solver_divider (
   logic        round_up;
   logic [31:0] rounded;
   logic        positive_limit;
+
+  state_t             state_next;
+  logic               done_next;
+  logic [3:0]         count_next;
+  logic               negative_next;
+  logic               overflow_next;
+  logic [30:0]        divisor_value_next;
+  logic [30:0]        remainder_next;
+  logic [31:0]        quotient_bits_next;
+  logic signed [31:0] quotient_next;
 
   // Subtract the divisor where it fits
   function automatic logic [31:0] restoring_step(input logic [30:0] partial, input logic next_bit,
@@ -62,26 +73,26 @@ module solver_divider (
   assign positive_limit = !negative & (&quotient_bits[31:1]) & round_up;
 
   // Sequence the division
-  always_ff @(posedge clk) begin
+  always_comb begin
+    state_next = state;
+    done_next = 1'b0;
     if (rst) begin
-      state <= IDLE;
-      done <= 1'b0;
+      state_next = IDLE;
     end else begin
-      done <= 1'b0;
       case (state)
         IDLE: begin
           if (start) begin
-            state <= DIVIDE;
+            state_next = DIVIDE;
           end
         end
         DIVIDE: begin
           if (count == 4'd15) begin
-            state <= FINISH;
+            state_next = FINISH;
           end
         end
         default: begin
-          state <= IDLE;
-          done <= 1'b1;
+          state_next = IDLE;
+          done_next = 1'b1;
         end
       endcase
     end
@@ -91,35 +102,60 @@ module solver_divider (
   // Quotient bit 31 only tells overflow, because a magnitude of 2^31 or more
   // saturates. It is tested beside the first steps, the 31 steps from there
   // give quotient_bits 30 to 0, and one more gives the half bit.
-  always_ff @(posedge clk) begin
+  always_comb begin
+    negative_next = negative;
+    remainder_next = remainder;
+    quotient_bits_next = quotient_bits;
+    divisor_value_next = divisor_value;
+    count_next = count;
+    overflow_next = overflow;
+    quotient_next = quotient;
     case (state)
       IDLE: begin
         if (start) begin
-          negative <= dividend[31];
-          remainder <= 31'(magnitude[31:7]);
-          quotient_bits <= {magnitude[6:0], 25'd0};
-          divisor_value <= divisor;
-          count <= '0;
+          negative_next = dividend[31];
+          remainder_next = 31'(magnitude[31:7]);
+          quotient_bits_next = {magnitude[6:0], 25'd0};
+          divisor_value_next = divisor;
+          count_next = '0;
         end
       end
       DIVIDE: begin
         if (count == '0) begin
-          overflow <= remainder >= divisor_value;
+          overflow_next = remainder >= divisor_value;
         end
-        remainder <= second_remainder;
-        quotient_bits <= {quotient_bits[29:0], first_bit, second_bit};
-        count <= count + 4'd1;
+        remainder_next = second_remainder;
+        quotient_bits_next = {quotient_bits[29:0], first_bit, second_bit};
+        count_next = count + 4'd1;
       end
       default: begin
         if (overflow) begin
-          quotient <= negative ? 32'sh8000_0000 : 32'sh7fff_ffff;
+          quotient_next = negative ? 32'sh8000_0000 : 32'sh7fff_ffff;
         end else if (positive_limit) begin
-          quotient <= 32'sh7fff_ffff;
+          quotient_next = 32'sh7fff_ffff;
         end else begin
-          quotient <= rounded;
+          quotient_next = rounded;
         end
       end
     endcase
   end
+
+  // Advance the registers
+  always_ff @(posedge clk) begin
+    state <= state_next;
+    done <= done_next;
+    negative <= negative_next;
+    remainder <= remainder_next;
+    quotient_bits <= quotient_bits_next;
+    divisor_value <= divisor_value_next;
+    count <= count_next;
+    overflow <= overflow_next;
+    quotient <= quotient_next;
+  end
+
+  // Report whether every register would keep its value
+  assign settled = {state_next, done_next, negative_next, remainder_next, quotient_bits_next, divisor_value_next,
+                    count_next, overflow_next, quotient_next}
+                === {state, done, negative, remainder, quotient_bits, divisor_value, count, overflow, quotient};
 
 endmodule

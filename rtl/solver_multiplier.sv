@@ -4,7 +4,8 @@ module solver_multiplier (
   input  logic signed [31:0] multiplicand,
   input  logic signed [31:0] multiplier,
   output logic signed [39:0] product_high,
-  output logic               round_up
+  output logic               round_up,
+  output logic               settled
 );
 
   logic signed [16:0] half [2];
@@ -12,6 +13,11 @@ module solver_multiplier (
   logic signed [21:0] piece [2][8];
   logic signed [33:0] part [2][2];
   logic signed [63:0] product;
+
+  logic signed [21:0] piece_next [2][8];
+  logic signed [33:0] part_next [2][2];
+  logic signed [39:0] product_high_next;
+  logic               round_up_next;
 
   // Split the operands into signed pieces
   // The upper half and the top nibble keep the sign, the lower ones get a
@@ -27,19 +33,19 @@ module solver_multiplier (
   end
 
   // Form sixteen half by nibble products
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int h = 0; h < 2; h++) begin
       for (int k = 0; k < 8; k++) begin
-        piece[h][k] <= half[h] * nibble[k];
+        piece_next[h][k] = half[h] * nibble[k];
       end
     end
   end
 
   // Join them into four half by half products
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int h = 0; h < 2; h++) begin
       for (int q = 0; q < 2; q++) begin
-        part[h][q] <= (34'(piece[h][4 * q + 3]) <<< 12) + (34'(piece[h][4 * q + 2]) <<< 8) + (34'(piece[h][4 * q + 1]) <<< 4) + 34'(piece[h][4 * q]);
+        part_next[h][q] = (34'(piece[h][4 * q + 3]) <<< 12) + (34'(piece[h][4 * q + 2]) <<< 8) + (34'(piece[h][4 * q + 1]) <<< 4) + 34'(piece[h][4 * q]);
       end
     end
   end
@@ -47,12 +53,31 @@ module solver_multiplier (
   // Sum the half by half products
   assign product = (64'(part[1][1]) <<< 32) + (64'(part[1][0]) <<< 16) + (64'(part[0][1]) <<< 16) + 64'(part[0][0]);
 
-  // Register the rounded-off product
+  // Round off the product
   // The increment of round to nearest even is left to the carry-in of the
   // accumulator, which saves an adder and a stage here.
+  assign product_high_next = product[63:24];
+  assign round_up_next = product[23] & (product[24] | (|product[22:0]));
+
+  // Advance the three stages
   always_ff @(posedge clk) begin
-    product_high <= product[63:24];
-    round_up <= product[23] & (product[24] | (|product[22:0]));
+    piece <= piece_next;
+    part <= part_next;
+    product_high <= product_high_next;
+    round_up <= round_up_next;
+  end
+
+  // Report whether every register would keep its value
+  always_comb begin
+    settled = {product_high_next, round_up_next} === {product_high, round_up};
+    for (int h = 0; h < 2; h++) begin
+      for (int k = 0; k < 8; k++) begin
+        settled &= piece_next[h][k] === piece[h][k];
+      end
+      for (int q = 0; q < 2; q++) begin
+        settled &= part_next[h][q] === part[h][q];
+      end
+    end
   end
 
 endmodule

@@ -10,7 +10,8 @@ module solver_normalizer (
   input  logic        [30:0] damping,
   output logic               out_valid,
   output logic        [4:0]  out_index,
-  output logic signed [31:0] out_value
+  output logic signed [31:0] out_value,
+  output logic               settled
 );
 
   localparam logic signed [31:0] LARGEST = 32'sh7fff_ffff;
@@ -34,6 +35,19 @@ module solver_normalizer (
   logic signed [31:0] narrowed_2;
   logic signed [32:0] damped;
 
+  logic               valid_1_next;
+  logic        [4:0]  index_1_next;
+  logic               diagonal_1_next;
+  logic signed [47:0] shifted_1_next;
+  logic               round_up_1_next;
+  logic               valid_2_next;
+  logic        [4:0]  index_2_next;
+  logic               diagonal_2_next;
+  logic signed [31:0] narrowed_2_next;
+  logic               out_valid_next;
+  logic        [4:0]  out_index_next;
+  logic signed [31:0] out_value_next;
+
   // Round up past a half, or at a half to even
   assign shifted = in_value >>> shift;
   assign half_mask = 48'(1) << shift >> 1;
@@ -42,53 +56,75 @@ module solver_normalizer (
   assign sticky = |(in_value & below_mask);
   assign round_up = half_bit & (sticky | shifted[0]);
 
-  always_ff @(posedge clk) begin
-    shifted_1 <= shifted;
-    round_up_1 <= round_up;
-    index_1 <= in_index;
-    diagonal_1 <= in_diagonal;
-  end
+  assign shifted_1_next = shifted;
+  assign round_up_1_next = round_up;
+  assign index_1_next = in_index;
+  assign diagonal_1_next = in_diagonal;
 
   // Round and saturate to 32 bits
   assign rounded = shifted_1 + 48'(round_up_1);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (rounded > 48'(LARGEST)) begin
-      narrowed_2 <= LARGEST;
+      narrowed_2_next = LARGEST;
     end else if (rounded < 48'(SMALLEST)) begin
-      narrowed_2 <= SMALLEST;
+      narrowed_2_next = SMALLEST;
     end else begin
-      narrowed_2 <= rounded[31:0];
+      narrowed_2_next = rounded[31:0];
     end
-    index_2 <= index_1;
-    diagonal_2 <= diagonal_1;
   end
+
+  assign index_2_next = index_1;
+  assign diagonal_2_next = diagonal_1;
 
   // Add damping to the diagonal
   assign damped = 33'(narrowed_2) + 33'(damping);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!diagonal_2) begin
-      out_value <= narrowed_2;
+      out_value_next = narrowed_2;
     end else if (damped > 33'(LARGEST)) begin
-      out_value <= LARGEST;
+      out_value_next = LARGEST;
     end else begin
-      out_value <= damped[31:0];
+      out_value_next = damped[31:0];
     end
-    out_index <= index_2;
   end
 
+  assign out_index_next = index_2;
+
   // Track valid entries
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (rst) begin
-      valid_1 <= 1'b0;
-      valid_2 <= 1'b0;
-      out_valid <= 1'b0;
+      valid_1_next = 1'b0;
+      valid_2_next = 1'b0;
+      out_valid_next = 1'b0;
     end else begin
-      valid_1 <= in_valid;
-      valid_2 <= valid_1;
-      out_valid <= valid_2;
+      valid_1_next = in_valid;
+      valid_2_next = valid_1;
+      out_valid_next = valid_2;
     end
   end
+
+  // Advance the three stages
+  always_ff @(posedge clk) begin
+    shifted_1 <= shifted_1_next;
+    round_up_1 <= round_up_1_next;
+    index_1 <= index_1_next;
+    diagonal_1 <= diagonal_1_next;
+    narrowed_2 <= narrowed_2_next;
+    index_2 <= index_2_next;
+    diagonal_2 <= diagonal_2_next;
+    out_value <= out_value_next;
+    out_index <= out_index_next;
+    valid_1 <= valid_1_next;
+    valid_2 <= valid_2_next;
+    out_valid <= out_valid_next;
+  end
+
+  // Report whether every register would keep its value
+  assign settled = {shifted_1_next, round_up_1_next, index_1_next, diagonal_1_next, narrowed_2_next, index_2_next,
+                    diagonal_2_next, out_value_next, out_index_next, valid_1_next, valid_2_next, out_valid_next}
+                === {shifted_1, round_up_1, index_1, diagonal_1, narrowed_2, index_2,
+                    diagonal_2, out_value, out_index, valid_1, valid_2, out_valid};
 
 endmodule

@@ -152,6 +152,7 @@ module tateyama_emu #(
   pix_ingest u_ingest (
     .clk        (clk),
     .rst        (ingest_rst),
+    .scan_en    (scan_en),
     .pix_tdata  (pix_tdata),
     .pix_tvalid (pix_tvalid),
     .pix_tlast  (pix_tlast),
@@ -187,6 +188,7 @@ module tateyama_emu #(
     .irq          (irq),
     .clk          (clk),
     .rst          (regs_rst),
+    .scan_en      (scan_en),
     .rst_sync_n   (clk_rst_n),
     .record       (record),
     .record_valid (record_valid),
@@ -342,6 +344,7 @@ module tateyama_emu #(
   ldl_solver u_solver (
     .clk         (clk),
     .rst         (solver_rst),
+    .scan_en     (scan_en),
     .start       (solver_start),
     .acc         (acc),
     .level_config(level_config),
@@ -371,6 +374,7 @@ module tateyama_emu #(
   ) u_stream (
     .clk         (clk),
     .rst         (stream_rst),
+    .scan_en     (scan_en),
     .result_valid(stream_valid),
     .result_rho  (stream_rho),
     .result_ttc  (stream_ttc),

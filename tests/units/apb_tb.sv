@@ -144,6 +144,7 @@ module apb_tb;
     .irq          (irq),
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (1'b0),
     .rst_sync_n   (rst_sync_n),
     .record       (record),
     .record_valid (record_valid),

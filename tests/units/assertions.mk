@@ -1,7 +1,7 @@
 # Assertion bad inputs
 
 ASSERT_DIR := $(BUILD)/units/assertions
-ASSERT_FILES := rtl/tateyama_pkg.sv rtl/accum_array.sv rtl/solver_multiplier.sv rtl/solver_divider.sv \
+ASSERT_FILES := rtl/tateyama_pkg.sv rtl/clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.sv rtl/accum_array.sv rtl/solver_multiplier.sv rtl/solver_divider.sv \
 	rtl/solver_normalizer.sv rtl/ldl_solver.sv rtl/pass_control.sv rtl/depth_update.sv tests/units/assertions_tb.sv
 
 # Each case of the bench and the assertion that its fault must fire

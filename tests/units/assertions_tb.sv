@@ -34,6 +34,7 @@ module assertions_tb;
   ldl_solver u_solver (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (1'b0),
     .start       (solver_start),
     .acc         (acc),
     .level_config('0),

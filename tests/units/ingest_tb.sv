@@ -74,6 +74,7 @@ module ingest_tb;
   pix_ingest dut (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (1'b0),
     .pix_tdata  (pix_tdata),
     .pix_tvalid (pix_tvalid),
     .pix_tlast  (pix_tlast),

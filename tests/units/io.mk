@@ -9,9 +9,9 @@ IO_MODELS ?= tb/fakeram7_256x256_model.sv tb/cells/ICGx2_ASAP7_75t_L.sv
 # Build the benches without C++ optimization, because their many inlined bus
 # transfers take minutes to optimize and only seconds to run
 IO_BUILD_FLAGS ?= --assert -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
-IO_INGEST_FILES := rtl/tateyama_pkg.sv rtl/pix_ingest.sv tests/units/ingest_tb.sv
+IO_INGEST_FILES := rtl/tateyama_pkg.sv rtl/clock_gate.sv rtl/pix_ingest.sv $(IO_MODELS) tests/units/ingest_tb.sv
 IO_APB_FILES := rtl/tateyama_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/handshake_crossing.sv \
-	rtl/apb_regs.sv tests/units/apb_tb.sv
+	rtl/clock_gate.sv rtl/apb_regs.sv $(IO_MODELS) tests/units/apb_tb.sv
 IO_WRAPPER_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_256x256.sv \
 	$(IO_MODELS) tests/units/wrappers_tb.sv
 

@@ -1,12 +1,13 @@
 # Solver and accumulator unit tests
 
 UNIT_DIR := $(BUILD)/units
-SOLVER_UNIT_FILES := rtl/tateyama_pkg.sv rtl/solver_multiplier.sv rtl/solver_divider.sv \
-	rtl/solver_normalizer.sv rtl/ldl_solver.sv tests/units/solver_tb.sv
+SOLVER_UNIT_FILES := rtl/tateyama_pkg.sv rtl/clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.sv rtl/solver_multiplier.sv \
+	rtl/solver_divider.sv rtl/solver_normalizer.sv rtl/ldl_solver.sv tests/units/solver_tb.sv
 ACCUM_UNIT_FILES := rtl/tateyama_pkg.sv rtl/accum_array.sv tests/units/accum_tb.sv
 SOLVER_VECTORS := tests/cases/units/solver_passes.txt
 SOLVER_VECTOR_CASES := quick workload
 SOLVER_UNIT_SEEDS ?= 1 2 3 4
+SOLVER_UNIT_CASES := idle_clear
 ACCUM_UNIT_LANES := 1 2 3
 
 .PHONY: units unit-solver unit-accum solver-vectors
@@ -34,6 +35,7 @@ $(UNIT_DIR)/solver/simulation: $(SOLVER_UNIT_FILES)
 
 unit-solver: $(UNIT_DIR)/solver/simulation $(SOLVER_VECTORS)
 	$(foreach seed,$(SOLVER_UNIT_SEEDS),$(call unit_run,solver_seed$(seed),$(UNIT_DIR)/solver,+seed=$(seed) +vectors=$(SOLVER_VECTORS)))
+	$(foreach case,$(SOLVER_UNIT_CASES),$(call unit_run,solver_$(case),$(UNIT_DIR)/solver,+seed=5 +case=$(case)))
 
 # Build the accumulator bench once for each lane count
 define accum_unit_build

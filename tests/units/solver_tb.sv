@@ -3,9 +3,11 @@ module solver_tb;
   import tateyama_pkg::*;
 
   localparam int CASES_PER_KIND = 60;
+  localparam int IDLE_CYCLES = 40;
 
   logic                                   clk = 1'b0;
   logic                                   rst;
+  logic                                   scan_en = 1'b0;
   logic                                   start;
   logic [ACCUMULATORS-1:0][ACC_WIDTH-1:0] acc;
   level_config_t                          level_config;
@@ -20,6 +22,7 @@ module solver_tb;
   ldl_solver dut (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .start        (start),
     .acc          (acc),
     .level_config (level_config),
@@ -621,9 +624,82 @@ module solver_tb;
     end
   endtask
 
-  string vector_path;
+  // Clear the motion long after a solve, as the first frame after a malformed one does
+  // The solver's clock gate has closed by then, so theta and tw clear only
+  // through the gate's motion_clear term.
+  task automatic check_idle_clear();
+    int tries;
+    tries = 0;
+    while ((failed || theta == '0) && tries < 20) begin
+      make_normal_equations(sums, 500, -1);
+      run_solve(sums, 2, 1 + draw_below(7), 65536);
+      tries++;
+    end
+    if (failed || theta == '0) begin
+      $error("%s: no solve left a nonzero motion in %0d tries", case_name, tries);
+      errors++;
+      return;
+    end
 
-  initial begin
+    // Sit idle while the accumulators change
+    for (int c = 0; c < IDLE_CYCLES; c++) begin
+      make_random_sums(acc, 48);
+      @(negedge clk);
+    end
+    if (busy || dut.solver_enable) begin
+      $error("%s: the solver clock is still enabled after %0d idle cycles", case_name, IDLE_CYCLES);
+      errors++;
+    end
+
+    // Pulse motion_clear alone
+    motion_clear = 1'b1;
+    @(negedge clk);
+    motion_clear = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < TERMS; i++) begin
+        if (theta[i] !== '0 || tw[i] !== '0) begin
+          $error("%s: theta%0d is %0d and tw%0d is %0d %0d cycles after motion_clear", case_name, i,
+                 signed'(theta[i]), i, signed'(tw[i]), c);
+          errors++;
+        end
+      end
+      @(negedge clk);
+    end
+    if (failed || done || busy) begin
+      $error("%s: motion_clear changed done, failed or busy", case_name);
+      errors++;
+    end
+
+    // Solve from zero motion
+    for (int i = 0; i < TERMS; i++) begin
+      model_theta[i] = 0;
+    end
+    for (int t = 0; t < 3; t++) begin
+      make_normal_equations(sums, 500, -1);
+      run_solve(sums, 2, 1 + draw_below(7), 65536);
+    end
+  endtask
+
+  // Print the totals and the verdict
+  task automatic finish_run();
+    $display("solver_tb: %0d solves, %0d failed as expected, %0d cycles a solve", solves, failures, solve_cycles);
+    $display("solver_tb: failures at columns 0 to 5 took %0d %0d %0d %0d %0d %0d cycles (-1 where none was seen)",
+             failure_cycles[0], failure_cycles[1], failure_cycles[2], failure_cycles[3], failure_cycles[4],
+             failure_cycles[5]);
+    $display("solver_tb: %0d product ties, %0d quotient ties, %0d saturated quotients", product_ties, quotient_ties,
+             quotient_limits);
+    $display("solver_tb: %0d errors", errors);
+    if (errors != 0) begin
+      $fatal(1, "solver_tb: FAIL");
+    end
+    $display("solver_tb: PASS");
+    $finish;
+  endtask
+
+  string vector_path;
+  string case_choice;
+
+  initial begin : main
     if (!$value$plusargs("seed=%d", random_state)) begin
       random_state = 64'd1;
     end
@@ -648,6 +724,20 @@ module solver_tb;
         $error("motion is not zero after reset");
         errors++;
       end
+    end
+
+    // Run one kind alone where the run names it
+    if ($value$plusargs("case=%s", case_choice)) begin
+      if (case_choice == "idle_clear") begin
+        begin_kind("idle motion clear");
+        check_idle_clear();
+        end_kind();
+      end else begin
+        $error("unknown case %s", case_choice);
+        errors++;
+      end
+      finish_run();
+      disable main;
     end
 
     // Well-posed systems from constraint rows
@@ -785,18 +875,11 @@ module solver_tb;
     end
     end_kind();
 
-    $display("solver_tb: %0d solves, %0d failed as expected, %0d cycles a solve", solves, failures, solve_cycles);
-    $display("solver_tb: failures at columns 0 to 5 took %0d %0d %0d %0d %0d %0d cycles (-1 where none was seen)",
-             failure_cycles[0], failure_cycles[1], failure_cycles[2], failure_cycles[3], failure_cycles[4],
-             failure_cycles[5]);
-    $display("solver_tb: %0d product ties, %0d quotient ties, %0d saturated quotients", product_ties, quotient_ties,
-             quotient_limits);
-    $display("solver_tb: %0d errors", errors);
-    if (errors != 0) begin
-      $fatal(1, "solver_tb: FAIL");
-    end
-    $display("solver_tb: PASS");
-    $finish;
+    begin_kind("idle motion clear");
+    check_idle_clear();
+    end_kind();
+
+    finish_run();
   end
 
 endmodule
