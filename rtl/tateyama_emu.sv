@@ -290,13 +290,19 @@ module tateyama_emu #(
   // clear even when no window is in flight.
   for (genvar k = 0; k < LANES; k++) begin : lane
     logic lane_clk;
+    logic lane_gate_enable;
+
+    assign lane_gate_enable = lane_enable[k] | lane_rst[k];
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (lane_enable[k] | lane_rst[k]),
+      .enable     (lane_gate_enable),
       .test_enable(scan_en),
       .gated_clk  (lane_clk)
     );
+
+    // Check that the lane sees every reset cycle
+    a_lane_reset_open: assert property (@(posedge clk) lane_rst[k] |-> lane_gate_enable);
 
     lane_pipe u_lane (
       .clk            (lane_clk),

@@ -1,10 +1,10 @@
 # Cases of make gates-bad-input
 # Each drops one term of a gate's enable and names the bench run in which the
-# gate's hold assertion must then fire. A term that stands alone is replaced
-# by 0.
+# gate's assertion must then fire. A term that stands alone is replaced by 0.
+# The lane case inverts the reset term instead, as a surviving mutant does.
 
 GATE_CASES := ingest_valid ingest_reset frame_write regs_config regs_record regs_malformed \
-	stream_fifo stream_record stream_math stream_packer solver_clear solver_start
+	stream_fifo stream_record stream_math stream_packer solver_clear solver_start lane_reset
 
 GATE_FILE_ingest_valid := rtl/pix_ingest.sv
 GATE_SED_ingest_valid := /^ *| in_valid$$/d
@@ -65,3 +65,8 @@ GATE_FILE_solver_start := rtl/ldl_solver.sv
 GATE_SED_solver_start := /^ *| start$$/d
 GATE_RUN_solver_start = $(TB_ARGS_workload)
 GATE_ASSERT_solver_start := tateyama_emu_tb.dut.u_solver.a_solver_hold
+
+GATE_FILE_lane_reset := rtl/tateyama_emu.sv
+GATE_SED_lane_reset := s/assign lane_gate_enable = lane_enable\[k\] | lane_rst\[k\];/assign lane_gate_enable = lane_enable[k] | !lane_rst[k];/
+GATE_RUN_lane_reset = $(TB_ARGS_reset_core)
+GATE_ASSERT_lane_reset := tateyama_emu_tb.dut.lane[0].a_lane_reset_open

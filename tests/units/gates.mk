@@ -130,3 +130,37 @@ port-trace-bad-input: port-trace
 .PHONY: trace-compare-swapped
 trace-compare-swapped:
 	$(call trace_compare,$(GATE_DIR)/trace/digests.txt,$(GATE_DIR)/trace/swapped.txt)
+
+# Malformed count cleared by either reset
+# The count waits behind a busy crossing while one side is reset. The run
+# fails on the count as well as on the hold assertion, so it also shows the
+# register bank's !pclk_ready term, which no bench run reaches.
+CLEAR_FILES := rtl/tateyama_pkg.sv rtl/sync_2ff.sv rtl/handshake_crossing.sv rtl/clock_gate.sv rtl/apb_regs.sv \
+	tb/cells/ICGx2_ASAP7_75t_L.sv tests/units/malformed_clear_tb.sv
+
+.PHONY: unit-malformed-clear unit-malformed-clear-bad-input
+
+# Build and run both resets: $(call clear_runs,folder,files)
+define clear_runs
+	@mkdir -p $(1)
+	@$(call SIM_BUILD,malformed_clear_tb,$(1),$(2)) > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+	@for side in bus core; do \
+		echo "Running the malformed clear with the $$side reset"; \
+		$(call SIM_RUN,$(1),+reset=$$side) > $(1)/$$side.log 2>&1; \
+		if [ "$$($(call SIM_LAST_LINE,$(1)/$$side.log))" = "UNIT PASS" ] && ! $(call SIM_FAILED,$(1)/$$side.log); then \
+			echo "malformed clear $$side PASS"; else grep -m 3 -e "Assertion failed" -e "unit:" $(1)/$$side.log; echo "malformed clear $$side FAIL"; fi; \
+	done | tee $(1)/summary.txt
+endef
+
+unit-malformed-clear:
+	$(call clear_runs,$(GATE_DIR)/clear,$(CLEAR_FILES))
+	@! grep -q FAIL $(GATE_DIR)/clear/summary.txt
+
+# The same without the !pclk_ready term: the bus reset must fail
+unit-malformed-clear-bad-input:
+	@mkdir -p $(GATE_DIR)/clear_bad
+	@sed -e 's/^ *| !pclk_ready;$$/;/' rtl/apb_regs.sv > $(GATE_DIR)/clear_bad/apb_regs.sv
+	@[ "$$(diff rtl/apb_regs.sv $(GATE_DIR)/clear_bad/apb_regs.sv | grep -c '^<')" = 1 ] || { echo "FAIL  the fault does not change one line"; exit 1; }
+	$(call clear_runs,$(GATE_DIR)/clear_bad,$(subst rtl/apb_regs.sv,$(GATE_DIR)/clear_bad/apb_regs.sv,$(CLEAR_FILES)))
+	@if grep -q "bus PASS" $(GATE_DIR)/clear_bad/summary.txt; then echo "FAIL  the bus reset passed without the !pclk_ready term"; exit 1; fi
+	@echo "pass  the malformed clear failed without the !pclk_ready term"
