@@ -60,7 +60,7 @@ ci-function: vectors-check
 	$(MAKE) --no-print-directory signoff-function
 
 # Layout to the filled database, the floorplan and scan targets, the early
-# sign-off, the equivalence proof, and the groups that fail on unconstrained
+# sign-off, the final chains and hold buffer count, the equivalence proof, and the groups that fail on unconstrained
 # endpoints, unmatched constraints, illegal macros, unconnected supplies,
 # unrouted nets and negative slack
 ci-layout:
@@ -68,6 +68,7 @@ ci-layout:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory check-chains check-hold-buffers
 	$(MAKE) --no-print-directory equiv
 	signoff run signoff/tateyama_emu.toml --only constrained,sdc,macros,grid,routing,slack -j $(SIGNOFF_LAYOUT_CORES) \
 	  --out $(BUILD)/signoff/layout

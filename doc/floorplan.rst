@@ -93,7 +93,7 @@ Scan
 
 After the floorplan every ``DFFHQNx<n>`` is replaced by ``SDFHx<n>`` of the same drive. SDFH has only a QN output, like DFFHQN, and holds QN = !D while SE is low, so the function is unchanged. The two flops of each ``reset_sync`` have an asynchronous clear, have no scan twin, and stay out of the chains.
 
-After global placement the flops are stitched into 16 chains. Chains 0 to 14 hold the clk flops and chain 15 the pclk flops, as the constraints time their ports. Within a clock the flops are ordered along 10 um vertical strips, up one strip and down the next, and the order is cut into chains of equal length. The clk chains are matched west to east with their scan inputs on the south edge, and each chain starts at the end nearer its scan input. A flop whose D input is reached from the other clock (a synchronizer's first stage, or a register of held data) never ends a chain. SDFH has only QN, so the shifted data inverts at every flop. On the frozen RTL the 15 clk chains hold 1,395 or 1,396 flops each and the pclk chain 1,055, so a full shift takes 1,396 cycles. ``make scan-flush`` shifts a pattern through each chain of the final netlist.
+After global placement the flops are stitched into 16 chains. Chains 0 to 14 hold the clk flops and chain 15 the pclk flops, as the constraints time their ports. Within a clock the flops are ordered along 10 um vertical strips, up one strip and down the next, and the order is cut into chains of equal length. The clk chains are matched west to east with their scan inputs on the south edge, and each chain starts at the end nearer its scan input. A flop whose D input is reached from the other clock (a synchronizer's first stage, or a register of held data) never ends a chain. SDFH has only QN, so the shifted data inverts at every flop. This order serves placement alone. Once the clock tree is built the chains are stitched again with the same ports, lengths and end rule, neighbours sharing a clock net wherever they can, so that a link rarely crosses two leaves of the tree (Tateyama-EMU flow, section Scan order). On the frozen RTL the 15 clk chains hold 1,395 or 1,396 flops each and the pclk chain 1,055, so a full shift takes 1,396 cycles. ``make scan-flush`` shifts a pattern through each chain of the final netlist.
 
 ``scan_en`` gets a buffer tree by location: each buffer drives at most 32 enable pins of a cluster that is halved along its longer side, and the clusters' buffers form the next levels up to the port.
 

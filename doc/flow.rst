@@ -17,7 +17,10 @@ target                      what it does
 ``make final``              fills the layout, writes ``final.def``, ``final.v`` and ``final.gds``, and draws ``routed.png``
 ``make check-floorplan``    holds the placed design and the flow settings to the floorplan and scan targets
 ``make early``              runs the early sign-off (constraints and taps) on ``placed.def``
-``make layout-checks``      checks the routed layers, the M7 share, the clock tree at each corner, the accumulator slack and the exceptions
+``make layout-checks``      checks the routed layers, the M7 share, the clock tree at each corner, the accumulator slack, the
+                            exceptions, the scan chains and the hold buffer count
+``make check-chains``       holds the scan chains of ``final.odb`` to the scan targets and to ``reports/scan_chains.txt``
+``make check-hold-buffers`` fails when the final design holds more than 2,000 hold buffers
 ``make scan-flush``         shifts a pattern through every chain of ``final.v`` in simulation
 ``make reset-check``        checks in four-state simulation that no control output is unknown after reset
 ``make equiv``              proves ``final.v`` equal to the RTL
@@ -41,18 +44,19 @@ synthesis          slow corner, LVT cells, every RTL register kept under its own
 ``power``          tap cells, the power grid and the M7 blockage stripes
 ``scan_swap``      every ``DFFHQNx<n>`` replaced by ``SDFHx<n>``, scan enables joined to ``scan_en``
 ``global_place``   timing- and routability-driven global placement
-``scan_stitch``    16 scan chains stitched by location, and a buffer tree for ``scan_en``
+``scan_stitch``    16 scan chains stitched by location for placement, and a buffer tree for ``scan_en``
 ``repair``         ``repair_design`` and ``repair_timing`` for setup at the slow corner, then SLVT on
                    the paths that still fail, and spare slack given back
 ``detail_place``   legal placement, written as ``placed.odb`` and ``placed.def``
 ``cts``            clock trees of ``clk`` and ``pclk``, the SRAM clock branch and the delay that
                    makes the SRAMs lead
+``scan_order``     the chains stitched again, neighbours in a chain sharing a clock net
 ``cts_repair``     the constraints read again with the tree built, setup repair at SS and hold
-                   repair at FF, with the scan shift paths timed
+                   repair to the hold margin at SS and FF, with the scan shift paths timed
 ``global_route``   global route on M2 to M7, repair on the routed estimate, incremental route
 ``detail_route``   detailed route and the antenna check
 ``eco``            extraction of the routed wires, and repair with rerouting of the changed nets
-                   where setup or hold misses
+                   where setup misses or hold is short of the margin
 ``final``          fillers and decaps, the router's DRC check, ``final.def`` and ``final.v``
 ================== ================================================================================
 
@@ -80,10 +84,10 @@ path                    content
 ``routed.png``          picture of the routed design, layers M2 to M7
 ``logs/``               one log for each stage
 ``reports/``            worst paths of each stage, congestion, router DRC, clock tree and
-                        accumulator tables, and the scan chain order
+                        accumulator tables, the scan chain order and the hold buffer count
 ======================= =====================================================================
 
-``reports/scan_chains.txt`` lists each chain from its scan input to its scan output, flop by flop. The scan shift simulation reads it. ``FLOW_DIR`` on the make command line moves all of it elsewhere.
+``reports/scan_chains.txt`` lists each chain of the final order from its scan input to its scan output, flop by flop, and ``reports/scan_chains_placed.txt`` the order of the placed design. ``reports/hold_buffers.txt`` counts the hold buffers of ``final.odb`` by class. ``FLOW_DIR`` on the make command line moves all of it elsewhere.
 
 The floorplan check
 -------------------
@@ -100,6 +104,58 @@ The floorplan check
 - The 16 chains reach from ``scan_in[i]`` to ``scan_out[i]`` and hold every scan flop. Each chain shifts on one clock, and the constraints time its ports on that clock. Chain lengths within a clock differ by one flop at most. No chain ends on a flop that receives data from the other clock, and ``scan_en`` reaches every scan enable through buffers that drive 64 pins at most.
 
 The placed utilization is printed for information. The check judges no routed wiring yet and stops with an error if it finds any.
+
+Scan order
+----------
+
+The chains of the placed design are stitched by location before the clock tree exists, so neighbours in a chain often hang from different leaf buffers. At FF the skew between two leaves and the 5% OCV on the uncommon part of their clock paths then exceed the short delay from one flop's QN to the next flop's SI, and the release 1.0 layout carried 3,988 hold buffers on such links alone. The ``scan_order`` stage therefore stitches the chains again after the clock tree is built.
+
+The stage walks each clock's tree from its port through buffers and clock gates, so a flop below a gate is grouped by the leaf buffer under that gate. The flops of one clock net are taken together, nearest first, and the walk then moves on to the nearest branch not yet visited. The order is cut into chains of equal length within each clock, with chain 15 for ``pclk`` and chains 0 to 14 for ``clk``, and the ``clk`` chains are matched west to east with their scan inputs. Each chain starts at the end nearer its scan input, and a flop that receives data from the other clock never ends a chain. The port buffers of ``scan_in`` and ``scan_out`` stay, and buffers that repair put on the old links and that drive nothing afterwards are removed. The ``scan_en`` tree is left as the stitching built it.
+
+On the frozen RTL, 20,991 of the 21,971 links (95.5%) join flops on the same clock net. The ``clk`` chains hold 1,395 or 1,396 flops and the ``pclk`` chain 1,055, as before.
+
+``make check-chains`` runs the scan items of the floorplan check on ``final.odb``: every scan flop on exactly one chain, chain i from ``scan_in[i]`` to ``scan_out[i]``, one clock a chain with its ports timed on it, lengths within a clock differing by one flop at most, no chain ending on a receiver and the ``scan_en`` tree. It also requires ``reports/scan_chains.txt`` to list every chain exactly as the database holds it. ``make check-chains-bad-input`` gives it a copy of the final DEF in which a synchronizer's first stage ends its chain and five flops have moved from one ``clk`` chain to another, and requires the three failures (receiver, lengths, report).
+
+Hold margin
+-----------
+
+Hold is repaired to ``hold_margin`` (``flow/settings.tcl``) in three places: at ``cts_repair`` on the placement estimate, at ``global_route`` on the global routes, and at ``eco`` on the extracted wires. The ``eco`` stage repairs wherever the routed hold slack is short of the margin, not only where it is negative, so the change from the estimates to the routed wires is taken up there, and the margin only has to cover the difference between the flow's routed timing and the sign-off's. The margin comes on top of the 8 ps hold uncertainty of the constraints. The repair can add padding of its own at ends that already meet the margin, which ``tools/layout_hooks.tcl`` turns off.
+
+The margin is derived from per-endpoint hold slack, the lower of SS and FF, at every endpoint (ends in the table) with less than 20 ps at the stage named. The flow's slack was taken from one session with both corners loaded, as the stages run. The sign-off's is the lowest of SS, TT and FF in both modes:
+
+============================================ ======= ======== ======= ======== ========
+change of slack                              ends    median   1%      0.1%     worst
+============================================ ======= ======== ======= ======== ========
+release 1.0: ``cts_repair`` to routed        15,512  +0.2     -2.3    -5.4     -7.8
+release 1.0: routed to the sign-off          13,737  -0.3     -1.4    -2.4     -8.4
+new order, 3 ps: ``cts_repair`` to routed    14,753  +0.1     -2.3    -5.6     -11.9
+new order, 3 ps: routed to the sign-off      14,542  -0.3     -1.0    -1.9     -3.4
+new order, 4 ps: ``cts_repair`` to routed    14,677  +0.1     -2.6    -6.2     -9.7
+new order, 4 ps: routed to the sign-off      14,436  -0.3     -1.0    -1.9     -4.2
+new order, 5 ps: ``cts_repair`` to routed    14,613  +0.1     -2.3    -5.3     -9.7
+new order, 5 ps: routed to the sign-off      14,299  -0.3     -1.0    -1.8     -4.8
+============================================ ======= ======== ======= ======== ========
+
+Slack changes are in ps. The release 1.0 rows compare the release build with the sign-off of the same ``final.def``. The others come from layouts of the new scan order repaired to margins of 3, 4 and 5 ps, each with the sign-off's ``slack`` group run on it.
+
+The drift from the placement estimate to the routed wires reaches 10 to 12 ps at single endpoints, too much for a margin that only the placement repair meets, so the routed repair takes it up instead. The gap between the flow's routed timing and the sign-off reached 3.4, 4.2 and 4.8 ps on the three layouts of the new order, each time at ``u_ingest.l1_assembly[168]/SI``, a scan link whose two clock paths part near the root of the tree. At the endpoints under 10 ps it reached 2.0 ps. The margin is 5 ps, which covers the worst gap measured. On the release layout the gap reached 8.4 ps. The 27 endpoints under 30 ps with a gap beyond 6.5 ps were all scan links between flops below the lane's clock gate. The one traced, from ``products[404]`` to ``products[405]``, hangs from two branches of that gate's tree, and the sign-off reads one of them 7.5 ps slower than the flow. The new order makes few such links. The earlier 10 ps margin, which rested on a difference between block and top-level hold timing that no run measured, is dropped.
+
+Two effects were measured and need no margin. First, the flow reads the SRAM read paths 4.6 to 21.6 ps (median 13.0 ps) worse at SS than the sign-off does, at the 542 of them under 25 ps on the release layout. On the path traced, the sign-off's delays on the long wires of the SRAM clock branch are larger, so the SRAM launches later. Second, loading SS and FF in one session changes no register-to-register slack against single-corner sessions, the lane's and the SRAMs' clock gates included. The port paths do change, by -12.6 to +11.1 ps at SS and -9.4 to +8.7 ps at FF, because the register that the port budgets count from is chosen across both corners. The sign-off times each corner alone.
+
+Hold buffers
+------------
+
+The repair names each hold buffer ``hold<N>``, and ``flow/hold_buffers.tcl`` counts only those in ``final.odb``. A buffer is on a scan path when it lies between a flop's output and scan inputs only, and on a scan port path when it lies between a scan input port and a scan input, or between a flop and a scan output port. All others are on functional paths. ``make final`` writes ``reports/hold_buffers.txt``, and ``make check-hold-buffers`` fails when the count exceeds 2,000 or the report can't be made. ``make check-hold-buffers-bad-input`` shows it failing on a copy of ``final.odb`` with 2,001 more hold buffers and without a database. You can set another bound with ``HOLD_BUFFER_LIMIT`` on the make command line.
+
+================================ ======== ========= =========== ======= ===========================
+layout                           scan     scan      functional  total   cells
+                                 path     port
+================================ ======== ========= =========== ======= ===========================
+release 1.0, 10 ps               3,988    8         2,872       6,868   4,654 BUFx2, 2,214 BUFx4
+new order, 5 ps                  2        3         1,359       1,364   909 BUFx2, 455 BUFx4
+================================ ======== ========= =========== ======= ===========================
+
+More than half of the remaining buffers delay the SRAM read data into ``u_frame_store`` at SS (521) and the pixel inputs into ``u_ingest.in_data`` (268).
 
 Hand-off views
 --------------

@@ -9,8 +9,9 @@ CHECK_TIMEOUT ?= 1800
 CLOCK_CORNERS := SS TT FF
 
 .PHONY: layout-checks check-routed clock-report accumulator-slack check-exceptions layout-checks-bad-input
+.PHONY: check-chains check-chains-bad-input check-hold-buffers check-hold-buffers-bad-input
 
-layout-checks: check-routed clock-report accumulator-slack check-exceptions
+layout-checks: check-routed clock-report accumulator-slack check-exceptions check-chains check-hold-buffers
 
 $(CHECK_DIR):
 	mkdir -p $@
@@ -46,6 +47,21 @@ accumulator-slack: | $(CHECK_DIR)
 # Timing exceptions of both modes against the accumulators
 check-exceptions: | $(CHECK_DIR)
 	$(call run_check,flow/check_exceptions.tcl,$(CHECK_DB),check_exceptions)
+
+# Scan chains of the final design, held to their report
+check-chains: | $(CHECK_DIR)
+	$(call run_check,flow/check_chains.tcl,$(CHECK_DB),check_chains,CHECK_CHAINS_REPORT=$(FLOW_REPORTS)/scan_chains.txt)
+
+# Hold buffers of the final design, at most HOLD_BUFFER_LIMIT
+# $(call judge_hold_buffers,report)
+judge_hold_buffers = total=$$(sed -n 's/^hold buffers in .*: \([0-9]*\), at most .*/\1/p' $(1)); \
+	if [ -z "$$total" ]; then echo "FAIL  $(1) gives no count"; exit 1; fi; \
+	if [ $$total -gt $(HOLD_BUFFER_LIMIT) ]; then echo "FAIL  $$total hold buffers, more than $(HOLD_BUFFER_LIMIT)"; exit 1; fi; \
+	echo "pass  $$total hold buffers, at most $(HOLD_BUFFER_LIMIT)"
+
+check-hold-buffers: $(FLOW_REPORTS)/hold_buffers.txt
+	@cat $<
+	@$(call judge_hold_buffers,$<)
 
 # Bad routed database
 # A signal wire on M8, a special signal wire on M9, a signal wire through a
@@ -96,6 +112,102 @@ puts "spoiled [[lindex $nets 0] getName], [[lindex $nets 1] getName], [[lindex $
 write_db $::env(FLOW_OUT)
 endef
 
+# Bad scan chains: the receiver u_*_sync.stage moved to the end of its
+# chain, and five flops of one clk chain moved into another
+define spoil_chains
+read_db $::env(FLOW_IN)
+set block [ord::get_db_block]
+
+# Read the order from the report
+set chains {}
+set channel [open $::env(CHECK_CHAINS_REPORT)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^chain (\d+) } $line -> index]} {
+    dict set chains $index {}
+  } elseif {[regexp {^  (\S+)$} $line -> name]} {
+    dict lappend chains $index [$block findInst $name]
+  }
+}
+close $channel
+
+proc si {inst} { $inst findITerm SI }
+proc move {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
+# Find a synchronizer's first stage inside a chain
+set found ""
+dict for {index chain} $chains {
+  for {set k 0} {$k < [llength $chain] - 1} {incr k} {
+    if {[string match *_sync.stage* [[lindex $chain $k] getName]]} { set found [list $index $k] }
+  }
+}
+if {$found eq ""} { error "no synchronizer stage inside a chain" }
+lassign $found moved at
+set chain [dict get $chains $moved]
+set receiver [lindex $chain $at]
+
+# Close the chain behind it and hang it after the old last flop
+set out [[$block findBTerm "scan_out\[$moved\]"] getNet]
+set tail NULL
+foreach iterm [$out getITerms] {
+  if {[$iterm isOutputSignal]} { set tail [[$iterm getInst] findITerm A] }
+}
+if {$tail eq "NULL"} { error "scan_out\[$moved\] has no port buffer" }
+move [si [lindex $chain [expr {$at + 1}]]] [[si $receiver] getNet]
+move [si $receiver] [$tail getNet]
+move $tail [[$receiver findITerm QN] getNet]
+puts "moved [$receiver getName] to the end of chain $moved"
+
+# Move five flops from one clk chain into another
+set pair {}
+dict for {index chain} $chains {
+  if {$index != $moved && $index != 15 && [llength $pair] < 2} { lappend pair $index }
+}
+lassign $pair from to
+set source [dict get $chains $from]
+set target [dict get $chains $to]
+set first [lindex $source 100]
+set last [lindex $source 104]
+set into [[si [lindex $target 100]] getNet]
+move [si [lindex $source 105]] [[si $first] getNet]
+move [si $first] $into
+move [si [lindex $target 100]] [[$last findITerm QN] getNet]
+puts "moved five flops of chain $from into chain $to"
+write_def $::env(FLOW_OUT)
+endef
+
+# Bad hold buffers: 2,001 more on scan inputs
+define spoil_hold
+read_db $::env(FLOW_IN)
+set block [ord::get_db_block]
+set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set added 0
+foreach inst [$block getInsts] {
+  if {$added == 2001} break
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm SI]
+  set net [$pin getNet]
+  set name hold[expr {9000000 + $added}]
+  set hold [odb::dbInst_create $block $buffer $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $hold setLocation {*}[$inst getLocation]
+  $hold setPlacementStatus PLACED
+  $pin disconnect
+  [$hold findITerm A] connect $net
+  [$hold findITerm Y] connect $out
+  $pin connect $out
+  incr added
+}
+puts "added $added hold buffers"
+write_db $::env(FLOW_OUT)
+endef
+
 # Bad clock tree: every SRAM clock pin moved onto a register's leaf net
 define spoil_clock
 read_db $::env(FLOW_IN)
@@ -140,7 +252,7 @@ define bad_period
 create_clock -name clk -period 300 [get_ports clk]
 endef
 
-$(CHECK_DIR)/spoil_routed.tcl $(CHECK_DIR)/spoil_clock.tcl: $(CHECK_DIR)/spoil_%.tcl: flow/checks.mk | $(CHECK_DIR)
+$(CHECK_DIR)/spoil_routed.tcl $(CHECK_DIR)/spoil_clock.tcl $(CHECK_DIR)/spoil_chains.tcl $(CHECK_DIR)/spoil_hold.tcl: $(CHECK_DIR)/spoil_%.tcl: flow/checks.mk | $(CHECK_DIR)
 	$(file > $@,$(value spoil_$*))
 
 $(CHECK_DIR)/bad_func.sdc: constraints/func.sdc flow/checks.mk | $(CHECK_DIR)
@@ -156,6 +268,14 @@ $(CHECK_DIR)/bad_routed.odb: $(CHECK_DIR)/spoil_routed.tcl FORCE
 $(CHECK_DIR)/bad_clock.odb: $(CHECK_DIR)/spoil_clock.tcl FORCE
 	FLOW_IN=$(TREE_DB) FLOW_OUT=$@ timeout $(CHECK_TIMEOUT) env $(LAYOUT) $< > $(CHECK_DIR)/spoil_clock.log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/spoil_clock.log; exit 1; }
+
+$(CHECK_DIR)/bad_chains.def: $(CHECK_DIR)/spoil_chains.tcl FORCE
+	FLOW_IN=$(CHECK_DB) FLOW_OUT=$@ CHECK_CHAINS_REPORT=$(FLOW_REPORTS)/scan_chains.txt timeout $(CHECK_TIMEOUT) env $(LAYOUT) $< \
+	  > $(CHECK_DIR)/spoil_chains.log 2>&1 || { tail -20 $(CHECK_DIR)/spoil_chains.log; exit 1; }
+
+$(CHECK_DIR)/bad_hold.odb: $(CHECK_DIR)/spoil_hold.tcl FORCE
+	FLOW_IN=$(CHECK_DB) FLOW_OUT=$@ timeout $(CHECK_TIMEOUT) env $(LAYOUT) $< > $(CHECK_DIR)/spoil_hold.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/spoil_hold.log; exit 1; }
 
 # Run a check on a bad input and demand that it finds the faults
 # A check that cannot run, or reports fewer faulty lines than were put in,
@@ -184,6 +304,23 @@ layout-checks-bad-input: $(CHECK_DIR)/bad_routed.odb $(CHECK_DIR)/bad_clock.odb 
 	$(call expect_failure,period,flow/accumulator_slack.tcl,$(CHECK_DB),CHECK_SDC=$(CHECK_DIR)/bad_period.sdc CHECK_REPORT=$(CHECK_DIR)/bad_period.rpt,^FAIL  u_accum.g_acc.* slack,27)
 	$(call expect_failure,loops,flow/accumulator_slack.tcl,$(CHECK_DB),CHECK_SDC=$(CHECK_DIR)/bad_func.sdc CHECK_REPORT=$(CHECK_DIR)/bad_loops.rpt,0 loop paths,27)
 	@echo "layout checks fail on every bad input"
+
+# The chain check on a DEF whose chains break two rules and the report
+CHAIN_FAULTS := ^FAIL  (no chain ends on|clk chains of|scan_chains.txt lists)
+
+check-chains-bad-input: $(CHECK_DIR)/bad_chains.def
+	$(call expect_failure,chains,flow/check_chains.tcl,$(CHECK_DIR)/bad_chains.def,CHECK_CHAINS_REPORT=$(FLOW_REPORTS)/scan_chains.txt,$(CHAIN_FAULTS),3)
+
+# The hold buffer check on a database with too many, and on none
+check-hold-buffers-bad-input: $(CHECK_DIR)/bad_hold.odb
+	@$(call hold_buffer_report,$(CHECK_DIR)/bad_hold.odb,$(CHECK_DIR)/bad_hold,$(CHECK_DIR)/bad_hold.log)
+	@cat $(CHECK_DIR)/bad_hold/hold_buffers.txt
+	@if ( $(call judge_hold_buffers,$(CHECK_DIR)/bad_hold/hold_buffers.txt) ); then \
+	  echo "FAIL  the hold buffer check passed on $(CHECK_DIR)/bad_hold.odb"; exit 1; fi
+	@if ( $(call hold_buffer_report,$(CHECK_DIR)/missing.odb,$(CHECK_DIR)/bad_none,$(CHECK_DIR)/bad_none.log) ) > /dev/null 2>&1 \
+	  && ( $(call judge_hold_buffers,$(CHECK_DIR)/bad_none/hold_buffers.txt) ) > /dev/null 2>&1; then \
+	  echo "FAIL  the hold buffer check passed without a database"; exit 1; fi
+	@echo "pass  the hold buffer check failed on too many hold buffers and without a database"
 
 # Windows that the DRC draws read together
 # DRC_DRAWS lists sign-off output folders of one layout, each from a run with

@@ -18,8 +18,11 @@ set_dont_use $barred_cells
 repair_timing -setup -repair_tns 100 -sequence vt_swap
 set_dont_use $slvt_cells
 
-# Repair hold at the fast corner
-repair_timing -hold -hold_margin $hold_margin
+# Repair hold to the margin
+# The layout hooks may keep the repair from padding ends that already meet
+# the margin, which the margin's derivation covers (doc/flow.rst).
+if {![info exists hold_repair_options]} { set hold_repair_options {} }
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 report_slvt_share

@@ -23,12 +23,14 @@ report_worst_slack -min
 report_tns
 
 # Repair what the extracted wires miss
-# Only cells on failing paths change. Their nets lose their wires, and the
-# router takes them up again from new guides.
+# Setup is repaired where it fails, hold wherever it is short of the margin,
+# since the margin only has to cover the sign-off's timing once the routed
+# wires are known. Only cells on those paths change. Their nets lose their
+# wires, and the router takes them up again from new guides.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-puts [format "Routed slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack < 0 || $hold_slack < 0} {
+puts [format "Routed slack: setup %.1f ps, hold %.1f ps, hold margin %.1f ps" $setup_slack $hold_slack $hold_margin]
+if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -36,7 +38,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   global_route -start_incremental
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
+  if {![info exists hold_repair_options]} { set hold_repair_options {} }
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   detailed_placement
   set touched 0
   foreach inst [$block getInsts] {

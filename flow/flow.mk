@@ -59,7 +59,8 @@ $(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
 $(eval $(call layout_stage,repair,$(FLOW_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,detail_place,$(FLOW_DIR)/repair.odb))
 $(eval $(call layout_stage,cts,$(FLOW_DIR)/detail_place.odb))
-$(eval $(call layout_stage,cts_repair,$(FLOW_DIR)/cts.odb))
+$(eval $(call layout_stage,scan_order,$(FLOW_DIR)/cts.odb))
+$(eval $(call layout_stage,cts_repair,$(FLOW_DIR)/scan_order.odb))
 $(eval $(call layout_stage,global_route,$(FLOW_DIR)/cts_repair.odb))
 $(eval $(call layout_stage,detail_route,$(FLOW_DIR)/global_route.odb))
 $(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route.odb))
@@ -94,7 +95,16 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $@) timeout 600 $(PICTURE) flow/picture.tcl \
 	  > $(FLOW_LOGS)/routed_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/routed_picture.log; exit 1; }
 
-final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
+# Hold buffers of the final design by class
+# $(call hold_buffer_report,database,folder,log)
+HOLD_BUFFER_LIMIT ?= 2000
+hold_buffer_report = rm -f $(2)/hold_buffers.txt && mkdir -p $(2) && FLOW_IN=$(1) FLOW_REPORTS=$(2) \
+	HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) timeout 600 $(LAYOUT) flow/hold_buffers.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+$(FLOW_REPORTS)/hold_buffers.txt: $(FLOW_DIR)/final.odb flow/hold_buffers.tcl
+	$(call hold_buffer_report,$<,$(FLOW_REPORTS),$(FLOW_LOGS)/hold_buffers.log)
+
+final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_REPORTS)/hold_buffers.txt
 
 # The pictures of the records and the README: the routed wires at 0.375 um a
 # pixel, and an overview of the final layout's cells, SRAMs, pins and M4, M5

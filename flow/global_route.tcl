@@ -13,7 +13,8 @@ global_route -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -verbos
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists hold_repair_options]} { set hold_repair_options {} }
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Route the repaired nets again
 global_route -start_incremental

@@ -145,8 +145,10 @@ set links 0
 
 # Stitch each chain
 # Chains run from the end nearer the scan input. SDFH has only QN, so the
-# shifted data inverts at every flop.
-set report [open $::env(FLOW_REPORTS)/scan_chains.txt w]
+# shifted data inverts at every flop. The chains are stitched again in
+# their final order once the clock tree is built, and that stage writes
+# scan_chains.txt, so this order has a report of its own.
+set report [open $::env(FLOW_REPORTS)/scan_chains_placed.txt w]
 foreach index [lsort -integer [dict keys $chains]] {
   lassign [dict get $chains $index] domain chain
   set scan_in [$block findBTerm "scan_in\[$index\]"]

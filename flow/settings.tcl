@@ -38,7 +38,7 @@ set clock_leaf_fanout 24
 set clock_leaf_span 40
 set clock_skew 25
 set sram_clock_lead 155
-set hold_margin 10
+set hold_margin 5
 set sram_gate_cell ICGx5_ASAP7_75t_L
 set sram_trunk_buffer BUFx24_ASAP7_75t_L
 set sram_group_buffer BUFx12f_ASAP7_75t_L
