@@ -1,10 +1,75 @@
-Tateyama-EMU release 1.0
-========================
+Tateyama-EMU releases
+=====================
+
+Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7, signed off at 1.41 GHz (709 ps) on ``clk`` and 100 MHz on ``pclk``. Release 1.1 is the current one. Release 1.0 (commit 6d41294) still rebuilds with ``make release`` from a checkout of its own commit.
+
+Release 1.1
+-----------
+
+Release 1.1 has the function of release 1.0, cycle for cycle, in the same frozen outline, pins and limits, at lower power and with fewer cells. A clean checkout of the release commit rebuilds everything with ``make release``, as for 1.0.
+
+What changed
+~~~~~~~~~~~~
+
+- Ten clock gates on the register groups that work in only part of a frame: the ingest pyramid, the frame write copies, the solver, the result FIFO, packer, record and record arithmetic, and the register bank's held words on ``clk`` (Tateyama-EMU plan, section Clocking). Each enable is the OR of every condition that changes a flop of its group, and each gate has an RTL hold assertion. The port stages of ingest and of the result stream stay on the free clock.
+- The scan chains are stitched again after the clock tree, so that neighbours share a clock net, with the ports, lengths and end rule of 1.0. ``make check-chains`` holds the final database to them.
+- Hold is repaired to a margin of 5 ps, derived from the measured drift and the gap to the sign-off (Tateyama-EMU flow, section Hold margin), in place of 10 ps, and the routed ECO repairs up to the margin. ``make final`` counts the hold buffers by class.
+- The power target of at most 140 mW at the workload is a goal of the project's configuration.
+- New checks: ``make gates-bad-input``, ``make port-trace``, ``make gate-duty``, ``make unit-malformed-clear`` and the ``solver_idle_clear`` unit run (Tateyama-EMU verification).
+
+The interface, the registers, the timing models' pins and the integration notes' port budgets are unchanged. The clock insertion delays and the power changed (interface specification, section Integration notes).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.1's figures are those of signoff-7, the record run of the release layout (runs/signoff.rst).
+
+=========================================== ===================== ===================== ===================
+figure                                      release 1.0           release 1.1           target of 1.1
+=========================================== ===================== ===================== ===================
+power at the workload (estimate)            155.3 mW              133.3 mW              <= 140 mW
+of it: SRAMs                                87.2 mW               87.2 mW
+hold buffers                                6,868                 1,563                 <= 2,000
+cells at the end, without fill, decap and   141,778               136,944               fewer
+taps
+synthesized cells                           121,737               122,113
+registers                                   21,991                21,997
+clock gates                                 14                    24
+frame latency, outputs                      125,497 cycles,       125,497 cycles,       unchanged
+                                            bit-exact             bit-exact, every
+                                                                  output equal at every
+                                                                  edge in nine runs
+setup at 709 ps, every corner and mode      +9.0 ps (func, SS)    +13.3 ps (func, SS)   >= 0
+hold, every corner and mode                 +8.3 ps (FF)          +4.3 ps (SS)          >= 0
+accumulator loops at SS, no exception       +44.2 ps              +46.2 ps              one cycle
+SLVT share                                  7.9%                  9.2%                  <= 25%
+static IR drop, VDD and VSS (estimate)      2.29%, 1.24%          1.57%, 1.02%          <= 3%
+clock insertion at the registers, SS mean   393.7 ps              401.1 ps
+coverage, lines and branches                99.77%, 99.69%        99.89%, 99.85%        >= 90%
+mutants, all and control                    96.7%, 80%            96.7%, 90%            85%, 70%
+goals                                       2 of 2                3 of 3
+=========================================== ===================== ===================== ===================
+
+Open points
+~~~~~~~~~~~
+
+These stay open in release 1.1. None is a miss against a limit of the specification or a target of the release, and ``signoff/pending`` is empty.
+
+- Estimates. The SRAM has typical-only timing and power views. Every path through an SRAM is timed on them with a 10% derate, and the power, the IR drop and the SRAM clock leads rest on them too. The SRAMs take 87.2 of the 133.3 mW.
+- Hold margin. The 5 ps margin covers the largest measured gap from the flow's routed hold to the sign-off's (4.8 ps) by 0.2 ps. The worst hold end of the release layout is an SRAM read at SS, at +4.3 ps. Flat timing at the top can read a block's hold a few ps worse than the block alone, and the block keeps no margin for that.
+- Remaining hold buffers. Most of the 1,563 delay the SRAM read data into the frame store and the pixel inputs, because the SRAM clocks lead the registers.
+- Gate enables. Every enable had 72 ps or more of setup slack at SS after the tree's repair. They are timed by the sign-off's gating checks and listed in the clock report.
+- Hold assertions. They can fire before the first reset from some random starts, and in four-state simulation an unknown enable passes edges, so a missing reset term is seen only in two-state runs (Tateyama-EMU verification, Known weaknesses).
+- Mutants. Of the 50 mutants that the sign-off draws, 11, 100 and 109 survive the sign-off's check. An RTL assertion guards the step that 11 and 100 rest on, and ``make unit-malformed-clear`` catches 109. The lane gate's reset mutant (17) is caught only from chosen random start states, and survived one run of the function groups.
+- Depth bound, cell count, global route, DRC windows, LVS, timing models and scan patterns stand as in release 1.0 below. The global route of the release layout ends with 32 gcell edges over the adjusted capacity after repair (43 after the first route), none short of tracks.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the block to chip integration as one flat hard macro in ASAP7, signed off at 1.41 GHz (709 ps) on ``clk`` and 100 MHz on ``pclk``. The release commit is 6d41294. A clean checkout of it rebuilds everything below with ``make release``: the synthesized netlist, every layout stage to a filled GDS, the hand-off views, the whole sign-off under the release bars and every own check. Nothing outside the checkout is read but the installed tools and the kit.
 
 Contents
---------
+~~~~~~~~
 
 ================================ ==========================================================================
 item                             release 1.0
@@ -38,7 +103,7 @@ view                        what it is
 The sign-off's ``rebuilt`` group compares the committed LEF and both models with the ones the release run built, and ``make check-views`` holds the views to the layout and to each other. What the top level needs beyond the views is in the integration notes of the interface specification (section Integration notes).
 
 Sign-off
---------
+~~~~~~~~
 
 The release run, release-1, is ``make release`` in a fresh clone of the release commit with an empty build folder. It runs the installed ``signoff`` command with ``--release``, under which no item may stay open, in both modes at SS, TT and FF, and then every own check. runs/signoff.rst (section release-1) gives its verdict and the command's check lines. A release run can't write runs/signoff.csv, so the file holds the figures of signoff-6, and the release run's ``record`` group holds its own figures to them.
 
@@ -98,9 +163,9 @@ u_accum.g_acc[23] 96.4       987.9        ``u_accum.acc[1128]$_DFFE_PP_/QN`` ``u
 
 
 Open points
------------
+~~~~~~~~~~~
 
-These stay open in release 1.0. None is a miss against a limit of the specification, and ``signoff/pending`` is empty.
+These stayed open in release 1.0. None is a miss against a limit of the specification, and ``signoff/pending`` is empty.
 
 - Estimates. The SRAM has typical-only timing and power views. Every path through an SRAM is timed on them with a 10% derate, and the power, the IR drop and the SRAM clock leads rest on them too.
 - Hold buffers. The layout holds 6,868 hold buffers, repaired at FF with a 10 ps margin. The margin is kept because flat timing at the top reads a block's hold a few ps worse than the block alone.

@@ -118,6 +118,28 @@ The RTL holds concurrent assertions that every RTL run checks, the bench's and t
      - A valid window with contact whose product k = rho' * c is below 32 either overflows the scale-up, which gives 0xFFFE, or has f * T = 0.
      - 11
 
+Each clock gate of release 1.1 has a hold assertion beside it (Tateyama-EMU plan, section Clocking): while the gate's enable is low, every flop of its group would keep its value if it were clocked. They compare with ``===``, so that registers still unknown before their first load count as held in four-state runs, and they stay live through each reset, so that a missing reset term fires them. Only the solver's is armed at the first reset, because its start state may change under a closed gate before any reset reaches it. ``a_lane_reset_open`` requires the lane's gate to be open in every cycle of the lane's reset.
+
+=================================================== ============================= =========================================
+assertion                                           gate                          make gates-bad-input case (bench run)
+=================================================== ============================= =========================================
+``u_ingest.a_pyramid_hold``                         ``u_pyramid_gate``            ``ingest_valid`` (workload),
+                                                                                  ``ingest_reset`` (reset_core)
+``u_frame_store.a_write_hold``                      ``u_write_gate``              ``frame_write`` (workload)
+``u_solver.a_solver_hold``                          ``u_solver_gate``             ``solver_clear`` (malformed),
+                                                                                  ``solver_start`` (workload)
+``u_stream.a_fifo_hold``                            ``u_fifo_gate``               ``stream_fifo`` (workload)
+``u_stream.g_single.a_packer_hold``                 ``u_packer_gate``             ``stream_packer`` (workload)
+``u_stream.a_record_hold``                          ``u_record_gate``             ``stream_record`` (workload)
+``u_stream.u_record_math.a_math_hold``              ``u_math_gate``               ``stream_math`` (workload)
+``u_regs.a_config_hold``                            ``u_config_gate``             ``regs_config`` (reset_core)
+``u_regs.a_record_hold``                            ``u_record_gate``             ``regs_record`` (apb)
+``u_regs.a_malformed_hold``                         ``u_malformed_gate``          ``regs_malformed`` (malformed)
+``lane[0].a_lane_reset_open``                       ``lane[0].u_gate``            ``lane_reset`` (reset_core)
+=================================================== ============================= =========================================
+
+``make gates-bad-input`` builds the bench once for each case with one term dropped from a gate's enable (the lane case inverts its reset term), requires the sed expression to change exactly one line, and requires the named assertion to fire in the named run. All 13 cases fire.
+
 ``make assertions-bad-input`` shows each of the four failing. The bench tests/units/assertions_tb.sv drives each module twice, once legally, where the run must end without an assertion, and once with a fault, where exactly the named assertion must fire. The faults are a sum of -1 into accumulator 11, a second ``start`` three cycles into a solve, ``pass_control`` forced to its idle state while its first final-pass windows are in flight, and a reciprocal forced to 1 under a product k = 5 with f = 1, which gives a time-to-contact of 0x4000 in place of 0xFFFE. The last two need a force on a register, because no input of the module reaches them.
 
 The assertions leave the netlist unchanged. A synthesis of the RTL with them wrote a synth.v identical to the signed-off one, byte for byte (md5 ddf5fd3c6e8098281abe6be9f7f2e621).
@@ -126,6 +148,8 @@ Make targets
 ------------
 
 ``make bench`` builds the bench and runs every run above, with a summary of verdicts and run times. ``make bench-lanes LANES=2`` (or 3) writes a copy of the bench under build/tb/ that sets the parameter on the instance and reads the matching lanesN vectors, and runs the workload, back-pressure and conflict runs with it. ``make bench-fourstate`` runs one run four-state (``reset_core`` unless ``FOURSTATE_TEST`` names another). The simulator command lines, including the random start options, are in tools/.
+
+``make port-trace`` writes every output at every edge of ``clk`` and ``pclk`` in the nine runs that start from a known state, and compares the trace digests with release 1.0's in tests/cases/port_traces.txt, which ``make port-trace-reference`` wrote from that release's RTL (6d41294) and the same bench. The three runs from random starts are left out, because the new registers change the random values. ``make port-trace-bad-input`` shows the comparison failing on a list with two digests swapped. ``make gate-duty`` runs the workload with a counter bound to every ``clock_gate`` and lists each gate's share of open cycles. ``make unit-malformed-clear`` runs the register bank alone, leaves three malformed events waiting behind a busy crossing and resets the APB side or the core side, and ``make unit-malformed-clear-bad-input`` shows the bus reset failing without the gate's ``!pclk_ready`` term. ``make unit-solver`` includes ``solver_idle_clear``: a solve leaves ``theta`` nonzero, 40 idle cycles pass with the gate closed, ``motion_clear`` alone must clear ``theta`` and ``tw``, and three solves from zero follow.
 
 ``make unit-divider``, which ``make units`` includes, runs ``solver_divider`` alone over tests/cases/units/divider.txt and compares every quotient. The file holds 8,569 divisions by the reference model's ``emu_div``: the wrapping overflow 0x7FFFFF00 / 0xC00000 with both operands moved by up to 8 and both signs, edge operands, 300 divisors at the overflow boundary a = 128 * d, rounding ties and 4,000 random operands of every size. Of these, 3,696 saturate. The target first rebuilds the file from the model with tests/units/divider_vectors.c and fails when it differs from the committed one, and ``make divider-vectors`` rewrites it.
 
@@ -150,9 +174,9 @@ Before the RTL was complete, the bench was run against a behavioral stand-in of 
 Mutants
 -------
 
-The sign-off's mutants check runs the bench against faults seeded in the RTL. In its last run it caught 29 of 30 mutants spread over all modules and 16 of 20 in the control logic, against bars of 85% and 70%, on the same draw as the run before, which caught 28 and 16. The limits run catches mutant 91 on the negative-pivot path, the slow-``pclk`` burst in the malformed run catches mutant 93 on bit 9 of ``malformed_pending``, and the power_up run from start 100 catches mutant 16.
+The sign-off's mutants check runs the bench against faults seeded in the RTL. The clock gates of release 1.1 changed the RTL, and with it the check's draw of mutants and their numbers. In its last run (signoff-7, runs/signoff.rst) it caught 29 of 30 mutants spread over all modules and 18 of 20 in the control logic, against bars of 85% and 70%. Release 1.0's draw had caught 29 and 16.
 
-The design was not changed for the five survivors, and each stands as a known weakness. Mutants 11, 98, 106 and 109 cannot change the ports in legal use, and an assertion in the RTL now guards the step that each of these arguments rests on (see Assertions). The mutants check reads the RTL without assertions, so they do not catch the mutants there. Mutant 112 was not seen at the ports of the bench.
+The design was not changed for the three survivors, and each stands as a known weakness. Mutants 11 and 100 cannot change the ports in legal use, and an assertion in the RTL guards the step that each of these arguments rests on (see Assertions). Mutant 109 is caught by ``make unit-malformed-clear``, which the bench cannot stand in for. The mutants check reads the RTL without assertions and runs only the bench, so it does not catch them.
 
 .. list-table::
    :header-rows: 1
@@ -164,30 +188,23 @@ The design was not changed for the five survivors, and each stands as a known we
    * - 11
      - rtl/depth_update.sv:223, one bit of ``leading`` inverted
      - The bit matters only when rho' * c is below 32. There the time-to-contact is 0xFFFE either way when f is at least 1, since f * T is then at least 129, and 0 when f is 0. ``a_small_product`` checks that step.
-   * - 98
+   * - 100
      - rtl/accum_array.sv:61, decrement of accumulator 11
      - Accumulator 11 sums C2 squared, which is never negative, so the decrement is never chosen. ``a_square_sum`` checks the sums of all six square terms.
-   * - 106
-     - rtl/ldl_solver.sv:571, ``state == IDLE`` stuck at 1
-     - A start comes only while the solver is idle. ``pass_control`` waits for done, and the two are reset together. ``a_start_idle`` checks it.
    * - 109
-     - rtl/pass_control.sv:194, ``level[0]`` stuck at 1 in the branch that ends ingest
-     - ``level`` changes only while idle or ingesting, when nothing reads it. It is set when ingest ends, a cycle before any use. ``a_level_unread`` checks that no window is issued or in flight in those states.
-   * - 112
-     - rtl/solver_divider.sv:106, ``count == 0`` stuck at 1
-     - The result changes only when an overflowing division's remainder wraps below the divisor, as in 0x7FFFFF00 / 0xC00000. ``make unit-divider`` fails on this mutant with 374 of its 8,569 divisions wrong, all of them among the 592 around 0x7FFFFF00 / 0xC00000. Its edge, boundary, tie and 4,000 random divisions all pass on it. At the top level, no setting was found that takes the solver through an overflowing division with a pivot above 1,000 (see Known weaknesses).
+     - rtl/apb_regs.sv:397, ``!pclk_ready`` stuck at 0 in the malformed count's gate enable
+     - The term clocks the count's clear while the APB side is in reset. The bench never resets the APB side while a malformed count waits behind a busy crossing. ``make unit-malformed-clear`` does, and without the term its bus reset leaves the count at 3 and fires ``a_malformed_hold``.
 
-Mutant 16 (rtl/tateyama_emu.sv:294, ``lane_rst`` inverted in the lane gate's enable) is caught, but only from chosen start states. It closes the lane's gate through the reset whenever the gate's countdown is zero, so the lane keeps the valid bits of its start state, and it opens the gate for good after the release, so those bits leave as result beats before any frame. The state that shows it needs the registered resets and the gate's countdown to start in a few of their values, which 0.5% to 0.75% of random starts give. Of starts 1 to 2,000 with the mutant applied by hand, 10 failed the power_up run in the RTL (40, 187, 202, 1051, 1191, 1273, 1353, 1445, 1552 and 1924) and 15 on the flat netlist of the mutants check (100, 129, 318, 406, 519, 575, 854, 1258, 1316, 1371, 1729, 1823, 1901, 1932 and 1942). No start failed in both, nor did any of 17 further RTL failures from starts 2,001 to about 3,300. Without the mutant, the power_up run passed from all 25 of these starts in both. The bench therefore holds one start for each, 40 and 100. Start 100 was picked on the netlist of the mutants run before the last. The last run wrote a netlist whose unnamed wires are numbered differently, and start 100 still caught the mutant, but nothing keeps it so.
+Mutant 17 (rtl/tateyama_emu.sv, ``lane_rst`` inverted in the lane gate's enable, release 1.0's mutant 16) was caught in the last run, and survived in a run of the function groups alone on the same RTL without ``a_lane_reset_open``. It closes the lane's gate through the reset whenever the gate's countdown is zero, so the lane keeps the valid bits of its start state, and it opens the gate for good after the release, so those bits leave as result beats before any frame. The state that shows it needs the registered resets and the gate's countdown to start in a few of their values, which 0.5% to 0.75% of random starts give, and the new registers of release 1.1 changed which start values seeds 40 and 100 give. ``a_lane_reset_open`` requires the lane's gate to be open in every reset cycle, and ``make gates-bad-input`` shows it firing on this mutant in the reset_core run from a known start.
+
+Release 1.0's mutants 106 (``state == IDLE`` stuck at 1 in ``ldl_solver``) and 112 (``count == 0`` stuck at 1 in ``solver_divider``) are not in the new draw. Their assertion ``a_start_idle`` and ``make unit-divider`` still run.
 
 Coverage
 --------
 
-The sign-off's coverage group measures the RTL under the bench. It reached 99.77% of lines (1720 of 1724) and 99.69% of branches (651 of 653), against a bar of 90%. Before the power_up runs the figures were 99.65% and 99.38%, and before the limits run and the checks added to malformed and reset_both, 99.13% and 97.07%. These points are not reached:
+The sign-off's coverage group measures the RTL under the bench. It reached 99.89% of lines (1902 of 1904) and 99.85% of branches (662 of 663), against a bar of 90% (signoff-7). Release 1.0 reached 99.77% and 99.69%. The next-state form of the gated groups moved some code, and the points not reached are now only lines 134 and 135 of solver_divider.sv, where ``positive_limit`` needs a dividend of at least 2^32, so this is dead logic.
 
-* The default arm at pass_control.sv:295, which only unused state codes select.
-* solver_divider.sv:116. ``positive_limit`` needs a dividend of at least 2^32, so this is dead logic.
-
-The partial group at depth_store.sv:100, which occurs in legal use only at ``LANES`` of 2 or more, and the default arm at ldl_solver.sv:459 are now reached. No legal input at one lane selects either, so they come from the random start states of the power_up runs before the reset has acted.
+The partial group at depth_store.sv:100, which occurs in legal use only at ``LANES`` of 2 or more, and the default arms of ``pass_control`` and ``ldl_solver`` count as reached. No legal input at one lane selects them, so they can only come from the random start states of the power_up runs before the reset has acted.
 
 Status
 ------
@@ -210,6 +227,12 @@ The ``STATUS`` counters are not run to their wrap, which needs 65,536 frames.
 
 A single lane never meets a bank conflict, so the signed-off bench never sees the conflict rule drop a window. Only ``make bench-lanes LANES=2`` and ``LANES=3`` exercise it, where the model's workload case drops 707 and 1,298 windows by the rule. These targets are not part of the sign-off's bench.
 
-What reset_both and power_up cover depends on their start seeds. Seeds 1191 and 40 were chosen because they leave ``lane_countdown`` at zero with a lane's valid bits set in the RTL, and seed 100 because it does so in the mutants check's netlist. Renaming a register, moving it in the hierarchy or a change in how that netlist is written can change the start values that a seed gives without any warning, and mutant 16 then survives again. A catch that holds for any naming would need many random starts, which a run cannot have, since each run starts once and the bench is at its limit of twelve runs. Another bench of the same top with its own runs would count for the mutants check but not at a release. The failing state itself cannot be seen at the ports of a correct design, because the gate's reset term clears it, so a run can report it only through the stray beats of a faulty one.
+What reset_both and power_up cover depends on their start seeds. Seeds 1191 and 40 were chosen because they leave ``lane_countdown`` at zero with a lane's valid bits set in the RTL, and seed 100 because it does so in the mutants check's netlist. Renaming a register, moving it in the hierarchy or a change in how that netlist is written can change the start values that a seed gives without any warning. The clock gates of release 1.1 did so: the lane gate's reset mutant (now 17) survived a run of the function groups and was caught in signoff-7, so start 100 did not reach the state in that run's netlist. Whether starts 1191 and 40 still reach it in the RTL was not checked again. ``a_lane_reset_open`` now states the rule, but the mutants check does not read assertions. A catch that holds for any naming would need many random starts, which a run cannot have, since each run starts once and the bench is at its limit of twelve runs. Another bench of the same top with its own runs would count for the mutants check but not at a release. The failing state itself cannot be seen at the ports of a correct design, because the gate's reset term clears it, so a run can report it only through the stray beats of a faulty one.
 
 Mutant 112 is seen only by ``make unit-divider``, which is not part of the sign-off's bench. At the top level, a wrapping overflow needs a pivot of about 2^13 or more and a dividend at least 128 times the pivot. In the model's solves of the committed cases, every division by a pivot above 1,000 has a dividend at most 5 times the pivot (at most 2.1 times outside the limits case), and the pivots of the workload, quick, conflict and commit cases lie between 89,996 and 49,231,126. Overflowing divisions occur only where a large normal-matrix shift rounds a pivot down to a few units, as in the limits case (pivots 2 to 169). A search of 600 random settings of the level registers, ``PASSES`` and ``DAMPING`` on the workload, quick and conflict cases in the model found overflowing divisions in 2 settings, with pivots of at most 12, and none with a pivot above 1,000. No case in tests/cases takes the bench through one, so none was added.
+
+The hold assertions can fire before the first reset in a run from a random start, because a gated group's start state may then change under a closed gate. Only the solver's is armed at the first reset. A sweep of 300 power_up starts found ``a_pyramid_hold`` firing at time 0 from starts 39 and 180, and release 1.0's ``a_owed`` and ``a_l2_hold`` from 10 of them. The bench's own starts do not.
+
+In four-state simulation the clock gate model passes edges on an unknown enable, so a missing reset term is seen only in the two-state runs of ``make gates-bad-input``, and no check requires an enable to be known after reset. The reset terms of the frame write gate and the register bank's record gate were left out, because those registers have no reset.
+
+``make port-trace`` compares only the nine runs from known starts, and the bench's latency figure comes from the workload run alone.

@@ -136,6 +136,26 @@ drc                         ``3 of 3 items passed`` on this run's draw of 190 wi
 The mutants and coverage figures changed with the bench: before the ``power_up`` runs they were 93.3% and 80%, and 99.65% and 99.23%. The accumulator table (worst loop +44.2 ps at SS) and the clock table are equal to signoff-3's line for line.
 
 
+signoff-7 (release 1.1 layout, working tree at 035d3c9)
+-------------------------------------------------------
+
+The record run of release 1.1 is ``make signoff SIGNOFF_FLAGS=--record`` on the gated layout (gate-2, ``gating.rst``), whose netlist (md5 eafe84b3) and final DEF (md5 9735da90) the build folder held from the run before. Only the sign-off and the own checks ran, for 31.4 minutes. The verdict was ``SIGNOFF PASS tateyama_emu: 29 passed; not applicable: frozen, antenna, levels, faults, record``, with ``goals`` 3 of 3 (frame latency 125,497 cycles, die area 92,152 um2, power 133.3 mW against the 140 mW goal) and ``rebuilt`` 3 of 3 on the views committed in 035d3c9. It wrote its 14 figures to ``signoff.csv``.
+
+=========================== ===================================================================
+group                       result
+=========================== ===================================================================
+slack                       ``42 of 42 items passed``: setup +13.3 ps (``func``, SS), hold
+                            +4.3 ps (``func``, SS, an SRAM read into ``current_raw``)
+power                       ``133.3 mW on the run test=workload, mode func, corner TT``
+ir                          1.57% on VDD, 1.02% on VSS
+mutants                     29 of 30 and 18 of 20; survivors 11, 100 and 109
+coverage                    99.895% of lines, 99.849% of branches
+crossings                   ``6 of 6 items passed`` with the new gates on the register bank's
+                            held words
+=========================== ===================================================================
+
+Every own check passed after it: the routed check, the clock report at SS, TT and FF, the accumulator table (``worst slack 46.2 ps``), the exception check, the final chains (``scan_chains.txt lists 16 chains, 0 unlike the database``), the hold buffer count (``1563 hold buffers, at most 2000``), ``views check: pass``, ``SCAN FLUSH PASS``, ``RESET CHECK PASS`` and ``equiv: PASS``. The output's check lines are in ``reports/signoff_7.txt``. The run before it on the same layout (gate-2) failed only ``rebuilt`` and ``record``, on release 1.0's views and record.
+
 DRC windows
 -----------
 
