@@ -293,7 +293,7 @@ Each enable is the OR of every condition that can change any flop of its group:
 - the cycle that returns a pulse flop (``done``, ``failed``, ``record_valid``, ``wr_valid``) to 0,
 - for free-running data registers in a pipeline, a short countdown that keeps the gate open until the last change of their source has passed through. Every other term restarts it.
 
-A group's flops lose their own load condition where it equals the gate's enable, so the gate is then their only enable and a fault in it changes the results. The frame write copies and ``record_held`` load on every gated edge in this way. Each gate has an RTL assertion that, while its enable is low, every flop of its group would keep its value if it were clocked (``a_<group>_hold``, with ``===`` so that registers still unknown before their first load count as held in four-state runs). ``make gates-bad-input`` builds the design with one term dropped from an enable and requires that gate's assertion to fire in a bench run, in twelve cases that cover every gate. ``make port-trace`` compares every output at every edge with release 1.0 in the nine bench runs that start from a known state.
+A group's flops lose their own load condition where it equals the gate's enable, so the gate is then their only enable and a fault in it changes the results. The frame write copies and ``record_held`` load on every gated edge in this way. Each gate has an RTL assertion that, while its enable is low, every flop of its group would keep its value if it were clocked (``a_<group>_hold``, with ``===`` so that registers still unknown before their first load count as held in four-state runs). ``make gates-bad-input`` builds the design with one term dropped from an enable and requires that gate's assertion to fire in a bench run, in twelve cases that cover every new gate, and a thirteenth inverts the lane gate's reset term. ``make port-trace`` compares every output at every edge with release 1.0 in the nine bench runs that start from a known state.
 
 The enables come from registered bits through a few gates, never from a port. ``pix_tvalid`` arrives 285 ps and ``res_tready`` 355 ps after the mean register clock, too late for a gate's clock pin, which the tree reaches earlier than the registers. The port stages of ingest (``pix_tready``, the input registers, ``in_valid``, the beat, line and state registers and the frame pulses) and of the result stream (the output and skid registers, their valid bits and the FIFO's read side) therefore stay on the free clock, and the gates sit behind them. A gate on the whole of ingest would close after the last word of a frame and never load ``pix_tready`` again when ``accept`` rises.
 

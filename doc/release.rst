@@ -22,7 +22,7 @@ The interface, the registers, the timing models' pins and the integration notes'
 Before and after
 ~~~~~~~~~~~~~~~~
 
-Release 1.1's figures are those of signoff-7, the record run of the release layout (runs/signoff.rst).
+Release 1.1's figures are those of signoff-7, the record run of the release layout, and the release run release-2 repeated each of them (runs/signoff.rst).
 
 =========================================== ===================== ===================== ===================
 figure                                      release 1.0           release 1.1           target of 1.1
@@ -50,6 +50,46 @@ mutants, all and control                    96.7%, 80%            96.7%, 90%    
 goals                                       2 of 2                3 of 3
 =========================================== ===================== ===================== ===================
 
+Sign-off
+~~~~~~~~
+
+The release run, release-2, is ``make release`` in a fresh clone of the release commit e7b1cd8 with an empty build folder. It ended in ``SIGNOFF PASS tateyama_emu: 30 passed; not applicable: frozen, antenna, levels, faults`` under the release bars after 40.7 minutes, and every own check passed, the final chain check and the hold buffer count among them. Its ``record`` group passed 16 of 16 against signoff-7's figures in runs/signoff.csv, and ``rebuilt`` 3 of 3 against the committed views. Its synthesized netlist (md5 eafe84b3) and final DEF (md5 9735da90) are byte for byte those of signoff-7 (runs/signoff.rst, section release-2).
+
+Each of the 27 accumulator loops must close in one ``clk`` cycle with no timing exception. Their setup slack at SS on the release run's final layout, with the routed parasitics and propagated clocks, is below, worst first, as in runs/reports/accumulator_slack.txt (``make accumulator-slack``), from which this table was converted.
+
+================= ========== ============ ================================== =================================
+loop              slack (ps) arrival (ps) from                               to
+================= ========== ============ ================================== =================================
+u_accum.g_acc[7]  46.2       1043.3       ``u_accum.acc[360]$_DFFE_PP_/QN``  ``u_accum.acc[380]$_DFFE_PP_/D``
+u_accum.g_acc[9]  46.7       1040.0       ``u_accum.acc[458]$_DFFE_PP_/QN``  ``u_accum.acc[477]$_DFFE_PP_/D``
+u_accum.g_acc[10] 48.1       1030.6       ``u_accum.acc[505]$_DFFE_PP_/QN``  ``u_accum.acc[527]$_DFFE_PP_/D``
+u_accum.g_acc[14] 51.4       1028.0       ``u_accum.acc[697]$_DFFE_PP_/QN``  ``u_accum.acc[717]$_DFFE_PP_/D``
+u_accum.g_acc[12] 53.9       1027.3       ``u_accum.acc[601]$_DFFE_PP_/QN``  ``u_accum.acc[623]$_DFFE_PP_/D``
+u_accum.g_acc[18] 54.0       1024.1       ``u_accum.acc[889]$_DFFE_PP_/QN``  ``u_accum.acc[910]$_DFFE_PP_/D``
+u_accum.g_acc[2]  54.3       1031.2       ``u_accum.acc[122]$_DFFE_PP_/QN``  ``u_accum.acc[140]$_DFFE_PP_/D``
+u_accum.g_acc[6]  55.2       1024.9       ``u_accum.acc[315]$_DFFE_PP_/QN``  ``u_accum.acc[333]$_DFFE_PP_/D``
+u_accum.g_acc[11] 56.9       1019.0       ``u_accum.acc[528]$_DFF_P_/QN``    ``u_accum.acc[572]$_DFFE_PP_/D``
+u_accum.g_acc[3]  58.0       1014.4       ``u_accum.acc[170]$_DFFE_PP_/QN``  ``u_accum.acc[189]$_DFFE_PP_/D``
+u_accum.g_acc[21] 59.8       1007.8       ``u_accum.acc[1032]$_DFFE_PP_/QN`` ``u_accum.acc[1054]$_DFFE_PP_/D``
+u_accum.g_acc[1]  60.0       1013.4       ``u_accum.acc[72]$_DFFE_PP_/QN``   ``u_accum.acc[94]$_DFFE_PP_/D``
+u_accum.g_acc[15] 60.2       1027.3       ``u_accum.acc[745]$_DFFE_PP_/QN``  ``u_accum.acc[763]$_DFFE_PP_/D``
+u_accum.g_acc[8]  60.3       1023.3       ``u_accum.acc[408]$_DFFE_PP_/QN``  ``u_accum.acc[431]$_DFFE_PP_/D``
+u_accum.g_acc[5]  61.7       1019.4       ``u_accum.acc[265]$_DFFE_PP_/QN``  ``u_accum.acc[286]$_DFFE_PP_/D``
+u_accum.g_acc[16] 63.0       1020.3       ``u_accum.acc[792]$_DFFE_PP_/QN``  ``u_accum.acc[814]$_DFFE_PP_/D``
+u_accum.g_acc[26] 64.1       1022.0       ``u_accum.acc[1272]$_DFFE_PP_/QN`` ``u_accum.acc[1292]$_DFFE_PP_/D``
+u_accum.g_acc[22] 64.6       1021.2       ``u_accum.acc[1080]$_DFFE_PP_/QN`` ``u_accum.acc[1103]$_DFFE_PP_/D``
+u_accum.g_acc[0]  65.6       1020.6       ``u_accum.acc[25]$_DFFE_PP_/QN``   ``u_accum.acc[44]$_DFFE_PP_/D``
+u_accum.g_acc[4]  66.1       1011.5       ``u_accum.acc[217]$_DFFE_PP_/QN``  ``u_accum.acc[236]$_DFFE_PP_/D``
+u_accum.g_acc[25] 66.5       1010.0       ``u_accum.acc[1226]$_DFFE_PP_/QN`` ``u_accum.acc[1246]$_DFFE_PP_/D``
+u_accum.g_acc[20] 66.7       1018.4       ``u_accum.acc[984]$_DFFE_PP_/QN``  ``u_accum.acc[1007]$_DFFE_PP_/D``
+u_accum.g_acc[13] 67.8       1011.0       ``u_accum.acc[649]$_DFFE_PP_/QN``  ``u_accum.acc[669]$_DFFE_PP_/D``
+u_accum.g_acc[19] 69.1       1016.8       ``u_accum.acc[936]$_DFFE_PP_/QN``  ``u_accum.acc[956]$_DFFE_PP_/D``
+u_accum.g_acc[24] 71.0       1014.1       ``u_accum.acc[1178]$_DFFE_PP_/QN`` ``u_accum.acc[1198]$_DFFE_PP_/D``
+u_accum.g_acc[23] 75.5       1009.2       ``u_accum.acc[1130]$_DFFE_PP_/QN`` ``u_accum.acc[1151]$_DFFE_PP_/D``
+u_accum.g_acc[17] 75.7       1003.9       ``u_accum.acc[841]$_DFFE_PP_/QN``  ``u_accum.acc[861]$_DFFE_PP_/D``
+================= ========== ============ ================================== =================================
+
+
 Open points
 ~~~~~~~~~~~
 
@@ -58,7 +98,7 @@ These stay open in release 1.1. None is a miss against a limit of the specificat
 - Estimates. The SRAM has typical-only timing and power views. Every path through an SRAM is timed on them with a 10% derate, and the power, the IR drop and the SRAM clock leads rest on them too. The SRAMs take 87.2 of the 133.3 mW.
 - Hold margin. The 5 ps margin covers the largest measured gap from the flow's routed hold to the sign-off's (4.8 ps) by 0.2 ps. The worst hold end of the release layout is an SRAM read at SS, at +4.3 ps. Flat timing at the top can read a block's hold a few ps worse than the block alone, and the block keeps no margin for that.
 - Remaining hold buffers. Most of the 1,563 delay the SRAM read data into the frame store and the pixel inputs, because the SRAM clocks lead the registers.
-- Gate enables. Every enable had 72 ps or more of setup slack at SS after the tree's repair. They are timed by the sign-off's gating checks and listed in the clock report.
+- Gate enables. On the release layout every new gate's enable has 80.7 ps or more of setup slack at SS (runs/reports/clock_tree.txt), against 42.5 ps short before the tree's repair. They are timed by the sign-off's gating checks.
 - Hold assertions. They can fire before the first reset from some random starts, and in four-state simulation an unknown enable passes edges, so a missing reset term is seen only in two-state runs (Tateyama-EMU verification, Known weaknesses).
 - Mutants. Of the 50 mutants that the sign-off draws, 11, 100 and 109 survive the sign-off's check. An RTL assertion guards the step that 11 and 100 rest on, and ``make unit-malformed-clear`` catches 109. The lane gate's reset mutant (17) is caught only from chosen random start states, and survived one run of the function groups.
 - Depth bound, cell count, global route, DRC windows, LVS, timing models and scan patterns stand as in release 1.0 below. The global route of the release layout ends with 32 gcell edges over the adjusted capacity after repair (43 after the first route), none short of tracks.

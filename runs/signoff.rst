@@ -182,3 +182,10 @@ The release run of release 1.0 (doc/release.rst) is ``make release`` in a fresh 
 The verdict was ``SIGNOFF PASS tateyama_emu: 30 passed; not applicable: frozen, antenna, levels, faults``, under the release bars, with the report's ``release`` flag set. ``record`` passed 16 of 16 items: each of the 14 figures equals the one signoff-6 wrote to ``signoff.csv`` (for example ``setup_slack_ns | 0.009003, recorded as 0.009003``). ``rebuilt`` passed 3 of 3: the committed LEF abstract equals the built one, and the two timing models differ in no entry. The own checks all passed: the floorplan check, the routed check, the clock report at SS, TT and FF, the accumulator table (``worst slack 44.2 ps``), the exception check, ``views check: pass``, ``SCAN FLUSH PASS``, ``RESET CHECK PASS`` and ``equiv: PASS``. The output's check lines are in ``reports/release_1.txt``. The clock and accumulator tables in ``reports/`` now name this run, and their figures equal signoff-6's line for line.
 
 A first release run at f472c6a was started as ``make release SIGNOFF_FLAGS=--record``. The command stopped before any check with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, so ``signoff.csv`` keeps signoff-6's figures, and the release notes say so. The run was repeated without the option, from a fresh clone and an empty build folder, at 6d41294, which changes only the release notes' account of it.
+
+release-2 (clean checkout of e7b1cd8, release 1.1, release bars)
+-----------------------------------------------------------------
+
+The release run of release 1.1 (doc/release.rst) is ``make release`` in a fresh clone of e7b1cd8 with ``build/`` a link to an empty folder: synthesis, every layout stage to the merged GDS, the hand-off views, ``signoff run signoff/tateyama_emu.toml --release`` and then every own check. It took 40.7 minutes. The synthesized netlist (md5 eafe84b3) and the final DEF (md5 9735da90) are byte for byte those of signoff-7.
+
+The verdict was ``SIGNOFF PASS tateyama_emu: 30 passed; not applicable: frozen, antenna, levels, faults``, under the release bars. ``record`` passed 16 of 16 items against signoff-7's figures, ``rebuilt`` 3 of 3 and ``goals`` 3 of 3. The own checks all passed: the floorplan check, the routed check, the clock report at SS, TT and FF, the accumulator table (``worst slack 46.2 ps``), the exception check, the final chains, the hold buffer count (``1563 hold buffers, at most 2000``), ``views check: pass``, ``SCAN FLUSH PASS``, ``RESET CHECK PASS`` and ``equiv: PASS``. The output's check lines are in ``reports/release_2.txt``, and the clock, accumulator and hold buffer reports in ``reports/`` come from this run. They equal signoff-7's line for line.
