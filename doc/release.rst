@@ -101,7 +101,8 @@ These stay open in release 1.1. None is a miss against a limit of the specificat
 - Gate enables. On the release layout every new gate's enable has 80.7 ps or more of setup slack at SS (runs/reports/clock_tree.txt), against 42.5 ps short before the tree's repair. They are timed by the sign-off's gating checks.
 - Hold assertions. They can fire before the first reset from some random starts, and in four-state simulation an unknown enable passes edges, so a missing reset term is seen only in two-state runs (Tateyama-EMU verification, Known weaknesses).
 - Mutants. Of the 50 mutants that the sign-off draws, 11, 100 and 109 survive the sign-off's check. An RTL assertion guards the step that 11 and 100 rest on, and ``make unit-malformed-clear`` catches 109. The lane gate's reset mutant (17) is caught only from chosen random start states, and survived one run of the function groups.
-- Depth bound, cell count, global route, DRC windows, LVS, timing models and scan patterns stand as in release 1.0 below. The global route of the release layout ends with 32 gcell edges over the adjusted capacity after repair (43 after the first route), none short of tracks.
+- DRC. Four draws on the release layout (signoff-7's, which the release run repeats, and seeds 2 to 4) each passed and read 413 of the die's 950 windows (43.5%). Of the 537 unread, 377 lie mostly over the SRAMs and 160 over cells (runs/signoff.rst, section DRC windows). A window over cells that no draw read can still hold a violation.
+- Depth bound, cell count, LVS, timing models and scan patterns stand as in release 1.0 below. The global route of the release layout ends with 32 gcell edges over the adjusted capacity after repair (43 after the first route), none short of tracks.
 
 Release 1.0
 -----------

@@ -174,6 +174,8 @@ and seeds 9 to 12              546           57.5%
 A window over cells that no draw read can still hold a violation that the deck would find. The map is in ``reports/drc_windows.txt``.
 
 
+On the release 1.1 layout (gate-2), the draw of signoff-7 and three more (``signoff run ... --only drc --seed N`` for seeds 2 to 4) each passed, and together they read 413 of the 950 windows (43.5% of the die). Of the 537 left unread, 377 lie mostly over the SRAMs and 160 over cells (``reports/drc_windows_1_1.txt``). The release run's draw is the same as signoff-7's. The draws of release 1.0 read its own layout, so they count for 1.1 only where the two layouts agree, which is not checked.
+
 release-1 (clean checkout of 6d41294, release bars)
 ---------------------------------------------------
 
