@@ -6,6 +6,8 @@ EQUIV_STAGES ?= $(FLOW_DIR)/stages
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 3600
 EQUIV_REMOVE_PORTS := scan_out
+EQUIV_JOB ?= check
+EQUIV_NETLIST_OPTIONS ?= -remove-cells 'spare_*'
 EQUIV_FAULT_PORT := apb_prdata
 
 # Run in the real build folder, each job one level down
@@ -27,7 +29,7 @@ define equiv_job
 	  > $(EQUIV_DIR)/$(1)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1)/reference.log; exit 1; }
 	@echo "equiv $(1): netlist copy of $(NETLIST)"
 	timeout 600 tclsh tools/equiv/prepare_netlist.tcl $(NETLIST) $(EQUIV_DIR)/$(1)/net.v \
-	  $(addprefix -remove-port ,$(EQUIV_REMOVE_PORTS)) $(2)
+	  $(addprefix -remove-port ,$(EQUIV_REMOVE_PORTS)) $(EQUIV_NETLIST_OPTIONS) $(2)
 	@echo "equiv $(1): hints from $(EQUIV_STAGES)"
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/$(1)/stages
 	sed -e 's#@JOB@#$(1)#g' -e 's#@THREADS@#$(EQUIV_THREADS)#' -e 's#@WALL@#$(EQUIV_WALL)#' \
@@ -48,11 +50,11 @@ endef
 # Prove the netlist equal to the RTL
 # Only exit 0 with a verdict of equivalence passes.
 equiv:
-	$(call equiv_job,check,)
-	$(call equiv_run,check)
-	@test "$$(cat $(EQUIV_DIR)/check/exit)" = 0 \
-	  && grep -q '"verdict":"EQUIVALENT"' $(EQUIV_DIR)/check/report.json \
-	  || { echo "equiv: FAIL, see $(EQUIV_DIR)/check/run.log"; exit 1; }
+	$(call equiv_job,$(EQUIV_JOB),)
+	$(call equiv_run,$(EQUIV_JOB))
+	@test "$$(cat $(EQUIV_DIR)/$(EQUIV_JOB)/exit)" = 0 \
+	  && grep -q '"verdict":"EQUIVALENT"' $(EQUIV_DIR)/$(EQUIV_JOB)/report.json \
+	  || { echo "equiv: FAIL, see $(EQUIV_DIR)/$(EQUIV_JOB)/run.log"; exit 1; }
 	@echo "equiv: PASS, $(NETLIST) is equivalent to the RTL"
 
 # Check that the same job fails on a planted fault

@@ -7,10 +7,13 @@ proc fail {message} {
 
 # Read the arguments
 if {[llength $argv] < 2} {
-  fail "usage: prepare_netlist.tcl IN.v OUT.v \[-remove-port NAME\].. \[-plant-fault OUTPUT\]"
+  fail "usage: prepare_netlist.tcl IN.v OUT.v \[-remove-port NAME\].. \[-remove-cells PATTERN\].. \[-rename-file FILE\] \[-keep-file FILE\] \[-plant-fault OUTPUT\]"
 }
 set rest [lassign $argv source target]
 set removed_ports {}
+set removed_cells {}
+set renamed {}
+set kept_cells {}
 set fault_port ""
 while {[llength $rest]} {
   set rest [lassign $rest option]
@@ -18,6 +21,28 @@ while {[llength $rest]} {
     -remove-port {
       set rest [lassign $rest port]
       lappend removed_ports $port
+    }
+    -remove-cells {
+      set rest [lassign $rest pattern]
+      lappend removed_cells $pattern
+    }
+    -rename-file {
+      set rest [lassign $rest file]
+      if {[catch {open $file r} channel]} { fail "cannot read $file" }
+      foreach line [split [read $channel] \n] {
+        if {[llength $line] == 0} continue
+        if {[llength $line] != 2} { fail "unparsed line in $file: $line" }
+        dict set renamed {*}$line
+      }
+      close $channel
+    }
+    -keep-file {
+      set rest [lassign $rest file]
+      if {[catch {open $file r} channel]} { fail "cannot read $file" }
+      foreach line [split [read $channel] \n] {
+        if {[llength $line] == 1} { dict set kept_cells $line 1 }
+      }
+      close $channel
     }
     -plant-fault {
       set rest [lassign $rest fault_port]
@@ -177,6 +202,67 @@ if {$fault_port ne ""} {
   }
 }
 
+# Rename cells and drop the ones that match a pattern
+# A metal-only change leaves unused spare cells in the netlist, and its spare
+# flops hold registers of the patched RTL under their own names.
+set plain_names {}
+dict for {instance entry} $instances {
+  dict set plain_names [string map {\\ ""} $instance] $instance
+}
+dict for {cell name} $renamed {
+  if {![dict exists $plain_names $cell]} { fail "no cell $cell to rename" }
+  set instance [dict get $plain_names $cell]
+  set first [lindex [dict get $instances $instance] 1]
+  set line [lindex $output $first]
+  set index [string first $instance $line]
+  set escaped [expr {[regexp {^[A-Za-z_][A-Za-z0-9_]*$} $name] ? $name : "\\$name "}]
+  lset output $first [string replace $line $index [expr {$index + [string length $instance] - 1}] $escaped]
+}
+set removals {}
+set removed 0
+set orphans {}
+dict for {plain instance} $plain_names {
+  if {[dict exists $renamed $plain] || [dict exists $kept_cells $plain]} continue
+  if {[string match TIE* [lindex [dict get $instances $instance] 0]]} continue
+  foreach pattern $removed_cells {
+    if {[string match $pattern $plain]} {
+      lassign [dict get $instances $instance] master first last pins
+      lappend removals [list $first $last]
+      incr removed
+      foreach pin {QN Y L H} {
+        if {[dict exists $pins $pin] && [dict get $pins $pin] ne ""} { dict set orphans [dict get $pins $pin] $instance }
+      }
+      break
+    }
+  }
+}
+foreach range [lsort -integer -decreasing -index 0 $removals] {
+  lassign $range first last
+  set output [lreplace $output $first [expr {$last - 1}]]
+}
+
+# Tie the nets that the removed cells drove
+# A removed spare flop leaves its scan link without a source, and scan_en is
+# held low, so a constant stands in. Any other load of such a net would take
+# a value that the layout does not give it, so it stops the copy.
+set removed_instances {}
+foreach range $removals { dict set removed_instances [lindex $range 0] 1 }
+dict for {instance entry} $instances {
+  lassign $entry master first last pins
+  if {[dict exists $removed_instances $first]} continue
+  dict for {pin net} $pins {
+    if {[dict exists $orphans $net] && $pin ni {SI QN Y L H}} {
+      fail "$instance/$pin is driven by the removed [dict get $orphans $net] through $net"
+    }
+  }
+}
+if {[dict size $orphans]} {
+  set end [lsearch -regexp $output {^\s*endmodule}]
+  if {$end < 0} { fail "no endmodule in $source" }
+  set ties [lmap net [dict keys $orphans] { format "  assign %s = 1'b0;" $net }]
+  set output [linsert $output $end {*}$ties]
+}
+
 # Write the copy
 file mkdir [file dirname $target]
 set channel [open $target w]
@@ -192,5 +278,11 @@ dict for {master count} $dropped {
 }
 if {$fault_port ne ""} {
   puts "prepare_netlist: swapped $planted"
+}
+dict for {cell name} $renamed {
+  puts "prepare_netlist: renamed $cell to $name"
+}
+if {[llength $removed_cells]} {
+  puts "prepare_netlist: removed $removed cells matching $removed_cells"
 }
 puts "prepare_netlist: wrote $target"
