@@ -83,8 +83,8 @@ offset name             type reset      fields
 0x000  ID               RO   0x54454D55 block identifier
 0x004  CTRL             RW   0          bit 0 COMMIT (write 1), reads as BUSY
 0x008  STATUS           RO   0          bits 15:0 records received, bits 31:16 malformed frames, both since ``presetn`` and wrapping
-0x00C  INT_STATUS       W1C  0          bit 0 FRAME_DONE, bit 1 MALFORMED
-0x010  INT_ENABLE       RW   0          bit 0 FRAME_DONE, bit 1 MALFORMED
+0x00C  INT_STATUS       W1C  0          bit 0 FRAME_DONE, bit 1 MALFORMED, bit 2 SOLVE_FAILED (release 1.2)
+0x010  INT_ENABLE       RW   0          bit 0 FRAME_DONE, bit 1 MALFORMED, bit 2 SOLVE_FAILED (release 1.2)
 0x020  FOCAL            RW   0x0A00     bits 15:0 focal length f in pixels, Q12.4 (default 160.0)
 0x024  INV_FOCAL        RW   0xCCCD     bits 15:0 round(2^23 / f) (default for f = 160)
 0x028  CENTER           RW   0x0077009F bits 10:0 cx2 = 2 cx, bits 26:16 cy2 = 2 cy, in full-resolution half pixels
@@ -114,10 +114,21 @@ The record registers show one frame at a time. The core sends each frame's recor
 
 ``irq`` is high while ``INT_STATUS & INT_ENABLE`` is non-zero. ``FRAME_DONE`` is set when a record arrives in the latest copy, and ``MALFORMED`` when the core reports a malformed frame. Writing 1 to a status bit clears it. A set and a clear in the same cycle leave it set.
 
+Failed-solve interrupt (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds one interrupt; nothing else changes (the other registers, the streams, the record format, the frame latency and every result stay as in release 1.1). Release 1.1 reads bits 2 of both registers as 0.
+
+- ``INT_STATUS`` bit 2 ``SOLVE_FAILED`` (W1C, reset 0) is set when a record whose flags bit 1 is set (a failed solve) arrives in the latest copy, the event that sets ``FRAME_DONE``. It rises on the same ``pclk`` edge as ``FRAME_DONE``: both bits take the record's arrival in the same cycle, and a record without a failed solve sets ``FRAME_DONE`` alone and leaves ``SOLVE_FAILED`` as it is.
+- Writing 1 to bit 2 clears it. An event and a clear in the same ``pclk`` cycle leave it set. ``presetn`` clears it; ``rst_n`` alone leaves it, as it leaves the other bits.
+- ``INT_ENABLE`` bit 2 ``SOLVE_FAILED`` (RW, reset 0). Writes keep only the defined bits, so ``INT_ENABLE`` reads back bits 2:0 and ``INT_STATUS`` bits 2:0; bits 31:3 of both read 0.
+- ``irq`` is high while ``INT_STATUS & INT_ENABLE`` is non-zero over the three bits. It is a register output: it rises on the same edge as the status bit that raises it (or on the edge that writes the enable), and falls on the edge of the clearing write.
+
 Where requests meet
 -------------------
 
 - A write and a status event on ``INT_STATUS`` in the same pclk cycle: the event wins and the bit stays set.
+- Release 1.2: a write of 1 to ``INT_STATUS`` bit 2 in the cycle in which a record with a failed solve arrives: the event wins and ``SOLVE_FAILED`` stays set, as ``FRAME_DONE`` does. A clear of bit 2 alone in the cycle in which a record without a failed solve arrives clears bit 2 and leaves ``FRAME_DONE`` set.
 - Two records that reach the register bank before software reads ``REC_FRAME``: the latest copy holds the newer one, and the snapshot is untouched until the next ``REC_FRAME`` read.
 - A commit while busy: refused with ``apb_pslverr``, the committed set is unchanged.
 - A commit while a frame is in progress: the core copies the set within a few cycles and applies it at the next frame start. The frame in progress is unaffected.
