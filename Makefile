@@ -17,6 +17,7 @@ include tests/units/io.mk
 include tests/units/gates.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/spares.mk
 include checks/checks.mk
 
 # Sign-off groups that need only the sources
@@ -28,7 +29,7 @@ signoff-function:
 
 # Own checks on the final layout and netlist
 .PHONY: own-checks
-own-checks: check-floorplan layout-checks check-views scan-flush reset-check equiv
+own-checks: check-floorplan layout-checks check-spares check-views scan-flush reset-check equiv
 
 # Whole sign-off: every group in both modes, then the own checks
 # Make goes on past a failed check, so that every check is run and reported.

@@ -97,12 +97,78 @@ After global placement the flops are stitched into 16 chains. Chains 0 to 14 hol
 
 ``scan_en`` gets a buffer tree by location: each buffer drives at most 32 enable pins of a cluster that is halved along its longer side, and the clusters' buffers form the next levels up to the port.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers carry spare cells, so that a late change of the logic can be made in metal and vias alone (Tateyama-EMU layout flow, section Functional ECO). The spares stage places them after global placement and before the chains are stitched.
+
+What a group holds
+~~~~~~~~~~~~~~~~~~
+
+A group holds what a small fix of this block needs: a new register bit with its clear and enable, an address decode, a qualifier on a handshake, an inversion or a parity term. The mix was checked against the first such change, the failed-solve interrupt of release 1.2, which takes 32 gates and two flops.
+
+=================== ===== ==========================================================================
+cell                count use
+=================== ===== ==========================================================================
+``SDFHx1``          2     a new register bit of the group's clock, stitched into that clock's chains
+``INVx2``           2     inversions, and the true value of a register read from its QN
+``NAND2x1``         2     decode and gating
+``NOR2x1``          2     decode and gating, a qualifier from two QN outputs
+``AND2x2``          2     enables and strobes
+``OR2x2``           1     a term added to an existing output, such as a read data bit
+``AO21x1``          1     a next state with a set, where an event beats a clear
+``OA21x2``          1     a qualified or-term
+``AO22x1``          1     a two-way mux, such as a register's hold or load
+``XOR2x1``          1     parity, compare or an inverted sense
+``BUFx4``           1     the long wire between a group and the logic it serves
+``TIELOx1``         1     ties every gate input of the group
+``TIEHIx1``         1     ties the flops' D inputs
+=================== ===== ==========================================================================
+
+The 18 cells sit side by side in one row, about 8 um long. Every input is tied, and every output that is not on a scan chain is open. The gates and ties are dont_touch and fixed, so that repair, the clock tree and fill leave them alone. The flops are fixed but not dont_touch, because the clock tree builder stops at a dont_touch flop, so repair and the scan order stage may resize or relink them. The spare report and the spare check are therefore written from the final database.
+
+Where the groups stand
+~~~~~~~~~~~~~~~~~~~~~~
+
+The groups stand on a grid of 40 x 35.1 um (130 rows) over the core, and on a grid of half that pitch over the regions where changes are likely: the register bank and its crossings (``u_regs``), the pass control (``u_control``), the record and result stream (``u_stream``), ingest with its port stages (``u_ingest``) and the solver (``u_solver``). A region is the box from the 10th to the 90th percentile of its cells after global placement. A site over an SRAM moves up to 20 um to the nearest free row span, into a channel or along an edge. Groups inside the box of the ``pclk`` flops get ``pclk`` flops, and the others ``clk`` flops.
+
+A group gets its flops only where a free-running register of its clock lies within 10 um, so that a new register has neighbours on the same tree. The clock tree is built without the spare flops, and each then joins the leaf of its nearest free-running register, at most 16 um away. As sinks of the tree builder the spare flops changed its clustering: on the first trials the register tree came out 16 to 18 ps deeper and the hold buffers rose from 1,563 to between 2,118 and 4,339, most of them on the SRAM read data (runs/spares.rst). A fix of a gated register takes a spare flop with a hold multiplexer on its group's enable, built from spare gates, since a spare flop is clocked in every cycle.
+
+Inside the box of the ``pclk`` flops, which also covers part of the pass control and the solver, every group's flops are ``pclk`` flops. A ``clk`` register there is served by a spare flop of a group next to the box, up to about 50 um away. A trial that chose each group's flop clocks from the free-running registers near it gave 3,002 hold buffers on the rebuilt layout, so the box stays.
+
+The base layout holds 118 groups, 60 of them with flops, in 210.6 um2. That is 1.0% of the standard-cell area (about 20,400 um2 on release 1.1's final layout) and 0.24 points of core utilization. The tied gates only leak. The 120 spare flops are clocked in every cycle like any free-running register, which costs power on the clock pins and in the leaves (doc/release.rst gives the measured figure).
+
+Reach
+~~~~~
+
+A spare gate adds a gate level, about 18 ps at SS, and the wire out to its group and back. An x1 gate at SS adds about 5.1 ps for each fF, and a signal wire holds about 0.17 fF per um, so a group d um away costs about 18 + 2 x 0.87 d ps, and more where the gate drives other loads. The reach of a region is the distance at which one spare gate still fits in the slack that most of its paths have on release 1.1's sign-off (signoff-7, func mode, SS):
+
+========= ======================================================== =============================== =====
+region    paths                                                    a spare gate at the reach costs reach
+========= ======================================================== =============================== =====
+registers APB read path: 979 ps less the 5% late derate. 18 + 2 x 0.87 x 25 = 62 ps      25 um
+          The sign-off reads 203 ps of slack, derate included.
+          pclk register paths have 10 ns
+control   42 of 620 endpoints under 200 ps of slack                62 ps                           25 um
+stream    151 of 5,714 endpoints under 100 ps of slack             18 + 2 x 0.87 x 30 = 70 ps      30 um
+other     lanes, stores, accumulators, ingest, solver              18 + 2 x 0.87 x 50 = 105 ps     50 um
+========= ======================================================== =============================== =====
+
+No spare gate can go on a ``clk`` path with less than about 30 ps of slack, one gate level and the shortest wire. On release 1.1's sign-off these are 344 endpoints: 339 in the lane's warp and product stages, 4 in the solver and 1 in the stream. A fix there needs a new placement, or must take logic off the path. ``make check-spares`` holds every standard cell of the final layout within its region's reach of a group's centre (``spare_reach`` in ``flow/settings.tcl``).
+
+Chains and checks
+~~~~~~~~~~~~~~~~~
+
+The spare flops are stitched like any other flop of their clock, so the chain lengths grow by the spare flops of that clock and stay balanced. A change may bring data from the other clock into a spare flop's D input or into ``irq``'s, and a metal-only change can't restitch, so no chain ends on a spare flop or on ``irq`` (``chain_end_barred``). The chain check judges that rule, and counts the spare flops with the other scan flops.
+
+``make spare-report`` writes ``reports/spares.txt``: each spare cell with its cell, place, group, clock, chain place and state. ``make check-spares`` judges the final database: the group count and contents, the reach, the ties and open outputs, the fixed places against the spares stage, dont_touch, and the chain places. ``make check-spares-bad-input`` shows it failing on a copy with one group removed, a gate input untied, a gate moved and a spare flop at a chain end. On a changed layout, ``SPARES_USED`` names the spares the change took, which are then exempt from the tie rules.
+
 Clock targets
 -------------
 
 The port registers stay on the balanced tree, within 30 ps of the mean arrival, and sit near their pins, because the port budgets count from the mean clock arrival.
 
-The SRAM clock pins arrive early, so that the 3,471 SRAM input pins (50 ps hold at every corner) meet hold by skew rather than by buffers. At FF the lead must exceed the SRAM hold plus the 8 ps hold uncertainty, and the clock report holds it to 1.1 x 50 + 8 = 63 ps there. The lead is built from buffer and wire delay, which at FF is about half its SS value on these paths so the clock tree stage aims at a lead of at least 155 ps at SS on its own estimate. The signed-off layout (signoff-4) has 70.6 to 88.1 ps at FF against 148.2 to 166.3 ps at SS, after routing.
+The SRAM clock pins arrive early, so that the 3,471 SRAM input pins (50 ps hold at every corner) meet hold by skew rather than by buffers. At FF the lead must exceed the SRAM hold plus the 8 ps hold uncertainty, and the clock report holds it to 1.1 x 50 + 8 = 63 ps there. The lead is built from buffer and wire delay, which at FF is about half its SS value on these paths. Every ps of lead beyond the need costs hold on the SRAM read data, which carries most of the hold buffers. Up to release 1.1 the clock tree stage aimed at 155 ps at SS on its own estimate, and whole delay buffers of about 17 ps overshot it, so release 1.1 had 75.6 ps at FF against 63 ps. From release 1.2 it aims at 145 ps and reaches the target with the slower buffer sizes where a whole buffer would overshoot. Release 1.1's layout (signoff-7) had 156.3 to 174.6 ps at SS and 75.6 to 94.0 ps at FF after routing. The figures of release 1.2 are in doc/release.rst.
 
 Each SRAM's clock comes from its own clock gate in ``sram_256x256``, upsized to ``ICGx5`` because an SRAM clock pin loads it with 25 fF. The gates leave the register tree before it is built. Once it is, the clock port drives a branch of its own: a root buffer, a trunk buffer for each SRAM row and a buffer for each pair of gates, three levels against the register tree's nine. Buffers are then put in ahead of the register tree's root, one at a time, until every SRAM leads the mean register arrival by the target. The registers share these buffers, so they add no skew between registers, and the ports follow them because their budgets count from the mean.
 

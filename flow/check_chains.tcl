@@ -21,61 +21,11 @@ if {$alone} {
 }
 
 puts "Scan"
-proc clock_source {net} {
-  global clock_of
-  if {[info exists clock_of($net)]} { return $clock_of($net) }
-  set source ""
-  foreach bterm [$net getBTerms] { set source [$bterm getName] }
-  if {$source eq ""} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set input [[$iterm getInst] findITerm CLK]
-      if {$input eq "NULL"} { set input [[$iterm getInst] findITerm A] }
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} { set source [clock_source [$input getNet]] }
-    }
-  }
-  set clock_of($net) $source
-}
+source flow/scan_trace.tcl
 
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
-}
-# Tell buffers and inverters by their one input and one output
-proc repeater {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential]} { return 0 }
-  set inputs 0
-  set outputs 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} continue
-    if {[$mterm getIoType] eq "INPUT"} { incr inputs }
-    if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
-  }
-  expr {$inputs == 1 && $outputs == 1}
-}
-
-# Find the scan inputs and ports that a net reaches through buffers
-proc scan_loads {net} {
-  set found {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { lappend found $bterm }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $inst
-      } elseif {[repeater $inst]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $found
 }
 
 set in_chain {}
@@ -171,6 +121,20 @@ dict for {index inst} $last {
   }
 }
 judge [expr {[dict size $receiver] > 0 && $ends == 0}] "no chain ends on one of [dict size $receiver] receiving flops"
+
+# Keep spare flops and irq off the chain ends
+# A metal-only change may feed them from the other clock, and can't restitch.
+set barred 0
+dict for {index inst} $last {
+  if {$inst eq ""} continue
+  foreach pattern $chain_end_barred {
+    if {[string match $pattern [$inst getName]]} {
+      puts "      chain $index ends on [$inst getName], which a metal-only change may feed from the other clock"
+      incr barred
+    }
+  }
+}
+judge [expr {$barred == 0}] "no chain ends on a spare flop or irq ($chain_end_barred)"
 
 # Check the scan enable tree
 set enables 0

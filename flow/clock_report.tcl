@@ -18,6 +18,7 @@ proc ps {seconds} {
 # The timer applies the 10% SRAM check derate to setup only, but the clock
 # targets budget the hold time with it too, so the check does the same.
 set sram_hold_derate 1.10
+set clock_slew_limit 70.9
 
 # Open the layout at one corner alone
 # Libraries of two corners in one session would mix their latencies.
@@ -72,12 +73,25 @@ proc arrival {pin} {
 puts "Registers"
 set lines {}
 set failures 0
+set slew_lines {}
 foreach clock {clk pclk} {
   set times {}
+  set slews {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_memory] || [get_property $cell is_clock_gate] || [get_property $cell is_macro]} continue
     lappend times [arrival $pin]
+    lappend slews [get_property $pin slew_max_rise]
+  }
+
+  # Hold the clock slew at the registers to a tenth of the clk period
+  set slew [tcl::mathfunc::max {*}$slews]
+  lappend slew_lines [format "%-6s %8.1f %8.1f" $clock $slew $clock_slew_limit]
+  if {$slew <= $clock_slew_limit} {
+    puts [format "pass  %s: clock slew at the registers up to %.1f ps, at most %.1f ps" $clock $slew $clock_slew_limit]
+  } else {
+    puts [format "FAIL  %s: clock slew at the registers up to %.1f ps, more than %.1f ps" $clock $slew $clock_slew_limit]
+    incr failures
   }
   if {[llength $times] == 0} { stop "$clock reaches no register" }
   set low [tcl::mathfunc::min {*}$times]
@@ -145,6 +159,9 @@ puts $report "Clock tree at $corner, [file tail $::env(FLOW_IN)]"
 puts $report "Parasitics $parasitics. Arrivals are midway between early and late, in ps.\n"
 puts $report [format "%-6s %9s %8s %8s %8s %8s" clock registers min mean max skew]
 puts $report [join $lines \n]
+puts $report ""
+puts $report [format "%-6s %8s %8s" clock slew limit]
+puts $report [join $slew_lines \n]
 puts $report ""
 puts $report [format "%-52s %8s %8s %8s %8s" "SRAM clock pin" arrival offset needed margin]
 puts $report [join $sram_lines \n]

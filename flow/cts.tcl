@@ -31,11 +31,69 @@ if {[llength $sram_gates] != 13} {
   error "expected 13 SRAM clock gates"
 }
 
+# Detach the spare flops
+# The tree is built for the design's own registers. As sinks, the spare
+# flops changed its clustering, and a trial layout came out with 18 ps more
+# insertion and 30% more hold buffers. Each joins the leaf of its nearest
+# free-running register once the tree is built, which the spares stage
+# keeps within 10 um.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  lappend spare_flops [list $inst [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+puts "Detached [llength $spare_flops] spare flops"
+
 # Build the trees of clk and pclk
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_leaf_fanout -sink_clustering_max_diameter $clock_leaf_span \
   {*}$clock_tree_options
 set_propagated_clock [all_clocks]
+
+# Trace a clock net to its port through buffers, or to nothing through a gate
+proc free_running {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} { return "" }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  [lindex [$net getBTerms] 0] getName
+}
+
+# Hang each spare flop on the leaf of its nearest free-running register
+set leaf_clock {}
+set registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set net [$clock_pin getNet]
+  if {![dict exists $leaf_clock $net]} { dict set leaf_clock $net [free_running $net] }
+  set clock [dict get $leaf_clock $net]
+  if {$clock eq ""} continue
+  dict lappend registers $clock [concat [$inst getLocation] [list $net]]
+}
+set farthest 0
+foreach entry $spare_flops {
+  lassign $entry inst clock
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach register [dict get $registers $clock] {
+    lassign $register register_x register_y net
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+  }
+  [$inst findITerm CLK] connect [lindex $best 0]
+  set farthest [expr {max($farthest, [lindex $best 1])}]
+}
+puts [format "Hung %d spare flops on the leaves of free-running registers, at most %.1f um from one" \
+  [llength $spare_flops] [expr {$farthest / double($dbu)}]]
 estimate_parasitics -placement
 
 # Give the SRAM gates a branch of their own
@@ -153,9 +211,43 @@ foreach iterm [[$block findNet clk] getITerms] {
 if {$root_buffer eq ""} {
   error "clk has no root buffer"
 }
+# Reach the target with slower sizes of the buffers already in, if one will do
+# A whole buffer adds about 17 ps, and each ps beyond the target costs hold at
+# every SRAM read bit, so the slower sizes trim the last step.
+proc trim_leads {delays} {
+  global sram_clock_lead register_delay_buffer register_delay_sizes
+  set db [ord::get_db]
+  set choices [lmap delay $delays { list $delay }]
+  if {[llength $delays] > 1} { lappend choices $delays }
+  set best {}
+  foreach choice $choices {
+    foreach master $register_delay_sizes {
+      foreach delay $choice { $delay swapMaster [$db findMaster $master] }
+      estimate_parasitics -placement
+      set lead [tcl::mathfunc::min {*}[sram_leads]]
+      if {$lead >= $sram_clock_lead && ($best eq "" || $lead < [lindex $best 0])} {
+        set best [list $lead $choice $master]
+      }
+      foreach delay $choice { $delay swapMaster [$db findMaster $register_delay_buffer] }
+    }
+  }
+  if {$best ne ""} {
+    lassign $best lead choice master
+    foreach delay $choice { $delay swapMaster [$db findMaster $master] }
+    puts [format "Delay buffers %s as %s: SRAM lead %.1f ps" [join [lmap delay $choice { $delay getName }] ", "] $master $lead]
+  }
+  estimate_parasitics -placement
+  expr {$best ne ""}
+}
+
 set delay_count 0
+set delays {}
 set leads [sram_leads]
 while {[tcl::mathfunc::min {*}$leads] < $sram_clock_lead} {
+  if {[llength $delays] && [trim_leads $delays]} {
+    set leads [sram_leads]
+    break
+  }
   if {$delay_count == 6} {
     error "the SRAM clocks lead by [tcl::mathfunc::min {*}$leads] ps after six delay buffers"
   }
@@ -169,6 +261,7 @@ while {[tcl::mathfunc::min {*}$leads] < $sram_clock_lead} {
   [$delay findITerm A] connect $source
   [$delay findITerm Y] connect $net
   $input connect $net
+  lappend delays $delay
   estimate_parasitics -placement
   set leads [sram_leads]
   incr delay_count

@@ -55,7 +55,8 @@ $(eval $(call layout_stage,pins,$(FLOW_DIR)/macros.odb))
 $(eval $(call layout_stage,power,$(FLOW_DIR)/pins.odb))
 $(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/power.odb))
 $(eval $(call layout_stage,global_place,$(FLOW_DIR)/scan_swap.odb))
-$(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
+$(eval $(call layout_stage,spares,$(FLOW_DIR)/global_place.odb))
+$(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/spares.odb))
 $(eval $(call layout_stage,repair,$(FLOW_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,detail_place,$(FLOW_DIR)/repair.odb))
 $(eval $(call layout_stage,cts,$(FLOW_DIR)/detail_place.odb))
@@ -127,20 +128,22 @@ early: $(FLOW_DIR)/placed.def
 # Hand-off views: LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC by
 # mode and GDS. Each timing model comes from a session of its own.
 VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DB ?= $(FLOW_DIR)/final.odb
+VIEWS_LOGS ?= $(FLOW_LOGS)
 VIEW_KINDS := abstract shift SS FF
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/tateyama_emu,.lef .spef _func.sdc _shift.sdc _ss.lib _ff.lib .v .gds)
 
-$(VIEWS_DIR)/%.done: $(FLOW_DIR)/final.odb flow/views.tcl
-	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+$(VIEWS_DIR)/%.done: $(VIEWS_DB) flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
 	VIEW_KIND=$* VIEW_OUT=$(VIEWS_DIR)/tateyama_emu FLOW_IN=$< timeout $(STAGE_TIMEOUT) $(LAYOUT) flow/views.tcl \
-	  > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+	  > $(VIEWS_LOGS)/views_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/views_$*.log; exit 1; }
 	touch $@
 
-$(VIEWS_DIR)/tateyama_emu.v: $(FLOW_DIR)/final.odb
+$(VIEWS_DIR)/tateyama_emu.v: $(VIEWS_DB)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/final.v $@
+	cp $(VIEWS_DB:.odb=.v) $@
 
-$(VIEWS_DIR)/tateyama_emu.gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/tateyama_emu.gds: $(VIEWS_DB:.odb=.gds)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -153,7 +156,7 @@ views: $(VIEW_KINDS:%=$(VIEWS_DIR)/%.done) $(VIEWS_DIR)/tateyama_emu.v $(VIEWS_D
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 .PHONY: check-views check-views-bad-input
 check-views: views
-	set -o pipefail; $(PYTHON) flow/check_views.py $(VIEWS_DIR) $(FLOW_DIR)/final.def $(TECH_LEF) | tee $(FLOW_LOGS)/check_views.log
+	set -o pipefail; $(PYTHON) flow/check_views.py $(VIEWS_DIR) $(VIEWS_DB:.odb=.def) $(TECH_LEF) | tee $(VIEWS_LOGS)/check_views.log
 
 # Bad views: the FF model is a copy of the SS model, the LEF has lost the irq
 # pin and blocks the whole of M7. Four items must fail.

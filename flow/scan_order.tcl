@@ -227,6 +227,16 @@ dict for {domain members} $sources {
 }
 puts "Found [dict size $receiver] flops that receive from the other clock"
 
+# Keep the spare flops and irq off the chain ends too
+# A metal-only change may bring data from the other clock into their D
+# inputs, and it can't restitch the chains.
+foreach inst [$block getInsts] {
+  foreach pattern $chain_end_barred {
+    if {[string match $pattern [$inst getName]]} { dict set receiver $inst 1 }
+  }
+}
+puts "Kept [dict size $receiver] flops off the chain ends"
+
 # Cut each clock's order into balanced chains
 # The pclk chain keeps chain 15 and the clk chains take the rest. Each chain
 # holds a run of the order, and the chains are matched west to east with

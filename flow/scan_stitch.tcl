@@ -83,6 +83,16 @@ dict for {domain registers} $sources {
 }
 puts "Found [dict size $receiver] flops that receive from the other clock"
 
+# Keep the spare flops and irq off the chain ends too
+# A metal-only change may bring data from the other clock into their D
+# inputs, and it can't restitch the chains.
+foreach inst [$block getInsts] {
+  foreach pattern $chain_end_barred {
+    if {[string match $pattern [$inst getName]]} { dict set receiver $inst 1 }
+  }
+}
+puts "Kept [dict size $receiver] flops off the chain ends"
+
 # Order flops along vertical strips, up one strip and down the next
 proc serpentine {insts strip} {
   set keyed {}

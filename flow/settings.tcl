@@ -30,6 +30,36 @@ set reserved_period 42
 # Scan
 set scan_chains 16
 set pclk_chains {15}
+set chain_end_barred {spare_*_flop* u_regs.irq*}
+
+# Spare cells
+# Each group holds two scan flops of its region's clock, the gates of a
+# small fix and its own ties. The plan derives the pitch and the regions.
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_flops 2
+set spare_flop_reach 10.0
+set spare_gates {INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+                 NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L
+                 AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L
+                 BUFx4_ASAP7_75t_L}
+set spare_ties {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}
+set spare_pitch {40.0 35.1}
+set spare_regions {
+  registers {u_regs.*}
+  control   {u_control.*}
+  stream    {u_stream.*}
+  ingest    {u_ingest.*}
+  solver    {u_solver.*}
+}
+
+# Farthest a cell may lie from a group's centre, in um (Manhattan)
+# A region without a reach of its own takes the one of other.
+set spare_reach {
+  registers 25
+  control   25
+  stream    30
+  other     50
+}
 
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -37,13 +67,14 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_leaf_fanout 24
 set clock_leaf_span 40
 set clock_skew 25
-set sram_clock_lead 155
+set sram_clock_lead 145
 set hold_margin 5
 set sram_gate_cell ICGx5_ASAP7_75t_L
 set sram_trunk_buffer BUFx24_ASAP7_75t_L
 set sram_group_buffer BUFx12f_ASAP7_75t_L
 set sram_group_gap 40
 set register_delay_buffer BUFx6f_ASAP7_75t_L
+set register_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
 
 # Routing
 set routing_adjustment 0.25

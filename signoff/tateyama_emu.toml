@@ -83,12 +83,12 @@ name = "*"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 
-# Hand-off views: the committed LEF abstract and timing models are the ones
-# that make views writes from the final layout
+# Views of the base layout: the committed LEF abstract and timing models are
+# the ones that make views writes from the final layout
 [[rebuilt]]
-committed = "views/tateyama_emu.lef"
+committed = "views/base/tateyama_emu.lef"
 built = "build/views/tateyama_emu.lef"
 
 [[rebuilt]]
-committed = "views/tateyama_emu_*.lib"
+committed = "views/base/tateyama_emu_*.lib"
 built = "build/views/tateyama_emu_*.lib"
