@@ -19,6 +19,9 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/spares.mk
 include checks/checks.mk
+include eco/eco.mk
+include eco/model.mk
+include eco/bench.mk
 
 # Sign-off groups that need only the sources
 SIGNOFF_FUNCTION_CORES ?= 7

@@ -236,3 +236,122 @@ The hold assertions can fire before the first reset in a run from a random start
 In four-state simulation the clock gate model passes edges on an unknown enable, so a missing reset term is seen only in the two-state runs of ``make gates-bad-input``, and no check requires an enable to be known after reset. The reset terms of the frame write gate and the register bank's record gate were left out, because those registers have no reset.
 
 ``make port-trace`` compares only the nine runs from known starts, and the bench's latency figure comes from the workload run alone.
+
+Release 1.2 checks
+------------------
+
+Release 1.2 adds the ``SOLVE_FAILED`` interrupt, bit 2 of ``INT_STATUS`` and ``INT_ENABLE`` (Tateyama-EMU interface, section Failed-solve interrupt (release 1.2)). The RTL, the bench and the model of release 1.1 stay frozen, and the change is kept as three patches. ``make eco-source`` copies rtl/, tb/ and model/ to build/eco/src/ and applies eco/rtl.patch, eco/model.patch and eco/tb.patch to the copy, without fuzz. The bench patch adds the checks below to existing runs, so the bench still has twelve runs with the plusargs of release 1.1.
+
+The checks need records with a failed solve. The apb run takes them from the failed-solve case in tests/cases/solve_failed/, whose frames 1 and 3 have flags bit 1 set. The apb, reset_apb and reset_core runs also make their own with flat frames, in which every pixel has the same value, with ``DAMPING`` at 0. A flat frame after a flat frame has no gradients, so the first pivot of every solve is 0 and every solve of the frame fails. The bench checks these frames by their record's number and flags only, and each run requires that the second flat frame's record has flags bit 1 set.
+
+Every check below starts its mismatch message with its name, for example ``MISMATCH solve_failed_set: frame 1 with flags 00000012: ...``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - check
+     - run
+     - what it checks
+   * - ``int_enable_readback``
+     - apb
+     - ``INT_ENABLE`` bit 2 reads back as written after writes of all ones, all zeros and a random pattern. In these reads the checks of release 1.1 compare bits 1:0 alone.
+   * - ``reserved_bits``
+     - apb
+     - Bits 31:3 of ``INT_ENABLE`` read 0 after the same writes, and bits 31:3 of ``INT_STATUS`` read 0 after a write of 0xFFFFFFF8 while ``SOLVE_FAILED`` is pending.
+   * - ``solve_failed_set``
+     - apb
+     - The four frames of the failed-solve case run one at a time, with the status cleared before each. After each record, bit 2 must equal the record's flags bit 1 ORed with bit 2 as read before the frame, so a failed solve sets it and a good record leaves it as it was.
+   * - ``solve_failed_w1c``
+     - apb
+     - With only ``SOLVE_FAILED`` pending, writes of 0, of bits 1:0 and of bits 31:3 leave it set. A write of 1 to bit 2 clears it, and ``irq`` (enabled for bit 2) is low right after that write. A clear one edge after a failed-solve record arrives also clears it.
+   * - ``solve_failed_irq_enable``
+     - apb
+     - With only ``SOLVE_FAILED`` pending, ``INT_ENABLE`` is written with 0, 0x3, 0x7, 0x3 and 0x4 in turn, and ``irq`` must be high exactly when bit 2 of the enable is set.
+   * - ``solve_failed_event_wins``
+     - apb
+     - A write of 1 to bit 2 whose access phase falls on the ``pclk`` edge at which a failed-solve record arrives leaves the bit set.
+   * - ``solve_failed_presetn``
+     - reset_apb
+     - After a failed-solve record has set it, ``presetn`` in an access phase of APB traffic, while a flat frame runs its passes, clears it.
+   * - ``solve_failed_rst_n``
+     - reset_core
+     - After a failed-solve record has set it, ``rst_n`` in the pixels of a flat frame leaves it set.
+
+The edge at which a record arrives in the register bank cannot be seen in advance at the ports, so the apb run measures it. With ``INT_ENABLE`` at ``FRAME_DONE`` alone, ``irq`` rises on the edge at which the record arrives, on release 1.1 as well. Each try offers a failing flat frame from a ``pclk`` edge, so that the record arrives at the same edge count in every try. The first try only measures that count. Each later try writes 1 to bit 2 back to back, an access phase on every second edge, from 6 edges before the measured edge to 6 after it, with the access phases on the measured edge's parity. The run allows four tries and fails when no write met the record. With the apb run's seed the record arrives at edge 3,306 in each try, and the second try meets it.
+
+Report-only mode
+~~~~~~~~~~~~~~~~
+
+With ``+report_only_new`` the checks above print ``REPORTED`` and their name in place of the mismatch and do not fail the run, and the run ends with a count of them. The trace comparison runs the patched bench this way on release 1.1, where bit 2 reads 0. There the apb run reports 10 failures, reset_core 2 and reset_apb 1, and every run passes.
+
+Bad inputs
+~~~~~~~~~~
+
+``make eco-bench-bad-input`` applies each patch in tests/cases/eco_faults/ to a copy of the patched RTL, builds the bench on it and runs the runs that faults.mk names for it. A fault counts as caught only when each of its runs fails and the release 1.2 checks that failed are exactly the one named for it. A check of release 1.1 may fail as well. A patch that does not apply, a build that fails, a run that passes or a failure of another release 1.2 check fails the target. All eight faults are caught by their own check.
+
+=================== ================================================================ ========== ===========================
+fault               change to the patched register bank                              run        check that reports it
+=================== ================================================================ ========== ===========================
+presetn_kept        the bank reset clears bits 1:0 of ``INT_STATUS`` only            reset_apb  ``solve_failed_presetn``
+irq_unmasked        ``irq`` takes bit 2 without its enable                           apb        ``solve_failed_irq_enable``
+set_every_record    every record sets bit 2                                          apb        ``solve_failed_set``
+clear_wins          a clear of bit 2 wins over a record in the same cycle            apb        ``solve_failed_event_wins``
+rst_n_clears        bit 2 is cleared while the core side is in reset                 reset_core ``solve_failed_rst_n``
+reserved_read_back  ``INT_ENABLE`` keeps bit 3                                       apb        ``reserved_bits``
+enable_not_read     ``INT_ENABLE`` bit 2 reads 0, while ``irq`` still uses it        apb        ``int_enable_readback``
+clear_ignored       a write of 1 to bit 2 leaves it set                              apb        ``solve_failed_w1c``
+=================== ================================================================ ========== ===========================
+
+Besides its own check, presetn_kept fails the reset value read of ``INT_STATUS`` after ``presetn``, and set_every_record fails the release 1.1 reads of ``INT_STATUS`` in the apb run. Each build takes about two minutes, so run the target with ``-j 2``.
+
+Port traces against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-trace`` builds the patched bench twice with a port logger bound to the block, once on the patched RTL and once on the RTL of release 1.1 in rtl/, and runs the twelve runs on each, release 1.1 with ``+report_only_new``. The logger is the one of ``make port-trace``, copied with ``scan_out`` and the APB inputs added. Every line holds the outputs of one clock at one rising edge. The two traces of each run are compared line by line. ``irq`` and bit 2 of ``apb_prdata`` in the access phase of a read of 0x00C or 0x010 (with any address bits 1:0) are masked. Any other difference, or traces of different lengths, fails the target. The traces stay in build/eco/trace/patched/ and build/eco/trace/released/ (about 560 MB).
+
+============= ========= ==================================
+run           lines     lines that differ under the mask
+============= ========= ==================================
+workload      434,384   0
+backpressure  370,678   0
+apb           550,927   19
+commit        206,393   0
+malformed     229,841   0
+conflict      126,882   0
+limits        280,821   0
+reset_core    216,322   3
+reset_apb     277,992   2
+reset_both    250,377   0
+power_up_40   75,482    0
+power_up_100  75,482    0
+============= ========= ==================================
+
+The three runs from random starts compare equal too, so the wider registers of release 1.2 did not move the start values that their seeds give. ``make eco-trace-bad-input`` plants changes in a copy of the apb run's release 1.2 trace. Flipping ``irq`` and bit 2 of an ``INT_STATUS`` read must pass the comparison. Bit 2 of a ``STATUS`` read, bit 3 of an ``INT_STATUS`` read, a flipped ``pix_tready`` and a lost last line must each fail it, and they do.
+
+Results
+~~~~~~~
+
+``make eco-bench`` passes all twelve runs in about 17 s, about 6 s more than release 1.1's bench. The sign-off's function groups on the patched copy (``signoff run signoff/tateyama_emu_eco.toml --only lock,design,bench,mutants,coverage``) passed with these figures.
+
+========================= ========================== ==================
+figure                    release 1.2                bar
+========================= ========================== ==================
+lines                     99.895% (1902 of 1904)     90%
+branches                  99.849% (662 of 663)       90%
+mutants, all modules      96.7% (29 of 30)           85%
+mutants, control logic    90% (18 of 20)             70%
+========================= ========================== ==================
+
+The survivors are mutants 11, 100 and 109, the same as in release 1.1 (see Mutants). The draw placed no mutant in the new logic, so the bad inputs above are the only faults that the release 1.2 checks were shown to catch.
+
+Known weaknesses of the release 1.2 checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clear of bit 2 alone in the cycle in which a record without a failed solve arrives is not run, although the interface specification gives its outcome (section Where requests meet).
+
+The write that meets the record depends on the frame's timing repeating from one try to the next. A change that moves the arrival by more than the window makes the apb run fail on its premise, not pass without the check.
+
+``irq`` is checked one idle ``pclk`` cycle after the enable is written, so the checks do not show that it rises on the edge of the enabling write. That it falls on the edge of the clearing write is checked.
+
+The trace comparison masks ``irq`` in every cycle, so it would not show a change of ``irq`` caused by bits 0 and 1. The checks of release 1.1 cover those.
