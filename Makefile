@@ -22,6 +22,7 @@ include checks/checks.mk
 include eco/eco.mk
 include eco/model.mk
 include eco/bench.mk
+include eco/layout.mk
 
 # Sign-off groups that need only the sources
 SIGNOFF_FUNCTION_CORES ?= 7
@@ -31,26 +32,39 @@ signoff-function:
 	  --out $(BUILD)/signoff/function
 
 # Own checks on the final layout and netlist
-.PHONY: own-checks
+.PHONY: own-checks eco-own-checks
 own-checks: check-floorplan layout-checks check-spares check-views scan-flush reset-check equiv
+
+# The same on the changed layout, with the patched copy for the RTL checks,
+# and the change's own: the trace comparison, the rerouted nets and the clock
+eco-own-checks: eco-check-floorplan eco-layout-checks eco-check-hold-buffers eco-check-spares eco-check-views \
+	eco-scan-flush eco-reset-check eco-equiv eco-check-rerouted eco-check-clock eco-trace
 
 # Whole sign-off: every group in both modes, then the own checks
 # Make goes on past a failed check, so that every check is run and reported.
 # The views come first, since sign-off compares the committed ones with them.
 # SIGNOFF_FLAGS adds options of the command, such as --record.
-.PHONY: signoff signoff-run release release-run
+# The base and the change are signed off one after the other, each with its
+# own configuration.
+.PHONY: signoff signoff-run eco-signoff-run release release-run eco-release-run
 signoff-run: final views
 	signoff run signoff/tateyama_emu.toml $(SIGNOFF_FLAGS)
 
-signoff: final views
-	$(MAKE) -k signoff-run own-checks
+eco-signoff-run: eco-final eco-views
+	signoff run signoff/tateyama_emu_eco.toml $(SIGNOFF_FLAGS)
+
+signoff: final views eco-final eco-views
+	$(MAKE) -k signoff-run eco-signoff-run own-checks eco-own-checks
 
 # Release: the same with the release bars, under which nothing may stay open
 release-run: final views
 	signoff run signoff/tateyama_emu.toml --release $(SIGNOFF_FLAGS)
 
-release: final views
-	$(MAKE) -k release-run own-checks
+eco-release-run: eco-final eco-views
+	signoff run signoff/tateyama_emu_eco.toml --release $(SIGNOFF_FLAGS)
+
+release: final views eco-final eco-views
+	$(MAKE) -k release-run eco-release-run own-checks eco-own-checks
 
 # Continuous integration
 # The function groups need only the sources, so they run beside the layout

@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table holds the findings of the plan's design review, R1 to R10, cases S1 to S3 from a second reading of the plan, and G1 to G11 from the review of release 1.1's clock gating plan (Tateyama-EMU plan, section Clocking). G1 to G5 came from reading the gating plan against the RTL, and G6 to G11 from a reviewer who had no part in the plan. Each finding is a concrete case that breaks the plan. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name.
+This table holds the findings of the plan's design review, R1 to R10, cases S1 to S3 from a second reading of the plan, and G1 to G11 from the review of release 1.1's clock gating plan (Tateyama-EMU plan, section Clocking). G1 to G5 came from reading the gating plan against the RTL, and G6 to G11 from a reviewer who had no part in the plan. H1 to H7 are the cases that a review of release 1.2's spare cell and ECO plans found before the work began (Tateyama-EMU floorplan and clocking, section Spare cells, and Tateyama-EMU layout flow, section Functional ECO), and E1 to E12 the findings of a reviewer with no part in those plans, who read them against the specification and timed the first mapping of the change. Each finding is a concrete case that breaks the plan. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,98 @@ This table holds the findings of the plan's design review, R1 to R10, cases S1 t
      - minor
      - A trace of every output at every edge is compared with release 1.0's for each bench run from a known start.
      - ``make port-trace`` (nine runs) and ``make port-trace-bad-input``
+   * - H1
+     - Spare flops that are clocked and stitched can't also be dont_touch: a dont_touch flop stops the tree builder, so the clock stage fails on the first layout with spares. Left free, repair and the scan order stage may resize or relink them, so a spare report written at placement goes stale.
+     - serious
+     - Gates and ties are dont_touch and fixed, flops fixed but free. The spare report and the spare check are written from the final database, after the scan order stage.
+     - ``make check-spares`` on ``final.odb`` (and on the changed layout with ``SPARES_USED``), ``make check-spares-bad-input`` (a group removed, a gate input untied, a gate moved, a spare flop at a chain end: four failures)
+   * - H2
+     - An incremental route on the routed database moves neighbouring nets and the clock trunks, whatever their wire type, so the rerouted nets exceed the touched ones, and a moved ``clk`` trunk shifts subtrees against +4.3 ps of hold and +13.3 ps of setup with no cell allowed to repair it.
+     - serious
+     - The touched nets are routed alone, in a session from a DEF in which every other net is special wiring, and their wiring is spliced into the changed DEF.
+     - ``make eco-check-rerouted`` (the nets whose wiring differs from the base's are exactly the touched nets of ``reports/eco.txt``) and its bad input, the change's sign-off goal ``nets_rerouted``, and ``make eco-check-clock`` (the change's clock report equals the base's at SS, TT and FF)
+   * - H3
+     - In the released RTL ``INT_STATUS`` is two bits wide, so bit 2 reads 0 and ``irq`` ignores it. Half of the new checks pass there, and the others fail only because the bit never sets.
+     - serious
+     - Each new check has a bad input of its own, a variant of the patched RTL in which exactly that behaviour is wrong, and must be the check that fails.
+     - ``make eco-bench-bad-input`` (doc/verification.rst, section Release 1.2 checks)
+   * - H4
+     - ``make port-trace`` compares one digest per run. For the base, rtl/ is unchanged, so it passes by construction and can't see the spares. For the change, the new checks change each run's stimulus, so a digest can't show that only ``apb_prdata`` bit 2 and ``irq`` differ.
+     - serious
+     - The base's function rests on the sign-off's equiv, rtl and gatesim of its netlist. The change keeps each run's trace and compares it line by line, with ``apb_prdata`` bit 2 on reads of 0x00C and 0x010 and ``irq`` masked, against the released RTL under the same patched stimulus.
+     - ``make eco-trace`` and ``make eco-trace-bad-input`` (an unmasked difference fails it)
+   * - H5
+     - Setting the bit on the same edge as ``FRAME_DONE`` takes ``record_held.flags[1]``, a ``clk`` register, into the D cones of a spare flop and of ``irq``. A chain ending on either then fails the crossings rule, and the change may not restitch.
+     - minor
+     - No chain ends on a spare flop or on ``irq`` (``chain_end_barred``, in the stitching and the scan order stage).
+     - ``make check-chains`` on the base and the changed layout (the chain-end item), and the change's sign-off ``crossings``
+   * - H6
+     - The plan bounded the distance to a spare group by the 709 ps period and a 1 ns APB window. The worst ``clk`` slack is +13.3 ps, less than one more gate level at SS, and the APB window is 979 ps less the 5% derate.
+     - minor
+     - The reach is derived per region from the slack there, and the ``clk`` paths that can take no spare gate are named (floorplan, section Spare cells).
+     - The reach table, ``make check-spares`` (reach item), and the change's sign-off ``slack``
+   * - H7
+     - The sign-off reads DEFs, not the layout tool's databases, so a ``[frozen]`` start that names a database can't run, and the reset check reads rtl/, which would check the unpatched bank twice.
+     - minor
+     - The ``[frozen]`` start is the base's ``final.def``. The reset check and the equivalence proof of the change run on the patched copy.
+     - The change's sign-off ``frozen``, ``make eco-reset-check`` and ``make eco-equiv``
+   * - E1
+     - The first mapping took every spare nearest the ``INT_STATUS`` registers, so the OR on read data bit 2 stood about 115 um east of the old driver and 180 um from the port buffer. The read path to ``apb_prdata[2]`` then missed setup by about 199 ps on the placement estimate.
+     - serious
+     - Each gate takes the spare nearest the middle of its drivers and of the pin it is put in front of. The OR on bit 2 now stands between the read mux and the port buffer at the west edge.
+     - The change's sign-off ``slack`` (func and shift, SS, TT and FF), and the APB read slack before and after in runs/eco.rst
+   * - E2
+     - Tapping the ten address bits, ``psel``, ``penable``, ``pwrite`` and ``pwdata[2]`` behind their port buffers drew those nets across the die to the register bank, which slowed every other read bit by 70 to 95 ps on the placement estimate.
+     - serious
+     - With the placement rule of E1 the decode gates stand beside the port buffers at the west edge, so the tapped nets grow by a few um, and only the decoded selects cross to the registers.
+     - The change's sign-off ``slack``, and the APB read slack before and after in runs/eco.rst
+   * - E3
+     - ``record_held[241]`` now reaches a flop without an enable and ``irq``'s D input through an AND term, where the crossings rule may want a select or enable driven by the synchronized request.
+     - serious until run
+     - None needed: the crossings check of the changed netlist passes (the record crossing's qualifier, the synchronized request, is in the term).
+     - The change's sign-off ``crossings``
+   * - E4
+     - Spare flops take ``pclk`` inside the box of all ``pclk`` flops, which also covers part of the pass control, the solver and the ``clk`` half of the register bank. A ``clk`` fix there finds its nearest ``clk`` spare flop up to about 50 um away, beyond the 25 um reach.
+     - minor
+     - Not changed. A trial that chose each group's flop clocks from the free-running registers near it moved the clock tree and the hold repair, and came out with 3,002 hold buffers against 1,068 (runs/spares.rst). A ``clk`` register in the box is served by a flop of a group next to the box, with its D and Q wires, whose reach the plan gives.
+     - Listed in the plan (floorplan, section Spare cells) and in release 1.2's open points. No check measures the distance from a register to the nearest spare flop of its clock.
+   * - E5
+     - Spare flops stand only near free-running registers, so the lanes and the gated register groups have none of their own. A fix of a gated register that took a free-running spare flop would load in every cycle while the gate is closed.
+     - minor
+     - The plan states the rule: a gated register's fix takes a spare flop with a hold multiplexer on the group's enable, built from spare gates.
+     - Not covered by a run. The equivalence proof of such a change would catch a missing multiplexer.
+   * - E6
+     - The reach arithmetic stated 203 ps of slack as 930 less 775 ps, which is 155 ps, and the spare check tells a cell's region by its name, so the read path's cells outside ``u_regs`` fall under the 50 um reach.
+     - minor
+     - The text now takes the 203 ps from the sign-off's report, in which the derate is already applied. The region by name is kept: a fix on the read path takes the group nearest its cells, not the region's.
+     - The reach table; ``make check-spares``
+   * - E7
+     - The hold DEF drops the clock nets' non-default rule, whose spacing is twice the layer's, so new wires could be routed at the default spacing beside clock wires and change their coupling.
+     - minor
+     - The held shapes of a net with a rule grow by the rule's spacing less the layer's, so new wires keep the rule's distance.
+     - ``make eco-check-clock``
+   * - E8
+     - The change's stages never failed: the router ran with congestion allowed and only printed its markers, the final stage printed its DRC count, and vias that the router made would be missing from the changed DEF.
+     - minor
+     - The routing and final stages stop on any DRC marker or antenna violation, and the splice carries the router's vias into the DEF.
+     - The change's sign-off ``routing``, ``antenna`` and ``drc``. No bad input blocks a touched net.
+   * - E9
+     - The netlist copy for the proof tied every output of a removed spare to 0, but ties and tied gates drive 1 in the layout, and nothing checked that removed cells fed only scan inputs.
+     - minor
+     - Tie cells stay in the copy, and the copy stops if a removed cell drives anything but a scan input.
+     - ``make eco-equiv`` and ``make equiv``
+   * - E10
+     - ``layers`` in the ``[frozen]`` table lists layers that must stay unchanged, so listing M1 to M7 forbade the change, and an exact count of rerouted nets in the goals breaks with any new base.
+     - minor
+     - ``layers`` names M8, M9, V7 and V8, which the change may not touch. The goal's count is the touched nets of the change's report, and ``make eco-check-rerouted`` holds the names.
+     - The change's sign-off ``frozen`` and ``goals``
+   * - E11
+     - The base's configuration named committed views in ``views/base/``, which did not exist.
+     - minor
+     - The base's views are committed in ``views/base/`` and the change's, the release's hand-off, in ``views/``.
+     - Both sign-offs' ``rebuilt``
+   * - E12
+     - The plan's spare figures were computed, not measured, and the chain lengths and power predate the spares.
+     - minor
+     - The figures are taken from the layout that the release run rebuilds.
+     - The spare report, both sign-offs' ``power``, and the chain report

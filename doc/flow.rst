@@ -134,9 +134,10 @@ new order, 4 ps: ``cts_repair`` to routed    14,677  +0.1     -2.6    -6.2     -
 new order, 4 ps: routed to the sign-off      14,436  -0.3     -1.0    -1.9     -4.2
 new order, 5 ps: ``cts_repair`` to routed    14,613  +0.1     -2.3    -5.3     -9.7
 new order, 5 ps: routed to the sign-off      14,299  -0.3     -1.0    -1.8     -4.8
+release 1.2 base, 5 ps: routed to sign-off   14,073  -0.3     -1.9    -4.0     -4.5
 ============================================ ======= ======== ======= ======== ========
 
-Slack changes are in ps. The release 1.0 rows compare the release build with the sign-off of the same ``final.def``. The others come from layouts of the new scan order repaired to margins of 3, 4 and 5 ps, each with the sign-off's ``slack`` group run on it.
+Slack changes are in ps. The release 1.0 rows compare the release build with the sign-off of the same ``final.def``. The others come from layouts of the new scan order repaired to margins of 3, 4 and 5 ps, each with the sign-off's ``slack`` group run on it. The release 1.2 row is the base layout with spare cells (1bb0373), measured by ``make hold-gap`` against the sign-off's timing of the same layout: the worst gap, 4.5 ps at ``u_stream.out_entry[44]/D``, stays inside the 5 ps margin, so the margin is kept.
 
 The drift from the placement estimate to the routed wires reaches 10 to 12 ps at single endpoints, too much for a margin that only the placement repair meets, so the routed repair takes it up instead. The gap between the flow's routed timing and the sign-off reached 3.4, 4.2 and 4.8 ps on the three layouts of the new order, each time at ``u_ingest.l1_assembly[168]/SI``, a scan link whose two clock paths part near the root of the tree. At the endpoints under 10 ps it reached 2.0 ps. The margin is 5 ps, which covers the worst gap measured. On the release layout the gap reached 8.4 ps. The 27 endpoints under 30 ps with a gap beyond 6.5 ps were all scan links between flops below the lane's clock gate. The one traced, from ``products[404]`` to ``products[405]``, hangs from two branches of that gate's tree, and the sign-off reads one of them 7.5 ps slower than the flow. The new order makes few such links. The earlier 10 ps margin, which rested on a difference between block and top-level hold timing that no run measured, is dropped.
 
@@ -156,6 +157,45 @@ new order, 5 ps                  2        3         1,359       1,364   909 BUFx
 ================================ ======== ========= =========== ======= ===========================
 
 More than half of the remaining buffers delay the SRAM read data into ``u_frame_store`` at SS (521) and the pixel inputs into ``u_ingest.in_data`` (268).
+
+Functional ECO
+--------------
+
+A change of the logic after the base layout is frozen is made in metal and vias alone, on the spare cells of the base layers (Tateyama-EMU floorplan and clocking, section Spare cells). The base stays as it is: ``rtl/``, ``tb/``, ``model/`` and the layout scripts are unchanged, so ``make final`` rebuilds the base database exactly. The change is held in ``eco/`` as patches, which ``make eco-source`` applies without fuzz to a copy in ``build/eco/src``:
+
+=========================== ========================================================================
+file                        content
+=========================== ========================================================================
+``eco/rtl.patch``           the RTL change
+``eco/model.patch``         the same change in the reference model
+``eco/tb.patch``            the testbench's checks of it
+``eco/map.tcl``             the change mapped by hand onto spare cells, one line a gate
+``eco/design.json``         the design description of the patched copy, for the change's sign-off
+=========================== ========================================================================
+
+Release 1.2's change is the failed-solve interrupt (Tateyama-EMU interface, section Registers). It needs two registers, ``INT_STATUS[2]`` and ``INT_ENABLE[2]``, and 32 gates: the record arrival qualified by flags bit 1, the decode of 0x00C and 0x010 in the access phase, the W1C clear, the enable's load, read data bit 2 and a third term of ``irq``.
+
+Stages
+~~~~~~
+
+``make eco-final`` runs these stages in ``build/eco``:
+
+1. ``eco-synth`` synthesizes the patched copy with the base's script and constraints. Its netlist is the reference of the change's equivalence proof, and the sign-off's ``files.synth``.
+2. ``eco/map.tcl`` opens a copy of the base's ``final.odb`` and maps each gate of the change onto the unused spare of its kind nearest the ``INT_STATUS`` registers, and each new register onto a spare ``pclk`` flop. Existing signals are tapped where they already exist: a register's QN, the net behind an input port's buffer. A gate that goes between an existing pin and its net (read data bit 2 ahead of its port buffer, and ``irq``'s D input) takes the old net as an input. The stage adds, removes and moves no cell. It writes ``reports/eco.txt`` with every connection it makes, the touched nets (every net that gained or lost a pin) and the spares used, and takes the wiring off the touched nets. A tie left without loads is disconnected, like every unused spare output.
+3. ``flow/eco_wires.py hold`` writes a DEF in which every net that was not touched is special wiring, its wires as rectangles and its vias on fixed paths. The router keeps special wiring as it is and routes around it, so it routes the touched nets alone. On a routed database it would otherwise move neighbouring nets and clock trunks, whatever their wire type.
+4. ``flow/eco_route.tcl`` routes the touched nets in a session from that DEF, on the base's layers (M2 to M7, with the M7 blockages of the reservation in the DEF).
+5. ``flow/eco_wires.py splice`` puts the touched nets' new wiring into the changed DEF, whose other nets keep the base's wiring byte for byte, and checks that each touched net still joins the same pins. ``flow/eco_final.tcl`` reads the result, checks placement and wiring, and writes ``final.odb``, ``final.def`` and ``final.v``. The GDS is merged as for the base.
+
+No hold buffer can be added. The change's paths are in ``pclk``: port to register through the APB inputs (minimum input delay 0 at the mean clock arrival), register to register, the read path to ``apb_prdata`` within 979 ps less the 5% late derate, and ``record_held`` from ``clk`` into ``INT_STATUS[2]`` within the 709 ps bound of the crossings. Each of them passes at least two gates and the wire to a group, so hold is met by the gates' own delay. The sign-off of the changed layout judges them all.
+
+Checks
+~~~~~~
+
+The change has its own sign-off configuration, ``signoff/tateyama_emu_eco.toml``. It includes the same limits, reads the patched copy through ``eco/design.json``, takes the change's synthesis as ``files.synth`` and the changed layout's DEF, and holds a ``[frozen]`` table whose start is the base's ``final.def``: the ports, pins and their order, the outline and the base layers (every cell, fill included, in its place) must be unchanged, and only the routing layers may differ. Its goals are no cell added, removed or moved, the rerouted nets equal in number to the touched nets of ``reports/eco.txt``, and the goals of the base. ``make eco-check-rerouted`` holds the frozen group's list of rerouted nets to the touched nets by name.
+
+The equivalence proof (``make eco-equiv``) compares ``final.v`` of the change with the patched copy. The netlist copy names the two spare flops after the registers they hold (``build/eco/mapped.registers``), and drops the unused spare cells with a constant on each output they drove: a removed spare flop leaves a scan link without a source, which is read only in shift. The base's proof drops every spare cell the same way.
+
+The reset check runs on the patched copy, and the scan flush, the chain check (no chain may end on a spare flop or on ``irq``, since the change puts ``record_held`` into their D inputs), the spare check with the used spares named, the routed layers and M7 share, the hold buffer count and the clock report run on the changed layout as on the base. The clock tree's wires are not touched, so its insertion delays must equal the base's.
 
 Hand-off views
 --------------

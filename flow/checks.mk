@@ -351,3 +351,11 @@ drc-windows-bad-input:
 	  grep "^drc windows: FAIL" $(BAD_DRAWS)/$$bad.log || { echo "FAIL  drc_windows.py stopped without a verdict on $$bad"; tail -5 $(BAD_DRAWS)/$$bad.log; exit 1; }; \
 	done
 	@echo "drc-windows fails on both bad draws"
+
+# Hold slack of the flow's routed ends against the sign-off's, end by end
+# Run it after a sign-off run whose timing folder HOLD_GAP_TIMING names.
+HOLD_GAP_TIMING ?= $(BUILD)/signoff/tateyama_emu/timing
+.PHONY: hold-gap
+hold-gap: | $(CHECK_DIR)
+	$(call run_check,flow/hold_ends.tcl,$(CHECK_DB),hold_ends)
+	$(PYTHON) flow/hold_gap.py $(CHECK_DIR)/hold_ends.rpt $(HOLD_GAP_TIMING)
