@@ -74,19 +74,26 @@ SIGNOFF_LAYOUT_CORES ?= 8
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-function ci-layout
 
+# The function side then runs the change's function groups on its patched copy.
 ci-function: vectors-check
 	$(MAKE) --no-print-directory signoff-function
+	$(MAKE) --no-print-directory eco-source eco-vectors-check
+	signoff run signoff/tateyama_emu_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_CORES) \
+	  --out $(BUILD)/signoff/eco_function
 
 # Layout to the filled database, the floorplan and scan targets, the early
-# sign-off, the final chains and hold buffer count, the equivalence proof, and the groups that fail on unconstrained
-# endpoints, unmatched constraints, illegal macros, unconnected supplies,
-# unrouted nets and negative slack
+# sign-off, the final chains, spares and hold buffer count, the equivalence
+# proof, the change's layout with its rerouted nets and spares, and the
+# groups that fail on unconstrained endpoints, unmatched constraints,
+# illegal macros, unconnected supplies, unrouted nets and negative slack
 ci-layout:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory check-chains check-hold-buffers
+	$(MAKE) --no-print-directory check-chains check-spares check-hold-buffers
 	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-check-rerouted eco-check-spares
 	signoff run signoff/tateyama_emu.toml --only constrained,sdc,macros,grid,routing,slack -j $(SIGNOFF_LAYOUT_CORES) \
 	  --out $(BUILD)/signoff/layout

@@ -48,7 +48,7 @@ $(ECO_DIR)/spliced.def: $(ECO_DIR)/routed.def flow/eco_wires.py
 	$(PYTHON) flow/eco_wires.py splice $(ECO_DIR)/mapped.def $< $(ECO_DIR)/mapped.touched $@
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/spliced.def flow/eco_final.tcl
-	FLOW_IN=$< FLOW_OUT=$(ECO_DIR)/final FLOW_REPORTS=$(ECO_REPORTS) \
+	FLOW_IN=$< FLOW_OUT=$(ECO_DIR)/final FLOW_REPORTS=$(ECO_REPORTS) ECO_DONT_TOUCH=$(ECO_DIR)/mapped.dont_touch \
 	  timeout $(STAGE_TIMEOUT) $(LAYOUT) flow/eco_final.tcl > $(ECO_LOGS)/final.log 2>&1 || { tail -20 $(ECO_LOGS)/final.log; exit 1; }
 	@grep -h "^DRC markers" $(ECO_LOGS)/final.log
 

@@ -244,6 +244,15 @@ foreach name [lsort [dict keys $touched]] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   puts $report "  $name"
 }
+# List what is dont_touch, which a DEF does not carry to the changed layout
+set channel [open $::env(FLOW_OUT).dont_touch w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { puts $channel "cell [$inst getName]" }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { puts $channel "net [$net getName]" }
+}
+close $channel
 set channel [open $::env(FLOW_OUT).registers w]
 foreach {cell name} $registers { puts $channel "$cell $name" }
 close $channel
