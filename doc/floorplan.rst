@@ -143,16 +143,16 @@ Reach
 
 A spare gate adds a gate level, about 18 ps at SS, and the wire out to its group and back. An x1 gate at SS adds about 5.1 ps for each fF, and a signal wire holds about 0.17 fF per um, so a group d um away costs about 18 + 2 x 0.87 d ps, and more where the gate drives other loads. The reach of a region is the distance at which one spare gate still fits in the slack that most of its paths have on release 1.1's sign-off (signoff-7, func mode, SS):
 
-========= ======================================================== =============================== =====
-region    paths                                                    a spare gate at the reach costs reach
-========= ======================================================== =============================== =====
-registers APB read path: 979 ps less the 5% late derate. 18 + 2 x 0.87 x 25 = 62 ps      25 um
+========= ==================================================== =============================== =====
+region    paths                                                a spare gate at the reach costs reach
+========= ==================================================== =============================== =====
+registers APB read path: 979 ps less the 5% late derate.       18 + 2 x 0.87 x 25 = 62 ps      25 um
           The sign-off reads 203 ps of slack, derate included.
           pclk register paths have 10 ns
-control   42 of 620 endpoints under 200 ps of slack                62 ps                           25 um
-stream    151 of 5,714 endpoints under 100 ps of slack             18 + 2 x 0.87 x 30 = 70 ps      30 um
-other     lanes, stores, accumulators, ingest, solver              18 + 2 x 0.87 x 50 = 105 ps     50 um
-========= ======================================================== =============================== =====
+control   42 of 620 endpoints under 200 ps of slack            62 ps                           25 um
+stream    151 of 5,714 endpoints under 100 ps of slack         18 + 2 x 0.87 x 30 = 70 ps      30 um
+other     lanes, stores, accumulators, ingest, solver          18 + 2 x 0.87 x 50 = 105 ps     50 um
+========= ==================================================== =============================== =====
 
 No spare gate can go on a ``clk`` path with less than about 30 ps of slack, one gate level and the shortest wire. On release 1.1's sign-off these are 344 endpoints: 339 in the lane's warp and product stages, 4 in the solver and 1 in the stream. A fix there needs a new placement, or must take logic off the path. ``make check-spares`` holds every standard cell of the final layout within its region's reach of a group's centre (``spare_reach`` in ``flow/settings.tcl``).
 

@@ -45,6 +45,7 @@ accumulator loops at SS, no exception       +44.2 ps              +46.2 ps      
 SLVT share                                  7.9%                  9.2%                  <= 25%
 static IR drop, VDD and VSS (estimate)      2.29%, 1.24%          1.57%, 1.02%          <= 3%
 clock insertion at the registers, SS mean   393.7 ps              401.1 ps
+(clock report)
 coverage, lines and branches                99.77%, 99.69%        99.89%, 99.85%        >= 90%
 mutants, all and control                    96.7%, 80%            96.7%, 90%            85%, 70%
 goals                                       2 of 2                3 of 3

@@ -25,27 +25,27 @@ Write data and bank inputs (r1, then the frozen RTL)
 
 With the SRAMs leading by about 150 ps, the worst paths after the tree were SRAM inputs driven from far registers:
 
-====================================================================== ========= =========== ========
+======================================================================= ========= =========== ========
 path                                                                    slack     distance    skew
-====================================================================== ========= =========== ========
+======================================================================= ========= =========== ========
 ``u_frame_store.write_data[125]`` to frame group 0 bank 3 ``wd_in``     -76.9 ps  275 um      -216 ps
 ``lane[0].u_lane.u_depth_update.rho_new[15]`` to depth bank 2 ``wd_in`` -49.2 ps  246 um      -194 ps
 ``u_depth_store.write_bank[0]`` to depth bank 0's clock gate ``ENA``    -20.3 ps  157 um      -238 ps
-====================================================================== ========= =========== ========
+======================================================================= ========= =========== ========
 
 The frame write data now has a copy at each bank pair (commit fcc7889), and every depth bank input comes from a register beside its bank (b7d4682). The terms' rounding shift of t3 to t5 moved into a stage that only delayed them, since ``c4_2`` and ``c5_2`` missed by up to 12 ps on the routed layout of r1.
 
-=============== ========= ========== ========== ========== ==========
-run             placed    clock tree global     routed     after ECO
+=============== ========= ========== ========== =========== ==========
+run             placed    clock tree global     routed      after ECO
                                      route      (extracted)
-=============== ========= ========== ========== ========== ==========
-cts-dev         +6        -76.9      --         --         --
-r1              +1.7      -12.7      -17.0      -16.2      -12.4
-flow3           +8.9      -4.3       -7.1       -0.1       +0.2
-f2              +6.2      -11.5      -21.0      -16.6      -15.9
-f4              -9.6      -23.3      -26.7      -21.7      -20.7
-final           +15.7     +12.4      +6.3       +6.0       +6.0
-=============== ========= ========== ========== ========== ==========
+=============== ========= ========== ========== =========== ==========
+cts-dev         +6        -76.9      --         --          --
+r1              +1.7      -12.7      -17.0      -16.2       -12.4
+flow3           +8.9      -4.3       -7.1       -0.1        +0.2
+f2              +6.2      -11.5      -21.0      -16.6       -15.9
+f4              -9.6      -23.3      -26.7      -21.7       -20.7
+final           +15.7     +12.4      +6.3       +6.0        +6.0
+=============== ========= ========== ========== =========== ==========
 
 Setup WNS in ps at SS. Hold after the ECO was +12.8 ps (r1), +13.8 ps (flow3) and +8.5 ps (final) at FF, against a repair margin of 10 ps. The router left no violations in any run, and global routing left 42 (r1), 59 (flow3) and 102 (final) gcell edges over the adjusted capacity, every one with free tracks. flow3 was the first whole sign-off run (``signoff.rst``).
 

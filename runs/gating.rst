@@ -42,7 +42,10 @@ SLVT share                                      7.9%                  9.2%
 setup, worst (func, SS)                         +9.0 ps               +13.3 ps
 hold, worst                                     +8.3 ps (FF)          +4.3 ps (SS)
 static IR drop, VDD and VSS                     2.29%, 1.24%          1.57%, 1.02%
-clock insertion at the registers, SS mean       393.7 ps              409.8 ps
+clock insertion at the registers, SS, mean of   393.7 ps              401.1 ps
+the clock report (``make clock-report``)       
+clock latency at SS, the sign-off's             not recorded          409.8 ps
+``clock_latency_ns``
 frame latency                                   125,497 cycles        125,497 cycles
 =============================================== ===================== =====================
 
