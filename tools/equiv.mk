@@ -14,7 +14,7 @@ EQUIV_FAULT_PORT := apb_prdata
 # The checker refuses a path through a link and inputs in its working folder.
 EQUIV_DIR = $(shell readlink -f $(BUILD))/equiv
 
-.PHONY: equiv equiv-bad-input
+.PHONY: equiv equiv-bad-input equiv-netlists
 
 # Write a job folder: $(call equiv_job,job,options of the netlist copy)
 define equiv_job
@@ -37,6 +37,26 @@ define equiv_job
 	  tools/equiv/job.yaml.in > $(EQUIV_DIR)/$(1)/job.yaml
 endef
 
+# Write a job that compares two netlists, without the synthesis stages:
+# $(call equiv_netlist_job,job,golden netlist)
+define equiv_netlist_job
+	@test -f $(NETLIST) || { echo "equiv $(1): no netlist $(NETLIST)"; exit 1; }
+	@test -f $(2) || { echo "equiv $(1): no golden netlist $(2)"; exit 1; }
+	@rm -rf $(EQUIV_DIR)/$(1)
+	@mkdir -p $(EQUIV_DIR)/$(1)
+	@echo "equiv $(1): golden copy of $(2)"
+	timeout 600 tclsh tools/equiv/prepare_netlist.tcl $(2) $(EQUIV_DIR)/$(1)/gold.v \
+	  $(addprefix -remove-port ,$(EQUIV_REMOVE_PORTS))
+	@echo "equiv $(1): netlist copy of $(NETLIST)"
+	timeout 600 tclsh tools/equiv/prepare_netlist.tcl $(NETLIST) $(EQUIV_DIR)/$(1)/net.v \
+	  $(addprefix -remove-port ,$(EQUIV_REMOVE_PORTS)) $(EQUIV_NETLIST_OPTIONS)
+	sed -e "s#'@JOB@/ref.v', '@JOB@/ref.v.boxes'#'@JOB@/gold.v'#" -e "s#'@JOB@/net.v', '@JOB@/ref.v.boxes'#'@JOB@/net.v'#" \
+	  -e '/^hints:/d' -e 's#@JOB@#$(1)#g' -e 's#@THREADS@#$(EQUIV_THREADS)#' -e 's#@WALL@#$(EQUIV_WALL)#' \
+	  -e "s#@LIBRARY_DIR@#$$(readlink -f $(PLATFORM_DIR)/lib/NLDM)#" \
+	  tools/equiv/job.yaml.in > $(EQUIV_DIR)/$(1)/job.yaml
+	@grep -q "'$(1)/gold.v'" $(EQUIV_DIR)/$(1)/job.yaml || { echo "equiv $(1): the job names no golden netlist"; exit 1; }
+endef
+
 # Run a job, keeping its exit code in the job folder: $(call equiv_run,job)
 define equiv_run
 	@echo "equiv $(1): $(EQUIV_TOOL) on $(EQUIV_THREADS) threads, at most $(EQUIV_WALL) s"
@@ -56,6 +76,15 @@ equiv:
 	  && grep -q '"verdict":"EQUIVALENT"' $(EQUIV_DIR)/$(EQUIV_JOB)/report.json \
 	  || { echo "equiv: FAIL, see $(EQUIV_DIR)/$(EQUIV_JOB)/run.log"; exit 1; }
 	@echo "equiv: PASS, $(NETLIST) is equivalent to the RTL"
+
+# Prove the netlist equal to another netlist, EQUIV_GOLDEN
+equiv-netlists:
+	$(call equiv_netlist_job,$(EQUIV_JOB),$(EQUIV_GOLDEN))
+	$(call equiv_run,$(EQUIV_JOB))
+	@test "$$(cat $(EQUIV_DIR)/$(EQUIV_JOB)/exit)" = 0 \
+	  && grep -q '"verdict":"EQUIVALENT"' $(EQUIV_DIR)/$(EQUIV_JOB)/report.json \
+	  || { echo "equiv: FAIL, see $(EQUIV_DIR)/$(EQUIV_JOB)/run.log"; exit 1; }
+	@echo "equiv: PASS, $(NETLIST) is equivalent to $(EQUIV_GOLDEN)"
 
 # Check that the same job fails on a planted fault
 # A difference (exit 1) passes, and so does no proof (exit 2) where the search
