@@ -141,7 +141,7 @@ This table holds the findings of the plan's design review, R1 to R10, cases S1 t
      - An incremental route on the routed database moves neighbouring nets and the clock trunks, whatever their wire type, so the rerouted nets exceed the touched ones, and a moved ``clk`` trunk shifts subtrees against +4.3 ps of hold and +13.3 ps of setup with no cell allowed to repair it.
      - serious
      - The touched nets are routed alone, in a session from a DEF in which every other net is special wiring, and their wiring is spliced into the changed DEF.
-     - ``make eco-check-rerouted`` (the nets whose wiring differs from the base's are exactly the touched nets of ``reports/eco.txt``) and its bad input, the change's sign-off goal ``nets_rerouted``, and ``make eco-check-clock`` (the change's clock report equals the base's at SS, TT and FF)
+     - ``make eco-check-rerouted`` (the nets whose wiring differs from the base's are exactly the touched nets of ``reports/eco.txt``) and its bad input, the change's sign-off goal ``nets_rerouted``, and ``make eco-check-clock`` (the change's clock report equals the base's at SS, TT and FF within 0.5 ps, and fails on arrivals moved by 1 ps)
    * - H3
      - In the released RTL ``INT_STATUS`` is two bits wide, so bit 2 reads 0 and ``irq`` ignores it. Half of the new checks pass there, and the others fail only because the bit never sets.
      - serious

@@ -168,7 +168,7 @@ Clock targets
 
 The port registers stay on the balanced tree, within 30 ps of the mean arrival, and sit near their pins, because the port budgets count from the mean clock arrival.
 
-The SRAM clock pins arrive early, so that the 3,471 SRAM input pins (50 ps hold at every corner) meet hold by skew rather than by buffers. At FF the lead must exceed the SRAM hold plus the 8 ps hold uncertainty, and the clock report holds it to 1.1 x 50 + 8 = 63 ps there. The lead is built from buffer and wire delay, which at FF is about half its SS value on these paths. Every ps of lead beyond the need costs hold on the SRAM read data, which carries most of the hold buffers. Up to release 1.1 the clock tree stage aimed at 155 ps at SS on its own estimate, and whole delay buffers of about 17 ps overshot it, so release 1.1 had 75.6 ps at FF against 63 ps. From release 1.2 it aims at 145 ps and reaches the target with the slower buffer sizes where a whole buffer would overshoot. Release 1.1's layout (signoff-7) had 156.3 to 174.6 ps at SS and 75.6 to 94.0 ps at FF after routing. The figures of release 1.2 are in doc/release.rst.
+The SRAM clock pins arrive early, so that the 3,471 SRAM input pins (50 ps hold at every corner) meet hold by skew rather than by buffers. At FF the lead must exceed the SRAM hold plus the 8 ps hold uncertainty, and the clock report holds it to 1.1 x 50 + 8 = 63 ps there. The lead is built from buffer and wire delay, which at FF is about half its SS value on these paths. Every ps of lead beyond the need costs hold on the SRAM read data, which carries most of the hold buffers. Up to release 1.1 the clock tree stage aimed at 155 ps at SS on its own estimate, and whole delay buffers of about 17 ps overshot it, so release 1.1 had 75.6 ps at FF against 63 ps. From release 1.2 it aims at 145 ps and reaches the target with the slower buffer sizes where a whole buffer would overshoot. Release 1.1's layout (signoff-7) had 156.3 to 174.6 ps at SS and 75.6 to 94.0 ps at FF after routing, release 1.2's base (signoff-8) has 141.2 to 157.4 ps at SS and 71.8 to 88.0 ps at FF.
 
 Each SRAM's clock comes from its own clock gate in ``sram_256x256``, upsized to ``ICGx5`` because an SRAM clock pin loads it with 25 fF. The gates leave the register tree before it is built. Once it is, the clock port drives a branch of its own: a root buffer, a trunk buffer for each SRAM row and a buffer for each pair of gates, three levels against the register tree's nine. Buffers are then put in ahead of the register tree's root, one at a time, until every SRAM leads the mean register arrival by the target. The registers share these buffers, so they add no skew between registers, and the ports follow them because their budgets count from the mean.
 

@@ -180,7 +180,7 @@ Stages
 
 ``make eco-final`` runs these stages in ``build/eco``:
 
-1. ``eco-synth`` synthesizes the patched copy with the base's script and constraints. Its netlist is the reference of the change's equivalence proof, and the sign-off's ``files.synth``.
+1. ``eco-synth`` makes the same change in the base's synthesized netlist: ``eco/map.tcl`` finds no spares there and builds each gate and register in a new cell, the registers under their RTL names. This netlist is the reference of the change's equivalence proof and the sign-off's ``files.synth``. A synthesis of the patched copy would serve as well in principle, but it builds the datapath anew (120,586 cells against the base's 122,113): against it the sign-off's ``equiv`` left 22 registers of the warp's products undecided after 36 minutes, and the equivalence checker reached no verdict within an hour.
 2. ``eco/map.tcl`` opens a copy of the base's ``final.odb`` and maps each gate of the change onto the unused spare of its kind nearest the ``INT_STATUS`` registers, and each new register onto a spare ``pclk`` flop. Existing signals are tapped where they already exist: a register's QN, the net behind an input port's buffer. A gate that goes between an existing pin and its net (read data bit 2 ahead of its port buffer, and ``irq``'s D input) takes the old net as an input. The stage adds, removes and moves no cell. It writes ``reports/eco.txt`` with every connection it makes, the touched nets (every net that gained or lost a pin) and the spares used, and takes the wiring off the touched nets. A tie left without loads is disconnected, like every unused spare output.
 3. ``flow/eco_wires.py hold`` writes a DEF in which every net that was not touched is special wiring, its wires as rectangles and its vias on fixed paths. The router keeps special wiring as it is and routes around it, so it routes the touched nets alone. On a routed database it would otherwise move neighbouring nets and clock trunks, whatever their wire type.
 4. ``flow/eco_route.tcl`` routes the touched nets in a session from that DEF, on the base's layers (M2 to M7, with the M7 blockages of the reservation in the DEF).
@@ -193,9 +193,9 @@ Checks
 
 The change has its own sign-off configuration, ``signoff/tateyama_emu_eco.toml``. It includes the same limits, reads the patched copy through ``eco/design.json``, takes the change's synthesis as ``files.synth`` and the changed layout's DEF, and holds a ``[frozen]`` table whose start is the base's ``final.def``: the ports, pins and their order, the outline and the base layers (every cell, fill included, in its place) must be unchanged, and only the routing layers may differ. Its goals are no cell added, removed or moved, the rerouted nets equal in number to the touched nets of ``reports/eco.txt``, and the goals of the base. ``make eco-check-rerouted`` holds the frozen group's list of rerouted nets to the touched nets by name.
 
-The equivalence proof (``make eco-equiv``) compares ``final.v`` of the change with the patched copy. The netlist copy names the two spare flops after the registers they hold (``build/eco/mapped.registers``), and drops the unused spare cells with a constant on each output they drove: a removed spare flop leaves a scan link without a source, which is read only in shift. The base's proof drops every spare cell the same way.
+The equivalence proof (``make eco-equiv``) compares ``final.v`` of the change with the changed synthesized netlist. The netlist copy names the two spare flops after the registers they hold (``build/eco/mapped.registers``) and drops the unused spare cells, except the ties, with a constant on each output they drove: a removed spare flop leaves a scan link without a source, which is read only in shift, and the copy stops if such a net reaches anything else. ``make eco-equiv-bad-input`` shows the proof failing with a fault planted behind ``apb_prdata``. The base's proof drops every spare cell the same way. The changed netlist is held to the patched RTL by the sign-off's ``rtl`` group, register by register, as the base's is to rtl/.
 
-The reset check runs on the patched copy, and the scan flush, the chain check (no chain may end on a spare flop or on ``irq``, since the change puts ``record_held`` into their D inputs), the spare check with the used spares named, the routed layers and M7 share, the hold buffer count and the clock report run on the changed layout as on the base. The clock tree's wires are not touched, so its insertion delays must equal the base's.
+The reset check runs on the patched copy, and the scan flush, the chain check (no chain may end on a spare flop or on ``irq``, since the change puts ``record_held`` into their D inputs), the spare check with the used spares named, the routed layers and M7 share, the hold buffer count and the clock report run on the changed layout as on the base. The clock tree's wires are not touched, so ``make eco-check-clock`` holds its insertion delays, slews and SRAM arrivals at every corner to the base's within 0.5 ps, which leaves room for the new wires' coupling to the clock wires (0.2 ps at most on release 1.2).
 
 Hand-off views
 --------------

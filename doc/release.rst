@@ -1,7 +1,85 @@
 Tateyama-EMU releases
 =====================
 
-Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7, signed off at 1.41 GHz (709 ps) on ``clk`` and 100 MHz on ``pclk``. Release 1.1 is the current one. Release 1.0 (commit 6d41294) still rebuilds with ``make release`` from a checkout of its own commit.
+Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7, signed off at 1.41 GHz (709 ps) on ``clk`` and 100 MHz on ``pclk``. Release 1.2 is the current one. Release 1.1 (commit e7b1cd8) and release 1.0 (commit 6d41294) still rebuild with ``make release`` from checkouts of their own commits.
+
+Release 1.2
+-----------
+
+Release 1.2 adds one function, the ``SOLVE_FAILED`` interrupt (interface specification, section Registers), as a change in metal only on spare cells that release 1.2's base layout carries. The RTL, the testbench and the model of release 1.1 are unchanged in rtl/, tb/ and model/. The change lives in eco/ as patches to a copy of them and as the mapping onto the spares, and it has a sign-off configuration of its own. ``make release`` builds the base and the change from a clean checkout and signs off both. The hand-off is the changed layout.
+
+What changed
+~~~~~~~~~~~~
+
+- Spare cells: 118 groups in 210.6 um2, 60 of them with two scan flops of their clock (Tateyama-EMU floorplan and clocking, section Spare cells). They are fixed, tied and checked on the final database by ``make check-spares``.
+- The SRAM lead target drops from 155 to 145 ps at SS, reached with slower buffer sizes where a whole delay buffer would overshoot. The clock tree is built without the spare flops, which then join their nearest free-running register's leaf (runs/spares.rst).
+- ``INT_STATUS`` and ``INT_ENABLE`` bit 2 ``SOLVE_FAILED``, in 32 spare gates and two spare flops, with 68 nets rerouted alone while every other wire stood (Tateyama-EMU layout flow, section Functional ECO, and runs/eco.rst).
+- The clock report holds the clock slew at the registers to 70.9 ps.
+- New checks: ``make check-spares``, ``make eco-bench`` and ``eco-bench-bad-input``, ``make eco-trace``, ``make eco-check-rerouted``, ``make eco-check-clock``, ``make eco-equiv`` with their bad inputs, and ``make hold-gap``.
+
+The timing models change on the paths of ``apb_prdata`` and ``irq`` (interface specification, section Integration notes). The pins, the outline and the limits are release 1.1's.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.2's figures are those of signoff-9, the record run of the changed layout, and of signoff-8 for the base, and the release run release-3 repeated them (runs/signoff.rst).
+
+================================ ======================= ======================== ======================== ===================
+figure                           release 1.1             release 1.2 base         release 1.2              target of 1.2
+================================ ======================= ======================== ======================== ===================
+sign-off                         SIGNOFF PASS, 29 groups SIGNOFF PASS, 29 groups  SIGNOFF PASS, 30 groups, SIGNOFF PASS,
+                                                                                  with frozen              release bars
+function                         1.0's, cycle for cycle  1.1's (rtl/ unchanged;   1.1's plus SOLVE_FAILED; nothing else
+                                                         equiv, rtl, gatesim)     no other output differs
+cells added, removed, moved      --                      --                       0, 0, 0, 0               0
+or resized by the change
+nets rerouted by the change      --                      --                       68, the touched nets     the touched nets
+power at the workload (estimate) 133.3 mW                132.5 mW                 132.5 mW                 <= 140 mW
+hold buffers                     1,563                   1,068                    1,068                    <= 2,000; none
+                                                                                                           added by the change
+spare cells                      none                    118 groups, 2,006 cells, 34 in use in 12 groups,  1% to 2%
+                                                         210.6 um2 (1.0%)         the rest tied
+cells at the end, without fill,  136,944                 138,096                  138,096
+decap and taps
+registers                        21,997                  21,997                   21,999
+setup at 709 ps, every corner    +13.3 ps (func, SS)     +14.2 ps (func, SS)      +14.2 ps (func, SS)      >= 0
+and mode
+hold, every corner and mode      +4.3 ps (SS)            +1.9 ps (FF)             +1.9 ps (FF)             >= 0
+accumulator loops at SS, no      +46.2 ps                +45.8 ps                 +45.8 ps                 one cycle
+exception
+SLVT share                       9.2%                    8.5%                     8.5%                     <= 25%
+M7 tracks free of the block's    53.6%                   54.5%                    54.5%                    one third
+wires
+static IR drop, VDD and VSS      1.57%, 1.02%            1.57%, 0.92%             1.57%, 0.92%             <= 3%
+(estimate)
+clock insertion at the           401.1 ps                394.7 ps                 394.7 ps (within 0.2 ps
+registers, SS mean (clock                                                         of the base at every
+report)                                                                           corner)
+frame latency                    125,497 cycles          125,497 cycles           125,497 cycles           <= 141,000
+coverage, lines and branches     99.89%, 99.85%          99.89%, 99.85%           99.89%, 99.85% of the    >= 90%
+                                                                                  patched copy
+mutants, all and control         96.7%, 90%              96.7%, 90%               96.7%, 90% of the        85%, 70%
+                                                                                  patched copy
+goals                            3 of 3                  3 of 3                   9 of 9
+================================ ======================= ======================== ======================== ===================
+
+Sign-off
+~~~~~~~~
+
+signoff-8 is ``make signoff-run SIGNOFF_FLAGS=--record`` on the base layout: ``SIGNOFF PASS tateyama_emu: 29 passed``, goals 3 of 3. signoff-9 is ``make eco-signoff-run SIGNOFF_FLAGS=--record`` on the changed layout: ``SIGNOFF PASS tateyama_emu_eco: 30 passed``, with ``frozen`` (11 of 11: no cell added, removed, moved or resized, 68 nets rerouted, the base layers, ports, pins, outline and clock tree unchanged, M8, M9, V7 and V8 untouched) and goals 9 of 9. Every own check of both layouts passed after them (runs/reports/signoff_8.txt and signoff_9.txt). Both wrote their figures to runs/signoff.csv. The release run is recorded in runs/signoff.rst.
+
+Open points
+~~~~~~~~~~~
+
+These stay open in release 1.2. None is a miss against a limit of the specification or a target of the release, and ``signoff/pending`` is empty.
+
+- Hold buffers. The count moves by hundreds between layouts that differ by a few cells: the six base layouts with spares ended between 1,068 and 4,339 (runs/spares.rst), and only the released one meets 2,000. A later change of the base can miss the bound again.
+- Hold margin. The 5 ps margin covers the measured gap of the 1.2 base, 4.5 ps, by 0.5 ps. The worst hold end is now a warp product at FF, at +1.9 ps on the sign-off.
+- The change's reference netlist is the base's synthesized netlist with the change made by the same script, not a new synthesis of the patched RTL. A synthesis of the patched copy rebuilt the datapath, and against it the sign-off's ``equiv`` left 22 registers of the warp's products undecided. The changed netlist is held to the patched RTL by the sign-off's ``rtl`` group, whose points in the changed logic are all proved, and whose 1,560 undecided datapath points rest on random runs as the base's 1,552 do.
+- Spare flops. Inside the box of the ``pclk`` flops every spare flop is a ``pclk`` flop, so a ``clk`` register there is served from a group beside the box, up to about 50 um away. The lanes and the gated register groups have no spare flops of their own: a fix there needs a hold multiplexer on the group's enable (review findings E4 and E5).
+- The bench's same-cycle check rests on the record's arrival edge repeating between tries, a clear of bit 2 with a good record in the same cycle is not run, and ``irq`` is masked in every cycle of the trace comparison (Tateyama-EMU verification, section Release 1.2 checks).
+- Mutants of the patched copy are the sign-off's draw: 29 of 30 and 18 of 20, with no mutant in the new logic. The eight bad inputs of ``make eco-bench-bad-input`` stand for it there.
+- The open points of release 1.1 below stand, except the remaining hold buffers.
 
 Release 1.1
 -----------

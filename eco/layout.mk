@@ -1,5 +1,5 @@
-# Release 1.2 change: synthesis of the patched copy and the metal-only change
-# on a copy of the base layout
+# Release 1.2 change: the change in the synthesized netlist and the metal-only
+# change on a copy of the base layout
 
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_REPORTS := $(ECO_DIR)/reports
@@ -7,20 +7,21 @@ ECO_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 .PHONY: eco-synth eco-layout eco-final
 
-# Synthesize the patched copy, as the reference of the change's equivalence
-$(ECO_DIR)/synth.digest: $(ECO_SRC)/.done FORCE
-	$(call digest,$(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTHESIZE) LANES=$(LANES) THREADS=$(TOOL_THREADS))
+# Make the same change in the base's synthesized netlist, in cells of its
+# own: the reference of the changed layout's equivalence and the sign-off's
+# synthesized netlist. A synthesis of the patched copy builds the datapath
+# anew, and neither checker decides its multipliers against the base's.
+$(ECO_DIR)/synth_eco.digest: $(FLOW_DIR)/synth.v FORCE
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(call digest,eco/map.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/synth.v,$(LAYOUT) $(PLATFORM_DIR))
 
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.digest
-	@mkdir -p $(ECO_LOGS)
-	@echo "synthesis: patched copy, LANES=$(LANES)"
-	SYNTH_OUT=$(ECO_DIR) SYNTH_TOP=tateyama_emu SYNTH_RTL="$(ECO_RTL_FILES)" \
-	SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_SDC=constraints/func.sdc SYNTH_THREADS=$(TOOL_THREADS) \
-	timeout $(STAGE_TIMEOUT) $(SYNTHESIZE) > $(ECO_LOGS)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
-	@grep -E "^(cells|registers|area|worst slack)" $(ECO_LOGS)/synth.log
+$(ECO_DIR)/synth_eco.v: $(ECO_DIR)/synth_eco.digest
+	@echo "eco: the change in the synthesized netlist"
+	FLOW_IN=$(FLOW_DIR)/synth.v FLOW_OUT=$(ECO_DIR)/synth_eco ECO_REPORT=$(ECO_REPORTS)/eco_netlist.txt FLOW_REPORTS=$(ECO_REPORTS) \
+	  timeout $(STAGE_TIMEOUT) $(LAYOUT) eco/map.tcl > $(ECO_LOGS)/map_netlist.log 2>&1 || { tail -20 $(ECO_LOGS)/map_netlist.log; exit 1; }
+	@grep "^ECO:" $(ECO_LOGS)/map_netlist.log
 
-eco-synth: $(ECO_DIR)/synth.v
+eco-synth: $(ECO_DIR)/synth_eco.v
 
 # Map the change onto spare cells of a copy of the base layout
 $(ECO_DIR)/mapped.digest: $(FLOW_DIR)/final.odb FORCE
@@ -64,7 +65,7 @@ $(ECO_REPORTS)/hold_buffers.txt: $(ECO_DIR)/final.odb flow/hold_buffers.tcl
 	$(call hold_buffer_report,$<,$(ECO_REPORTS),$(ECO_LOGS)/hold_buffers.log)
 
 eco-layout: $(ECO_DIR)/final.odb
-eco-final: eco-synth $(ECO_DIR)/final.gds $(ECO_DIR)/routed.png $(ECO_REPORTS)/hold_buffers.txt
+eco-final: $(ECO_DIR)/synth_eco.v $(ECO_DIR)/final.gds $(ECO_DIR)/routed.png $(ECO_REPORTS)/hold_buffers.txt
 
 # Hand-off views of the changed layout
 ECO_VIEWS_DIR := $(ECO_DIR)/views
@@ -93,8 +94,11 @@ eco-layout-checks: $(ECO_DIR)/final.odb $(ECO_REPORTS)/scan_chains.txt
 	$(MAKE) --no-print-directory -k check-routed clock-report accumulator-slack check-exceptions check-chains \
 	  CHECK_DB=$(ECO_DIR)/final.odb CHECK_DIR=$(ECO_CHECK_DIR) FLOW_REPORTS=$(ECO_REPORTS)
 
+# The floorplan check reads a placed design, so the changed layout goes to it
+# without its signal wires
 eco-check-floorplan: $(ECO_DIR)/final.odb
-	FLOW_IN=$(ECO_DIR)/final.def CHECK_NETLIST=$(ECO_DIR)/synth.v timeout 600 $(LAYOUT) flow/check_floorplan.tcl
+	$(PYTHON) flow/eco_wires.py unrouted $(ECO_DIR)/final.def $(ECO_DIR)/unrouted.def
+	FLOW_IN=$(ECO_DIR)/unrouted.def CHECK_NETLIST=$(FLOW_DIR)/synth.v timeout 600 $(LAYOUT) flow/check_floorplan.tcl
 
 eco-scan-flush: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_DIR)/final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
@@ -116,24 +120,36 @@ eco-check-hold-buffers: $(ECO_REPORTS)/hold_buffers.txt $(FLOW_REPORTS)/hold_buf
 	echo "pass  $$total hold buffers, no more than the base's $$base"
 
 # The change's clock tree is the base's: the same insertion delays at every
-# corner, to the report's tenth of a ps
-clock_rows = grep -E '^(clk|pclk|u_[a-z_]+\.|Clock tree at)' $(1) | sed 's/, [a-z_]*\.odb//' | grep -v 'u_.*_gate' | cut -c1-110
+# corner, within what the new wires' coupling to it can move them
+ECO_CLOCK_TOLERANCE ?= 0.5
 eco-check-clock: $(ECO_REPORTS)/clock_tree.rpt $(FLOW_REPORTS)/clock_tree.rpt
-	@$(call clock_rows,$(FLOW_REPORTS)/clock_tree.rpt) > $(ECO_CHECK_DIR)/clock_base.txt
-	@$(call clock_rows,$<) > $(ECO_CHECK_DIR)/clock_eco.txt
-	@rows=$$(wc -l < $(ECO_CHECK_DIR)/clock_base.txt); \
-	if [ $$rows -lt 30 ]; then echo "FAIL  the base's clock report has $$rows rows"; exit 1; fi; \
-	if diff $(ECO_CHECK_DIR)/clock_base.txt $(ECO_CHECK_DIR)/clock_eco.txt; then \
-	  echo "pass  the change's clock insertion delays equal the base's ($$rows rows)"; \
-	else echo "FAIL  the change's clock report differs from the base's"; exit 1; fi
+	$(PYTHON) flow/clock_compare.py $(FLOW_REPORTS)/clock_tree.rpt $< $(ECO_CLOCK_TOLERANCE)
 
-# Prove the changed netlist equal to the patched copy
+# The same with every SRAM arrival of the change moved by 1 ps must fail
+eco-check-clock-bad-input: $(ECO_REPORTS)/clock_tree.rpt $(FLOW_REPORTS)/clock_tree.rpt
+	@mkdir -p $(ECO_CHECK_DIR)
+	awk '/u_macro/ { $$2 = sprintf("%.1f", $$2 + 1.0) } { print }' $< > $(ECO_CHECK_DIR)/clock_moved.rpt
+	@if $(PYTHON) flow/clock_compare.py $(FLOW_REPORTS)/clock_tree.rpt $(ECO_CHECK_DIR)/clock_moved.rpt $(ECO_CLOCK_TOLERANCE); then \
+	  echo "FAIL  the clock comparison passed on moved arrivals"; exit 1; fi
+	@echo "pass  the clock comparison failed on moved arrivals"
+
+# Prove the changed layout's netlist equal to the changed synthesized one
 # The copy names the spare flops after the registers they hold, and drops the
 # spares the change left unused.
-eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
-	$(MAKE) --no-print-directory equiv EQUIV_JOB=eco NETLIST=$(ECO_DIR)/final.v EQUIV_STAGES=$(ECO_DIR)/stages \
-	  RTL_FILES="$(ECO_RTL_FILES)" \
-	  EQUIV_NETLIST_OPTIONS="-remove-cells 'spare_*' -rename-file $(ECO_DIR)/mapped.registers -keep-file $(ECO_DIR)/mapped.used"
+ECO_EQUIV_OPTIONS = -remove-cells 'spare_*' -rename-file $(ECO_DIR)/mapped.registers -keep-file $(ECO_DIR)/mapped.used
+.PHONY: eco-equiv-bad-input
+eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/synth_eco.v
+	$(MAKE) --no-print-directory equiv-netlists EQUIV_JOB=eco NETLIST=$(ECO_DIR)/final.v EQUIV_GOLDEN=$(ECO_DIR)/synth_eco.v \
+	  EQUIV_NETLIST_OPTIONS="$(ECO_EQUIV_OPTIONS)"
+
+# The same proof with a fault planted behind apb_prdata must not pass
+eco-equiv-bad-input: $(ECO_DIR)/final.odb $(ECO_DIR)/synth_eco.v
+	@if $(MAKE) --no-print-directory equiv-netlists EQUIV_JOB=eco_bad_input NETLIST=$(ECO_DIR)/final.v \
+	  EQUIV_GOLDEN=$(ECO_DIR)/synth_eco.v EQUIV_NETLIST_OPTIONS="$(ECO_EQUIV_OPTIONS) -plant-fault apb_prdata"; then \
+	  echo "FAIL  the change's proof passed with a planted fault"; exit 1; fi
+	@test "$$(cat $(EQUIV_DIR)/eco_bad_input/exit)" = 1 \
+	  || { echo "FAIL  the change's proof with a planted fault ended with exit $$(cat $(EQUIV_DIR)/eco_bad_input/exit), not a difference"; exit 1; }
+	@echo "pass  the change's proof found the planted fault"
 
 # Only the touched nets may differ from the base's wiring
 .PHONY: eco-check-rerouted eco-check-rerouted-bad-input

@@ -19,26 +19,19 @@ proc tap {signal inst_name pin_name} {
   dict set signals $signal $net
 }
 
-# Name the net behind an input port's buffer
+# Name the net behind an input port's buffer, or the port's own net where
+# the netlist has no port buffers
 proc port {signal port_name} {
   global block signals
+  set net [[$block findBTerm $port_name] getNet]
   set loads {}
-  foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
-  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    error "eco: $port_name does not end on one port buffer"
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-  dict set signals $signal [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-}
-
-# Find the buffer that drives an output port
-proc port_buffer {port_name} {
-  global block
-  foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
-  }
-  error "eco: nothing drives $port_name"
+  dict set signals $signal $net
 }
 
 # Find where a net is driven from
@@ -47,8 +40,10 @@ proc driver_place {net} {
     if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
   }
   foreach bterm [$net getBTerms] {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    return [list [$box xMin] [$box yMin]]
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      return [list [$box xMin] [$box yMin]]
+    }
   }
   return ""
 }
@@ -70,6 +65,9 @@ proc take {kind point {clock ""}} {
       set best $inst
       set best_distance $distance
     }
+  }
+  if {$best eq "" && $::netlist_mode} {
+    set best [odb::dbInst_create $::block [[ord::get_db] findMaster [dict get $::cell_of $kind]] eco_[incr ::new_cells]_$kind]
   }
   if {$best eq ""} { error "eco: no spare $kind left" }
   dict set used [$best getName] 1
@@ -127,6 +125,7 @@ proc gate {signal kind connections {loads {}}} {
     set point [driver_place [dict get $signals $source]]
     if {$point ne ""} { lappend points $point }
   }
+  if {[llength $points] == 0} { set points {{0 0}} }
   set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
   set inst [take $kind [list $x $y]]
@@ -141,8 +140,14 @@ proc gate {signal kind connections {loads {}}} {
 
 # Map a register onto a spare flop; its D is joined last
 proc register {signal clock rtl_name} {
-  global signals report registers anchor
-  set inst [take flop $anchor $clock]
+  global signals report registers anchor netlist_mode block
+  if {$netlist_mode} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $::cell_of flop]] $rtl_name]
+    [$inst findITerm CLK] connect [$block findNet $clock]
+    [$inst findITerm QN] connect [odb::dbNet_create $block eco_${signal}_n]
+  } else {
+    set inst [take flop $anchor $clock]
+  }
   puts $report "flop    $signal = [$inst getName] ([[$inst getMaster] getName]) on $clock, register $rtl_name"
   lappend registers [$inst getName] $rtl_name
   dict set signals ${signal}_n [[$inst findITerm QN] getNet]
@@ -164,12 +169,48 @@ proc insert {signal kind inst_name pin_name connections} {
   move $iterm [dict get $signals $signal]
 }
 
+# Put a gate in front of an output port: ahead of its port buffer in the
+# layout, or between the port and its driver in the netlist
+proc insert_port {signal kind port_name connections} {
+  global block signals
+  set net [[$block findBTerm $port_name] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { error "eco: nothing drives $port_name" }
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    insert $signal $kind [[$driver getInst] getName] A $connections
+    return
+  }
+  set old [odb::dbNet_create $block eco_${signal}_old]
+  move $driver $old
+  dict set signals ${signal}_old $old
+  gate $signal $kind [string map [list @old ${signal}_old] $connections] [list [[$driver getInst] getLocation]]
+  foreach iterm [[dict get $signals $signal] getITerms] {
+    if {[$iterm isOutputSignal]} { move $iterm $net }
+  }
+  dict unset ::touched [[dict get $signals $signal] getName]
+  odb::dbNet_destroy [dict get $signals $signal]
+  dict set signals $signal $net
+}
+
 # Take the spare flops nearest the interrupt registers
 set spares {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} { lappend spares $inst }
 }
 set anchor [[$block findInst {u_regs.int_status[0]$_DFF_P_}] getLocation]
+
+# Build the change in new cells where the design has no spares
+# This gives the synthesized netlist the same change, as the reference of
+# the changed layout's equivalence.
+set netlist_mode [expr {[llength $spares] == 0}]
+set new_cells 0
+set cell_of [dict create flop DFFHQNx1_ASAP7_75t_L]
+foreach name $spare_gates {
+  dict set cell_of [string tolower [regsub {x[0-9a-z]*_ASAP7.*$} $name ""]] $name
+}
 
 # Existing signals
 # Flops hold their register's value and drive its complement on QN.
@@ -216,7 +257,7 @@ gate enable  inv  {A enable_n}
 gate read_bit ao22 {A1 at_status A2 status B1 at_enable B2 enable}
 gate read_page_n nand2 {A read_bit B page_access}
 gate read_term nor2 {A read_page_n B pwrite}
-insert read_data or2 [port_buffer {apb_prdata[2]}] A {A @old B read_term}
+insert_port read_data or2 {apb_prdata[2]} {A @old B read_term}
 
 # Writes
 gate page_write and2 {A page_access B pwrite}
@@ -265,7 +306,11 @@ close $channel
 puts $report "spares used [dict size $used]"
 foreach name [lsort -dictionary [dict keys $used]] { puts $report "  $name" }
 close $report
-puts "ECO: [dict size $used] spares used, [dict size $touched] nets touched"
+puts "ECO: [dict size $used] [expr {$netlist_mode ? "new cells" : "spares used"}], [dict size $touched] nets touched"
 
-write_db $::env(FLOW_OUT).odb
-write_def $::env(FLOW_OUT).def
+if {$netlist_mode} {
+  write_verilog $::env(FLOW_OUT).v
+} else {
+  write_db $::env(FLOW_OUT).odb
+  write_def $::env(FLOW_OUT).def
+}

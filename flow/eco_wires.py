@@ -4,6 +4,7 @@
   eco_wires.py hold TECH_LEF CHANGED_DEF TOUCHED_LIST OUT_DEF
   eco_wires.py splice CHANGED_DEF ROUTED_DEF TOUCHED_LIST OUT_DEF
   eco_wires.py compare BASE_DEF CHANGED_DEF TOUCHED_LIST
+  eco_wires.py unrouted CHANGED_DEF OUT_DEF
 
 hold writes a DEF in which every net that is not touched becomes a special
 net whose wires and vias are fixed shapes, so that the router routes the
@@ -378,6 +379,21 @@ def compare(base_def, changed_def, touched_list):
           f"{len(clocks)} of them clock nets")
 
 
+def unrouted(changed_def, out_def):
+    """Write the DEF without its signal wiring, for the checks of a placed design."""
+    lines = open(changed_def).read().splitlines(keepends=True)
+    before, entries, after = sections(lines)
+    text = list(before)
+    text.append(f"NETS {len(entries)} ;\n")
+    for entry in entries:
+        joined = "".join(entry)
+        text.append(joined.split("+ ROUTED")[0].rstrip().rstrip(";").rstrip() + " ;\n")
+    text.append("END NETS\n")
+    text.extend(after)
+    open(out_def, "w").write("".join(text))
+    print(f"eco_wires: {len(entries)} nets without wiring in {out_def}")
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 6 and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
@@ -385,5 +401,7 @@ if __name__ == "__main__":
         splice(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "compare":
         compare(*sys.argv[2:])
+    elif len(sys.argv) == 4 and sys.argv[1] == "unrouted":
+        unrouted(*sys.argv[2:])
     else:
         fail(__doc__.strip().splitlines()[2] + " | splice ...")

@@ -1,15 +1,29 @@
 name,figure,value
 tateyama_emu,bench_frame_latency_cycles,125497
-tateyama_emu,cell_area_um2,20361.6
+tateyama_emu,cell_area_um2,20557.6
 tateyama_emu,core_area_um2,88967.6
 tateyama_emu,die_area_um2,92151.9
 tateyama_emu,excepted_endpoints,2152
 tateyama_emu,exceptions,10
-tateyama_emu,hold_slack_ns,0.004299
+tateyama_emu,hold_slack_ns,0.001872
 tateyama_emu,max_delays_ns,10.709
 tateyama_emu,period_ns,0.709
-tateyama_emu,power_mw,133.275
-tateyama_emu,setup_slack_ns,0.013308
+tateyama_emu,power_mw,132.52
+tateyama_emu,setup_slack_ns,0.014159
 tateyama_emu,synth_cells,122100
-tateyama_emu,timed_endpoints,95090
-tateyama_emu,wire_length_um,1.23469e+06
+tateyama_emu,timed_endpoints,95330
+tateyama_emu,wire_length_um,1.24367e+06
+tateyama_emu_eco,bench_frame_latency_cycles,125497
+tateyama_emu_eco,cell_area_um2,20557.6
+tateyama_emu_eco,core_area_um2,88967.6
+tateyama_emu_eco,die_area_um2,92151.9
+tateyama_emu_eco,excepted_endpoints,2160
+tateyama_emu_eco,exceptions,10
+tateyama_emu_eco,hold_slack_ns,0.001928
+tateyama_emu_eco,max_delays_ns,10.709
+tateyama_emu_eco,period_ns,0.709
+tateyama_emu_eco,power_mw,132.526
+tateyama_emu_eco,setup_slack_ns,0.014159
+tateyama_emu_eco,synth_cells,122134
+tateyama_emu_eco,timed_endpoints,95334
+tateyama_emu_eco,wire_length_um,1.24534e+06

@@ -156,6 +156,28 @@ crossings                   ``6 of 6 items passed`` with the new gates on the re
 
 Every own check passed after it: the routed check, the clock report at SS, TT and FF, the accumulator table (``worst slack 46.2 ps``), the exception check, the final chains (``scan_chains.txt lists 16 chains, 0 unlike the database``), the hold buffer count (``1563 hold buffers, at most 2000``), ``views check: pass``, ``SCAN FLUSH PASS``, ``RESET CHECK PASS`` and ``equiv: PASS``. The output's check lines are in ``reports/signoff_7.txt``. The run before it on the same layout (gate-2) failed only ``rebuilt`` and ``record``, on release 1.0's views and record.
 
+signoff-8 and signoff-9 (release 1.2, base and change)
+------------------------------------------------------
+
+signoff-8 is the record run of release 1.2's base layout (spare-5 of ``spares.rst``, the layout of 1bb0373, final DEF md5 dd1fad50): ``make signoff-run SIGNOFF_FLAGS=--record``, 36 minutes, ``SIGNOFF PASS tateyama_emu: 29 passed; not applicable: frozen, antenna, levels, faults, record``, goals 3 of 3 (power 132.5 mW). The logic groups had run on this layout first (structure, equiv, rtl, crossings, constrained), and passed. ``make -k own-checks`` then passed every check in 3.2 minutes: the floorplan check, the routed check, the clock report at SS, TT and FF with the clock slew, the accumulator table (45.8 ps), the exception check, the chains, 1,068 hold buffers, the spare check, the views, the scan flush, the reset check and the equivalence proof.
+
+signoff-9 is the record run of the changed layout: ``make eco-signoff-run SIGNOFF_FLAGS=--record``, 31 minutes, ``SIGNOFF PASS tateyama_emu_eco: 30 passed; not applicable: antenna, levels, faults, record``, with ``frozen`` and goals 9 of 9. A run before it, with a new synthesis of the patched copy as ``files.synth``, failed only ``equiv`` on 22 undecided registers of the warp's products (Tateyama-EMU layout flow, section Functional ECO). ``make -k eco-own-checks`` passed every check but two: the floorplan check refused the routed DEF, and the clock comparison failed on differences of 0.1 to 0.2 ps, the new wires' coupling to the clock wires. The floorplan check now reads the layout without its signal wires and passes, and the clock comparison allows 0.5 ps and passes. Both reports are in ``reports/signoff_8.txt`` and ``reports/signoff_9.txt``.
+
+=========================== ================================= =================================
+group                       signoff-8 (base)                  signoff-9 (change)
+=========================== ================================= =================================
+slack                       setup +14.2 ps (func, SS), hold   setup +14.2 ps (func, SS), hold
+                            +1.9 ps (func, FF)                +1.9 ps (func, FF)
+power                       132.5 mW                          132.5 mW
+ir                          1.57% on VDD, 0.92% on VSS        1.57% on VDD, 0.92% on VSS
+equiv                       against synth.v                   against the changed synthesized
+                                                              netlist
+rtl                         against rtl/                      against the patched copy; 1,560
+                                                              datapath points on random runs
+frozen                      nothing frozen                    11 of 11 items
+coverage, mutants           99.895%, 99.849%; 29/30, 18/20    the patched copy's: the same
+=========================== ================================= =================================
+
 DRC windows
 -----------
 

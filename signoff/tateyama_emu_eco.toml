@@ -39,7 +39,7 @@ layers = ["M8", "M9", "V7", "V8"]
 reason = "the failed-solve interrupt is a metal-only change on the base's spare cells"
 
 [files]
-synth = "build/eco/synth.v"
+synth = "build/eco/synth_eco.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
