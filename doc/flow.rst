@@ -180,7 +180,7 @@ Stages
 
 ``make eco-final`` runs these stages in ``build/eco``:
 
-1. ``eco-synth`` makes the same change in the base's synthesized netlist: ``eco/map.tcl`` finds no spares there and builds each gate and register in a new cell, the registers under their RTL names. This netlist is the reference of the change's equivalence proof and the sign-off's ``files.synth``. A synthesis of the patched copy would serve as well in principle, but it builds the datapath anew (120,586 cells against the base's 122,113): against it the sign-off's ``equiv`` left 22 registers of the warp's products undecided after 36 minutes, and the equivalence checker reached no verdict within an hour.
+1. ``eco-synth`` makes the same change in the base's synthesized netlist: ``eco/map.tcl`` finds no spares there and builds each gate and register in a new cell, the registers under their RTL names. This netlist is the reference of the change's equivalence proof and the sign-off's ``files.synth``. A synthesis of the patched copy would serve as well in principle, but it builds the datapath anew (120,586 cells against the base's 122,113): against it the sign-off's ``equiv`` left 22 registers of the warp's products undecided after 36 minutes, and the equivalence checker reached no verdict in the 15 to 36 minutes of each try.
 2. ``eco/map.tcl`` opens a copy of the base's ``final.odb`` and maps each gate of the change onto the unused spare of its kind nearest the ``INT_STATUS`` registers, and each new register onto a spare ``pclk`` flop. Existing signals are tapped where they already exist: a register's QN, the net behind an input port's buffer. A gate that goes between an existing pin and its net (read data bit 2 ahead of its port buffer, and ``irq``'s D input) takes the old net as an input. The stage adds, removes and moves no cell. It writes ``reports/eco.txt`` with every connection it makes, the touched nets (every net that gained or lost a pin) and the spares used, and takes the wiring off the touched nets. A tie left without loads is disconnected, like every unused spare output.
 3. ``flow/eco_wires.py hold`` writes a DEF in which every net that was not touched is special wiring, its wires as rectangles and its vias on fixed paths. The router keeps special wiring as it is and routes around it, so it routes the touched nets alone. On a routed database it would otherwise move neighbouring nets and clock trunks, whatever their wire type.
 4. ``flow/eco_route.tcl`` routes the touched nets in a session from that DEF, on the base's layers (M2 to M7, with the M7 blockages of the reservation in the DEF).

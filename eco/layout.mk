@@ -65,7 +65,7 @@ $(ECO_REPORTS)/hold_buffers.txt: $(ECO_DIR)/final.odb flow/hold_buffers.tcl
 	$(call hold_buffer_report,$<,$(ECO_REPORTS),$(ECO_LOGS)/hold_buffers.log)
 
 eco-layout: $(ECO_DIR)/final.odb
-eco-final: $(ECO_DIR)/synth_eco.v $(ECO_DIR)/final.gds $(ECO_DIR)/routed.png $(ECO_REPORTS)/hold_buffers.txt
+eco-final: $(ECO_SRC)/.done $(ECO_DIR)/synth_eco.v $(ECO_DIR)/final.gds $(ECO_DIR)/routed.png $(ECO_REPORTS)/hold_buffers.txt
 
 # Hand-off views of the changed layout
 ECO_VIEWS_DIR := $(ECO_DIR)/views
