@@ -1,7 +1,7 @@
 Tateyama-EMU releases
 =====================
 
-Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7, signed off at 1.41 GHz (709 ps) on ``clk`` and 100 MHz on ``pclk``. Release 1.2 is the current one. Release 1.1 (commit e7b1cd8) and release 1.0 (commit 6d41294) still rebuild with ``make release`` from checkouts of their own commits.
+Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7, signed off at 1.41 GHz (709 ps) on ``clk`` and 100 MHz on ``pclk``. Release 1.2 (commit d4231f3) is the current one. Release 1.1 (commit e7b1cd8) and release 1.0 (commit 6d41294) still rebuild with ``make release`` from checkouts of their own commits.
 
 Release 1.2
 -----------
@@ -66,7 +66,7 @@ goals                            3 of 3                  3 of 3                 
 Sign-off
 ~~~~~~~~
 
-signoff-8 is ``make signoff-run SIGNOFF_FLAGS=--record`` on the base layout: ``SIGNOFF PASS tateyama_emu: 29 passed``, goals 3 of 3. signoff-9 is ``make eco-signoff-run SIGNOFF_FLAGS=--record`` on the changed layout: ``SIGNOFF PASS tateyama_emu_eco: 30 passed``, with ``frozen`` (11 of 11: no cell added, removed, moved or resized, 68 nets rerouted, the base layers, ports, pins, outline and clock tree unchanged, M8, M9, V7 and V8 untouched) and goals 9 of 9. Every own check of both layouts passed after them (runs/reports/signoff_8.txt and signoff_9.txt). Both wrote their figures to runs/signoff.csv. The release run is recorded in runs/signoff.rst.
+signoff-8 is ``make signoff-run SIGNOFF_FLAGS=--record`` on the base layout: ``SIGNOFF PASS tateyama_emu: 29 passed``, goals 3 of 3. signoff-9 is ``make eco-signoff-run SIGNOFF_FLAGS=--record`` on the changed layout: ``SIGNOFF PASS tateyama_emu_eco: 30 passed``, with ``frozen`` (11 of 11: no cell added, removed, moved or resized, 68 nets rerouted, the base layers, ports, pins, outline and clock tree unchanged, M8, M9, V7 and V8 untouched) and goals 9 of 9. Every own check of both layouts passed after them (runs/reports/signoff_8.txt and signoff_9.txt). Both wrote their figures to runs/signoff.csv. The release run, release-3, is ``make release`` in a fresh clone of the release commit d4231f3 with an empty build folder: both configurations ended in ``SIGNOFF PASS`` under the release bars (30 and 31 groups, ``record`` 16 of 16 each) after 57.0 minutes, every own check of both layouts passed, and both layouts came out byte for byte those of signoff-8 and signoff-9 (runs/signoff.rst, section release-3).
 
 Open points
 ~~~~~~~~~~~

@@ -178,6 +178,17 @@ frozen                      nothing frozen                    11 of 11 items
 coverage, mutants           99.895%, 99.849%; 29/30, 18/20    the patched copy's: the same
 =========================== ================================= =================================
 
+release-3 (clean checkout of d4231f3, release 1.2, release bars)
+-----------------------------------------------------------------
+
+The release run of release 1.2 is ``make release`` in a fresh clone of d4231f3 beside the project's lock, with an empty build folder. It synthesized the design, ran every layout stage of the base, the change in the synthesized netlist and on the layout, the views of both, both sign-offs under the release bars and every own check of both layouts, in 57.0 minutes, and ended with exit 0:
+
+- ``SIGNOFF PASS tateyama_emu: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` 16 of 16 against signoff-8's figures and ``rebuilt`` 3 of 3 against ``views/base/``.
+- ``SIGNOFF PASS tateyama_emu_eco: 31 passed; not applicable: antenna, levels, faults``, with ``frozen`` 11 of 11, goals 9 of 9, ``record`` 16 of 16 against signoff-9's figures and ``rebuilt`` 3 of 3 against ``views/``.
+- Every own check of both layouts passed: floorplan, routed layers and M7, clock report with slew at SS, TT and FF, accumulator table (45.8 ps), exceptions, chains, hold buffers (1,068, and no more than the base's for the change), spares, views, scan flush, reset check (rtl/ for the base, the patched copy for the change), equivalence (the base with the RTL, the change with its synthesized netlist), the rerouted nets (the 68 touched ones), the clock comparison (0.2 ps at most) and the trace comparison (no difference outside the mask in 12 runs).
+
+The base's final DEF (md5 dd1fad50), the change's (f05d7692), the synthesized netlist (eafe84b3) and the change's synthesized netlist (837c97f9) are byte for byte those of signoff-8 and signoff-9. The check lines are in ``reports/release_3.txt``. A first release run from a clone outside the project's folder had passed the base (lock not applicable there) and failed the change's function items, because nothing had made the patched copy before its sign-off. d4231f3 makes it first.
+
 DRC windows
 -----------
 
