@@ -1,0 +1,24 @@
+// Spare flop whose scan link passes a hold buffer before the next scan input
+module tateyama_emu (clk, d, scan_en, q);
+  input clk;
+  input d;
+  input scan_en;
+  output q;
+  wire link;
+  wire link_held;
+  wire q_n;
+  SDFHx1_ASAP7_75t_L spare_1_flop0 (.CLK(clk),
+    .D(1'b0),
+    .SE(scan_en),
+    .SI(1'b0),
+    .QN(link));
+  BUFx2_ASAP7_75t_L hold1 (.A(link),
+    .Y(link_held));
+  SDFHx1_ASAP7_75t_L data_reg (.CLK(clk),
+    .D(d),
+    .SE(scan_en),
+    .SI(link_held),
+    .QN(q_n));
+  INVx2_ASAP7_75t_L out_inv (.A(q_n),
+    .Y(q));
+endmodule
