@@ -99,3 +99,21 @@ equiv-bad-input:
 	else \
 	  echo "equiv-bad-input: FAIL, see $(EQUIV_DIR)/bad_input/run.log"; exit 1; \
 	fi
+
+# The netlist copy on two small cases: a hold buffer on a spare flop's scan
+# link goes with the flop, and one that also feeds logic stops the copy.
+EQUIV_COPY_CASES := tests/cases/equiv_copy
+.PHONY: equiv-copy-bad-input
+equiv-copy-bad-input:
+	@mkdir -p $(EQUIV_DIR)/copy
+	@timeout 60 tclsh tools/equiv/prepare_netlist.tcl $(EQUIV_COPY_CASES)/scan_link.v $(EQUIV_DIR)/copy/scan_link.v \
+	  -remove-cells 'spare_*' > $(EQUIV_DIR)/copy/scan_link.log 2>&1 \
+	  || { cat $(EQUIV_DIR)/copy/scan_link.log; echo "equiv-copy-bad-input: FAIL, the copy stopped on a held scan link"; exit 1; }
+	@grep -q "removed 1 buffers on their scan links" $(EQUIV_DIR)/copy/scan_link.log \
+	  || { cat $(EQUIV_DIR)/copy/scan_link.log; echo "equiv-copy-bad-input: FAIL, the hold buffer stayed"; exit 1; }
+	@if timeout 60 tclsh tools/equiv/prepare_netlist.tcl $(EQUIV_COPY_CASES)/scan_link_loaded.v $(EQUIV_DIR)/copy/loaded.v \
+	  -remove-cells 'spare_*' > $(EQUIV_DIR)/copy/loaded.log 2>&1; then \
+	  cat $(EQUIV_DIR)/copy/loaded.log; echo "equiv-copy-bad-input: FAIL, the copy tied a link that feeds logic"; exit 1; fi
+	@grep -q "out_nand/B is driven by the removed spare_1_flop0" $(EQUIV_DIR)/copy/loaded.log \
+	  || { cat $(EQUIV_DIR)/copy/loaded.log; echo "equiv-copy-bad-input: FAIL, the copy stopped for another reason"; exit 1; }
+	@echo "equiv-copy-bad-input: PASS, the held link was dropped and the loaded one stopped the copy"

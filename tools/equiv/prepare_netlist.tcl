@@ -236,6 +236,28 @@ dict for {plain instance} $plain_names {
     }
   }
 }
+# Follow a removed cell's scan link through the buffers on it
+# Hold repair may put buffers between a spare flop and the next scan input.
+# Each buffer whose input lost its driver goes too, and its output joins the
+# nets to tie; a functional load anywhere behind it still stops the copy.
+set removed_firsts {}
+foreach range $removals { dict set removed_firsts [lindex $range 0] 1 }
+set followed 0
+set grown 1
+while {$grown} {
+  set grown 0
+  dict for {instance entry} $instances {
+    lassign $entry master first last pins
+    if {[dict exists $removed_firsts $first]} continue
+    if {![regexp {^(BUF|HB)} $master] || ![dict exists $pins A] || ![dict exists $pins Y]} continue
+    if {![dict exists $orphans [dict get $pins A]]} continue
+    lappend removals [list $first $last]
+    dict set removed_firsts $first 1
+    dict set orphans [dict get $pins Y] [dict get $orphans [dict get $pins A]]
+    incr followed
+    set grown 1
+  }
+}
 foreach range [lsort -integer -decreasing -index 0 $removals] {
   lassign $range first last
   set output [lreplace $output $first [expr {$last - 1}]]
@@ -284,5 +306,6 @@ dict for {cell name} $renamed {
 }
 if {[llength $removed_cells]} {
   puts "prepare_netlist: removed $removed cells matching $removed_cells"
+  puts "prepare_netlist: removed $followed buffers on their scan links"
 }
 puts "prepare_netlist: wrote $target"
