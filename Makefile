@@ -19,10 +19,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/spares.mk
 include checks/checks.mk
-include eco/eco.mk
-include eco/model.mk
-include eco/bench.mk
-include eco/layout.mk
+include tb/faults.mk
 
 # Sign-off groups that need only the sources
 SIGNOFF_FUNCTION_CORES ?= 7
@@ -32,39 +29,26 @@ signoff-function:
 	  --out $(BUILD)/signoff/function
 
 # Own checks on the final layout and netlist
-.PHONY: own-checks eco-own-checks
+.PHONY: own-checks
 own-checks: check-floorplan layout-checks check-spares check-views scan-flush reset-check equiv
-
-# The same on the changed layout, with the patched copy for the RTL checks,
-# and the change's own: the trace comparison, the rerouted nets and the clock
-eco-own-checks: eco-check-floorplan eco-layout-checks eco-check-hold-buffers eco-check-spares eco-check-views \
-	eco-scan-flush eco-reset-check eco-equiv eco-check-rerouted eco-check-clock eco-trace
 
 # Whole sign-off: every group in both modes, then the own checks
 # Make goes on past a failed check, so that every check is run and reported.
 # The views come first, since sign-off compares the committed ones with them.
 # SIGNOFF_FLAGS adds options of the command, such as --record.
-# The base and the change are signed off one after the other, each with its
-# own configuration.
-.PHONY: signoff signoff-run eco-signoff-run release release-run eco-release-run
+.PHONY: signoff signoff-run release release-run
 signoff-run: final views
 	signoff run signoff/tateyama_emu.toml $(SIGNOFF_FLAGS)
 
-eco-signoff-run: eco-final eco-views
-	signoff run signoff/tateyama_emu_eco.toml $(SIGNOFF_FLAGS)
-
-signoff: final views eco-final eco-views
-	$(MAKE) -k signoff-run eco-signoff-run own-checks eco-own-checks
+signoff: final views
+	$(MAKE) -k signoff-run own-checks
 
 # Release: the same with the release bars, under which nothing may stay open
 release-run: final views
 	signoff run signoff/tateyama_emu.toml --release $(SIGNOFF_FLAGS)
 
-eco-release-run: eco-final eco-views
-	signoff run signoff/tateyama_emu_eco.toml --release $(SIGNOFF_FLAGS)
-
-release: final views eco-final eco-views
-	$(MAKE) -k release-run eco-release-run own-checks eco-own-checks
+release: final views
+	$(MAKE) -k release-run own-checks
 
 # Continuous integration
 # The function groups need only the sources, so they run beside the layout
@@ -74,17 +58,12 @@ SIGNOFF_LAYOUT_CORES ?= 8
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-function ci-layout
 
-# The function side then runs the change's function groups on its patched copy.
 ci-function: vectors-check
 	$(MAKE) --no-print-directory signoff-function
-	$(MAKE) --no-print-directory eco-source eco-vectors-check
-	signoff run signoff/tateyama_emu_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_CORES) \
-	  --out $(BUILD)/signoff/eco_function
 
 # Layout to the filled database, the floorplan and scan targets, the early
 # sign-off, the final chains, spares and hold buffer count, the equivalence
-# proof, the change's layout with its rerouted nets and spares, and the
-# groups that fail on unconstrained endpoints, unmatched constraints,
+# proof, and the groups that fail on unconstrained endpoints, unmatched constraints,
 # illegal macros, unconnected supplies, unrouted nets and negative slack
 ci-layout:
 	$(MAKE) --no-print-directory place
@@ -93,7 +72,5 @@ ci-layout:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory check-chains check-spares check-hold-buffers
 	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory eco-layout
-	$(MAKE) --no-print-directory eco-check-rerouted eco-check-spares
 	signoff run signoff/tateyama_emu.toml --only constrained,sdc,macros,grid,routing,slack -j $(SIGNOFF_LAYOUT_CORES) \
 	  --out $(BUILD)/signoff/layout

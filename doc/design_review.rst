@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table holds the findings of the plan's design review, R1 to R10, cases S1 to S3 from a second reading of the plan, and G1 to G11 from the review of release 1.1's clock gating plan (Tateyama-EMU plan, section Clocking). G1 to G5 came from reading the gating plan against the RTL, and G6 to G11 from a reviewer who had no part in the plan. H1 to H7 are the cases that a review of release 1.2's spare cell and ECO plans found before the work began (Tateyama-EMU floorplan and clocking, section Spare cells, and Tateyama-EMU layout flow, section Functional ECO), and E1 to E12 the findings of a reviewer with no part in those plans, who read them against the specification and timed the first mapping of the change. Each finding is a concrete case that breaks the plan. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name.
+This table holds the findings of the plan's design review, R1 to R10, cases S1 to S3 from a second reading of the plan, and G1 to G11 from the review of release 1.1's clock gating plan (Tateyama-EMU plan, section Clocking). G1 to G5 came from reading the gating plan against the RTL, and G6 to G11 from a reviewer who had no part in the plan. H1 to H7 are the cases that a review of release 1.2's spare cell and ECO plans found before the work began (Tateyama-EMU floorplan and clocking, section Spare cells, and Tateyama-EMU layout flow, section Functional ECO), and E1 to E12 the findings of a reviewer with no part in those plans, who read them against the specification and timed the first mapping of the change. Each finding is a concrete case that breaks the plan. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name. The ``eco-*`` targets of H1 to H7 and E1 to E12 are those of release 1.2's commit, d4231f3, where the change's files stay; on the main line the change is in the RTL, and ``make bench-faults`` runs the bad inputs of ``make eco-bench-bad-input``.
 
 .. list-table::
    :header-rows: 1

@@ -161,6 +161,8 @@ More than half of the remaining buffers delay the SRAM read data into ``u_frame_
 Functional ECO
 --------------
 
+Release 1.2's change was made this way, and the method and its scripts stay at that release's commit, d4231f3: its patches (``eco/``), mapping script (``eco/map.tcl``), sign-off configuration (``signoff/tateyama_emu_eco.toml``), make rules (``eco/*.mk``) and the touched-net routing (``flow/eco_wires.py``, ``flow/eco_route.tcl``, ``flow/eco_final.tcl``). Since then the change is folded into ``rtl/``, ``model/`` and ``tb/`` for a new base layer, and those files are not on the main line: applied a second time the patches fail, and every check of the touched-net routing reads lists that only the mapping script writes. A later metal-only change starts from that commit's files. The rest of this section describes the method as it stands at d4231f3, with paths and targets of that commit.
+
 A change of the logic after the base layout is frozen is made in metal and vias alone, on the spare cells of the base layers (Tateyama-EMU floorplan and clocking, section Spare cells). The base stays as it is: ``rtl/``, ``tb/``, ``model/`` and the layout scripts are unchanged, so ``make final`` rebuilds the base database exactly. The change is held in ``eco/`` as patches, which ``make eco-source`` applies without fuzz to a copy in ``build/eco/src``:
 
 =========================== ========================================================================

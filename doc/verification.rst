@@ -240,7 +240,7 @@ In four-state simulation the clock gate model passes edges on an unknown enable,
 Release 1.2 checks
 ------------------
 
-Release 1.2 adds the ``SOLVE_FAILED`` interrupt, bit 2 of ``INT_STATUS`` and ``INT_ENABLE`` (Tateyama-EMU interface, section Failed-solve interrupt (release 1.2)). The RTL, the bench and the model of release 1.1 stay frozen, and the change is kept as three patches. ``make eco-source`` copies rtl/, tb/ and model/ to build/eco/src/ and applies eco/rtl.patch, eco/model.patch and eco/tb.patch to the copy, without fuzz. The bench patch adds the checks below to existing runs, so the bench still has twelve runs with the plusargs of release 1.1.
+Release 1.2 adds the ``SOLVE_FAILED`` interrupt, bit 2 of ``INT_STATUS`` and ``INT_ENABLE`` (Tateyama-EMU interface, section Failed-solve interrupt (release 1.2)). At release 1.2's commit (d4231f3) the RTL, bench and model of release 1.1 stayed frozen and the change was kept as three patches, which ``make eco-source`` applied to a copy; the targets named ``eco-*`` below are of that commit. The patches have since been applied to rtl/, model/ and tb/ unchanged, so ``make bench`` and the sign-off's function groups now run these checks on the RTL in rtl/, and ``make bench-faults`` and ``make vectors-check-bad-input`` are the bad inputs on the main line. The trace comparison with release 1.1 (``make eco-trace``) was a record of that release and is not on the main line. The paragraphs below describe the checks as they were first run.
 
 The checks need records with a failed solve. The apb run takes them from the failed-solve case in tests/cases/solve_failed/, whose frames 1 and 3 have flags bit 1 set. The apb, reset_apb and reset_core runs also make their own with flat frames, in which every pixel has the same value, with ``DAMPING`` at 0. A flat frame after a flat frame has no gradients, so the first pivot of every solve is 0 and every solve of the frame fails. The bench checks these frames by their record's number and flags only, and each run requires that the second flat frame's record has flags bit 1 set.
 
@@ -288,7 +288,7 @@ With ``+report_only_new`` the checks above print ``REPORTED`` and their name in 
 Bad inputs
 ~~~~~~~~~~
 
-``make eco-bench-bad-input`` applies each patch in tests/cases/eco_faults/ to a copy of the patched RTL, builds the bench on it and runs the runs that faults.mk names for it. A fault counts as caught only when each of its runs fails and the release 1.2 checks that failed are exactly the one named for it. A check of release 1.1 may fail as well. A patch that does not apply, a build that fails, a run that passes or a failure of another release 1.2 check fails the target. All eight faults are caught by their own check.
+``make bench-faults`` (``make eco-bench-bad-input`` at release 1.2's commit) applies each patch in tests/cases/solve_failed_faults/ to a copy of the RTL, builds the bench on it and runs the runs that faults.mk names for it. A fault counts as caught only when each of its runs fails and the release 1.2 checks that failed are exactly the one named for it. A check of release 1.1 may fail as well. A patch that does not apply, a build that fails, a run that passes or a failure of another release 1.2 check fails the target. All eight faults are caught by their own check.
 
 =================== ================================================================ ========== ===========================
 fault               change to the patched register bank                              run        check that reports it

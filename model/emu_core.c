@@ -174,9 +174,20 @@ int emu_apb_write(emu_t *emu, uint32_t address, uint32_t data)
       emu_commit(emu);
     return 0;
   }
-  if (address == REG_INT_STATUS || address == REG_INT_ENABLE)
+  if (address == REG_INT_STATUS) {
+    emu->int_status &= ~(data & INT_BITS);
     return 0;
+  }
+  if (address == REG_INT_ENABLE) {
+    emu->int_enable = data & INT_BITS;
+    return 0;
+  }
   return 1;
+}
+
+int emu_irq(const emu_t *emu)
+{
+  return (emu->int_status & emu->int_enable) != 0;
 }
 
 void emu_commit(emu_t *emu)
@@ -705,6 +716,9 @@ static void final_pass(emu_t *emu, const emu_config_t *config, int no_previous, 
   for (int k = 0; k < RECORD_BEATS; k++)
     emit(emu, 0, k == RECORD_BEATS - 1, record[k]);
 
+  // Raise the record's interrupts
+  emu->int_status |= INT_FRAME_DONE | (flags & 2u ? INT_SOLVE_FAILED : 0u);
+
   if (emu->hooks.on_frame) {
     emu_frame_info_t frame;
     memset(&frame, 0, sizeof frame);
@@ -761,6 +775,7 @@ static void malformed(emu_t *emu)
   emu->in_frame = 0;
   emu->has_previous = 0;
   emu->malformed_frames++;
+  emu->int_status |= INT_MALFORMED;
 }
 
 // Take one pixel beat

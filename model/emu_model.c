@@ -184,6 +184,26 @@ static test_case_t cases[] = {
     .write_count = 21,
     .malformed_frame = -1,
   },
+  {
+    .name = "solve_failed", .scene = &workload_scene, .frames = 4,
+    .lanes = {1, 2}, .lane_count = 2,
+    .writes = {
+      {0, REG_FOCAL, 0x00000A00},
+      {0, REG_INV_FOCAL, 0x0000CCCD},
+      {0, REG_CENTER, 0x0077009F},
+      {0, REG_PASSES, 0x00000000},
+      {1, REG_LEVEL0, 0x00004C29},
+      {1, REG_DAMPING, 0x00000000},
+      {2, REG_LEVEL0, 0x00000829},
+      {2, REG_DAMPING, 0x00010000},
+      {3, REG_LEVEL0, 0x00004C29},
+      {3, REG_LEVEL1, 0x00014C29},
+      {3, REG_LEVEL2, 0x00024C29},
+      {3, REG_DAMPING, 0x00000000},
+    },
+    .write_count = 12,
+    .malformed_frame = -1,
+  },
 };
 
 #define CASE_COUNT ((int)(sizeof cases / sizeof cases[0]))
@@ -784,7 +804,7 @@ static void usage(void)
         "                 [--trace FRAME LEVEL PASS X Y] [--dump] [--saturations]\n"
         "       emu_model replay PATH... [--trace FRAME LEVEL PASS X Y] [--dump]\n"
         "       emu_model selftest\n"
-        "cases: workload quick conflict commit malformed limits\n"
+        "cases: workload quick conflict commit malformed limits solve_failed\n"
         "PASS is 0 to 3 for an estimation pass, or final (with LEVEL 0)\n",
         stderr);
   exit(2);

@@ -38,6 +38,12 @@
 #define REG_RHO_LIMITS 0x048
 #define REG_COUNT 19
 
+// Interrupt bits of INT_STATUS and INT_ENABLE
+#define INT_FRAME_DONE 0x1u
+#define INT_MALFORMED 0x2u
+#define INT_SOLVE_FAILED 0x4u
+#define INT_BITS 0x7u
+
 // Saturation sites
 enum {
   SITE_XN, SITE_YN, SITE_XX, SITE_YY, SITE_XY,
@@ -181,6 +187,8 @@ struct emu {
   // register bank
   uint32_t working[REG_COUNT];
   uint32_t committed[REG_COUNT];
+  uint32_t int_status;
+  uint32_t int_enable;
 
   // pixel stream
   int in_frame;
@@ -213,6 +221,7 @@ int64_t emu_div(int64_t a, int64_t d);
 void emu_reset(emu_t *emu, int lanes);
 int emu_apb_write(emu_t *emu, uint32_t address, uint32_t data);
 void emu_commit(emu_t *emu);
+int emu_irq(const emu_t *emu);
 void emu_decode(const uint32_t *registers, emu_config_t *config);
 void emu_pixel_beat(emu_t *emu, int tuser, int tlast, uint64_t data);
 
