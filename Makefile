@@ -21,11 +21,14 @@ include flow/spares.mk
 include checks/checks.mk
 include tb/faults.mk
 
+# Sign-off configuration of the 1.5 GHz grade
+SIGNOFF_CONFIG := signoff/tateyama_emu_1500.toml
+
 # Sign-off groups that need only the sources
 SIGNOFF_FUNCTION_CORES ?= 7
 .PHONY: signoff-function
 signoff-function:
-	signoff run signoff/tateyama_emu.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_CORES) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_CORES) \
 	  --out $(BUILD)/signoff/function
 
 # Own checks on the final layout and netlist
@@ -38,14 +41,14 @@ own-checks: check-floorplan layout-checks check-spares check-views scan-flush re
 # SIGNOFF_FLAGS adds options of the command, such as --record.
 .PHONY: signoff signoff-run release release-run
 signoff-run: final views
-	signoff run signoff/tateyama_emu.toml $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff: final views
 	$(MAKE) -k signoff-run own-checks
 
 # Release: the same with the release bars, under which nothing may stay open
 release-run: final views
-	signoff run signoff/tateyama_emu.toml --release $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS)
 
 release: final views
 	$(MAKE) -k release-run own-checks
@@ -72,5 +75,5 @@ ci-layout:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory check-chains check-spares check-hold-buffers
 	$(MAKE) --no-print-directory equiv
-	signoff run signoff/tateyama_emu.toml --only constrained,sdc,macros,grid,routing,slack -j $(SIGNOFF_LAYOUT_CORES) \
+	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,macros,grid,routing,slack -j $(SIGNOFF_LAYOUT_CORES) \
 	  --out $(BUILD)/signoff/layout

@@ -1,7 +1,8 @@
 # Functional mode
 
-set clk_period 709
-set pclk_period 10000
+source constraints/period.sdc
+set clk_period $core_period
+set pclk_period $apb_period
 source constraints/clocks.sdc
 
 # Hold scan shift off

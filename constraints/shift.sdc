@@ -1,5 +1,6 @@
 # Scan shift mode
 
+source constraints/period.sdc
 set clk_period 10000
 set pclk_period 10000
 source constraints/clocks.sdc

@@ -64,6 +64,15 @@ Every stage after ``cts`` reads the slow and the fast corner, sets ``clock_tree_
 
 Every layout stage sources ``flow/open.tcl``, which reads the technology and cell LEF, the Liberty of its corners (LVT, SLVT and the SRAM), the previous database and ``constraints/func.sdc``. Values that several stages or the check share are in ``flow/settings.tcl``, grouped by stage. The floorplan, macro, pin, power and scan decisions are derived in ``doc/floorplan.rst``.
 
+The 1.5 GHz grade
+-----------------
+
+From release 1.3 the flow runs at the 1.5 GHz grade from its first stage (Tateyama-EMU plan, section Timing). ``constraints/period.sdc`` sets ``clk`` at 667 ps, and everything the period sets follows from it: synthesis reads the functional constraints, so it maps for 667 ps; repair, the clock tree and the routed ECO time at 667 ps with scan, clock gates, spares, the OCV derates and the uncertainties in, as at 709 ps. The crossing and ``rst_n`` bounds are one period. The ``clk`` scan ports keep 280 ps, the sign-off configuration's scan budget, since 40% of the period would fall under it. The clock report holds the clock slew at the registers to a tenth of the SDC's ``clk`` period (66.7 ps), and ``make check-views`` reads the periods that the views' SDCs must set from ``constraints/``. ``design.json`` gives ``clk`` at 0.667 ns, which the sign-off adds to every bench run, and ``TB_PERIOD_NS`` is 0.667 for the bench's make targets. The sign-off configuration is ``signoff/tateyama_emu_1500.toml`` with the grade's locked limits; the 1.41 GHz limits stay as a file for release 1.2, which signs off against them at its own commit, d4231f3.
+
+Changes to the stages follow from the runs, each with its record in runs/timing_1500.rst: the worst paths by class (``make slack-classes`` on the stage's database), the SLVT share, the hold buffers by class and the fix that followed. A run is judged at placement and at global route, and routed only with timing nearly met.
+
+``make slack-classes`` (``flow/slack_classes.tcl``) lists every ``clk`` setup endpoint under ``SLACK_LIMIT`` ps (default 0) at SS on ``CHECK_DB`` and counts them by class: accumulator loops, products to the accumulators, lane warp, sampler and depth multiplies, lane terms and products, solver, SRAM reads and writes, clock gate enables, ports, crossings, resets and the other units. It writes ``slack_classes.txt`` and ``slack_ends.txt``.
+
 Where the results go
 --------------------
 

@@ -250,7 +250,7 @@ The floorplan page (Tateyama-EMU floorplan and clocking, sections Outline and Ma
 Clocking
 --------
 
-The block has two clocks, ``clk`` at 709 ps for the datapath and ``pclk`` at 10 ns for the APB side of the register bank. In release 1.0 only the lane and the 13 SRAM banks have clock gates, so every other register is clocked in every cycle. The release run's power group (release-1, workload activity) gives 155.3 mW, 87.2 mW of it the SRAMs. Of the block's own 68 mW, the flip-flops take 37.7 mW and the clock tree buffers 16.0 mW, and most of both is the clock at the flip-flops' clock pins and in the tree. Leakage is 0.3 mW, too small for a threshold-voltage recovery to matter.
+The block has two clocks, ``clk`` for the datapath (709 ps up to release 1.2, 667 ps at the 1.5 GHz grade, section Timing) and ``pclk`` at 10 ns for the APB side of the register bank. In release 1.0 only the lane and the 13 SRAM banks have clock gates, so every other register is clocked in every cycle. The release run's power group (release-1, workload activity) gives 155.3 mW, 87.2 mW of it the SRAMs. Of the block's own 68 mW, the flip-flops take 37.7 mW and the clock tree buffers 16.0 mW, and most of both is the clock at the flip-flops' clock pins and in the tree. Leakage is 0.3 mW, too small for a threshold-voltage recovery to matter.
 
 Release 1.1 gates the register groups that work in only part of a frame. Each gate is a ``clock_gate`` instance (``ICGx2``) beside its group, with ``scan_en`` on its test enable.
 
@@ -299,8 +299,8 @@ The enables come from registered bits through a few gates, never from a port. ``
 
 In the register bank, the held registers on ``clk`` are gated with their load strobes. The synchronizer stages and the handshake flops stay on the free clock, since a gate inside a synchronizer breaks its scheme, and the ``pclk`` side stays ungated because it would save about 0.13 mW.
 
-Timing
-~~~~~~
+Gate enable timing
+~~~~~~~~~~~~~~~~~~
 
 The tree builder hangs each gate just below the root, so at SS its clock pin is reached about 190 ps before the registers (the lane gate at 202 ps against the registers' mean of 393.7 ps in release-1). An enable launched from a scan flop (77 ps from clock to output at SS) then has about 340 ps of wire and logic before the gate's setup (51 ps) at the next edge. The lane gate's seven-bit countdown test takes 195 ps of it and has 144.9 ps of setup slack (runs/reports/clock_tree.txt). Each new enable is therefore an OR of registered bits and short terms. The terms that come from another unit (``wr_valid`` to the frame write gate, ``record_valid`` to the register bank, ``start`` and ``motion_clear`` to the solver, ``record_start`` to the result stream) are read in the clock report's gate enable table after the tree is built. A term that leaves less than 50 ps at SS is registered beside its gate, where the units around it allow the extra cycle.
 
@@ -310,3 +310,92 @@ Scan, resets and aborted frames
 In scan shift ``scan_en`` holds every gate open, so the chains shift through gated and free registers alike. In capture the gates work as in function.
 
 Each unit's reset is a term of its gate's enable, so a group sees its reset even when idle. A frame that breaks in ingest (``malformed``) flushes the stage valids and pending words. The ingest gate stays open while the flush and the last valid bits clear, and closes when the stages are idle again. A malformed frame leaves the solver idle, and its gate opens for the ``motion_clear`` that a later first frame sends, so ``theta`` and ``tw`` clear as in release 1.0.
+
+Timing
+------
+
+Up to release 1.2 the block signs off with ``clk`` at 709 ps (1.41 GHz). The flight SoC's faster part takes the same block at 1.5 GHz: ``clk`` at 667 ps at SS, 0.63 V, 100 C, with the same 5% OCV derates, the 21 ps setup and 8 ps hold uncertainty, the corners, modes, outline, pins and layers of release 1.2, and the limits of the specification's 1.5 GHz grade (``signoff/tateyama_emu_1500.limits.toml``, signed off under ``signoff/tateyama_emu_1500.toml``). ``pclk`` stays at 10 ns. This section is the plan for that grade. The release 1.2 function (``SOLVE_FAILED``) is in the RTL.
+
+667 ps
+~~~~~~
+
+**Starting point.** ``flow/slack_classes.tcl`` lists every ``clk`` setup endpoint under a slack limit at SS and counts them by class. Run on release 1.2's hand-off layout (the changed layout of d4231f3, rebuilt byte for byte, final DEF f05d7692) with its own constraints at 709 ps and a limit of 709 - 667 = 42 ps, it lists the endpoints that would fail at 667 ps as they stand (run measure-1, runs/timing_1500.rst). The parasitics are the routed wires extracted with the kit's rules, as the flow extracts them; the sign-off's own extraction read the worst end 4.3 ps better (+14.2 against +9.9 ps).
+
+================================ ======== ============ ============ ===============================================
+class                            ends     worst at     worst at     fix at 667 ps
+                                 < +42 ps 709 ps       667 ps
+================================ ======== ============ ============ ===============================================
+lane warp                        355      +9.9         -32.1        synthesis at 667, sizing and SLVT (depth path)
+sampler and depth multiplies     110      +10.7        -31.3        synthesis at 667, sizing and SLVT (depth path)
+lane terms and products          202      +12.8        -29.2        sizing and SLVT; a stage allowed (off the
+                                                                    depth path) if a run needs it
+solver                           60       +14.9        -27.1        sizing and SLVT
+frame store                      15       +30.3        -11.7        sizing
+result stream                    2        +30.5        -11.5        sizing
+ports (``res_tready``)           3        +33.7        -8.3         sizing of the ``res_tready`` fan-out
+accumulator loops                0        +45.8        +3.8         none (J5)
+products to the accumulators     0        +49.6        +7.6         none
+clock gate enables               0        +63.7        +21.7        none
+SRAM reads                       0        +257.9       +215.9       none
+SRAM writes                      0        +131.4       +89.4        none
+resets                           0        +98.2        +56.2        none
+crossings                        0        none under   none under   none
+                                          +200         +158
+lane delays, depth store,        0        +47.9 or     +5.9 or more none
+ingest, control, register bank            more
+total                            747
+================================ ======== ============ ============ ===============================================
+
+The SRAM figures are the worst of the thirteen macros' read and write paths (``find_timing_paths`` through their outputs and to their inputs) at 667 ps on the same layout. No crossing path has less than 200 ps at 709 ps.
+
+**Budget of a path.** A ``clk`` register-to-register path at SS has 667 ps less the 21 ps setup uncertainty. The launch clock's uncommon part (about 100 ps below the last common buffer of the tree) takes a 5% late derate and the capture clock's a 5% early one, about 10 ps together. The scan flop's clock to output is 77 ps in LVT (about 64 ps in SLVT) and its setup about 16 ps. That leaves 667 - 21 - 10 - 77 - 16 = 543 ps of data path, and with the 5% late derate on it, 517 ps of logic and wire before the derate (559 ps at 709 ps). An LVT gate level at SS with a typical load and slew takes 20 to 30 ps (NAND2x1 20.5 ps, AO22x1 29.5 ps in the kit's tables at the third slew and load), an SLVT level 15 to 20% less (17.6 and 23.8 ps). The grade takes 42 ps, about one and a half LVT levels, from every path. A path full of SLVT gains 75 to 90 ps over LVT, so the 32 ps that the worst lane paths miss need SLVT on about 40% of their cells, or fewer with an SLVT flop at the launch (11 ps of clock to output).
+
+**Each class.**
+
+- Lane warp, sampler and depth multiplies: these lie on the depth path. The depth read to its in-place write-back takes 26 cycles at one lane and has no margin (section Lane pipeline and the depth bound), so no stage may be added. They close by synthesis at 667 ps (synthesis reads the functional constraints, so it maps these multipliers for 667 ps from its first run), sizing and SLVT. If a run still misses there, the structure changes within the stage: a product is handed to the next stage in carry-save form where that stage adds it, which takes the final carry-propagate adder (about four levels) off the first stage. The RTL's bound assertions stay as they are.
+- Lane terms and products: off the depth path, they feed the accumulators. Sizing and SLVT first. If a run needs it, a register stage between the products and the lane sums (``PRODUCT_STAGES`` from 1 to 2) costs about 1,300 flops (27 products of up to 48 bits), 1 cycle of drain per pass and about 1.5 mW of clock and flop power; the frame latency then grows by the 13 drains of a frame, about 13 cycles.
+- Solver: sequential; sizing and SLVT. A stage inside its divider or multiplier adds cycles to each of the 12 solves of a frame and is the last resort.
+- Frame store, result stream and ports: a few endpoints 8 to 12 ps short; sizing. ``res_tready`` fans out to the 66 skid entries, and its buffer tree is sized by repair.
+- Accumulator loops: each is a carry select, a 24-bit low add with the upper half's +1 and -1 values formed from the register alone. The worst loop (``acc[360]`` to ``acc[380]``, accumulator 7, the upper incrementer rippling about 20 bits) has +45.8 ps at 709 ps and about +3.8 ps at 667 ps as it stands. It stays in one cycle with no exception, in binary form, and is changed only if a run at 667 ps needs it: then the +1 and -1 values come from prefix detects of all ones and all zeros (about five levels) and the select stays, with that run's report line as the reason.
+- Clock gate enables: the gates are reached about 190 ps before the registers, so an enable launched from a register has 667 - 190 - 77 - 51 (the gate's setup) - 21 = 328 ps, 42 ps less than at 709 ps. The worst (``u_ingest.in_valid`` into the pyramid gate) has +21.7 ps at 667 ps as it stands. A term with less than 50 ps at SS is registered beside its gate, as at 709 ps (section Gate enable timing).
+- SRAM paths: see the lead below.
+- Crossings and resets: the crossing bound and the ``rst_n`` bound are one ``clk`` period, 667 ps; ``presetn`` keeps its 10 ns.
+
+**Ports.** The outside delays do not shrink with the clock, since the scaler's and the DMA's logic does not. Net of the 21 ps uncertainty, the 77 ps clock to output and the setup, the block keeps: the result stream outputs 667 - 355 - 21 - 77 = 214 ps less the late derate on the output path, ``res_tready`` 667 - 355 - 21 = 291 ps less setup, the pixel inputs 667 - 285 - 21 = 361 ps less setup, and ``pix_tready`` 667 - 285 - 21 - 77 = 284 ps less the derate. Budgets count from the mean clock arrival at the registers (Tateyama-EMU floorplan and clocking, section Clock tree). The scan ports keep 40% of each period for the tester, but no less than the sign-off configuration's ``scan_*`` budget of 280 ps, which has no modes: 280 ps in ``func`` (40% would be 266.8 ps) and 4,000 ps in ``shift``.
+
+**SLVT by plan.** SLVT is spent by the last repair step on the paths that still fail, and handed back where slack allows (``repair_timing -recover_power``). Up to 25% of all cells may be SLVT. The plan's share: the lane's warp, sampler, depth update, terms and products (about 38% of the cells) up to a third of their cells, the solver (about 13%) up to a fifth, the rest by repair as needed: about 16% of all cells, against 8.5% at 709 ps. An SLVT cell leaks about ten times its LVT twin at TT (NAND2x1: 10.1 nW against 0.98 nW), so each point of share (about 1,200 cells) adds about 11 uW at TT, the power corner: 8 more points cost about 0.1 mW.
+
+**Power.** Release 1.2's 132.5 mW at the workload (signoff-9) scales with the clock to 132.5 x 709 / 667 = 140.8 mW. The SLVT and the larger cells of repair add a little, so the estimate is 141 to 145 mW against the project's 150 mW. The SRAMs' 6.4 mW each for the static IR drop is the specification's 6 mW scaled to the faster clock.
+
+**Cycles.** With no stage added, a frame takes the 125,497 cycles of release 1.2 after its last pixel (workload run), 83.7 us at 667 ps, against 141,000 cycles and 100 us. A stage between the products and the lane sums adds about 13 cycles; the depth read to write-back stays at 26 cycles, asserted in the RTL.
+
+**SRAM lead.** The SRAM clock pins arrive before the register mean, so that the 3,471 SRAM input pins meet hold by skew. The minimum at FF, 1.1 x 50 + 8 = 63 ps, is set by hold at the SRAM inputs and does not scale with the period. On release 1.2's layout at 667 ps the read paths (the macro's 218 ps clock to output with its 10% derate, 240 ps) have at least +215.9 ps and the write paths at least +89.4 ps, so neither binds. A smaller SS lead would shift slack from reads to writes, which need none, and the FF lead of 71.8 ps already sits near 63 ps. The SS target stays at 145 ps, and the clock report keeps the FF minimum of 63 ps. The hold buffers on SRAM inputs are counted by class in each run's record.
+
+**Hold buffers.** Repair works harder at 667 ps: more SLVT and smaller cells on fast paths shorten the hold side too. The count is held down at its causes: the SRAM lead stays at 145 ps (each ps of lead beyond the need costs hold on the read data), the chains are stitched again after the tree so that neighbours share a leaf (section Scan in the flow), and the spare flops join their nearest register's leaf. Each run's record gives the hold buffers by class (scan path, scan port, functional) against the limit of 2,000. The hold margin of 5 ps is measured again on the final layout (``make hold-gap``).
+
+**What the period sets.** Every figure that the period sets, found by searching the repository for 709, 0.709, 70.9 and the figures derived from them:
+
+=========================================== ======================================== ==============================
+file                                        figure                                   at 667 ps
+=========================================== ======================================== ==============================
+``constraints/period.sdc`` (new)            ``clk`` period, read by func.sdc         667 ps
+``constraints/crossings.sdc``               crossing bound, ``rst_n`` bound          667 ps, from the period
+``constraints/scan.sdc``                    ``clk`` scan port delays, 40% of period  280 ps (the configuration's
+                                                                                     budget; 40% is 266.8 ps)
+``flow/clock_report.tcl``                   clock slew limit, 10% of the period      66.7 ps, from the SDC
+``flow/check_views.py``                     views' ``clk`` period in func            the constraints' period
+``design.json``                             ``clk`` period and target                0.667 ns
+``tb/tb.mk``                                ``TB_PERIOD_NS`` of every bench target   0.667
+``tests/units/apb_tb.sv``                   the register bank bench's ``clk``        667 ps
+``tb/tateyama_emu_tb.sv`` (locked)          default ``+period_ns`` 0.709             unchanged: every run passes
+                                                                                     ``+period_ns`` (design.json's
+                                                                                     by the sign-off, TB_PERIOD_NS
+                                                                                     by make)
+this section                                gate enable budget                       328 ps
+Tateyama-EMU floorplan and clocking,        spare reach per region                   re-derived below
+section Spare cells
+=========================================== ======================================== ==============================
+
+Not set by the period: the SRAM lead's FF minimum (63 ps, a hold figure), the hold margin (5 ps, from the flow-to-sign-off gap), the uncertainties and derates, ``pclk`` and its 10 ns bounds, and the port delays outside the block.
+
+**Spare cells.** A spare gate costs 18 + 2 x 0.87 d ps at a distance d (Tateyama-EMU floorplan and clocking, section Reach), and a region's reach is the distance at which one gate still fits in the slack that most of its paths have. On release 1.2's layout timed at 667 ps as it stands (run measure-1, limit 250 ps): the registers' APB read path is on ``pclk`` and keeps its 203 ps, and 3 of the bank's ``clk`` ends are under 62 ps, so the reach stays 25 um; control has 1 of about 620 ends under 62 ps (17 under 70 ps), 25 um; the stream has 336 of about 5,700 under 70 ps, so most keep 70 ps and the reach stays 30 um; the other regions have 4,373 ends under 105 ps, most of them in the lane, out of the roughly 86,000 ``clk`` ends they hold (the sign-off times 95,334 endpoints in all), and keep 50 um. The reach table of release 1.2 therefore stands at 667 ps. No spare gate can go on a ``clk`` path under about 30 ps: 1,692 endpoints as it stands at 667 ps (1,558 in the lanes, solver and stores, 132 in the stream, 2 in the bank), against 344 at 709 ps; the final run's record counts them again by class after repair. The group count and contents stay: 118 groups, 1.0% of the standard-cell area, inside the grade's 1 to 2%.

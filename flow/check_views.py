@@ -18,7 +18,8 @@ mode. The check holds them to the layout and to each other:
 - the FF model is faster than the SS model on every clock-to-output arc and
   runs at the higher supply, which fails if a model took the other corner's
   delays;
-- the SDCs set the mode's clock periods, and the SPEF names the design.
+- the SDCs set each mode's clock periods as the project's constraints set
+  them (constraints/MODE.sdc), and the SPEF names the design.
 
 Each failed item prints a FAIL line, and the exit status is 1. A view that
 is missing or that this script cannot read is a failure too.
@@ -33,7 +34,8 @@ RESERVED_LAYER = "M7"
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYER = "M9"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
-CLOCKS = {"func": {"clk": 709.0, "pclk": 10000.0}, "shift": {"clk": 10000.0, "pclk": 10000.0}}
+MODES = ["func", "shift"]
+CONSTRAINTS = "constraints"
 
 failures = 0
 
@@ -50,6 +52,41 @@ def judge(ok, text):
 def stop(text):
     print("FAIL  views check cannot run: " + text)
     sys.exit(1)
+
+
+def sdc_periods(mode):
+    """The clock periods that the project's constraints set in a mode.
+
+    Reads the mode's SDC and the files it sources, in order, and resolves
+    each `set clk_period` and `set pclk_period` through the variables set
+    before it (numbers, or $name of an earlier set).
+    """
+    values = {}
+
+    def walk(path):
+        for line in read(path).splitlines():
+            line = line.strip()
+            source = re.match(r"source\s+(constraints/\S+\.sdc)$", line)
+            if source:
+                walk(os.path.join(os.path.dirname(CONSTRAINTS), source.group(1)))
+                continue
+            match = re.match(r"set\s+(\w+)\s+(\S+)$", line)
+            if not match:
+                continue
+            name, value = match.groups()
+            if value.startswith("$"):
+                if value[1:] in values:
+                    values[name] = values[value[1:]]
+            elif re.match(r"^[\d.]+$", value):
+                values[name] = float(value)
+
+    walk(os.path.join(CONSTRAINTS, mode + ".sdc"))
+    periods = {}
+    for clock in ("clk", "pclk"):
+        if clock + "_period" not in values:
+            stop("%s/%s.sdc sets no %s_period" % (CONSTRAINTS, mode, clock))
+        periods[clock] = values[clock + "_period"]
+    return periods
 
 
 def read(path):
@@ -288,7 +325,8 @@ def main():
           % (compared, len(slower), slower[:3]))
 
     print("Constraints and parasitics")
-    for mode, clocks in CLOCKS.items():
+    for mode in MODES:
+        clocks = sdc_periods(mode)
         sdc = read("%s_%s.sdc" % (base, mode))
         for clock, period in clocks.items():
             match = re.search(r"create_clock -name %s -period ([\d.]+)" % clock, sdc)

@@ -354,8 +354,17 @@ drc-windows-bad-input:
 
 # Hold slack of the flow's routed ends against the sign-off's, end by end
 # Run it after a sign-off run whose timing folder HOLD_GAP_TIMING names.
-HOLD_GAP_TIMING ?= $(BUILD)/signoff/tateyama_emu/timing
+HOLD_GAP_TIMING ?= $(BUILD)/signoff/tateyama_emu_1500/timing
 .PHONY: hold-gap
 hold-gap: | $(CHECK_DIR)
 	$(call run_check,flow/hold_ends.tcl,$(CHECK_DB),hold_ends)
 	$(PYTHON) flow/hold_gap.py $(CHECK_DIR)/hold_ends.rpt $(HOLD_GAP_TIMING)
+
+# Setup endpoints under SLACK_LIMIT ps at SS on CHECK_DB, by class
+# CHECK_IDEAL=1 for a database before the clock tree.
+SLACK_LIMIT ?= 0
+CHECK_IDEAL ?= 0
+.PHONY: slack-classes
+slack-classes: | $(CHECK_DIR)
+	$(call run_check,flow/slack_classes.tcl,$(CHECK_DB),slack_classes,CHECK_LIMIT=$(SLACK_LIMIT) CHECK_IDEAL=$(CHECK_IDEAL))
+	@cat $(CHECK_DIR)/slack_classes.txt

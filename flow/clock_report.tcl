@@ -18,7 +18,6 @@ proc ps {seconds} {
 # The timer applies the 10% SRAM check derate to setup only, but the clock
 # targets budget the hold time with it too, so the check does the same.
 set sram_hold_derate 1.10
-set clock_slew_limit 70.9
 
 # Open the layout at one corner alone
 # Libraries of two corners in one session would mix their latencies.
@@ -27,6 +26,9 @@ if {![file readable $::env(FLOW_IN)]} { stop "no database $::env(FLOW_IN)" }
 set timing_corners [list $corner]
 set clock_tree_built 1
 source flow/open.tcl
+
+# Hold the clock slew at the registers to a tenth of the clk period
+set clock_slew_limit [expr {0.1 * [get_property [get_clocks clk] period]}]
 set block [ord::get_db_block]
 foreach library [get_libs *] {
   set name [get_name $library]

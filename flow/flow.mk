@@ -123,7 +123,7 @@ check-floorplan: $(FLOW_DIR)/placed.def
 
 # Constraints and taps before routing
 early: $(FLOW_DIR)/placed.def
-	signoff run signoff/tateyama_emu.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Hand-off views: LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC by
 # mode and GDS. Each timing model comes from a session of its own.
@@ -159,13 +159,16 @@ check-views: views
 	set -o pipefail; $(PYTHON) flow/check_views.py $(VIEWS_DIR) $(VIEWS_DB:.odb=.def) $(TECH_LEF) | tee $(VIEWS_LOGS)/check_views.log
 
 # Bad views: the FF model is a copy of the SS model, the LEF has lost the irq
-# pin and blocks the whole of M7. Four items must fail.
+# pin and blocks the whole of M7, and the func SDC sets clk at the 1.41 GHz
+# grade's 709 ps. Five items must fail.
 BAD_VIEWS := $(BUILD)/views_bad
 check-views-bad-input: views
 	rm -rf $(BAD_VIEWS) && mkdir -p $(BAD_VIEWS)
 	for file in $(VIEW_FILES); do ln -s $(abspath $$file) $(BAD_VIEWS)/; done
-	rm $(BAD_VIEWS)/tateyama_emu_ff.lib $(BAD_VIEWS)/tateyama_emu.lef
+	rm $(BAD_VIEWS)/tateyama_emu_ff.lib $(BAD_VIEWS)/tateyama_emu.lef $(BAD_VIEWS)/tateyama_emu_func.sdc
 	cp $(VIEWS_DIR)/tateyama_emu_ss.lib $(BAD_VIEWS)/tateyama_emu_ff.lib
+	sed -E 's/^(create_clock -name clk -period )[0-9.]+/\1709.0000/' $(VIEWS_DIR)/tateyama_emu_func.sdc > $(BAD_VIEWS)/tateyama_emu_func.sdc
+	cmp -s $(VIEWS_DIR)/tateyama_emu_func.sdc $(BAD_VIEWS)/tateyama_emu_func.sdc && { echo "FAIL  the bad func SDC equals the good one"; exit 1; } || true
 	sed '/^  PIN irq$$/,/^  END irq$$/d' $(VIEWS_DIR)/tateyama_emu.lef \
 	  | awk '/^  OBS/ { obs = 1 } obs && /^    LAYER M7 ;/ { print; print "     RECT  0 0 371.79 247.86 ;"; skip = 1; next } \
 	         skip && /^     RECT/ { next } { skip = 0; print }' > $(BAD_VIEWS)/tateyama_emu.lef
@@ -174,5 +177,6 @@ check-views-bad-input: views
 	  cat $$log; echo "FAIL  the views check passed on bad views"; exit 1; fi; \
 	if grep "cannot run" $$log; then echo "FAIL  the views check did not run on bad views"; exit 1; fi; \
 	grep "^FAIL" $$log; found=$$(grep -c "^FAIL" $$log); \
-	if [ $$found -lt 4 ]; then echo "FAIL  the views check found $$found of 4 faults"; exit 1; fi; \
+	if [ $$found -lt 5 ]; then echo "FAIL  the views check found $$found of 5 faults"; exit 1; fi; \
+	grep -q "^FAIL  func mode: clk period 709" $$log || { echo "FAIL  the views check missed the func SDC's period"; exit 1; }; \
 	echo "pass  the views check failed on bad views with $$found faults"

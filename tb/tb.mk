@@ -2,7 +2,7 @@
 
 TB_DIR := $(BUILD)/tb
 TB_TOP := tateyama_emu_tb
-TB_PERIOD_NS ?= 0.709
+TB_PERIOD_NS ?= 0.667
 TB_MODELS := tb/fakeram7_256x256_model.sv tb/cells/ICGx2_ASAP7_75t_L.sv
 TB_RTL := rtl/tateyama_pkg.sv $(filter-out rtl/tateyama_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_FILES := $(TB_RTL) $(TB_MODELS) tb/tateyama_emu_tb.sv

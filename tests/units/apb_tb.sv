@@ -5,7 +5,7 @@ module apb_tb;
   import tateyama_pkg::*;
 
   localparam int PCLK_PERIOD = 10000;
-  localparam int CLK_PERIOD = 709;
+  localparam int CLK_PERIOD = 667;
   localparam int RESET_MINIMUM = 40000;
   localparam int RESEND_BOUND = 8 * PCLK_PERIOD + 8 * CLK_PERIOD;
 

@@ -1,11 +1,12 @@
-include = "signoff/tateyama_emu.limits.toml"
+include = "signoff/tateyama_emu_1500.limits.toml"
 design = "design.json"
 patience = 3
 
-# Power at the workload: the project's own target, set by the clock gating plan
+# Power at the workload: the project's own target at the 1.5 GHz grade
+# (Tateyama-EMU plan, section Timing), an estimate on the SRAM's typical view
 [[goal]]
 figure = "power_mw"
-max = 140
+max = 150
 
 [files]
 synth = "build/tateyama_emu/synth.v"
@@ -83,12 +84,12 @@ name = "*"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 
-# Views of the base layout: the committed LEF abstract and timing models are
-# the ones that make views writes from the final layout
+# Views of the layout: the committed LEF abstract and timing models are the
+# ones that make views writes from the final layout
 [[rebuilt]]
-committed = "views/base/tateyama_emu.lef"
+committed = "views/tateyama_emu.lef"
 built = "build/views/tateyama_emu.lef"
 
 [[rebuilt]]
-committed = "views/base/tateyama_emu_*.lib"
+committed = "views/tateyama_emu_*.lib"
 built = "build/views/tateyama_emu_*.lib"
