@@ -76,6 +76,43 @@ proc loads_of {inst} {
   dict keys $kinds
 }
 
+# Name the kind and unit of a buffer's loads, past repeaters
+# The kind is sram, register, clock gate, port or logic, the unit the first
+# name of the load's cell; several kinds read as mixed.
+proc load_kind {inst} {
+  set kinds {}
+  set units {}
+  set queue [list [[pin_of $inst OUTPUT] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { dict set kinds port 1 }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[repeater $load]} {
+        lappend queue [[pin_of $load OUTPUT] getNet]
+        continue
+      }
+      set master [$load getMaster]
+      if {[$master isBlock]} {
+        dict set kinds sram 1
+      } elseif {[string match ICG* [$master getName]]} {
+        dict set kinds {clock gate} 1
+      } elseif {[$master isSequential]} {
+        dict set kinds register 1
+      } else {
+        dict set kinds logic 1
+      }
+      dict set units [lindex [split [string map {\\ ""} [$load getName]] .] 0] 1
+    }
+  }
+  set kind [expr {[dict size $kinds] == 1 ? [lindex [dict keys $kinds] 0] : "mixed"}]
+  set unit [expr {[dict size $units] == 1 ? [lindex [dict keys $units] 0] : "several"}]
+  list $kind $unit
+}
+
 # Sort the repair's hold buffers into classes
 # The repair names each hold buffer hold<N>, and only those count. A buffer
 # on a scan path lies between a flop's output and scan inputs alone. A scan
@@ -83,6 +120,8 @@ proc loads_of {inst} {
 # other hold buffer is on a functional path.
 set classes {scan_path 0 scan_port 0 functional 0}
 set masters {}
+set functional_kinds {}
+set functional_units {}
 set total 0
 foreach inst [$block getInsts] {
   if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
@@ -98,6 +137,11 @@ foreach inst [$block getInsts] {
   }
   dict incr classes $class
   dict incr masters "$class [[$inst getMaster] getName]"
+  if {$class eq "functional"} {
+    lassign [load_kind $inst] kind unit
+    dict incr functional_kinds $kind
+    dict incr functional_units $unit
+  }
 }
 
 # Write the report
@@ -113,6 +157,16 @@ puts $report [format "%-12s %-24s %8s" class cell buffers]
 foreach key [lsort [dict keys $masters]] {
   lassign $key class master
   puts $report [format "%-12s %-24s %8d" $class $master [dict get $masters $key]]
+}
+puts $report ""
+puts $report [format "%-24s %8s" "functional, by load" buffers]
+foreach kind [lsort [dict keys $functional_kinds]] {
+  puts $report [format "%-24s %8d" $kind [dict get $functional_kinds $kind]]
+}
+puts $report ""
+puts $report [format "%-24s %8s" "functional, by unit" buffers]
+foreach unit [lsort [dict keys $functional_units]] {
+  puts $report [format "%-24s %8d" $unit [dict get $functional_units $unit]]
 }
 close $report
 
