@@ -38,6 +38,10 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   }
   global_route -start_incremental
   repair_timing -setup -repair_tns 100
+  unset_dont_use $slvt_cells
+  set_dont_use $barred_cells
+  repair_timing -setup -repair_tns 100 -sequence vt_swap
+  set_dont_use $slvt_cells
   if {![info exists hold_repair_options]} { set hold_repair_options {} }
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   detailed_placement

@@ -13,6 +13,10 @@ global_route -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -verbos
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
+unset_dont_use $slvt_cells
+set_dont_use $barred_cells
+repair_timing -setup -repair_tns 100 -sequence vt_swap
+set_dont_use $slvt_cells
 if {![info exists hold_repair_options]} { set hold_repair_options {} }
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
