@@ -93,8 +93,8 @@ module apb_tb;
     phase = $urandom_range(0, CLK_PERIOD - 1);
     #(phase);
     forever begin
-      #354 clk = 1'b1;
-      #355 clk = 1'b0;
+      #(CLK_PERIOD / 2) clk = 1'b1;
+      #(CLK_PERIOD - CLK_PERIOD / 2) clk = 1'b0;
     end
   end
 
@@ -262,9 +262,15 @@ module apb_tb;
     end
   endtask
 
+  // INT_STATUS bit 2 (SOLVE_FAILED, from release 1.2) follows the random
+  // records' flags bit 1; this bench leaves it to the block's bench and reads
+  // INT_STATUS with it masked.
   task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
     logic [31:0] data;
     apb_read(address, data, 1'b0);
+    if (address == ADDR_INT_STATUS) begin
+      data[2] = 1'b0;
+    end
     expect_equal(data, expected, what);
   endtask
 
@@ -642,7 +648,8 @@ module apb_tb;
     write_working(random_config());
     check_working();
     apb_write(ADDR_INT_ENABLE, 32'hFFFF_FFFC, 1'b0);
-    read_expect(ADDR_INT_ENABLE, 32'h0, "INT_ENABLE keeps bits 1:0 only");
+    read_expect(ADDR_INT_ENABLE, 32'h4, "INT_ENABLE keeps bits 2:0 only");
+    apb_write(ADDR_INT_ENABLE, 32'h0, 1'b0);
     apb_write(ADDR_CTRL, 32'hFFFF_FFFE, 1'b0);
     read_expect(ADDR_CTRL, 32'h0, "CTRL write without COMMIT");
     checks++;

@@ -66,9 +66,11 @@ module ingest_tb;
   logic [7:0]   l1 [60][80];
   logic [7:0]   l2 [30][40];
 
+  // clk at the 1.5 GHz grade's period
+  localparam int CLK_PERIOD = 667;
   always begin
-    #354 clk = 1'b1;
-    #355 clk = 1'b0;
+    #(CLK_PERIOD / 2) clk = 1'b1;
+    #(CLK_PERIOD - CLK_PERIOD / 2) clk = 1'b0;
   end
 
   pix_ingest dut (

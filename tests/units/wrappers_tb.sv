@@ -20,9 +20,11 @@ module wrappers_tb;
   int           errors = 0;
   int           gated_edges = 0;
 
+  // clk at the 1.5 GHz grade's period
+  localparam int CLK_PERIOD = 667;
   always begin
-    #354 clk = 1'b1;
-    #355 clk = 1'b0;
+    #(CLK_PERIOD / 2) clk = 1'b1;
+    #(CLK_PERIOD - CLK_PERIOD / 2) clk = 1'b0;
   end
 
   sram_256x256 u_sram (
