@@ -11,7 +11,7 @@ CLOCK_CORNERS := SS TT FF
 .PHONY: layout-checks check-routed clock-report accumulator-slack check-exceptions layout-checks-bad-input
 .PHONY: check-chains check-chains-bad-input check-hold-buffers check-hold-buffers-bad-input
 
-layout-checks: check-routed clock-report accumulator-slack check-exceptions check-chains check-hold-buffers
+layout-checks: check-routed clock-report accumulator-slack check-exceptions check-chains check-hold-buffers check-slvt
 
 $(CHECK_DIR):
 	mkdir -p $@
@@ -58,6 +58,15 @@ judge_hold_buffers = total=$$(sed -n 's/^hold buffers in .*: \([0-9]*\), at most
 	if [ -z "$$total" ]; then echo "FAIL  $(1) gives no count"; exit 1; fi; \
 	if [ $$total -gt $(HOLD_BUFFER_LIMIT) ]; then echo "FAIL  $$total hold buffers, more than $(HOLD_BUFFER_LIMIT)"; exit 1; fi; \
 	echo "pass  $$total hold buffers, at most $(HOLD_BUFFER_LIMIT)"
+
+# SLVT share of the final database, at most a quarter of the cells
+.PHONY: check-slvt check-slvt-bad-input
+check-slvt: | $(CHECK_DIR)
+	$(call run_check,flow/check_slvt.tcl,$(CHECK_DB),check_slvt)
+
+# The same on a copy with LVT cells swapped to their SLVT twins past 26%
+check-slvt-bad-input: $(CHECK_DIR)/bad_slvt.odb
+	$(call expect_failure,slvt,flow/check_slvt.tcl,$(CHECK_DIR)/bad_slvt.odb,,^FAIL  SLVT on 2[6-9]\.,1)
 
 check-hold-buffers: $(FLOW_REPORTS)/hold_buffers.txt
 	@cat $<
@@ -183,6 +192,30 @@ write_def $::env(FLOW_OUT)
 endef
 
 # Bad hold buffers: 2,001 more on scan inputs
+define spoil_slvt
+read_db $::env(FLOW_IN)
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} { incr slvt; continue }
+  if {[string match *_L [$master getName]]} { lappend candidates $inst }
+}
+foreach inst $candidates {
+  if {100.0 * $slvt / $cells > 26.0} break
+  set twin [[ord::get_db] findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+  if {$twin eq "NULL"} continue
+  $inst swapMaster $twin
+  incr slvt
+}
+puts [format "spoiled: SLVT on %d of %d cells" $slvt $cells]
+write_db $::env(FLOW_OUT)
+endef
+
 define spoil_hold
 read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
@@ -252,7 +285,7 @@ define bad_period
 create_clock -name clk -period 300 [get_ports clk]
 endef
 
-$(CHECK_DIR)/spoil_routed.tcl $(CHECK_DIR)/spoil_clock.tcl $(CHECK_DIR)/spoil_chains.tcl $(CHECK_DIR)/spoil_hold.tcl: $(CHECK_DIR)/spoil_%.tcl: flow/checks.mk | $(CHECK_DIR)
+$(CHECK_DIR)/spoil_routed.tcl $(CHECK_DIR)/spoil_clock.tcl $(CHECK_DIR)/spoil_chains.tcl $(CHECK_DIR)/spoil_hold.tcl $(CHECK_DIR)/spoil_slvt.tcl: $(CHECK_DIR)/spoil_%.tcl: flow/checks.mk | $(CHECK_DIR)
 	$(file > $@,$(value spoil_$*))
 
 $(CHECK_DIR)/bad_func.sdc: constraints/func.sdc flow/checks.mk | $(CHECK_DIR)
@@ -272,6 +305,10 @@ $(CHECK_DIR)/bad_clock.odb: $(CHECK_DIR)/spoil_clock.tcl FORCE
 $(CHECK_DIR)/bad_chains.def: $(CHECK_DIR)/spoil_chains.tcl FORCE
 	FLOW_IN=$(CHECK_DB) FLOW_OUT=$@ CHECK_CHAINS_REPORT=$(FLOW_REPORTS)/scan_chains.txt timeout $(CHECK_TIMEOUT) env $(LAYOUT) $< \
 	  > $(CHECK_DIR)/spoil_chains.log 2>&1 || { tail -20 $(CHECK_DIR)/spoil_chains.log; exit 1; }
+
+$(CHECK_DIR)/bad_slvt.odb: $(CHECK_DIR)/spoil_slvt.tcl FORCE
+	FLOW_IN=$(CHECK_DB) FLOW_OUT=$@ timeout $(CHECK_TIMEOUT) env $(LAYOUT) $< > $(CHECK_DIR)/spoil_slvt.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/spoil_slvt.log; exit 1; }
 
 $(CHECK_DIR)/bad_hold.odb: $(CHECK_DIR)/spoil_hold.tcl FORCE
 	FLOW_IN=$(CHECK_DB) FLOW_OUT=$@ timeout $(CHECK_TIMEOUT) env $(LAYOUT) $< > $(CHECK_DIR)/spoil_hold.log 2>&1 \
@@ -300,6 +337,7 @@ ROUTED_FAULTS := ^FAIL  ([0-9]+ signal nets above|M8 and M9 carry|[0-9]+ of [0-9
 layout-checks-bad-input: $(CHECK_DIR)/bad_routed.odb $(CHECK_DIR)/bad_clock.odb $(CHECK_DIR)/bad_func.sdc $(CHECK_DIR)/bad_period.sdc
 	$(call expect_failure,routed,flow/check_routed.tcl,$(CHECK_DIR)/bad_routed.odb,,$(ROUTED_FAULTS),5)
 	$(call expect_failure,clock,flow/clock_report.tcl,$(CHECK_DIR)/bad_clock.odb,CHECK_CORNER=FF CHECK_REPORT=$(CHECK_DIR)/bad_clock.rpt,^FAIL  u_.*u_macro early by,13)
+	$(call expect_failure,enables,flow/clock_report.tcl,$(CHECK_DB),CHECK_CORNER=SS CHECK_SDC=$(CHECK_DIR)/bad_period.sdc CHECK_REPORT=$(CHECK_DIR)/bad_enables.rpt,^FAIL  .* enable slack .* less than,24)
 	$(call expect_failure,exceptions,flow/check_exceptions.tcl,$(CHECK_DB),CHECK_SDC="$(CHECK_DIR)/bad_func.sdc constraints/shift.sdc",^FAIL  bad_func: ,5)
 	$(call expect_failure,period,flow/accumulator_slack.tcl,$(CHECK_DB),CHECK_SDC=$(CHECK_DIR)/bad_period.sdc CHECK_REPORT=$(CHECK_DIR)/bad_period.rpt,^FAIL  u_accum.g_acc.* slack,27)
 	$(call expect_failure,loops,flow/accumulator_slack.tcl,$(CHECK_DB),CHECK_SDC=$(CHECK_DIR)/bad_func.sdc CHECK_REPORT=$(CHECK_DIR)/bad_loops.rpt,0 loop paths,27)

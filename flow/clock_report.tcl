@@ -27,6 +27,14 @@ set timing_corners [list $corner]
 set clock_tree_built 1
 source flow/open.tcl
 
+# Swap in other constraints where they are given
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+  if {![file readable $::env(CHECK_SDC)]} { stop "no constraints file $::env(CHECK_SDC)" }
+  set_mode check
+  read_sdc $::env(CHECK_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # Hold the clock slew at the registers to a tenth of the clk period
 set clock_slew_limit [expr {0.1 * [get_property [get_clocks clk] period]}]
 set block [ord::get_db_block]
@@ -143,6 +151,10 @@ foreach sram [lsort -command {apply {{a b} { string compare [get_full_name $a] [
 }
 
 # Time each clock gate's enable
+# At SS an enable keeps at least 50 ps of setup slack, so that a term from
+# another unit is registered beside its gate before it binds (Tateyama-EMU
+# plan, section Gate enable timing).
+set gate_enable_floor 50.0
 puts "Clock gates"
 set gate_lines {}
 foreach gate [get_cells -quiet -filter "is_clock_gate == 1" *] {
@@ -152,7 +164,14 @@ foreach gate [get_cells -quiet -filter "is_clock_gate == 1" *] {
   if {[llength $ends] == 0} { stop "no enable path at $name" }
   set end [lindex $ends 0]
   lappend gate_lines [format "%-52s %-6s %8.1f" $name [get_name [$end target_clk]] [ps [$end slack]]]
-  puts [format "info  %s enable slack %.1f ps" $name [ps [$end slack]]]
+  if {$corner ne "SS"} {
+    puts [format "info  %s enable slack %.1f ps" $name [ps [$end slack]]]
+  } elseif {[ps [$end slack]] >= $gate_enable_floor} {
+    puts [format "pass  %s enable slack %.1f ps, at least %.1f ps" $name [ps [$end slack]] $gate_enable_floor]
+  } else {
+    puts [format "FAIL  %s enable slack %.1f ps, less than %.1f ps" $name [ps [$end slack]] $gate_enable_floor]
+    incr failures
+  }
 }
 
 # Write the corner's tables
