@@ -11,7 +11,7 @@ Ports
 ============== ===== ====== ===== ===============================================
 port           dir   width  clock meaning
 ============== ===== ====== ===== ===============================================
-clk            in    1            core clock, 1.41 GHz
+clk            in    1            core clock, 1.5 GHz (1.41 GHz up to release 1.2)
 rst_n          in    1            core reset, active low, asynchronous assertion
 pix_tdata      in    64     clk   eight pixels, pixel k in bits 8k+7:8k, leftmost in the lowest byte
 pix_tvalid     in    1      clk   beat valid

@@ -1,7 +1,7 @@
 Tateyama-EMU plan
 =================
 
-Tateyama-EMU is the dense direct ego-motion and time-to-contact unit of the drone flight SoC. For each 160x120 frame it estimates the six motion parameters of the camera against the previous frame, coarse to fine over a three-level pyramid, and then updates a per-pixel inverse depth map and computes each pixel's time-to-contact. It is one flat hard macro in ASAP7, top module ``tateyama_emu``, clocked at 1.41 GHz (709 ps), with thirteen ``fakeram7_256x256`` SRAMs. The ports and registers are in the interface specification (doc/interface.rst). This page gives the arithmetic, the memories, the frame sequence, the pipeline and its budgets, and the floorplan and clocking.
+Tateyama-EMU is the dense direct ego-motion and time-to-contact unit of the drone flight SoC. For each 160x120 frame it estimates the six motion parameters of the camera against the previous frame, coarse to fine over a three-level pyramid, and then updates a per-pixel inverse depth map and computes each pixel's time-to-contact. It is one flat hard macro in ASAP7, top module ``tateyama_emu``, clocked at 1.5 GHz (667 ps) from release 1.3 and at 1.41 GHz (709 ps) up to release 1.2, with thirteen ``fakeram7_256x256`` SRAMs. The ports and registers are in the interface specification (doc/interface.rst). This page gives the arithmetic, the memories, the frame sequence, the pipeline and its budgets, and the floorplan and clocking.
 
 Notation
 --------
@@ -352,12 +352,12 @@ The SRAM figures are the worst of the thirteen macros' read and write paths (``f
 
 **Each class.**
 
-- Lane warp, sampler and depth multiplies: these lie on the depth path. The depth read to its in-place write-back takes 26 cycles at one lane and has no margin (section Lane pipeline and the depth bound), so no stage may be added. They close by synthesis at 667 ps (synthesis reads the functional constraints, so it maps these multipliers for 667 ps from its first run), sizing and SLVT. If a run still misses there, the structure changes within the stage: a product is handed to the next stage in carry-save form where that stage adds it, which takes the final carry-propagate adder (about four levels) off the first stage. The RTL's bound assertions stay as they are.
-- Lane terms and products: off the depth path, they feed the accumulators. Sizing and SLVT first. If a run needs it, a register stage between the products and the lane sums (``PRODUCT_STAGES`` from 1 to 2) costs about 1,300 flops (27 products of up to 48 bits), 1 cycle of drain per pass and about 1.5 mW of clock and flop power; the frame latency then grows by the 13 drains of a frame, about 13 cycles.
-- Solver: sequential; sizing and SLVT. A stage inside its divider or multiplier adds cycles to each of the 12 solves of a frame and is the last resort.
-- Frame store, result stream and ports: a few endpoints 8 to 12 ps short; sizing. ``res_tready`` fans out to the 66 skid entries, and its buffer tree is sized by repair.
-- Accumulator loops: each is a carry select, a 24-bit low add with the upper half's +1 and -1 values formed from the register alone. The worst loop (``acc[360]`` to ``acc[380]``, accumulator 7, the upper incrementer rippling about 20 bits) has +45.8 ps at 709 ps and about +3.8 ps at 667 ps as it stands. It stays in one cycle with no exception, in binary form, and is changed only if a run at 667 ps needs it: then the +1 and -1 values come from prefix detects of all ones and all zeros (about five levels) and the select stays, with that run's report line as the reason.
-- Clock gate enables: the gates are reached about 190 ps before the registers, so an enable launched from a register has 667 - 190 - 77 - 51 (the gate's setup) - 21 = 328 ps, 42 ps less than at 709 ps. The worst (``u_ingest.in_valid`` into the pyramid gate) has +21.7 ps at 667 ps as it stands. A term with less than 50 ps at SS is registered beside its gate, as at 709 ps (section Gate enable timing).
+- Lane warp, sampler and depth multiplies: the depth read to its in-place write-back takes 26 cycles at one lane and has no margin (section Lane pipeline and the depth bound), so no stage may be added on that path. They close by synthesis at 667 ps (synthesis reads the functional constraints, so it maps these multipliers for 667 ps from its first run), sizing and SLVT. Not every end of these classes lies on the bound (review finding K2): ``rho`` enters the warp at its fourth stage, so the stages before it need only the window position, which the issue pipeline holds earlier; ``a_product_1`` of the depth update needs neither ``rho`` nor the residual; and the time-to-contact stages come after ``rho_new`` and are off the write-back. If a run still misses there, these come first, with no cycle added to the bound: the position-only front of the warp starts a cycle earlier from the issue pipeline (the lane gate's countdown starting one stage earlier with it), ``a`` is formed inside the delay stages that carry its inputs, and a product on the bound is handed to the next stage in carry-save form where that stage adds it. A time-to-contact stage is allowed (one cycle a frame, and one result FIFO place). The RTL's bound assertions stay as they are.
+- Lane terms and products: off the depth path, they feed the accumulators. Sizing and SLVT first. At one lane nothing but a sign extension and the zero for an invalid lane lies between the product registers and the lane sums, so a stage there would take no failing path (review finding K1): of the failing ends on release 1.2's layout at 667 ps, most lie inside ``lane_terms`` and the rest end at the product registers, from the valid and served zeroing of the operands. If a run needs it, ``lane_terms`` takes stages from the three pure delay stages that follow it (``TERMS_STAGES`` up to 7, no cycle added and fewer flops), the 21 products of C alone are formed inside those stages, and the zeroing moves to the lane sum.
+- Solver: sequential; sizing and SLVT. About half of its failing ends are the divider's recurrence (two restoring steps a cycle), which can take no stage inside its loop (review finding K3). If a run needs it, the divider compares against d, 2d and 3d in parallel (radix 4, 3d formed at the start of each division), which keeps the cycle count; the last resort is one step a cycle, about 4,000 cycles more a frame (16 cycles for each of 21 divisions in each of 12 solves), within the 141,000. A multiplier stage would also need ``SETTLE_CYCLES`` wider than its 3 bits.
+- Frame store, result stream and ports: a few endpoints 8 to 12 ps short; sizing. ``res_tready`` fans out to the 66 skid entries, and its buffer tree is sized by repair. The scan outputs are the next tightest port paths in ``func`` (``slot_data[326]`` to ``scan_out[9]``, +35.3 ps at 667 ps as it stands).
+- Accumulator loops: each is a carry select, a 24-bit low add with the upper half's +1 and -1 values formed from the register alone. Release 1.1's table named ``acc[360]`` to ``acc[380]`` (accumulator 7, the upper incrementer rippling about 20 bits) as the worst loop; on release 1.2's layout at 667 ps as it stands the worst is accumulator 13 (``acc[649]`` to ``acc[670]``, +3.8 ps, +45.8 ps at 709 ps), with five accumulators within 10 ps, and the low carry paths close behind (``acc[624]`` to ``acc[668]``, +6.1 ps; ``lane_sum`` to ``acc``, +7.6 ps). It stays in one cycle with no exception, in binary form, and is changed only if a run at 667 ps needs it: then the +1 and -1 values come from prefix detects of all ones and all zeros (about five levels) and the select stays, with that run's report line as the reason. If the low carry is what fails, the 24-bit low add is made faster and the select stays.
+- Clock gate enables: the gates are reached about 190 ps before the registers, so an enable launched from a register has 667 - 190 - 77 - 51 (the gate's setup) - 21 = 328 ps, 42 ps less than at 709 ps, and 25 to 30 ps less again for the derates on the 190 ps of launch clock that the gate does not share and on the data. On release 1.2's layout at 667 ps as it stands, two enables are under the 50 ps floor of section Gate enable timing: ``u_ingest.in_valid`` into the pyramid gate at +21.7 ps and ``u_control.state[2]`` into the solver gate at +39.2 ps (review finding K7). ``in_valid`` is the port stage's own register, so it cannot be registered earlier without reaching back to ``pix_tvalid``; if repair leaves it under the floor, a copy of ``in_valid`` (same D) is placed by the gate, and the solver's term takes a copy of its state decode. The clock report fails an enable under 50 ps at SS.
 - SRAM paths: see the lead below.
 - Crossings and resets: the crossing bound and the ``rst_n`` bound are one ``clk`` period, 667 ps; ``presetn`` keeps its 10 ns.
 
@@ -367,11 +367,11 @@ The SRAM figures are the worst of the thirteen macros' read and write paths (``f
 
 **Power.** Release 1.2's 132.5 mW at the workload (signoff-9) scales with the clock to 132.5 x 709 / 667 = 140.8 mW. The SLVT and the larger cells of repair add a little, so the estimate is 141 to 145 mW against the project's 150 mW. The SRAMs' 6.4 mW each for the static IR drop is the specification's 6 mW scaled to the faster clock.
 
-**Cycles.** With no stage added, a frame takes the 125,497 cycles of release 1.2 after its last pixel (workload run), 83.7 us at 667 ps, against 141,000 cycles and 100 us. A stage between the products and the lane sums adds about 13 cycles; the depth read to write-back stays at 26 cycles, asserted in the RTL.
+**Cycles.** With no stage added, a frame takes the 125,497 cycles of release 1.2 after its last pixel (workload run), 83.7 us at 667 ps, against the specification's 141,000 cycles (94.0 us at 667 ps) and 100 us. A time-to-contact stage would add one cycle a frame; the depth read to write-back stays at 26 cycles, asserted in the RTL.
 
 **SRAM lead.** The SRAM clock pins arrive before the register mean, so that the 3,471 SRAM input pins meet hold by skew. The minimum at FF, 1.1 x 50 + 8 = 63 ps, is set by hold at the SRAM inputs and does not scale with the period. On release 1.2's layout at 667 ps the read paths (the macro's 218 ps clock to output with its 10% derate, 240 ps) have at least +215.9 ps and the write paths at least +89.4 ps, so neither binds. A smaller SS lead would shift slack from reads to writes, which need none, and the FF lead of 71.8 ps already sits near 63 ps. The SS target stays at 145 ps, and the clock report keeps the FF minimum of 63 ps. The hold buffers on SRAM inputs are counted by class in each run's record.
 
-**Hold buffers.** Repair works harder at 667 ps: more SLVT and smaller cells on fast paths shorten the hold side too. The count is held down at its causes: the SRAM lead stays at 145 ps (each ps of lead beyond the need costs hold on the read data), the chains are stitched again after the tree so that neighbours share a leaf (section Scan in the flow), and the spare flops join their nearest register's leaf. Each run's record gives the hold buffers by class (scan path, scan port, functional) against the limit of 2,000. The hold margin of 5 ps is measured again on the final layout (``make hold-gap``).
+**Hold buffers.** Repair works harder at 667 ps: more SLVT and smaller cells on fast paths shorten the hold side too. The count is held down at its causes: the SRAM lead stays at 145 ps (each ps of lead beyond the need costs hold on the read data), the chains are stitched again after the tree so that neighbours share a leaf (section Scan in the flow), and the spare flops join their nearest register's leaf. The FF leads of release 1.2 ran from 71.8 to 88.0 ps against the 63 ps need, so some banks carry up to 25 ps of extra lead on their read data; a spread trimmed at FF, rather than a lower SS target, is the next step if the SRAM read data takes hold buffers (review finding K9). Each run's record gives the hold buffers by class (scan path, scan port, functional) and the functional ones by load (SRAM, register, clock gate, port, logic) and by unit, against the limit of 2,000. The hold margin of 5 ps is measured again on the final layout (``make hold-gap``).
 
 **What the period sets.** Every figure that the period sets, found by searching the repository for 709, 0.709, 70.9 and the figures derived from them:
 
@@ -386,7 +386,13 @@ file                                        figure                              
 ``flow/check_views.py``                     views' ``clk`` period in func            the constraints' period
 ``design.json``                             ``clk`` period and target                0.667 ns
 ``tb/tb.mk``                                ``TB_PERIOD_NS`` of every bench target   0.667
-``tests/units/apb_tb.sv``                   the register bank bench's ``clk``        667 ps
+``tests/units/apb_tb.sv``,                  the unit benches' ``clk`` half periods   333 and 334 ps, from
+``ingest_tb.sv``, ``wrappers_tb.sv``        (354 and 355 ps)                         ``CLK_PERIOD`` = 667
+``tests/units/gates.mk``,                   port trace reference: release 1.0 at     the commit that folded
+``tests/cases/port_traces.txt``             709 ps                                   release 1.2's change, at
+                                                                                     667 ps (J3)
+the sign-off's port-register skew bound     5% of the period                         33.35 ps (35.45 ps)
+doc/interface.rst, README, this page        1.41 GHz                                 1.5 GHz for the grade
 ``tb/tateyama_emu_tb.sv`` (locked)          default ``+period_ns`` 0.709             unchanged: every run passes
                                                                                      ``+period_ns`` (design.json's
                                                                                      by the sign-off, TB_PERIOD_NS
@@ -398,4 +404,4 @@ section Spare cells
 
 Not set by the period: the SRAM lead's FF minimum (63 ps, a hold figure), the hold margin (5 ps, from the flow-to-sign-off gap), the uncertainties and derates, ``pclk`` and its 10 ns bounds, and the port delays outside the block.
 
-**Spare cells.** A spare gate costs 18 + 2 x 0.87 d ps at a distance d (Tateyama-EMU floorplan and clocking, section Reach), and a region's reach is the distance at which one gate still fits in the slack that most of its paths have. On release 1.2's layout timed at 667 ps as it stands (run measure-1, limit 250 ps): the registers' APB read path is on ``pclk`` and keeps its 203 ps, and 3 of the bank's ``clk`` ends are under 62 ps, so the reach stays 25 um; control has 1 of about 620 ends under 62 ps (17 under 70 ps), 25 um; the stream has 336 of about 5,700 under 70 ps, so most keep 70 ps and the reach stays 30 um; the other regions have 4,373 ends under 105 ps, most of them in the lane, out of the roughly 86,000 ``clk`` ends they hold (the sign-off times 95,334 endpoints in all), and keep 50 um. The reach table of release 1.2 therefore stands at 667 ps. No spare gate can go on a ``clk`` path under about 30 ps: 1,692 endpoints as it stands at 667 ps (1,558 in the lanes, solver and stores, 132 in the stream, 2 in the bank), against 344 at 709 ps; the final run's record counts them again by class after repair. The group count and contents stay: 118 groups, 1.0% of the standard-cell area, inside the grade's 1 to 2%.
+**Spare cells.** A spare gate costs 18 + 2 x 0.87 d ps at a distance d (Tateyama-EMU floorplan and clocking, section Reach), and a region's reach is the distance at which one gate still fits in the slack that most of its paths have. On release 1.2's layout timed at 667 ps as it stands (run measure-1, limit 250 ps): the registers' APB read path is on ``pclk`` and keeps its 203 ps, and 3 of the bank's ``clk`` ends are under 62 ps, so the reach stays 25 um; control has 1 of about 620 ends under 62 ps (17 under 70 ps), 25 um; the stream has 336 of about 5,700 under 70 ps, so most keep 70 ps and the reach stays 30 um; the other regions have 4,373 ends under 105 ps, most of them in the lane, out of the roughly 86,000 ``clk`` ends they hold (the sign-off times 95,334 endpoints in all), and keep 50 um. The reach table of release 1.2 therefore stands at 667 ps. No spare gate can go on a ``clk`` path under about 30 ps: 1,692 endpoints on release 1.2's layout as it stands at 667 ps (1,558 in the lanes, solver and stores, 132 in the stream, 2 in the bank), against 506 on the same layout at 709 ps (release 1.1's sign-off counted 344); the final run's record counts them again by class after repair. The group count and contents stay: 118 groups, 1.0% of the standard-cell area, inside the grade's 1 to 2%.
