@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table holds the findings of the plan's design review, R1 to R10, cases S1 to S3 from a second reading of the plan, and G1 to G11 from the review of release 1.1's clock gating plan (Tateyama-EMU plan, section Clocking). G1 to G5 came from reading the gating plan against the RTL, and G6 to G11 from a reviewer who had no part in the plan. H1 to H7 are the cases that a review of release 1.2's spare cell and ECO plans found before the work began (Tateyama-EMU floorplan and clocking, section Spare cells, and Tateyama-EMU layout flow, section Functional ECO), and E1 to E12 the findings of a reviewer with no part in those plans, who read them against the specification and timed the first mapping of the change. Each finding is a concrete case that breaks the plan. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name. The ``eco-*`` targets of H1 to H7 and E1 to E12 are those of release 1.2's commit, d4231f3, where the change's files stay; on the main line the change is in the RTL, and ``make bench-faults`` runs the bad inputs of ``make eco-bench-bad-input``.
+This table holds the findings of the plan's design review, R1 to R10, cases S1 to S3 from a second reading of the plan, and G1 to G11 from the review of release 1.1's clock gating plan (Tateyama-EMU plan, section Clocking). G1 to G5 came from reading the gating plan against the RTL, and G6 to G11 from a reviewer who had no part in the plan. H1 to H7 are the cases that a review of release 1.2's spare cell and ECO plans found before the work began (Tateyama-EMU floorplan and clocking, section Spare cells, and Tateyama-EMU layout flow, section Functional ECO), and E1 to E12 the findings of a reviewer with no part in those plans, who read them against the specification and timed the first mapping of the change. J1 to J6 are the cases that a review of the 1.5 GHz grade's plan found before the work began (Tateyama-EMU plan, section Timing, and Tateyama-EMU layout flow, section The 1.5 GHz grade), K1 to K10 the findings of a reviewer with no part in those plans, who read them against the specification, the RTL and the measurements of release 1.2's layout at 667 ps, and L1 to L3 the points left from release 1.2's review. Each finding is a concrete case that breaks the plan. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name. The ``eco-*`` targets of H1 to H7 and E1 to E12 are those of release 1.2's commit, d4231f3, where the change's files stay; on the main line the change is in the RTL, and ``make bench-faults`` runs the bad inputs of ``make eco-bench-bad-input``.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +227,98 @@ This table holds the findings of the plan's design review, R1 to R10, cases S1 t
      - minor
      - The figures are taken from the layout that the release run rebuilds.
      - The spare report, both sign-offs' ``power``, and the chain report
+   * - J1
+     - Figures that the period sets stay at 709 ps outside the plan's list: the scan ports at 40% of 667 ps (266.8 ps) fall under the configuration's ``scan_*`` budget of 280 ps, which has no modes, so the sign-off's sdc group fails on 30 ports; the views check holds ``clk`` at 709 ps; a ``+period_ns`` beside a design.json at 0.709 runs the bench at 667 ps while the design check wants 709 ps.
+     - serious
+     - The plan lists every figure the period sets, from a search of the repository. ``constraints/period.sdc`` gives 667 ps and the crossing and ``rst_n`` bounds follow it; the ``clk`` scan ports keep 280 ps; design.json and ``TB_PERIOD_NS`` are 0.667; the views check reads the periods from ``constraints/``; the clock report's slew limit is a tenth of the SDC's period.
+     - The sign-off's ``design`` and ``sdc`` groups at 667 ps (signoff-10), ``make check-views`` and ``make check-views-bad-input`` (five faults, a func SDC at 709 ps among them)
+   * - J2
+     - Folding the patches breaks CI on that commit: ``eco-source`` applies the patches a second time and patch fails, and the touched-net checks read lists that only the mapping script writes.
+     - serious
+     - The fold commit takes the patches, mapping, configuration, make rules and CI steps out of the main line; the method stays at d4231f3, and the failed-solve bad inputs become ``make bench-faults`` on the RTL.
+     - CI of the fold commit (77e335f) in a fresh clone: lock, design, bench, mutants, coverage, the floorplan and chain checks, spares, hold buffers and the equivalence proof passed, and the sign-off's ``slack`` group failed at 709 ps (-47.6 ps, runs/timing_1500.rst, run fold-709): the folded RTL resynthesized at 709 ps builds another datapath, which that layout did not close. Listed in Known weaknesses.
+   * - J3
+     - ``make port-trace`` compares one digest a run with release 1.0's at 709 ps, so any shift fails it, and references at 709 ps differ in every run with APB traffic.
+     - serious
+     - The references are taken from the fold commit with the bench at 667 ps. No unit's cycle timing changed at the grade, so every output is compared at every edge; the ordered-stream comparison for an added stage was not needed and not built.
+     - ``make port-trace`` (9 of 9 runs equal), ``make port-trace-bad-input`` (swapped digests) and ``make port-trace-shift-bad-input`` (the conflict run with ``res_tvalid`` one edge late fails)
+   * - J4
+     - The SRAM lead's FF minimum (63 ps) is a hold figure; scaled with the period it would pass leads that miss hold at the SRAM inputs.
+     - serious
+     - The FF minimum stays at 63 ps and the SS target at 145 ps, from the measured balance of reads (+215.9 ps) and writes (+89.4 ps) at 667 ps on release 1.2's layout.
+     - The clock report's lead table (grade-3: SS 140.9 to 155.4 ps, FF 72.2 to 86.5 ps) and the hold buffers by load (none on SRAM inputs)
+   * - J5
+     - The plan's test would have asked for a 48-bit parallel-prefix adder in place of the carry select, for a loop with slack in hand.
+     - serious
+     - The loops are changed only if a run at 667 ps needs it, then with prefix detects for the +1 and -1 values and the select kept. No run needed it.
+     - ``make accumulator-slack`` on the final layout at 667 ps (worst +31.2 ps, accumulator 3)
+   * - J6
+     - The port budgets inside the block were the period less the outside delay, without uncertainty, clock to output and setup.
+     - minor
+     - The plan states them net: 214 ps less the derate for the result outputs, 291 ps less setup for ``res_tready``, 361 ps less setup for the pixel inputs, 284 ps for ``pix_tready``.
+     - The sign-off's ``slack`` group's port paths at 667 ps (signoff-10)
+   * - K1
+     - A register stage between the products and the lane sums fixes nothing: at one lane only a sign extension and the zero of an invalid lane lie there, and the failing ends are inside ``lane_terms`` and at the product registers.
+     - serious
+     - The fallback is stages taken from the three delay stages after ``lane_terms`` (no cycle added), the C-only products formed there, and the zeroing moved to the lane sum. Not needed: sizing and SLVT closed the class.
+     - ``make slack-classes`` on the final layout (no lane terms or products end under 0 ps)
+   * - K2
+     - Whole classes were taken as on the depth bound, but 271 of the 355 warp ends do not depend on ``rho``, ``a_product_1`` needs neither ``rho`` nor the residual, and the time-to-contact stages are off the write-back.
+     - serious
+     - The plan names the no-cycle fallbacks: the position-only warp front a cycle earlier, ``a`` in the delay stages, a time-to-contact stage allowed. Not needed.
+     - ``make slack-classes`` on the final layout, the depth-bound assertions in every bench run, ``make port-trace``
+   * - K3
+     - The solver's fallback, a stage inside the divider, cannot be built: the failing ends are its two-step recurrence, and a multiplier stage would overflow ``SETTLE_CYCLES``.
+     - serious
+     - Radix 4 with parallel compares against d, 2d and 3d keeps the cycle count; one step a cycle is the last resort. Not needed.
+     - ``make slack-classes`` on the final layout (solver ends met)
+   * - K4
+     - J3 was not in the plan, and the bad input only swaps digests, which does not show that a one-cycle shift is caught.
+     - serious
+     - The plan's period table names the port trace reference; the reference moved to the fold commit at 667 ps.
+     - ``make port-trace``, ``make port-trace-bad-input`` and ``make port-trace-shift-bad-input``
+   * - K5
+     - The 25% SLVT ceiling was judged on the placed design only, while three later repairs swap more cells.
+     - serious
+     - ``make check-slvt`` judges the final database, with the share by unit.
+     - ``make check-slvt`` (grade-3: 15.7%) and ``make check-slvt-bad-input`` (a copy swapped past 26%)
+   * - K6
+     - The search missed the unit benches' half periods (354 and 355 ps), the 1.41 GHz texts, the skew bound and the 141,000 cycles at 667 ps (94.0 us).
+     - serious
+     - The unit benches take their half periods from ``CLK_PERIOD`` = 667; the texts, bound and time are in the plan's table. On the folded RTL the register bank bench failed on SOLVE_FAILED, and now reads INT_STATUS bit 2 masked.
+     - ``make units`` (the unit benches at 667 ps)
+   * - K7
+     - Two gate enables are under the plan's own 50 ps floor on release 1.2's layout at 667 ps (``in_valid`` into the pyramid gate +21.7 ps, the solver's state +39.2 ps), and the floor was only printed.
+     - serious
+     - The clock report fails an enable under 50 ps at SS; a copy of the register beside its gate is the fix if repair leaves one under it.
+     - The clock report at SS on the final layout, and ``make layout-checks-bad-input`` (all 24 enables fail with ``clk`` at 300 ps)
+   * - K8
+     - The plan named release 1.1's worst accumulator loop; on release 1.2's layout at 667 ps the worst is accumulator 13, and the low carry paths are close, which the prefix detects would not help.
+     - minor
+     - The plan names the measured loops and a faster low add as the fallback for a low-carry miss.
+     - ``make accumulator-slack`` on the final layout
+   * - K9
+     - The spare comparison took two layouts, and the FF leads carry up to 25 ps more than hold needs on some banks' read data.
+     - minor
+     - The comparison is on one layout (506 ends under 30 ps at 709 ps, 1,692 at 667 ps); trimming the FF spread is named as the next step if the read data takes hold buffers.
+     - The clock report's FF lead table and the hold buffers by load
+   * - K10
+     - The scan outputs are the next tightest port paths in ``func`` and were not listed.
+     - minor
+     - Listed in the plan; no change, since they keep slack.
+     - The sign-off's ``sdc`` and ``slack`` groups (signoff-10)
+   * - L1
+     - The hold buffer count varied from 1,068 to 4,339 on near-identical layouts of release 1.2.
+     - serious
+     - Runs record the count by class, load and unit; a trial that traded more area for slack (grade-2) added 1,497 buffers at global route and was dropped.
+     - runs/timing_1500.rst (grade-1 975, grade-2 2,247, grade-3 972) and ``make check-hold-buffers``
+   * - L2
+     - Release 1.2's layouts were read by the DRC deck only in the sign-off's default draw of 190 windows.
+     - minor
+     - Further draws on the released 1.3 layout, with the share of the die read.
+     - ``make drc-windows`` over the sign-off's draw and further seeds (runs/signoff.rst)
+   * - L3
+     - The README called the 1.2 change's equivalence reference its synthesized netlist, while the mapping script made it.
+     - minor
+     - The 1.2 wording follows doc/release.rst; the 1.3 netlist is proved against its own synthesis and RTL.
+     - README and ``make equiv`` on the 1.3 layout

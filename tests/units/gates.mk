@@ -131,6 +131,35 @@ port-trace-bad-input: port-trace
 	@if [ $$(grep -c "differ from the reference" $(GATE_DIR)/trace/bad.log) -ne 2 ]; then echo "FAIL  expected two differing runs"; exit 1; fi
 	@echo "pass  the port trace comparison failed on swapped digests"
 
+# A trace of the conflict run whose res_tvalid is one clk edge late must
+# differ from the reference, as any output moved by a cycle would.
+port-trace-shift-bad-input: $(GATE_DIR)/trace/simulation
+	@mkdir -p $(GATE_DIR)/trace/shift
+	@$(call SIM_RUN,$(GATE_DIR)/trace,$(TB_ARGS_conflict) +period_ns=$(TB_PERIOD_NS) +port_trace=$(GATE_DIR)/trace/shift/conflict.trace) \
+		> $(GATE_DIR)/trace/shift/conflict.log 2>&1
+	@grep -q "^BENCH PASS" $(GATE_DIR)/trace/shift/conflict.log || { echo "FAIL  the traced conflict run did not pass"; exit 1; }
+	@awk '$$1 == "c" { late = $$4; $$4 = (seen ? held : $$4); held = late; seen = 1 } { print }' \
+		$(GATE_DIR)/trace/shift/conflict.trace > $(GATE_DIR)/trace/shift/late.trace
+	@moved=$$(cmp -l $(GATE_DIR)/trace/shift/conflict.trace $(GATE_DIR)/trace/shift/late.trace 2>/dev/null | wc -l); \
+	if [ "$$moved" = 0 ]; then echo "FAIL  the shift changed nothing"; exit 1; fi
+	@good=$$(sha256sum < $(GATE_DIR)/trace/shift/conflict.trace | cut -d ' ' -f 1); \
+	late=$$(sha256sum < $(GATE_DIR)/trace/shift/late.trace | cut -d ' ' -f 1); \
+	lines=$$(wc -l < $(GATE_DIR)/trace/shift/late.trace); \
+	grep -v "^conflict " $(PORT_TRACE_DIGESTS) > $(GATE_DIR)/trace/shift/digests.txt; \
+	echo "conflict $$late $$lines" >> $(GATE_DIR)/trace/shift/digests.txt; \
+	want=$$(grep "^conflict " $(PORT_TRACE_DIGESTS) | cut -d ' ' -f 2); \
+	if [ "$$good" != "$$want" ]; then echo "FAIL  the unshifted trace differs from the reference already"; exit 1; fi
+	@if $(MAKE) --no-print-directory -s trace-compare-shifted > $(GATE_DIR)/trace/shift/bad.log 2>&1; then \
+		cat $(GATE_DIR)/trace/shift/bad.log; echo "FAIL  the port trace comparison passed with res_tvalid a cycle late"; exit 1; fi
+	@grep "conflict" $(GATE_DIR)/trace/shift/bad.log
+	@grep -q "^FAIL  conflict: the outputs differ from the reference" $(GATE_DIR)/trace/shift/bad.log \
+		|| { echo "FAIL  the comparison failed for another reason"; exit 1; }
+	@echo "pass  the port trace comparison failed with res_tvalid a cycle late"
+
+.PHONY: trace-compare-shifted port-trace-shift-bad-input
+trace-compare-shifted:
+	$(call trace_compare,$(GATE_DIR)/trace/shift/digests.txt,$(PORT_TRACE_DIGESTS))
+
 .PHONY: trace-compare-swapped
 trace-compare-swapped:
 	$(call trace_compare,$(GATE_DIR)/trace/digests.txt,$(GATE_DIR)/trace/swapped.txt)
