@@ -154,6 +154,8 @@ stream    151 of 5,714 endpoints under 100 ps of slack         18 + 2 x 0.87 x 3
 other     lanes, stores, accumulators, ingest, solver          18 + 2 x 0.87 x 50 = 105 ps     50 um
 ========= ==================================================== =============================== =====
 
+At the 1.5 GHz grade the stream's reach is 35 um, derived again from the slack of the final 667 ps layout (Tateyama-EMU plan, section Timing); the other regions keep theirs.
+
 No spare gate can go on a ``clk`` path with less than about 30 ps of slack, one gate level and the shortest wire. On release 1.1's sign-off these are 344 endpoints: 339 in the lane's warp and product stages, 4 in the solver and 1 in the stream. A fix there needs a new placement, or must take logic off the path. ``make check-spares`` holds every standard cell of the final layout within its region's reach of a group's centre (``spare_reach`` in ``flow/settings.tcl``).
 
 Chains and checks

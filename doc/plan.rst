@@ -404,4 +404,4 @@ section Spare cells
 
 Not set by the period: the SRAM lead's FF minimum (63 ps, a hold figure), the hold margin (5 ps, from the flow-to-sign-off gap), the uncertainties and derates, ``pclk`` and its 10 ns bounds, and the port delays outside the block.
 
-**Spare cells.** A spare gate costs 18 + 2 x 0.87 d ps at a distance d (Tateyama-EMU floorplan and clocking, section Reach), and a region's reach is the distance at which one gate still fits in the slack that most of its paths have. On release 1.2's layout timed at 667 ps as it stands (run measure-1, limit 250 ps): the registers' APB read path is on ``pclk`` and keeps its 203 ps, and 3 of the bank's ``clk`` ends are under 62 ps, so the reach stays 25 um; control has 1 of about 620 ends under 62 ps (17 under 70 ps), 25 um; the stream has 336 of about 5,700 under 70 ps, so most keep 70 ps and the reach stays 30 um; the other regions have 4,373 ends under 105 ps, most of them in the lane, out of the roughly 86,000 ``clk`` ends they hold (the sign-off times 95,334 endpoints in all), and keep 50 um. The reach table of release 1.2 therefore stands at 667 ps. No spare gate can go on a ``clk`` path under about 30 ps: 1,692 endpoints on release 1.2's layout as it stands at 667 ps (1,558 in the lanes, solver and stores, 132 in the stream, 2 in the bank), against 506 on the same layout at 709 ps (release 1.1's sign-off counted 344); the final run's record counts them again by class after repair. The group count and contents stay: 118 groups, 1.0% of the standard-cell area, inside the grade's 1 to 2%.
+**Spare cells.** A spare gate costs 18 + 2 x 0.87 d ps at a distance d (Tateyama-EMU floorplan and clocking, section Reach), and a region's reach is the distance at which one gate still fits in the slack that most of its paths have. On release 1.2's layout timed at 667 ps as it stands (run measure-1, limit 250 ps): the registers' APB read path is on ``pclk`` and keeps its 203 ps, and 3 of the bank's ``clk`` ends are under 62 ps, so the reach stays 25 um; control has 1 of about 620 ends under 62 ps (17 under 70 ps), 25 um; the stream has 336 of about 5,700 under 70 ps, so most keep 70 ps and the reach stays 30 um; the other regions have 4,373 ends under 105 ps, most of them in the lane, out of the roughly 86,000 ``clk`` ends they hold (the sign-off times 95,334 endpoints in all), and keep 50 um. The reach table of release 1.2 therefore stood at 667 ps as release 1.2's layout stood. On the final 667 ps layout (grade-3) the spare check then failed the stream: 33 of its 10,371 cells, all in the output stage by the result pins (``out_entry``, ``skid_entry`` and their logic), lay 30.1 to 33.3 um from the nearest group, since repair drew them toward the pins. Derived again from that layout's slack, control has no ``clk`` end under 62 ps (5 under 70 ps), the stream 161 of about 5,700 under 79 ps (146 under 62 ps, most of them the port paths from ``res_tready`` at +23.7 ps and up, where no spare gate fits at any distance), and the other regions 3,297 under 105 ps; so control keeps 25 um, the other regions 50 um, and the stream's reach becomes 35 um (18 + 2 x 0.87 x 35 = 79 ps). No spare gate can go on a ``clk`` path under about 30 ps: 1,692 endpoints on release 1.2's layout as it stands at 667 ps (1,558 in the lanes, solver and stores, 132 in the stream, 2 in the bank), against 506 on the same layout at 709 ps (release 1.1's sign-off counted 344), and 838 on the final 667 ps layout after repair (lane warp 355, sampler and depth 114, terms and products 287, solver 56, ports 25, stream 1; runs/timing_1500.rst). The group contents and sites stay. The spares stage places a group only where its site has room, and on the 667 ps placement it placed 115 groups (65 with flops; release 1.2's base had 118 and 60), 1,970 cells in 210.0 um2, 1.0% of the standard-cell area, inside the grade's 1 to 2%.

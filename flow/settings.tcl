@@ -53,11 +53,12 @@ set spare_regions {
 }
 
 # Farthest a cell may lie from a group's centre, in um (Manhattan)
-# A region without a reach of its own takes the one of other.
+# A region without a reach of its own takes the one of other. The plan
+# derives each from the slack of its region at 667 ps.
 set spare_reach {
   registers 25
   control   25
-  stream    30
+  stream    35
   other     50
 }
 

@@ -29,7 +29,7 @@ check-spares: | $(SPARE_CHECK_DIR)
 	$(call run_check,flow/check_spares.tcl,$(SPARES_DB),check_spares,$(spare_inputs) SPARES_REPORT=$(SPARE_CHECK_DIR)/spares.txt)
 
 # Bad spares: group 2 removed, an input of spare_3_nand20 on scan_en,
-# spare_4_xor20 moved by 2 um and spare_5_flop0 at the end of chain 0
+# spare_4_xor20 moved by 2 um and a spare flop at the end of chain 0
 define spoil_spares
 read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
@@ -92,7 +92,17 @@ $gate setPlacementStatus $status
 puts "moved spare_4_xor20 by 2 um"
 
 # Hang a spare flop after the last flop of chain 0
-set flop [$block findInst spare_5_flop0]
+# The first spare flop outside group 2 serves, since which groups hold flops
+# follows the placement of the registers around them.
+set flop NULL
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_flop0$} [$inst getName]] && ![string match spare_2_* [$inst getName]]} {
+    set flop $inst
+    break
+  }
+}
+if {$flop eq "NULL"} { error "no spare flop outside group 2" }
+puts "chain end: [$flop getName]"
 set freed [splice $flop]
 set tail NULL
 foreach iterm [[[$block findBTerm "scan_out\[0\]"] getNet] getITerms] {
@@ -101,7 +111,7 @@ foreach iterm [[[$block findBTerm "scan_out\[0\]"] getNet] getITerms] {
 if {$tail eq "NULL"} { error "scan_out\[0\] has no port buffer" }
 move [$flop findITerm SI] [$tail getNet]
 move $tail $freed
-puts "moved spare_5_flop0 to the end of chain 0"
+puts "moved [$flop getName] to the end of chain 0"
 write_db $::env(FLOW_OUT)
 endef
 
