@@ -246,12 +246,12 @@ This table holds the findings of the plan's design review, R1 to R10, cases S1 t
      - The SRAM lead's FF minimum (63 ps) is a hold figure; scaled with the period it would pass leads that miss hold at the SRAM inputs.
      - serious
      - The FF minimum stays at 63 ps and the SS target at 145 ps, from the measured balance of reads (+215.9 ps) and writes (+89.4 ps) at 667 ps on release 1.2's layout.
-     - The clock report's lead table (grade-3: SS 140.9 to 155.4 ps, FF 72.2 to 86.5 ps) and the hold buffers by load (none on SRAM inputs)
+     - The clock report's lead table (grade-3: SS 140.2 to 154.4 ps, FF 71.0 to 85.7 ps) and the hold buffers by load (none on SRAM inputs)
    * - J5
      - The plan's test would have asked for a 48-bit parallel-prefix adder in place of the carry select, for a loop with slack in hand.
      - serious
      - The loops are changed only if a run at 667 ps needs it, then with prefix detects for the +1 and -1 values and the select kept. No run needed it.
-     - ``make accumulator-slack`` on the final layout at 667 ps (worst +31.2 ps, accumulator 3)
+     - ``make accumulator-slack`` on the final layout at 667 ps (worst +30.7 ps, accumulator 3, on grade-3)
    * - J6
      - The port budgets inside the block were the period less the outside delay, without uncertainty, clock to output and setup.
      - minor

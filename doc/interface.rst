@@ -162,20 +162,20 @@ The hand-off views are built by ``make views`` and described in doc/flow.rst (se
 - The timing models are of the func mode at SS and FF. They include the block's clock tree (``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk`` and ``pclk``), so the top balances its own tree against them. They leave out the block's bounded crossing paths, and so can be tighter there than the block's own timing.
 - ``apb_prdata`` and ``apb_pslverr`` depend combinationally on the APB address, ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and, for ``apb_pslverr``, ``apb_pwdata``, within the ``pclk`` cycle of the access phase; the models carry these arcs.
 - The SRAM views are typical-only, so every figure through an SRAM is an estimate (the sign-off derates them by 10%).
-- Release 1.2 adds ``SOLVE_FAILED`` (section Registers) as a change in metal only: the outline, pins, cells, clock tree and supply layers are release 1.2's base layout's. ``apb_prdata[2]`` gains an OR term and a decode of 0x00C and 0x010, so its read path is the slowest of the bus, with 89.1 ps of setup slack at SS against 135.5 ps for the other bits (runs/eco.rst). ``irq`` is still a register output with the same budget, and the models carry both.
-- The base layers hold 118 groups of spare cells for later changes (Tateyama-EMU floorplan and clocking, section Spare cells), 34 cells of 12 groups of which carry release 1.2's change. ``make spare-report`` lists every spare with its place, clock and chain, and the change's report, runs/reports/eco.txt, lists the cells in use.
+- Release 1.3 is the 1.5 GHz grade: ``clk`` at 667 ps (1.5 GHz), ``pclk`` up to 100 MHz as before. The outline, pins, layers and port budgets outside the block are release 1.2's. ``SOLVE_FAILED`` (section Registers), added by release 1.2 as a change in metal only, is in the RTL and synthesized with the rest of the register bank; ``irq`` is still a register output with the same budget.
+- The base layers hold 115 groups of spare cells for later changes (Tateyama-EMU floorplan and clocking, section Spare cells), none in use. ``make spare-report`` lists every spare with its place, clock and chain.
 
-The figures below are those of release 1.2's layout, the changed one, from its record run (signoff-9, doc/release.rst) unless a row says otherwise. Its clock tree, supplies and chains are those of the base layout. Release 1.1's and 1.0's are in the same section of those releases' commits (e7b1cd8, 6d41294).
+The figures below are those of release 1.3's layout (grade-3), from its record run signoff-10 and its own checks (doc/release.rst), unless a row says otherwise. Release 1.2's, 1.1's and 1.0's are in the same section of those releases' commits (d4231f3, e7b1cd8, 6d41294).
 
-Clock insertion delay at the registers, from the block's clock port to the register clock pins, midway between early and late arrival, with the routed parasitics (``make clock-report``, runs/reports/clock_tree.txt). The top level balances its tree against the mean.
+Clock insertion delay at the registers, from the block's clock port to the register clock pins, midway between early and late arrival, with the routed parasitics (``make clock-report``, runs/reports/clock_tree.txt). The top level balances its tree against the mean. The sign-off's own figure for the same layout, ``clock_arrival_clk_func_SS`` (its clock report, from the same port to every ``clk`` sink with its own extraction), is 394.4 ps at SS, 291.5 ps at TT and 234.5 ps at FF, and 172.0, 129.5 and 105.2 ps for ``pclk``.
 
 ======= ======== ========== ========= ========= ========= ===========
 clock   corner   registers  min (ps)  mean (ps) max (ps)  spread (ps)
 ======= ======== ========== ========= ========= ========= ===========
-clk     SS       21,026     385.8     394.7     405.7     19.9
-clk     FF       21,026     226.7     234.3     240.5     13.8
-pclk    SS       1,091      178.1     180.4     183.1     4.9
-pclk    FF       1,091      108.9     110.2     112.2     3.4
+clk     SS       21,038     378.8     390.2     407.6     28.8
+clk     FF       21,038     222.6     230.7     241.2     18.6
+pclk    SS       1,091      166.6     169.4     173.6     7.0
+pclk    FF       1,091      101.1     102.6     105.3     4.2
 ======= ======== ========== ========= ========= ========= ===========
 
 Port budgets as timed (constraints/ports.sdc and constraints/scan.sdc). Each delay counts from the clock's mean arrival at the block's registers, so that the top sees the budget at its own clock edge. Every minimum delay is 0.
@@ -189,14 +189,16 @@ ports                                                       clock   outside the 
 ``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tuser``  clk     355 ps output delay
 APB inputs                                                  pclk    4,500 ps input delay
 ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq``    pclk    4,500 ps output delay
-``scan_in``, ``scan_out`` 0 to 14                           clk     40% of the period
+``scan_in``, ``scan_out`` 0 to 14                           clk     40% of the period, at least 280 ps
 ``scan_in[15]``, ``scan_out[15]``                           pclk    40% of the period
 =========================================================== ======= ==================================
 
-Reserved M7 stripes. The block keeps 14 of every 42 M7 tracks (0.9 um every 2.688 um, 139 stripes over the full height) free of its wires, 1,945 of the 5,809 tracks. On the final layout 3,166 tracks (54.5%) carry none of the block's wires, and the LEF abstract leaves 3,121 (53.7%) open (doc/floorplan.rst, section M7 reservation).
+At 667 ps the block keeps, net of the 21 ps uncertainty, the 77 ps clock to output and the setup: 214 ps less the late derate for the result outputs, 291 ps less setup for ``res_tready``, 361 ps less setup for the pixel inputs and 284 ps for ``pix_tready`` (Tateyama-EMU plan, section Timing). On release 1.3's layout the tightest port path is ``res_tready`` into the output stage, +23.7 ps at SS on the flow's extraction (runs/timing_1500.rst); the sign-off's worst slack, +6.9 ps, is inside the lane.
 
-Supplies and IR drop. VDD and VSS are 17 pin shapes each on the block's M9 straps. The static drop inside the block, with ideal supplies at those pins, is 1.57% of the supply (11.0 mV) on VDD and 0.92% (6.5 mV) on VSS at the workload's activity (sign-off ``ir``). Against the specification's 3% per rail, the top's grid may lose at most 1.43% on VDD and 2.08% on VSS up to the block's pins. The power and drop take each SRAM at what its typical Liberty view gives at the workload's activity and the specification's 6 mW per SRAM, 87.2 mW for the thirteen of the block's 132.5 mW. Both are estimates. Ten register groups are clock-gated and idle for most of a frame (plan, section Clocking), so the block's own power depends more on its activity than in release 1.0.
+Reserved M7 stripes. The block keeps 14 of every 42 M7 tracks (0.9 um every 2.688 um, 139 stripes over the full height) free of its wires, 1,945 of the 5,809 tracks. On the final layout 2,996 tracks (51.6%) carry none of the block's wires, and the LEF abstract leaves 2,958 (50.9%) open (doc/floorplan.rst, section M7 reservation).
+
+Supplies and IR drop. VDD and VSS are 17 pin shapes each on the block's M9 straps. The static drop inside the block, with ideal supplies at those pins, is 1.58% of the supply (11.1 mV) on VDD and 1.24% (8.7 mV) on VSS at the workload's activity (sign-off ``ir``). Against the specification's 3% per rail, the top's grid may lose at most 1.42% on VDD and 1.76% on VSS up to the block's pins. The power and drop take each SRAM at what its typical Liberty view gives at the workload's activity and the grade's 6.4 mW per SRAM (6 mW at 1.41 GHz scaled to 1.5 GHz), 92.9 mW for the thirteen of the block's 141.1 mW at 667 ps. Both are estimates. Ten register groups are clock-gated and idle for most of a frame (plan, section Clocking), so the block's own power depends more on its activity than in release 1.0.
 
 Resets. ``rst_n`` and ``presetn`` need no order. Either can be asserted alone or with the other, at any time, for at least 40 ns (16 ``clk`` cycles and 4 ``pclk`` cycles), and each releases through its own two-flop synchronizer (section Resets). Both clocks must run during a reset.
 
-Scan. The block has 16 chains, ``scan_in[k]`` to ``scan_out[k]``, enabled by ``scan_en``. Chains 0 to 14 shift on ``clk`` and hold 1,401 or 1,402 flops each. Since release 1.1 the chains are stitched after the clock tree, so their order differs from release 1.0's, and reports/scan_chains.txt of the build lists it. Chain 15 shifts on ``pclk`` and holds 1,089 flops. From release 1.2 the chains include the 120 spare flops, and no chain ends on a spare flop or on ``irq``. The chains invert, because the scan flop has only an inverted output: ``make scan-flush`` shifts a pattern through each and checks it. The shift mode is timed with both clocks at 10 ns (100 MHz), with ``scan_en`` held at 1 (constraints/shift.sdc). The release has no test patterns.
+Scan. The block has 16 chains, ``scan_in[k]`` to ``scan_out[k]``, enabled by ``scan_en``. Chains 0 to 14 shift on ``clk`` and hold 1,402 or 1,403 flops each. Since release 1.1 the chains are stitched after the clock tree, so their order differs from release 1.0's, and reports/scan_chains.txt of the build lists it. Chain 15 shifts on ``pclk`` and holds 1,089 flops. The chains include the spare flops (130 in release 1.3), and no chain ends on a spare flop or on ``irq``. The chains invert, because the scan flop has only an inverted output: ``make scan-flush`` shifts a pattern through each and checks it. The shift mode is timed with both clocks at 10 ns (100 MHz), with ``scan_en`` held at 1 (constraints/shift.sdc). The release has no test patterns.

@@ -6,7 +6,7 @@ The block is verified at its ports by one self-checking testbench, ``tateyama_em
 Testbench
 ---------
 
-The core clock period comes from ``+period_ns`` (0.709 ns when it is not given). ``pclk`` runs at 10 ns with a start phase that ``+seed`` sets, so that runs with different seeds meet the clock crossings at different phases. The malformed run slows it to 200 ns for a while, which the interface allows because ``pclk`` may run at any rate up to 100 MHz. ``+seed`` also seeds the bench's own random numbers, which are drawn the same way in every simulator.
+The core clock period comes from ``+period_ns`` (0.709 ns when it is not given, the 1.41 GHz grade). Every make target passes ``TB_PERIOD_NS`` (0.667), and the sign-off passes design.json's ``clk`` period (0.667 ns), so every run of the 1.5 GHz grade is at 667 ps. ``pclk`` runs at 10 ns with a start phase that ``+seed`` sets, so that runs with different seeds meet the clock crossings at different phases. The malformed run slows it to 200 ns for a while, which the interface allows because ``pclk`` may run at any rate up to 100 MHz. ``+seed`` also seeds the bench's own random numbers, which are drawn the same way in every simulator.
 
 Inputs change on the falling edge of their clock, and monitors sample on the rising edge. The pixel driver offers the beats of a frame in order and waits on ``pix_tready``. Before frame N it makes the configuration writes of that frame from config.hex, commits them and polls ``CTRL`` until ``BUSY`` reads 0. The APB master makes one transfer at a time, with an idle cycle between transfers unless a run asks for back-to-back transfers.
 

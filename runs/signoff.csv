@@ -13,6 +13,20 @@ tateyama_emu,setup_slack_ns,0.014159
 tateyama_emu,synth_cells,122100
 tateyama_emu,timed_endpoints,95330
 tateyama_emu,wire_length_um,1.24367e+06
+tateyama_emu_1500,bench_frame_latency_cycles,125497
+tateyama_emu_1500,cell_area_um2,20682.4
+tateyama_emu_1500,core_area_um2,88967.6
+tateyama_emu_1500,die_area_um2,92151.9
+tateyama_emu_1500,excepted_endpoints,2160
+tateyama_emu_1500,exceptions,10
+tateyama_emu_1500,hold_slack_ns,0.003623
+tateyama_emu_1500,max_delays_ns,10.667
+tateyama_emu_1500,period_ns,0.667
+tateyama_emu_1500,power_mw,141.148
+tateyama_emu_1500,setup_slack_ns,0.006866
+tateyama_emu_1500,synth_cells,122126
+tateyama_emu_1500,timed_endpoints,95358
+tateyama_emu_1500,wire_length_um,1.2586e+06
 tateyama_emu_eco,bench_frame_latency_cycles,125497
 tateyama_emu_eco,cell_area_um2,20557.6
 tateyama_emu_eco,core_area_um2,88967.6
