@@ -53,10 +53,11 @@ synthesis          slow corner, LVT cells, every RTL register kept under its own
 ``scan_order``     the chains stitched again, neighbours in a chain sharing a clock net
 ``cts_repair``     the constraints read again with the tree built, setup repair at SS and hold
                    repair to the hold margin at SS and FF, with the scan shift paths timed
-``global_route``   global route on M2 to M7, repair on the routed estimate, incremental route
+``global_route``   global route on M2 to M7, repair on the routed estimate with SLVT last,
+                   incremental route
 ``detail_route``   detailed route and the antenna check
-``eco``            extraction of the routed wires, and repair with rerouting of the changed nets
-                   where setup misses or hold is short of the margin
+``eco``            extraction of the routed wires, and repair (SLVT last) with rerouting of the
+                   changed nets where setup misses or hold is short of the margin
 ``final``          fillers and decaps, the router's DRC check, ``final.def`` and ``final.v``
 ================== ================================================================================
 
@@ -69,7 +70,7 @@ The 1.5 GHz grade
 
 From release 1.3 the flow runs at the 1.5 GHz grade from its first stage (Tateyama-EMU plan, section Timing). ``constraints/period.sdc`` sets ``clk`` at 667 ps, and everything the period sets follows from it: synthesis reads the functional constraints, so it maps for 667 ps; repair, the clock tree and the routed ECO time at 667 ps with scan, clock gates, spares, the OCV derates and the uncertainties in, as at 709 ps. The crossing and ``rst_n`` bounds are one period. The ``clk`` scan ports keep 280 ps, the sign-off configuration's scan budget, since 40% of the period would fall under it. The clock report holds the clock slew at the registers to a tenth of the SDC's ``clk`` period (66.7 ps), and ``make check-views`` reads the periods that the views' SDCs must set from ``constraints/``. ``design.json`` gives ``clk`` at 0.667 ns, which the sign-off adds to every bench run, and ``TB_PERIOD_NS`` is 0.667 for the bench's make targets. The sign-off configuration is ``signoff/tateyama_emu_1500.toml`` with the grade's locked limits; the 1.41 GHz limits stay as a file for release 1.2, which signs off against them at its own commit, d4231f3.
 
-Changes to the stages follow from the runs, each with its record in runs/timing_1500.rst: the worst paths by class (``make slack-classes`` on the stage's database), the SLVT share, the hold buffers by class and the fix that followed. A run is judged at placement and at global route, and routed only with timing nearly met.
+The global-route and routed repairs end with an SLVT pass on the paths that still fail, as the placement and clock-tree repairs do: at 667 ps sizing alone left the warp products 1.5 ps short after routing (grade-1). Changes to the stages follow from the runs, each with its record in runs/timing_1500.rst: the worst paths by class (``make slack-classes`` on the stage's database), the SLVT share, the hold buffers by class and the fix that followed. A run is judged at placement and at global route, and routed only with timing nearly met.
 
 ``make slack-classes`` (``flow/slack_classes.tcl``) lists every ``clk`` setup endpoint under ``SLACK_LIMIT`` ps (default 0) at SS on ``CHECK_DB`` and counts them by class: accumulator loops, products to the accumulators, lane warp, sampler and depth multiplies, lane terms and products, solver, SRAM reads and writes, clock gate enables, ports, crossings, resets and the other units. It writes ``slack_classes.txt`` and ``slack_ends.txt``.
 
