@@ -1,7 +1,7 @@
 Tateyama-EMU releases
 =====================
 
-Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7. Release 1.3 is the 1.5 GHz speed grade, signed off with ``clk`` at 667 ps and ``pclk`` at 100 MHz under ``signoff/tateyama_emu_1500.toml``, with release 1.2's function in the RTL. Release 1.2 (commit d4231f3) is the 1.41 GHz grade, signed off at 709 ps; release 1.1 (commit e7b1cd8) and release 1.0 (commit 6d41294) came before it. An older release's own checkout no longer passes the sign-off's ``lock`` group, which compares it with the limits and testbench locked today.
+Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7. Release 1.3 (commit d09a733) is the 1.5 GHz speed grade, signed off with ``clk`` at 667 ps and ``pclk`` at 100 MHz under ``signoff/tateyama_emu_1500.toml``, with release 1.2's function in the RTL. Release 1.2 (commit d4231f3) is the 1.41 GHz grade, signed off at 709 ps; release 1.1 (commit e7b1cd8) and release 1.0 (commit 6d41294) came before it. An older release's own checkout no longer passes the sign-off's ``lock`` group, which compares it with the limits and testbench locked today.
 
 Release 1.3
 -----------
@@ -59,7 +59,7 @@ mutants, all and control         96.7%, 90%               96.7%, 90%            
 Sign-off
 ~~~~~~~~
 
-signoff-10 is ``make signoff SIGNOFF_FLAGS=--record`` on grade-3: ``SIGNOFF PASS tateyama_emu_1500: 29 passed``, goals 3 of 3, and every own check passed after the stream's spare reach was derived again (runs/signoff.rst). The release run is recorded in runs/signoff.rst.
+signoff-10 is ``make signoff SIGNOFF_FLAGS=--record`` on grade-3: ``SIGNOFF PASS tateyama_emu_1500: 29 passed``, goals 3 of 3, and every own check passed after the stream's spare reach was derived again (runs/signoff.rst). The release run release-4 is ``make release`` in a fresh clone of d09a733, the release commit: ``SIGNOFF PASS tateyama_emu_1500: 30 passed`` under the release bars, ``record`` 16 of 16 against signoff-10, every own check passed, the same final DEF (1205bb58), 37.9 minutes.
 
 Open points
 ~~~~~~~~~~~

@@ -29,4 +29,4 @@ grade-2             1       routed, fill  -0.2     0.000      +5.2   --       0 
 grade-3             1       routed, fill  +3.0     0          +5.1   --       0     122,139      64%         60b875c
 =================== ======= ============= ======== ========== ====== ======== ===== ============ =========== ========
 
-Cells are the synthesized count. final-2 is the layout that signoff-3 to signoff-6 and the release run signed off, rebuilt unchanged from clean checkouts of 6a00ec9, 5e93d72, 9af3b38, 559ffb8 and 6d41294; its overflow is counted after the repair's incremental route (159 edges after the first route, none short of tracks). cts-dev, r1, f2 and f4 ran working-tree changes on top of the commit named: the new clock-tree stages (cts-dev), the frame write copies (r1), a buffer on every port (f2) and copies of the warp's saturation flags (f4), which ``clock_and_route.rst`` describes. gate-1 and gate-2 are release 1.1's layouts, with the clock gates, the scan chains stitched after the tree and the 5 ps hold margin. gate-1 ran the flow of the working tree on top of 22d5d5f, before the hold repair option of the layout hooks, and ended with 6,188 hold buffers. gate-2 is the layout that signoff-7 and the release run release-2 signed off, with 1,563 (``gating.rst``), rebuilt unchanged from a clean checkout of e7b1cd8. spare-1 to spare-6 are the layouts with release 1.2's spare cells (``spares.rst``): all but spare-5 ran working-tree changes on top of 5fa6cd4, and spare-5 is the layout of 1bb0373, which the release signs off, rebuilt unchanged by the release run release-3 from a clean checkout of d4231f3. Their hold is the flow's own after the routed repair to the 5 ps margin. fold-709 is the layout of the commit that folded release 1.2's change into the RTL, at 709 ps, built by that commit's CI; grade-1 to grade-3 are the layouts at 667 ps (``timing_1500.rst``): grade-1 at cb82238, grade-2 with working-tree changes on top of it (more area for slack in the layout hooks, and the routed ECO's SLVT pass), and grade-3 the layout of 60b875c, which signoff-10 signs off. The records of the runs that decided something are in ``placement.rst``, ``clock_and_route.rst``, ``gating.rst`` ``spares.rst``, ``eco.rst``, ``timing_1500.rst`` and ``signoff.rst``.
+Cells are the synthesized count. final-2 is the layout that signoff-3 to signoff-6 and the release run signed off, rebuilt unchanged from clean checkouts of 6a00ec9, 5e93d72, 9af3b38, 559ffb8 and 6d41294; its overflow is counted after the repair's incremental route (159 edges after the first route, none short of tracks). cts-dev, r1, f2 and f4 ran working-tree changes on top of the commit named: the new clock-tree stages (cts-dev), the frame write copies (r1), a buffer on every port (f2) and copies of the warp's saturation flags (f4), which ``clock_and_route.rst`` describes. gate-1 and gate-2 are release 1.1's layouts, with the clock gates, the scan chains stitched after the tree and the 5 ps hold margin. gate-1 ran the flow of the working tree on top of 22d5d5f, before the hold repair option of the layout hooks, and ended with 6,188 hold buffers. gate-2 is the layout that signoff-7 and the release run release-2 signed off, with 1,563 (``gating.rst``), rebuilt unchanged from a clean checkout of e7b1cd8. spare-1 to spare-6 are the layouts with release 1.2's spare cells (``spares.rst``): all but spare-5 ran working-tree changes on top of 5fa6cd4, and spare-5 is the layout of 1bb0373, which the release signs off, rebuilt unchanged by the release run release-3 from a clean checkout of d4231f3. Their hold is the flow's own after the routed repair to the 5 ps margin. fold-709 is the layout of the commit that folded release 1.2's change into the RTL, at 709 ps, built by that commit's CI; grade-1 to grade-3 are the layouts at 667 ps (``timing_1500.rst``): grade-1 at cb82238, grade-2 with working-tree changes on top of it (more area for slack in the layout hooks, and the routed ECO's SLVT pass), and grade-3 the layout of 60b875c, which signoff-10 signs off and the release run release-4 rebuilt unchanged from a clean checkout of d09a733. The records of the runs that decided something are in ``placement.rst``, ``clock_and_route.rst``, ``gating.rst`` ``spares.rst``, ``eco.rst``, ``timing_1500.rst`` and ``signoff.rst``.

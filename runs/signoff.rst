@@ -212,6 +212,16 @@ drc                         ``3 of 3 items passed``, 190 of 950 windows, 107,525
 
 The own checks that followed passed but one: floorplan, routed layers and M7 (33.5% reserved, 51.6% of the tracks free of the block's wires, 50.9% open in the abstract), the clock report at SS, TT and FF (slew up to 45.1 ps against 66.7, SRAM leads 140.2 to 154.4 ps at SS and 71.0 to 85.7 ps at FF, gate enables +76.8 ps at worst at SS), accumulator loops (+30.7 ps), exceptions, chains, hold buffers (972), SLVT (15.7%), views, scan flush, reset check and equivalence. ``make check-spares`` failed the stream's reach (33 cells of the output stage 30.1 to 33.3 um from a group, against 30 um); the reach was derived again from this layout's slack (Tateyama-EMU plan, section Timing) as 35 um, and the check then passed on the same DEF. ``make hold-gap`` against this run's timing: median gap -0.3 ps, worst -4.9 ps (at ``lane[0].u_lane.u_served_delay``), within the 5 ps margin. The check lines are in ``reports/signoff_10.txt``.
 
+release-4 (clean checkout of d09a733, release 1.3, release bars)
+-----------------------------------------------------------------
+
+The release run of release 1.3 is ``make release`` in a fresh clone of d09a733 beside the project's lock, with an empty build folder. It synthesized the design at 667 ps, ran every layout stage, wrote the views, ran the sign-off under the release bars and every own check, in 37.9 minutes, and ended with exit 0:
+
+- ``SIGNOFF PASS tateyama_emu_1500: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` 16 of 16 against signoff-10's figures and ``rebuilt`` 3 of 3 against ``views/``.
+- Every own check passed: floorplan and scan targets, routed layers and M7, the clock report with slew and gate enables at SS, TT and FF, accumulator table (+30.7 ps), exceptions, chains, hold buffers (972), SLVT (15.7%), spares (115 groups, the stream at its 35 um reach), views, scan flush, reset check and equivalence.
+
+The final DEF (md5 1205bb58) and the synthesized netlist (f0fba138) are byte for byte those of signoff-10. The check lines are in ``reports/release_4.txt``.
+
 DRC windows
 -----------
 
