@@ -51,26 +51,38 @@ proc source_of {inst} {
 }
 
 # Find what a buffer drives, forward through buffers
-# The answer lists the kinds of load at the end of every run: scan inputs,
-# other cell pins and ports.
-proc loads_of {inst} {
-  set kinds {}
+# The answer lists the end of every run: each load pin past the repeaters,
+# and "port" for a run that reaches a port.
+proc sinks_of {inst} {
+  set sinks {}
   set queue [list [[pin_of $inst OUTPUT] getNet]]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     if {$net eq "NULL"} continue
-    if {[llength [$net getBTerms]]} { dict set kinds port 1 }
+    if {[llength [$net getBTerms]]} { lappend sinks port }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[repeater $load]} {
-        lappend queue [[pin_of $load OUTPUT] getNet]
-      } elseif {[string match SDFH* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-        dict set kinds scan 1
+      if {[repeater [$iterm getInst]]} {
+        lappend queue [[pin_of [$iterm getInst] OUTPUT] getNet]
       } else {
-        dict set kinds other 1
+        lappend sinks $iterm
       }
+    }
+  }
+  return $sinks
+}
+
+# The kinds of load at the ends: scan inputs, other cell pins and ports
+proc loads_of {inst} {
+  set kinds {}
+  foreach sink [sinks_of $inst] {
+    if {$sink eq "port"} {
+      dict set kinds port 1
+    } elseif {[string match SDFH* [[[$sink getInst] getMaster] getName]] && [[$sink getMTerm] getName] eq "SI"} {
+      dict set kinds scan 1
+    } else {
+      dict set kinds other 1
     }
   }
   dict keys $kinds
@@ -82,31 +94,23 @@ proc loads_of {inst} {
 proc load_kind {inst} {
   set kinds {}
   set units {}
-  set queue [list [[pin_of $inst OUTPUT] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL"} continue
-    if {[llength [$net getBTerms]]} { dict set kinds port 1 }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[repeater $load]} {
-        lappend queue [[pin_of $load OUTPUT] getNet]
-        continue
-      }
-      set master [$load getMaster]
-      if {[$master isBlock]} {
-        dict set kinds sram 1
-      } elseif {[string match ICG* [$master getName]]} {
-        dict set kinds {clock gate} 1
-      } elseif {[$master isSequential]} {
-        dict set kinds register 1
-      } else {
-        dict set kinds logic 1
-      }
-      dict set units [lindex [split [string map {\\ ""} [$load getName]] .] 0] 1
+  foreach sink [sinks_of $inst] {
+    if {$sink eq "port"} {
+      dict set kinds port 1
+      continue
     }
+    set load [$sink getInst]
+    set master [$load getMaster]
+    if {[$master isBlock]} {
+      dict set kinds sram 1
+    } elseif {[string match ICG* [$master getName]]} {
+      dict set kinds {clock gate} 1
+    } elseif {[$master isSequential]} {
+      dict set kinds register 1
+    } else {
+      dict set kinds logic 1
+    }
+    dict set units [lindex [split [string map {\\ ""} [$load getName]] .] 0] 1
   }
   set kind [expr {[dict size $kinds] == 1 ? [lindex [dict keys $kinds] 0] : "mixed"}]
   set unit [expr {[dict size $units] == 1 ? [lindex [dict keys $units] 0] : "several"}]
