@@ -316,7 +316,7 @@ This table holds the findings of the plan's design review, R1 to R10, cases S1 t
      - Release 1.2's layouts were read by the DRC deck only in the sign-off's default draw of 190 windows.
      - minor
      - Further draws on the released 1.3 layout, with the share of the die read.
-     - ``make drc-windows`` over the sign-off's draw and further seeds (runs/signoff.rst)
+     - ``make drc-windows`` over signoff-10's draw and seeds 2 to 5: 437 of 950 windows (46.0% of the die) read, every draw passed (runs/signoff.rst)
    * - L3
      - The README called the 1.2 change's equivalence reference its synthesized netlist, while the mapping script made it.
      - minor

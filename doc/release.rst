@@ -59,7 +59,7 @@ mutants, all and control         96.7%, 90%               96.7%, 90%            
 Sign-off
 ~~~~~~~~
 
-signoff-10 is ``make signoff SIGNOFF_FLAGS=--record`` on grade-3: ``SIGNOFF PASS tateyama_emu_1500: 29 passed``, goals 3 of 3, and every own check passed after the stream's spare reach was derived again (runs/signoff.rst). The release run release-4 is ``make release`` in a fresh clone of d09a733, the release commit: ``SIGNOFF PASS tateyama_emu_1500: 30 passed`` under the release bars, ``record`` 16 of 16 against signoff-10, every own check passed, the same final DEF (1205bb58), 37.9 minutes.
+signoff-10 is ``make signoff SIGNOFF_FLAGS=--record`` on grade-3: ``SIGNOFF PASS tateyama_emu_1500: 29 passed``, goals 3 of 3, and every own check passed after the stream's spare reach was derived again (runs/signoff.rst). The release run release-4 is ``make release`` in a fresh clone of d09a733, the release commit: ``SIGNOFF PASS tateyama_emu_1500: 30 passed`` under the release bars, ``record`` 16 of 16 against signoff-10, every own check passed, the same final DEF (1205bb58), 37.9 minutes. The DRC deck read the layout in signoff-10's draw and four more (seeds 2 to 5), 46.0% of the die, and every draw passed; the rest lies mostly over the SRAMs, which the deck takes as black boxes (runs/signoff.rst, DRC windows).
 
 Open points
 ~~~~~~~~~~~

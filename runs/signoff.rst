@@ -242,6 +242,8 @@ A window over cells that no draw read can still hold a violation that the deck w
 
 On the release 1.1 layout (gate-2), the draw of signoff-7 and three more (``signoff run ... --only drc --seed N`` for seeds 2 to 4) each passed, and together they read 413 of the 950 windows (43.5% of the die). Of the 537 left unread, 377 lie mostly over the SRAMs and 160 over cells (``reports/drc_windows_1_1.txt``). The release run's draw is the same as signoff-7's. The draws of release 1.0 read its own layout, so they count for 1.1 only where the two layouts agree, which is not checked.
 
+On the release 1.3 layout (grade-3), the draw of signoff-10 and four more (``signoff run signoff/tateyama_emu_1500.toml --only drc --seed N --out build/signoff/drc_seedN`` for seeds 2 to 5, with ``-j 4`` to ``-j 6`` beside other runs, 18 to 34 minutes each) each ended ``PASS drc 3 of 3 items passed``, with 107,525 to 110,627 markers in the 15 or 16 rules that stock blocks break too. Together they read 437 of the 950 windows (46.0% of the die); of the 513 left unread, 376 lie mostly over the SRAMs and 137 over cells (``reports/drc_windows_1_3.txt``). The release run's draw is the same as signoff-10's.
+
 release-1 (clean checkout of 6d41294, release bars)
 ---------------------------------------------------
 
