@@ -3,6 +3,22 @@ SHELL := /bin/bash
 BUILD := build
 LANES ?= 1
 
+# Outline of the layout: wide (release 1.3's 1.5:1 die) or square (the
+# derivative). Both lay out one synthesized netlist, each in its own folders.
+OUTLINE ?= wide
+ifeq ($(OUTLINE),wide)
+LAYOUT_NAME := tateyama_emu
+OUTLINE_SUFFIX :=
+SIGNOFF_CONFIG := signoff/tateyama_emu_1500.toml
+else ifeq ($(OUTLINE),square)
+LAYOUT_NAME := tateyama_emu_square
+OUTLINE_SUFFIX := _square
+SIGNOFF_CONFIG := signoff/tateyama_emu_square.toml
+else
+$(error OUTLINE is wide or square, not '$(OUTLINE)')
+endif
+export FLOW_OUTLINE := $(OUTLINE)
+
 .PHONY: all
 all: vectors-check bench flow
 
@@ -20,9 +36,6 @@ include flow/checks.mk
 include flow/spares.mk
 include checks/checks.mk
 include tb/faults.mk
-
-# Sign-off configuration of the 1.5 GHz grade
-SIGNOFF_CONFIG := signoff/tateyama_emu_1500.toml
 
 # Sign-off groups that need only the sources
 SIGNOFF_FUNCTION_CORES ?= 7

@@ -1,8 +1,8 @@
 # Scan flush and reset checks
 
-CHECKS_DIR := $(BUILD)/checks
-NETLIST ?= $(BUILD)/tateyama_emu/final.v
-PLACED_ODB ?= $(BUILD)/tateyama_emu/placed.odb
+CHECKS_DIR := $(BUILD)/checks$(OUTLINE_SUFFIX)
+NETLIST ?= $(FLOW_DIR)/final.v
+PLACED_ODB ?= $(FLOW_DIR)/placed.odb
 CHECKS_TIMEOUT ?= 900
 CHECKS_CELLS ?= $(PLATFORM_DIR)/verilog/stdcell
 CHECKS_RAM_MODEL := tb/fakeram7_256x256_model.sv

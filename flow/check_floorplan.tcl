@@ -27,10 +27,37 @@ proc area {master} {
   expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
 }
 
+# Take the targets of the outline
+# The check keeps its own copy of each outline's shape and pin edges, so
+# that a wrong setting of the flow cannot pass it.
+set targets {
+  wide {
+    aspect 1.5
+    edges {
+      pix_* west apb_* west irq west pclk west presetn west
+      res_* east clk south rst_n south scan_* south
+    }
+    middle_third {clk rst_n}
+    rows 1
+  }
+  square {
+    aspect 1.0
+    edges {
+      pix_* north apb_* north irq north pclk north presetn north
+      {scan_in\[15\]} north {scan_out\[15\]} north
+      res_* south clk {west south} rst_n {west south} scan_* south
+    }
+    middle_third {clk rst_n}
+    rows 0
+  }
+}
+if {![dict exists $targets $outline]} { error "the floorplan check has no targets for outline $outline" }
+set target [dict get $targets $outline]
+
 # Hold the flow's settings to the targets
-puts "Settings"
+puts "Settings ($outline outline)"
 judge [expr {$core_utilization == 0.62}] "starting utilization setting $core_utilization is 0.62"
-judge [expr {$core_aspect == 1.5}] "aspect setting $core_aspect is 1.5"
+judge [expr {$core_aspect == [dict get $target aspect]}] "aspect setting $core_aspect is [dict get $target aspect]"
 judge [expr {[lindex [split $signal_layers -] end] eq "M7"}] "signal layers $signal_layers end at M7"
 judge [expr {[lindex [split $clock_layers -] end] eq "M7"}] "clock layers $clock_layers end at M7"
 judge [expr {$mesh_layers eq {M8 M9}}] "power mesh on $mesh_layers"
@@ -44,8 +71,17 @@ set core [$block getCoreArea]
 set die_ratio [expr {[$die dx] / double([$die dy])}]
 set core_ratio [expr {[$core dx] / double([$core dy])}]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-judge [expr {abs($die_ratio - 1.5) <= 0.005}] [format "die %.2f x %.2f um, ratio %.4f" [microns [$die dx]] [microns [$die dy]] $die_ratio]
-judge [expr {abs($core_ratio - 1.5) <= 0.005}] [format "core %.2f x %.2f um, ratio %.4f" [microns [$core dx]] [microns [$core dy]] $core_ratio]
+if {[dict get $target aspect] == 1.5} {
+  judge [expr {abs($die_ratio - 1.5) <= 0.005}] [format "die %.2f x %.2f um, ratio %.4f" [microns [$die dx]] [microns [$die dy]] $die_ratio]
+  judge [expr {abs($core_ratio - 1.5) <= 0.005}] [format "core %.2f x %.2f um, ratio %.4f" [microns [$core dx]] [microns [$core dy]] $core_ratio]
+} else {
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+  judge [expr {abs($width - $height) <= 0.27}] [format "die %.2f x %.2f um, square within a row (%.2f um apart)" $width $height [expr {abs($width - $height)}]]
+  judge [expr {$width <= 303.56 && $height <= 303.56 && $width * $height <= 92152}] \
+    [format "die of %.1f um2, at most 92,152 um2 and 303.56 um a side" [expr {$width * $height}]]
+  puts [format "info  core %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
+}
 
 # Size the synthesized netlist with its scan flops
 # Every DFFHQNx<n> of the netlist counts as the SDFHx<n> that replaces it.
@@ -100,12 +136,28 @@ foreach inst $srams {
   judge [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}] "$name lies in the core"
   set north [expr {$core_top - [$box yMax] < 0.1 * $dbu}]
   set south [expr {[$box yMin] - $core_bottom < 0.1 * $dbu}]
+  set rows [dict get $target rows]
   if {[regexp -nocase {frame.*?(\d+).*?(\d+)} $name -> group bank]} {
-    judge [expr {$group == 0 ? $north : $south}] "$name of group $group on the [expr {$group == 0 ? "north" : "south"}] row"
+    if {$rows} {
+      judge [expr {$group == 0 ? $north : $south}] "$name of group $group on the [expr {$group == 0 ? "north" : "south"}] row"
+    }
     set frame_east [expr {max($frame_east, [$box xMax])}]
   } else {
-    judge [expr {$north || $south}] "$name on a row"
+    if {$rows} {
+      judge [expr {$north || $south}] "$name on a row"
+    }
     set depth_west [expr {min($depth_west, [$box xMin])}]
+  }
+
+  # Keep two halos between SRAMs
+  foreach other $srams {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    set gap_x [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+    set gap_y [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+    if {max($gap_x, $gap_y) < 2 * $macro_halo * $dbu - 1} {
+      judge 0 [format "%s clears %s by %.2f um, under two halos" $name [$other getName] [microns [expr {max($gap_x, $gap_y)}]]]
+    }
   }
 
   # Look across the pin edge for a channel
@@ -155,10 +207,7 @@ judge [expr {$rows == 0}] "$rows rows within the SRAM halos"
 
 # Check the pin sides
 puts "Pins"
-set sides {
-  pix_* west apb_* west irq west pclk west presetn west
-  res_* east clk south rst_n south scan_* south
-}
+set sides [dict get $target edges]
 set misplaced 0
 set unmatched 0
 foreach bterm [$block getBTerms] {
@@ -183,12 +232,14 @@ foreach bterm [$block getBTerms] {
   if {$wanted eq ""} {
     puts "      $name has no side in the check"
     incr unmatched
-  } elseif {$side ne $wanted} {
-    puts "      $name lies on the $side edge, not the $wanted edge"
+  } elseif {$side ni $wanted} {
+    puts "      $name lies on the $side edge, not the [join $wanted { or }] edge"
     incr misplaced
   }
-  if {$name in {clk rst_n} && abs($x - [$die xMax] / 2) > [$die dx] / 6} {
-    puts "      $name lies outside the middle third of the south edge"
+  set along [expr {$side in {south north} ? $x - [$die xMax] / 2 : $y - [$die yMax] / 2}]
+  set length [expr {$side in {south north} ? [$die dx] : [$die dy]}]
+  if {$name in [dict get $target middle_third] && abs($along) > $length / 6} {
+    puts "      $name lies outside the middle third of the $side edge"
     incr misplaced
   }
 }

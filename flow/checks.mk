@@ -2,7 +2,7 @@
 
 # Name CHECK_SPEF on the command line to time from that file instead of
 # extracting the routed wires.
-CHECK_DIR ?= $(BUILD)/lchecks
+CHECK_DIR ?= $(BUILD)/lchecks$(OUTLINE_SUFFIX)
 CHECK_DB ?= $(FLOW_DIR)/final.odb
 TREE_DB ?= $(FLOW_DIR)/cts.odb
 CHECK_TIMEOUT ?= 1800
@@ -363,7 +363,7 @@ check-hold-buffers-bad-input: $(CHECK_DIR)/bad_hold.odb
 # Windows that the DRC draws read together
 # DRC_DRAWS lists sign-off output folders of one layout, each from a run with
 # the drc group (a whole run or --only drc --seed N).
-DRC_DRAWS ?= $(sort $(wildcard $(BUILD)/signoff/drc_seed*))
+DRC_DRAWS ?= $(sort $(wildcard $(BUILD)/signoff/drc$(OUTLINE_SUFFIX)_seed*))
 MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 .PHONY: drc-windows drc-windows-bad-input
 
@@ -373,7 +373,7 @@ drc-windows:
 	  | tee $(FLOW_REPORTS)/drc_windows.rpt
 
 # Bad draws: one whose window files were doubled, and one without a report
-BAD_DRAWS := $(BUILD)/drc_bad
+BAD_DRAWS := $(BUILD)/drc_bad$(OUTLINE_SUFFIX)
 drc-windows-bad-input:
 	@test -n "$(DRC_DRAWS)" || { echo "drc-windows-bad-input: no draw in DRC_DRAWS"; exit 1; }
 	rm -rf $(BAD_DRAWS) && mkdir -p $(BAD_DRAWS)/doubled/drc $(BAD_DRAWS)/unreported/drc
@@ -392,7 +392,7 @@ drc-windows-bad-input:
 
 # Hold slack of the flow's routed ends against the sign-off's, end by end
 # Run it after a sign-off run whose timing folder HOLD_GAP_TIMING names.
-HOLD_GAP_TIMING ?= $(BUILD)/signoff/tateyama_emu_1500/timing
+HOLD_GAP_TIMING ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/timing
 .PHONY: hold-gap
 hold-gap: | $(CHECK_DIR)
 	$(call run_check,flow/hold_ends.tcl,$(CHECK_DB),hold_ends)

@@ -50,17 +50,25 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core at the target utilization and aspect
-# The core is 2k rows of 0.27 um by 15k sites of 0.054 um, which is exactly
-# 1.5 times as wide as it is tall, and k is the nearest to the target area.
+# At 1.5 the core is 2k rows of 0.27 um by 15k sites of 0.054 um, which is
+# exactly 1.5 times as wide as it is tall, and k is the nearest to the target
+# area. A square die takes a core whose width and height differ by the
+# margins.
 set needed [expr {($cell_area + $scan_growth + $macro_area) / $core_utilization}]
 set height [expr {sqrt($needed / $core_aspect)}]
 set k [expr {round($height / 0.54)}]
 set core_height [expr {$k * 0.54}]
 set core_width [expr {$k * 0.81}]
+lassign $die_margins margin_x margin_y
+if {$core_aspect != 1.5} {
+  set core_height [expr {round($height / 0.27) * 0.27}]
+  set core_width [expr {round(($core_height + 2 * ($margin_y - $margin_x)) / 0.054) * 0.054}]
+}
 puts "Outline derivation"
 puts [format "  standard cells %.1f um2, scan growth %.1f um2, %d SRAMs %.1f um2" $cell_area $scan_growth $macros $macro_area]
 puts [format "  core needed (%.1f + %.1f + %.1f) / %.2f = %.1f um2" $cell_area $scan_growth $macro_area $core_utilization $needed]
-puts [format "  height sqrt(%.1f / %.1f) = %.2f um, snapped to %d rows: %.2f um" $needed $core_aspect $height [expr {2 * $k}] $core_height]
+puts [format "  height sqrt(%.1f / %.1f) = %.2f um, snapped to %d rows: %.2f um" $needed $core_aspect $height \
+  [expr {round($core_height / 0.27)}] $core_height]
 puts [format "  core %.2f x %.2f um, utilization %.2f%%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
 
@@ -70,15 +78,16 @@ puts [format "  core %.2f x %.2f um, utilization %.2f%%" $core_width $core_heigh
 if {[info exists frozen_core_rows]} {
   set core_height [expr {$frozen_core_rows * 0.27}]
   set core_width [expr {$frozen_core_rows * 0.405}]
+  if {[info exists frozen_core_sites]} {
+    set core_width [expr {$frozen_core_sites * 0.054}]
+  }
   puts [format "  frozen core %.2f x %.2f um (%d rows), utilization %.2f%%" $core_width $core_height $frozen_core_rows \
     [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
 }
 
-# Make the die with margins in the same ratio
+# Make the die with its margins
 # The margins are 2.16 um (8 rows, 45 M4 tracks) at top and bottom and 3.24 um
-# at the sides, so the die keeps the core's ratio of 1.5.
-set margin_y 2.16
-set margin_x 3.24
+# at the sides, so the wide die keeps the core's ratio of 1.5.
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "  die %.2f x %.2f um" $die_width $die_height]

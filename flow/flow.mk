@@ -1,12 +1,14 @@
 # Synthesis and layout through placement
 
-FLOW_DIR ?= $(BUILD)/tateyama_emu
+FLOW_DIR ?= $(BUILD)/$(LAYOUT_NAME)
+SYNTH_DIR ?= $(BUILD)/tateyama_emu
 PYTHON ?= python3
 FLOW_LOGS := $(FLOW_DIR)/logs
 FLOW_REPORTS := $(FLOW_DIR)/reports
 RTL_FILES ?= rtl/tateyama_pkg.sv $(filter-out rtl/tateyama_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-LAYOUT_COMMON := flow/open.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
+OUTLINE_FILES := $(sort $(wildcard flow/$(OUTLINE)/*.tcl))
+LAYOUT_COMMON := flow/open.tcl flow/settings.tcl $(OUTLINE_FILES) $(LAYOUT_HOOKS) $(SDC_FILES)
 
 export PLATFORM_DIR
 export FLOW_THREADS := $(TOOL_THREADS)
@@ -26,12 +28,16 @@ define digest
 endef
 
 # Synthesis
-$(FLOW_DIR)/synth.digest: FORCE
+# Both outlines lay out this one netlist.
+$(SYNTH_DIR)/synth.digest: FLOW_LOGS = $(SYNTH_DIR)/logs
+$(SYNTH_DIR)/synth.digest: FLOW_REPORTS = $(SYNTH_DIR)/reports
+$(SYNTH_DIR)/synth.digest: FORCE
 	$(call digest,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTHESIZE) $(RTL_FILES) LANES=$(LANES))
 
-$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.digest
+$(SYNTH_DIR)/synth.v: FLOW_LOGS = $(SYNTH_DIR)/logs
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.digest
 	@echo "synthesis: $(words $(RTL_FILES)) files, LANES=$(LANES)"
-	SYNTH_OUT=$(FLOW_DIR) SYNTH_TOP=tateyama_emu SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=tateyama_emu SYNTH_RTL="$(RTL_FILES)" \
 	SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_SDC=constraints/func.sdc SYNTH_THREADS=$(TOOL_THREADS) \
 	timeout $(STAGE_TIMEOUT) $(SYNTHESIZE) > $(FLOW_LOGS)/synth.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
@@ -49,7 +55,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).digest
 	  > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }
 endef
 
-$(eval $(call layout_stage,floorplan,$(FLOW_DIR)/synth.v))
+$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/synth.v))
 $(eval $(call layout_stage,macros,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pins,$(FLOW_DIR)/macros.odb))
 $(eval $(call layout_stage,power,$(FLOW_DIR)/pins.odb))
@@ -76,7 +82,7 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) timeout 600 $(PICTURE) flow/picture.tcl \
 	  > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 
-synth: $(FLOW_DIR)/synth.v
+synth: $(SYNTH_DIR)/synth.v
 floorplan: $(FLOW_DIR)/scan_swap.odb
 place: $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.png
 	@grep -hE "^(Design area|worst slack|tns)" $(FLOW_LOGS)/detail_place.log
@@ -119,7 +125,7 @@ record-picture: $(FLOW_DIR)/final.odb flow/picture.tcl
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/placed.def
-	FLOW_IN=$< CHECK_NETLIST=$(FLOW_DIR)/synth.v timeout 600 $(LAYOUT) flow/check_floorplan.tcl
+	FLOW_IN=$< CHECK_NETLIST=$(SYNTH_DIR)/synth.v timeout 600 $(LAYOUT) flow/check_floorplan.tcl
 
 # Constraints and taps before routing
 early: $(FLOW_DIR)/placed.def
@@ -127,7 +133,7 @@ early: $(FLOW_DIR)/placed.def
 
 # Hand-off views: LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC by
 # mode and GDS. Each timing model comes from a session of its own.
-VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DIR ?= $(BUILD)/views$(OUTLINE_SUFFIX)
 VIEWS_DB ?= $(FLOW_DIR)/final.odb
 VIEWS_LOGS ?= $(FLOW_LOGS)
 VIEW_KINDS := abstract shift SS FF
@@ -161,7 +167,7 @@ check-views: views
 # Bad views: the FF model is a copy of the SS model, the LEF has lost the irq
 # pin and blocks the whole of M7, and the func SDC sets clk at the 1.41 GHz
 # grade's 709 ps. Five items must fail.
-BAD_VIEWS := $(BUILD)/views_bad
+BAD_VIEWS := $(BUILD)/views_bad$(OUTLINE_SUFFIX)
 check-views-bad-input: views
 	rm -rf $(BAD_VIEWS) && mkdir -p $(BAD_VIEWS)
 	for file in $(VIEW_FILES); do ln -s $(abspath $$file) $(BAD_VIEWS)/; done
@@ -180,3 +186,25 @@ check-views-bad-input: views
 	if [ $$found -lt 5 ]; then echo "FAIL  the views check found $$found of 5 faults"; exit 1; fi; \
 	grep -q "^FAIL  func mode: clk period 709" $$log || { echo "FAIL  the views check missed the func SDC's period"; exit 1; }; \
 	echo "pass  the views check failed on bad views with $$found faults"
+
+# Faulty floorplans: a stretched die, a pixel pin on the south edge, an SRAM
+# turned by 90 degrees and a cell on an SRAM's pin edge. The check must fail
+# each with its own line.
+FLOORPLAN_FAULTS := outline:"FAIL  die" pin:"FAIL  signal ports on their edges" \
+  orientation:"FAIL  .* stands upright" keepout:"FAIL  [1-9][0-9]* cells within the SRAM halos"
+BAD_FLOORPLANS := $(BUILD)/floorplan_bad$(OUTLINE_SUFFIX)
+.PHONY: check-floorplan-bad-input
+check-floorplan-bad-input: $(FLOW_DIR)/placed.def
+	@rm -rf $(BAD_FLOORPLANS) && mkdir -p $(BAD_FLOORPLANS)
+	@for fault in outline pin orientation keepout; do \
+	  CHECK_FAULT=$$fault FLOW_IN=$(FLOW_DIR)/placed.odb FLOW_OUT=$(BAD_FLOORPLANS)/$$fault.def timeout 600 $(LAYOUT) \
+	    flow/floorplan_faults.tcl > $(BAD_FLOORPLANS)/$$fault.write.log 2>&1 \
+	    || { tail -5 $(BAD_FLOORPLANS)/$$fault.write.log; echo "FAIL  no faulty floorplan $$fault"; exit 1; }; \
+	done
+	@for entry in $(FLOORPLAN_FAULTS); do \
+	  fault=$${entry%%:*}; line=$${entry#*:}; log=$(BAD_FLOORPLANS)/$$fault.log; \
+	  if FLOW_IN=$(BAD_FLOORPLANS)/$$fault.def CHECK_NETLIST=$(SYNTH_DIR)/synth.v timeout 600 $(LAYOUT) flow/check_floorplan.tcl \
+	    > $$log 2>&1; then echo "FAIL  the floorplan check passed the $$fault fault"; exit 1; fi; \
+	  grep -E "$$line" $$log || { tail -5 $$log; echo "FAIL  the floorplan check missed the $$fault fault"; exit 1; }; \
+	done
+	@echo "pass  the floorplan check failed on each of the four faults"

@@ -8,7 +8,7 @@ SPARES_REPORT ?= $(FLOW_REPORTS)/spares.txt
 SPARES_LOG ?= $(FLOW_LOGS)/spares.log
 SPARES_PLACED ?= $(FLOW_DIR)/spares.def
 SPARES_USED ?=
-SPARE_CHECK_DIR := $(BUILD)/spare_check
+SPARE_CHECK_DIR := $(BUILD)/spare_check$(OUTLINE_SUFFIX)
 spare_inputs = SPARES_LOG=$(SPARES_LOG) SPARES_PLACED=$(SPARES_PLACED) SPARES_USED=$(SPARES_USED)
 
 .PHONY: spare-report check-spares check-spares-bad-input

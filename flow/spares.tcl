@@ -70,11 +70,41 @@ proc near_free_running {clock x y} {
 # over each region where changes are likely
 lassign $spare_pitch pitch_x pitch_y
 set core [$block getCoreArea]
+set start_x [expr {[$core xMin] + $pitch_x * $dbu / 2}]
+set start_y [expr {[$core yMin] + $pitch_y * $dbu / 2}]
+
+# Centre the grid on the core where the outline asks for it
+# The first and last columns and rows then stand equally far from the edges.
+if {$spare_grid_centred} {
+  set columns [expr {int(ceil([$core dx] / ($pitch_x * $dbu)))}]
+  set rows_of_sites [expr {int(ceil([$core dy] / ($pitch_y * $dbu)))}]
+  set start_x [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch_x * $dbu) / 2}]
+  set start_y [expr {[$core yMin] + ([$core dy] - ($rows_of_sites - 1) * $pitch_y * $dbu) / 2}]
+}
 set targets {}
-for {set y [expr {[$core yMin] + $pitch_y * $dbu / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch_y * $dbu}]} {
-  for {set x [expr {[$core xMin] + $pitch_x * $dbu / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch_x * $dbu}]} {
+for {set y $start_y} {$y < [$core yMax]} {set y [expr {$y + $pitch_y * $dbu}]} {
+  for {set x $start_x} {$x < [$core xMax]} {set x [expr {$x + $pitch_x * $dbu}]} {
     lappend targets [list [expr {round($x)}] [expr {round($y)}] grid]
   }
+}
+
+# Add half-pitch sites along the pin edges
+# The port stages sit by their pins, a quarter pitch inside the core edge.
+foreach edge $spare_edge_sites {
+  set xs {}
+  foreach bterm [$block getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set side [expr {[$box yMin] > [$core yMax] - $dbu ? "north" : ([$box yMax] < [$core yMin] + $dbu ? "south" : "")}]
+    if {$side eq $edge && ![string match scan_* [$bterm getName]]} { lappend xs [$box xMin] }
+  }
+  if {![llength $xs]} { error "spares: no pins on the $edge edge" }
+  set y [expr {$edge eq "north" ? [$core yMax] - $pitch_y * $dbu / 4 : [$core yMin] + $pitch_y * $dbu / 4}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  for {set x $x0} {$x <= $x1 + $pitch_x * $dbu / 4} {set x [expr {$x + $pitch_x * $dbu / 2}]} {
+    lappend targets [list [expr {round($x)}] [expr {round($y)}] $edge]
+  }
+  puts [format "edge %-5s sites from %.1f to %.1f um" $edge [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
 }
 foreach {region patterns} $spare_regions {
   lassign [module_box $patterns] x0 y0 x1 y1
@@ -166,7 +196,12 @@ set area 0
 foreach target $targets {
   lassign $target x y region
   set span [free_span $x $y $group_width]
-  if {$span eq ""} { incr skipped; continue }
+  if {$span eq ""} {
+    incr skipped
+    puts [format "skipped %s site at %.1f %.1f um: no free span of a row within 20 um" $region \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    continue
+  }
   lassign $span left row_y orient
   set group [incr groups]
   set clock [expr {$x >= [lindex $pclk_box 0] && $x <= [lindex $pclk_box 2] && $y >= [lindex $pclk_box 1] && $y <= [lindex $pclk_box 3] ? "pclk" : "clk"}]
