@@ -86,6 +86,26 @@ module apb_tb;
   int           records_sent = 0;
   longint       capture_time = -1;
   longint       clear_time = -1;
+  bit           solve_failed_model = 1'b0;
+  logic         irq_at_access;
+  longint       access_time = -1;
+  logic         irq_before = 1'b0;
+  longint       irq_rise_time = -1;
+
+  // Named checks of SOLVE_FAILED
+  typedef enum int {
+    SOLVE_FAILED_SET, SOLVE_FAILED_EDGE, SOLVE_FAILED_IRQ_EDGE, SOLVE_FAILED_WRITE_ZERO,
+    SOLVE_FAILED_CLEAR_ONLY, SOLVE_FAILED_EVENT_WINS, SOLVE_FAILED_CLEAR_GOOD,
+    SOLVE_FAILED_IRQ_ENABLE, SOLVE_FAILED_PRESETN, SOLVE_FAILED_RST_N
+  } named_check_t;
+  localparam int NAMED_CHECKS = 10;
+  string        check_names [NAMED_CHECKS] = '{
+    "solve_failed_set", "solve_failed_edge", "solve_failed_irq_edge", "solve_failed_write_zero",
+    "solve_failed_clear_only", "solve_failed_event_wins", "solve_failed_clear_good",
+    "solve_failed_irq_enable", "solve_failed_presetn", "solve_failed_rst_n"
+  };
+  int           named_passed [NAMED_CHECKS] = '{default: 0};
+  int           named_failed [NAMED_CHECKS] = '{default: 0};
 
   // Clocks with a random phase between them
   initial begin
@@ -231,6 +251,10 @@ module apb_tb;
     end
     read_data = apb_prdata;
     error = apb_pslverr;
+    irq_at_access = irq;
+    if (completed) begin
+      access_time = $time;
+    end
     if (completed && waits > 0 && bank_ready) begin
       fail("wait state outside the bank's reset");
     end
@@ -262,17 +286,35 @@ module apb_tb;
     end
   endtask
 
-  // INT_STATUS bit 2 (SOLVE_FAILED, from release 1.2) follows the random
-  // records' flags bit 1; this bench leaves it to the block's bench and reads
-  // INT_STATUS with it masked.
   task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
     logic [31:0] data;
     apb_read(address, data, 1'b0);
-    if (address == ADDR_INT_STATUS) begin
-      data[2] = 1'b0;
-    end
     expect_equal(data, expected, what);
   endtask
+
+  // INT_STATUS as the model has it, SOLVE_FAILED included
+  function automatic logic [31:0] int_status_expected(input bit malformed_set, input bit frame_done);
+    return {29'd0, solve_failed_model, malformed_set, frame_done};
+  endfunction
+
+  // Write INT_STATUS with no record in flight, and clear the model with it
+  task automatic clear_status(input logic [31:0] value);
+    apb_write(ADDR_INT_STATUS, value, 1'b0);
+    if (value[2]) begin
+      solve_failed_model = 1'b0;
+    end
+  endtask
+
+  function automatic void expect_named(input named_check_t name, input logic [31:0] got, input logic [31:0] expected,
+                                       input string what);
+    checks++;
+    if (got === expected) begin
+      named_passed[name]++;
+    end else begin
+      named_failed[name]++;
+      fail($sformatf("%s: %s: got %h, expected %h", check_names[name], what, got, expected));
+    end
+  endfunction
 
   // Write a working set with noise in the bits that hold nothing
   task automatic write_working(input config_t set);
@@ -333,7 +375,18 @@ module apb_tb;
     record_valid = 1'b0;
     record = random_record();
     records_sent++;
+    solve_failed_model |= value.flags[1];
   endtask
+
+  // Record as the result stream builds it, with a failed solve or without
+  function automatic record_t stream_record(input bit failed);
+    record_t value;
+    logic [3:0] failed_count;
+    value = random_record();
+    failed_count = failed ? 4'($urandom_range(1, 15)) : 4'd0;
+    value.flags = {24'd0, failed_count, 2'b00, failed, failed ? 1'b0 : 1'($urandom_range(0, 1))};
+    return value;
+  endfunction
 
   task automatic send_malformed(input int count, input int gap);
     for (int i = 0; i < count; i++) begin
@@ -360,6 +413,7 @@ module apb_tb;
     if (bus_side) begin
       presetn = 1'b0;
       core_must_hold = !core_side && config_valid;
+      solve_failed_model = 1'b0;
     end
     #(length);
     if (core_side) begin
@@ -426,6 +480,14 @@ module apb_tb;
     end
   end
 
+  // Edge at which irq rose, seen as a register output one edge later
+  always @(posedge pclk) begin
+    if (irq === 1'b1 && irq_before !== 1'b1) begin
+      irq_rise_time = $time - PCLK_PERIOD;
+    end
+    irq_before = irq;
+  end
+
   always @(negedge presetn) begin
     #1;
     checks++;
@@ -486,8 +548,10 @@ module apb_tb;
     dropped = 0;
     $display("reset sweep: rst_n %0d presetn %0d, %0d offsets", core_side, bus_side, steps);
     for (int step = 0; step < steps; step++) begin
+      bit solve_failed_before;
       apb_write(ADDR_INT_ENABLE, 32'h3, 1'b0);
-      apb_write(ADDR_INT_STATUS, 32'h3, 1'b0);
+      clear_status($urandom_range(0, 1) ? 32'h7 : 32'h3);
+      solve_failed_before = solve_failed_model;
       apb_read(ADDR_STATUS, status_before, 1'b0);
       apb_read(ADDR_REC_FRAME, frame_before, 1'b0);
       next_set = random_config();
@@ -518,6 +582,7 @@ module apb_tb;
         working_model = reset_config;
         committed_model = reset_config;
         core_must_hold = 1'b0;
+        solve_failed_model = 1'b0;
         read_expect(ADDR_INT_STATUS, 32'h0, "INT_STATUS after presetn");
         read_expect(ADDR_STATUS, 32'h0, "STATUS after presetn");
         read_expect(ADDR_REC_FRAME, 32'h0, "REC_FRAME after presetn");
@@ -530,13 +595,15 @@ module apb_tb;
         apb_read(ADDR_STATUS, data, 1'b0);
         if (data[15:0] == status_before[15:0] + 16'd1) begin
           arrived++;
+          solve_failed_model = solve_failed_before | value.flags[1];
           read_expect(ADDR_REC_FRAME, value.frame_number, "record that arrived");
-          read_expect(ADDR_INT_STATUS, {30'd0, data[31:16] != status_before[31:16], 1'b1}, "INT_STATUS after a record");
+          read_expect(ADDR_INT_STATUS, int_status_expected(data[31:16] != status_before[31:16], 1'b1), "INT_STATUS after a record");
         end else begin
           dropped++;
+          solve_failed_model = solve_failed_before;
           expect_equal({16'd0, data[15:0]}, {16'd0, status_before[15:0]}, "records after a dropped transfer");
           read_expect(ADDR_REC_FRAME, frame_before, "REC_FRAME after a dropped record");
-          read_expect(ADDR_INT_STATUS, {30'd0, data[31:16] != status_before[31:16], 1'b0}, "INT_STATUS after a dropped record");
+          read_expect(ADDR_INT_STATUS, int_status_expected(data[31:16] != status_before[31:16], 1'b0), "INT_STATUS after a dropped record");
         end
         checks++;
         if (data[31:16] != status_before[31:16] && data[31:16] != status_before[31:16] + 16'd1) begin
@@ -552,7 +619,7 @@ module apb_tb;
       end
 
       // Later transfers still go through
-      apb_write(ADDR_INT_STATUS, 32'h3, 1'b0);
+      clear_status($urandom_range(0, 1) ? 32'h7 : 32'h3);
       apb_read(ADDR_STATUS, status_before, 1'b0);
       value = random_record();
       send_record(value);
@@ -566,12 +633,219 @@ module apb_tb;
       apb_read(ADDR_STATUS, data, 1'b0);
       expect_equal(data, status_before + 32'h0001_0001, "STATUS after the next record and event");
       read_expect(ADDR_REC_FRAME, value.frame_number, "REC_FRAME after the next record");
-      read_expect(ADDR_INT_STATUS, 32'h3, "INT_STATUS after the next record and event");
-      apb_write(ADDR_INT_STATUS, 32'h3, 1'b0);
+      read_expect(ADDR_INT_STATUS, int_status_expected(1'b1, 1'b1), "INT_STATUS after the next record and event");
+      clear_status(32'h3);
     end
     if (!bus_side) begin
       $display("  records that arrived across a reset %0d, dropped %0d", arrived, dropped);
     end
+  endtask
+
+  // Leave SOLVE_FAILED pending alone
+  task automatic pend_solve_failed();
+    send_record(stream_record(1'b1));
+    settle();
+    clear_status(32'h3);
+  endtask
+
+  // SOLVE_FAILED from records as the result stream sends them
+  task automatic solve_failed_checks();
+    logic [31:0] data;
+    logic [31:0] enables [8];
+    logic [31:0] zero_writes [7];
+    record_t     value;
+    int          tries;
+    int          met_failed;
+    int          met_good;
+    longint      clear_edge;
+    longint      arrival;
+    tries = short_run ? 32 : 128;
+
+    // Set by a failed solve, kept by a good record
+    $display("  set by a failed solve and kept by a good record");
+    apb_write(ADDR_INT_ENABLE, 32'h0, 1'b0);
+    for (int i = 0; i < 16; i++) begin
+      clear_status(i[1] ? 32'h3 : 32'h7);
+      value = stream_record(i[0]);
+      send_record(value);
+      settle();
+      apb_read(ADDR_INT_STATUS, data, 1'b0);
+      expect_named(SOLVE_FAILED_SET, data, int_status_expected(1'b0, 1'b1),
+                   $sformatf("record with flags %h, bit 2 %s before it", value.flags, i[1] ? "kept" : "cleared"));
+      check_record(value, "record behind SOLVE_FAILED");
+    end
+
+    // Raised on the edge of FRAME_DONE, and irq with it
+    // Reads come every second edge, so each record starts at a random edge parity.
+    $display("  raised on the edge of FRAME_DONE, %0d records", tries);
+    apb_write(ADDR_INT_ENABLE, 32'h4, 1'b0);
+    for (int i = 0; i < tries; i++) begin
+      bit seen;
+      int reads;
+      clear_status(32'h7);
+      value = stream_record(1'b1);
+      seen = 1'b0;
+      reads = 0;
+      repeat ($urandom_range(0, 1)) @(posedge pclk);
+      fork
+        begin
+          #($urandom_range(0, PCLK_PERIOD));
+          send_record(value);
+        end
+        while (!seen && reads < 40) begin
+          apb_read(ADDR_INT_STATUS, data, 1'b0);
+          reads++;
+          expect_named(SOLVE_FAILED_EDGE, data[2], data[0], "SOLVE_FAILED against FRAME_DONE in one read");
+          expect_named(SOLVE_FAILED_IRQ_EDGE, irq_at_access, data[2], "irq against SOLVE_FAILED in one read, INT_ENABLE 0x4");
+          seen = data[0] | data[2];
+        end
+      join
+      expect_named(SOLVE_FAILED_EDGE, seen, 1'b1, "INT_STATUS rose within 40 reads of a failed-solve record");
+      settle();
+    end
+
+    // A clear of bit 2 on the edge at which a record arrives
+    // FRAME_DONE alone is enabled, so irq rises on the arrival edge.
+    $display("  a clear of bit 2 swept across the arrival of %0d records", tries);
+    apb_write(ADDR_INT_ENABLE, 32'h1, 1'b0);
+    met_failed = 0;
+    met_good = 0;
+    for (int i = 0; i < tries; i++) begin
+      bit failed;
+      int delay;
+      failed = i[0];
+      if (failed) begin
+        clear_status(32'h7);
+      end else begin
+        pend_solve_failed();
+      end
+      delay = (i / 2) * 4 * PCLK_PERIOD / (tries / 2) + $urandom_range(0, 300);
+      irq_rise_time = -1;
+      clear_edge = -1;
+      value = stream_record(failed);
+      fork
+        send_record(value);
+        begin
+          #(delay);
+          apb_write(ADDR_INT_STATUS, 32'h4, 1'b0);
+          clear_edge = access_time;
+        end
+      join
+      settle();
+      arrival = irq_rise_time;
+      apb_read(ADDR_INT_STATUS, data, 1'b0);
+      if (failed) begin
+        met_failed += int'(arrival == clear_edge);
+        solve_failed_model = arrival >= clear_edge;
+        expect_named(SOLVE_FAILED_EVENT_WINS, arrival >= 0, 1'b1, "irq rose with FRAME_DONE");
+        expect_named(SOLVE_FAILED_EVENT_WINS, data, int_status_expected(1'b0, 1'b1),
+                     $sformatf("failed-solve record at %0d ps, clear at %0d ps", arrival, clear_edge));
+      end else begin
+        met_good += int'(arrival == clear_edge);
+        solve_failed_model = 1'b0;
+        expect_named(SOLVE_FAILED_CLEAR_GOOD, arrival >= 0, 1'b1, "irq rose with FRAME_DONE");
+        expect_named(SOLVE_FAILED_CLEAR_GOOD, data, int_status_expected(1'b0, 1'b1),
+                     $sformatf("good record at %0d ps, clear at %0d ps", arrival, clear_edge));
+      end
+    end
+    $display("  clear and record met on one edge: failed solve %0d times, good record %0d times", met_failed, met_good);
+    expect_named(SOLVE_FAILED_EVENT_WINS, met_failed > 0, 1'b1, "a clear met a failed-solve record on one edge");
+    expect_named(SOLVE_FAILED_CLEAR_GOOD, met_good > 0, 1'b1, "a clear met a good record on one edge");
+
+    // Writes with bit 2 at 0 leave it
+    $display("  writes of 0 and a write of 1 to bit 2");
+    apb_write(ADDR_INT_ENABLE, 32'h0, 1'b0);
+    pend_solve_failed();
+    zero_writes = '{32'h0, 32'h1, 32'h2, 32'h3, 32'hFFFF_FFF8, 32'hFFFF_FFFB, $urandom & 32'hFFFF_FFFB};
+    foreach (zero_writes[i]) begin
+      clear_status(zero_writes[i]);
+      apb_read(ADDR_INT_STATUS, data, 1'b0);
+      expect_named(SOLVE_FAILED_WRITE_ZERO, data, 32'h4, $sformatf("INT_STATUS after writing %h", zero_writes[i]));
+    end
+
+    // A write of 1 to bit 2 clears bit 2 alone
+    for (int pending = 0; pending < 4; pending++) begin
+      clear_status(32'h7);
+      if (pending[1]) begin
+        send_malformed(1, 0);
+      end
+      send_record(stream_record(1'b1));
+      settle();
+      if (!pending[0]) begin
+        clear_status(32'h1);
+      end
+      apb_read(ADDR_INT_STATUS, data, 1'b0);
+      expect_named(SOLVE_FAILED_CLEAR_ONLY, data, {29'd1, 1'(pending[1]), 1'(pending[0])}, "INT_STATUS before the clear");
+      clear_status(32'h4 | ($urandom & 32'hFFFF_FFF8));
+      apb_read(ADDR_INT_STATUS, data, 1'b0);
+      expect_named(SOLVE_FAILED_CLEAR_ONLY, data, {30'd0, 1'(pending[1]), 1'(pending[0])}, "INT_STATUS after writing 1 to bit 2");
+    end
+
+    // INT_ENABLE bit 2 gates irq from the edge of its write
+    $display("  INT_ENABLE bit 2 and irq");
+    clear_status(32'h7);
+    pend_solve_failed();
+    enables = '{32'h0, 32'h3, 32'h7, 32'h3, 32'h4, 32'h0, 32'hFFFF_FFFC, $urandom};
+    foreach (enables[i]) begin
+      apb_write(ADDR_INT_ENABLE, enables[i], 1'b0);
+      expect_named(SOLVE_FAILED_IRQ_ENABLE, irq, enables[i][2], $sformatf("irq on the edge that writes INT_ENABLE %h", enables[i]));
+      @(posedge pclk);
+      #1;
+      expect_named(SOLVE_FAILED_IRQ_ENABLE, irq, enables[i][2], $sformatf("irq a cycle after INT_ENABLE %h", enables[i]));
+    end
+    apb_write(ADDR_INT_ENABLE, 32'h4, 1'b0);
+    clear_status(32'h4);
+    expect_named(SOLVE_FAILED_IRQ_ENABLE, irq, 1'b0, "irq on the edge of the clearing write");
+    send_malformed(1, 0);
+    send_record(stream_record(1'b0));
+    settle();
+    expect_named(SOLVE_FAILED_IRQ_ENABLE, irq, 1'b0, "irq with bits 1:0 pending and INT_ENABLE 0x4");
+    clear_status(32'h3);
+
+    // presetn clears it
+    $display("  presetn and rst_n");
+    pend_solve_failed();
+    apb_write(ADDR_INT_ENABLE, 32'h4, 1'b0);
+    apb_read(ADDR_INT_STATUS, data, 1'b0);
+    expect_named(SOLVE_FAILED_PRESETN, data, 32'h4, "INT_STATUS before presetn");
+    expect_named(SOLVE_FAILED_PRESETN, irq, 1'b1, "irq before presetn");
+    #($urandom_range(0, PCLK_PERIOD));
+    reset_pulse(1'b0, 1'b1, RESET_MINIMUM);
+    working_model = reset_config;
+    committed_model = reset_config;
+    core_must_hold = 1'b0;
+    @(posedge pclk);
+    #1;
+    expect_named(SOLVE_FAILED_PRESETN, irq, 1'b0, "irq after presetn");
+    apb_read(ADDR_INT_STATUS, data, 1'b0);
+    expect_named(SOLVE_FAILED_PRESETN, data, 32'h0, "INT_STATUS after presetn");
+    apb_read(ADDR_INT_ENABLE, data, 1'b0);
+    expect_named(SOLVE_FAILED_PRESETN, data, 32'h0, "INT_ENABLE after presetn");
+    wait_not_busy(10);
+    settle();
+
+    // rst_n alone leaves it, during the reset and after
+    pend_solve_failed();
+    apb_write(ADDR_INT_ENABLE, 32'h4, 1'b0);
+    fork
+      reset_pulse(1'b1, 1'b0, RESET_MINIMUM);
+      repeat (4) begin
+        apb_read(ADDR_INT_STATUS, data, 1'b0);
+        expect_named(SOLVE_FAILED_RST_N, data, 32'h4, "INT_STATUS during rst_n");
+        expect_named(SOLVE_FAILED_RST_N, irq_at_access, 1'b1, "irq during rst_n");
+      end
+    join
+    wait_not_busy(12);
+    settle();
+    apb_read(ADDR_INT_STATUS, data, 1'b0);
+    expect_named(SOLVE_FAILED_RST_N, data, 32'h4, "INT_STATUS after rst_n");
+    expect_named(SOLVE_FAILED_RST_N, irq_at_access, 1'b1, "irq after rst_n");
+    checks++;
+    if (core_config !== committed_model) begin
+      fail("core does not hold the committed set after rst_n");
+    end
+    clear_status(32'h7);
+    apb_write(ADDR_INT_ENABLE, 32'h0, 1'b0);
   endtask
 
   initial begin
@@ -702,7 +976,7 @@ module apb_tb;
     send_record(first);
     settle();
     read_expect(ADDR_STATUS, 32'h0000_0001, "STATUS after one record");
-    read_expect(ADDR_INT_STATUS, 32'h1, "FRAME_DONE after one record");
+    read_expect(ADDR_INT_STATUS, int_status_expected(1'b0, 1'b1), "FRAME_DONE after one record");
     checks++;
     if (irq !== 1'b0) begin
       fail("irq with INT_ENABLE clear");
@@ -719,10 +993,10 @@ module apb_tb;
     read_expect(ADDR_REC_FLAGS, first.flags, "snapshot kept when a record arrives");
     read_expect(ADDR_REC_TX + 12'd8, first.theta[2], "snapshot kept when a record arrives");
     check_record(second, "second record");
-    apb_write(ADDR_INT_STATUS, 32'h0, 1'b0);
-    read_expect(ADDR_INT_STATUS, 32'h1, "INT_STATUS after writing 0");
-    apb_write(ADDR_INT_STATUS, 32'h1, 1'b0);
-    read_expect(ADDR_INT_STATUS, 32'h0, "INT_STATUS after writing 1");
+    clear_status(32'h0);
+    read_expect(ADDR_INT_STATUS, int_status_expected(1'b0, 1'b1), "INT_STATUS after writing 0");
+    clear_status(32'h1);
+    read_expect(ADDR_INT_STATUS, int_status_expected(1'b0, 1'b0), "INT_STATUS after writing 1");
     @(posedge pclk);
     checks++;
     if (irq !== 1'b0) begin
@@ -739,12 +1013,12 @@ module apb_tb;
     send_malformed(1, 0);
     settle();
     read_expect(ADDR_STATUS, 32'h0001_0004, "STATUS after one malformed frame");
-    read_expect(ADDR_INT_STATUS, 32'h3, "INT_STATUS after one malformed frame");
+    read_expect(ADDR_INT_STATUS, int_status_expected(1'b1, 1'b1), "INT_STATUS after one malformed frame");
     send_malformed(short_run ? 300 : 70000, 0);
     send_malformed(50, 3);
     settle();
     read_expect(ADDR_STATUS, {16'(malformed_sent), 16'd4}, "malformed count after bursts");
-    apb_write(ADDR_INT_STATUS, 32'h3, 1'b0);
+    clear_status(32'h3);
 
     $display("step 7: an event and a clear in the same pclk cycle");
     coincident = 0;
@@ -771,7 +1045,8 @@ module apb_tb;
       if (data[0] !== (capture_time >= clear_time)) begin
         fail($sformatf("FRAME_DONE %b with the event at %0d and the clear at %0d", data[0], capture_time, clear_time));
       end
-      apb_write(ADDR_INT_STATUS, 32'h1, 1'b0);
+      expect_equal({data[31:1], 1'b0}, int_status_expected(1'b0, 1'b0), "INT_STATUS bits 31:1 after an event and a clear of bit 0");
+      clear_status(32'h1);
     end
     $display("  event and clear met in the same cycle %0d times", coincident);
     checks++;
@@ -849,8 +1124,17 @@ module apb_tb;
     reset_sweep(1'b0, 1'b1, short_run ? 12 : 140);
     reset_sweep(1'b1, 1'b1, short_run ? 12 : 140);
 
+    $display("step 12: SOLVE_FAILED from records with and without a failed solve");
+    solve_failed_checks();
+
     $display("resend after rst_n: worst %0d ps (bound %0d ps)", resend_worst, RESEND_BOUND);
     $display("reset-value set after presetn: worst %0d ps", preset_resend_worst);
+    foreach (check_names[i]) begin
+      $display("check %s: %0d passed, %0d failed", check_names[i], named_passed[i], named_failed[i]);
+      if (named_passed[i] + named_failed[i] == 0) begin
+        fail($sformatf("%s never ran", check_names[i]));
+      end
+    end
     $display("checks %0d, records sent %0d, malformed events sent %0d", checks, records_sent, malformed_sent);
     if (errors != 0) begin
       $fatal(1, "FAIL apb_tb: %0d errors", errors);
