@@ -34,6 +34,7 @@ include tests/units/gates.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/spares.mk
+include flow/measure.mk
 include checks/checks.mk
 include tb/faults.mk
 
@@ -48,40 +49,54 @@ signoff-function:
 .PHONY: own-checks
 own-checks: check-floorplan layout-checks check-spares check-views scan-flush reset-check equiv
 
-# Whole sign-off: every group in both modes, then the own checks
+# Whole sign-off of one outline: every group in both modes, then the own checks
 # Make goes on past a failed check, so that every check is run and reported.
 # The views come first, since sign-off compares the committed ones with them.
 # SIGNOFF_FLAGS adds options of the command, such as --record.
-.PHONY: signoff signoff-run release release-run
+.PHONY: signoff signoff-run signoff-outline release release-run release-outline
 signoff-run: final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff: final views
+signoff-outline: final views
 	$(MAKE) -k signoff-run own-checks
 
 # Release: the same with the release bars, under which nothing may stay open
 release-run: final views
 	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS)
 
-release: final views
+release-outline: final views
 	$(MAKE) -k release-run own-checks
+
+# Both outlines, one after the other
+# The second outline is built and signed off even if the first fails.
+OUTLINES := wide square
+signoff release:
+	@failed=""; for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline $@-outline || failed="$$failed $$outline"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@ failed for:$$failed"; exit 1; fi; echo "$@ passed for $(OUTLINES)"
 
 # Continuous integration
 # The function groups need only the sources, so they run beside the layout
-# build, each on about half of the cores. Lines of the two stay whole.
+# builds, each on about half of the cores. Lines of the two stay whole.
 SIGNOFF_LAYOUT_CORES ?= 8
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-square ci-wide
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-function ci-layout
 
 ci-function: vectors-check
-	$(MAKE) --no-print-directory signoff-function
+	$(MAKE) --no-print-directory OUTLINE=square signoff-function
 
-# Layout to the filled database, the floorplan and scan targets, the early
-# sign-off, the final chains, spares and hold buffer count, the equivalence
-# proof, and the groups that fail on unconstrained endpoints, unmatched constraints,
-# illegal macros, unconnected supplies, unrouted nets and negative slack
 ci-layout:
+	$(MAKE) --no-print-directory OUTLINE=square ci-square
+	$(MAKE) --no-print-directory OUTLINE=wide ci-wide
+
+# The square layout to the filled database, the floorplan and scan targets,
+# the early sign-off, the final chains, spares and hold buffer count, the
+# equivalence proof, and the groups that fail on unconstrained endpoints,
+# unmatched constraints, illegal macros, unconnected supplies, unrouted nets
+# and negative slack
+ci-square:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
@@ -89,4 +104,10 @@ ci-layout:
 	$(MAKE) --no-print-directory check-chains check-spares check-hold-buffers
 	$(MAKE) --no-print-directory equiv
 	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,macros,grid,routing,slack -j $(SIGNOFF_LAYOUT_CORES) \
-	  --out $(BUILD)/signoff/layout
+	  --out $(BUILD)/signoff/layout$(OUTLINE_SUFFIX)
+
+# The wide layout through placement, its floorplan check and early sign-off
+ci-wide:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory early

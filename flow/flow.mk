@@ -17,7 +17,9 @@ export FLOW_REPORTS
 .PHONY: FORCE flow synth floorplan place clock route final check-floorplan early
 FORCE:
 
-flow: final
+flow:
+	$(MAKE) --no-print-directory OUTLINE=wide final
+	$(MAKE) --no-print-directory OUTLINE=square final
 
 # Write a digest of the inputs, touched only when their content changes
 # $(call digest,files,words): make then redoes a stage only for new content.
