@@ -175,3 +175,139 @@ The SRAM clock pins arrive early, so that the 3,471 SRAM input pins (50 ps hold 
 Each SRAM's clock comes from its own clock gate in ``sram_256x256``, upsized to ``ICGx5`` because an SRAM clock pin loads it with 25 fF. The gates leave the register tree before it is built. Once it is, the clock port drives a branch of its own: a root buffer, a trunk buffer for each SRAM row and a buffer for each pair of gates, three levels against the register tree's nine. Buffers are then put in ahead of the register tree's root, one at a time, until every SRAM leads the mean register arrival by the target. The registers share these buffers, so they add no skew between registers, and the ports follow them because their budgets count from the mean.
 
 The lead helps the SRAM read path. The SRAM address, data and enable pins and the enables of the SRAM clock gates pay for it, so every one of them is driven by a register beside its banks: the bank controls and the write data of both stores are registered per bank or per bank pair.
+
+Square derivative
+-----------------
+
+A second flight SoC takes the block in a square slot, with its scaler to the north and the DMA's port to the south. The derivative lays out the same synthesized netlist in that slot (``make final OUTLINE=square``, sign-off configuration ``tateyama_emu_square``). The RTL, ports, clocks, modes, budgets, corners, layers, the M7 third and the test scheme are those of release 1.3. The pixel stream, APB, ``pclk``, ``presetn`` and ``irq`` move to the north edge and the result stream to the south edge, and the SRAMs are arranged anew. The settings below are in ``flow/square/``, and release 1.3's stay in ``flow/wide/`` as released.
+
+What the new edges move
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The classes of paths that the new pin edges and SRAM places move were measured first on release 1.3's final layout (run measure-2, ``make move-classes``, runs/reports/move_classes_1_3.txt). Times are at SS at 667 ps with the routed wires. Wire is the nets' own RC delay on the worst path, and a wire's load shows in its driver's delay, so distance costs time mostly through the cells.
+
+========================================= ====== ======= ====== ======== =============
+class                                     ends   slack   wire   direct   median
+                                                 (ps)    (ps)   (um)     (um)
+========================================= ====== ======= ====== ======== =============
+pixel inputs to ingest, ``pix_tready``    69     +41.2   10.3   125.6    12.1
+ingest to the frame banks                 3,233  +44.2   6.2    79.4     27.6
+frame and depth banks to the lanes        2,653  +16.2   3.4    12.0     112.6
+lanes to the accumulators and solver      2,031  +81.9   5.0    34.3     4.8
+depth update and record to the packer     2,402  +31.6   2.2    6.4      112.0
+packer to the result outputs              67     +101.6  3.6    30.1     26.3
+``res_tready`` to its registers           134    +23.7   4.6    23.5     27.8
+APB bank, crossings and ``irq`` (pclk)    1,261  +392.7  0.6    4.1      166.5
+========================================= ====== ======= ====== ======== =============
+
+Two classes bind. The bank-to-lane reads have 16 ps, so the frame banks must stay beside the samplers, and ``res_tready`` has 24 ps with its 134 registers 28 um from the pin. Every other class has 30 ps or more, about 35 um of extra wire at an x1 gate's 0.87 ps/um, and the APB side has nanoseconds.
+
+The port budgets inside the block, net of the 21 ps setup uncertainty, the external delay, about 77 ps of clock to output at SS and the capture flop's setup, are these:
+
+======================= ============== =============================================
+port                    external delay budget inside the block
+======================= ============== =============================================
+``res_*`` outputs       355 ps         667 - 21 - 355 - 77 = 214 ps, less the derate
+``res_tready``          355 ps         667 - 21 - 355 = 291 ps, less setup
+``pix_*`` inputs        285 ps         667 - 21 - 285 = 361 ps, less setup
+``pix_tready``          285 ps         667 - 21 - 285 - 77 = 284 ps
+APB, ``irq``            4.5 ns         over 5 ns
+======================= ============== =============================================
+
+Outline
+~~~~~~~
+
+The die is the widest square under the specification's area of 92,152 um2, which is 303.56 um a side. With the release's margins (2.16 um at top and bottom, 3.24 um at the sides), a square die needs a core 2.16 um taller than wide. 1,108 rows of 0.27 um give a core 299.16 um tall and 5,500 sites of 0.054 um one 297.00 um wide, so the die is 303.48 x 303.48 um (92,100 um2), square to the nanometre. The floorplan stage prints the derivation for the square aspect beside the frozen rows and sites (``frozen_core_rows``, ``frozen_core_sites``):
+
+======================================== ===========================================
+quantity                                 value
+======================================== ===========================================
+standard cells, scan growth, SRAMs       17,237.1 + 1,603.4 + 36,309.0 um2
+core needed, (sum) / 0.62                88,950.8 um2
+side, sqrt(88,950.8)                     298.25 um, rounded to 1,105 rows: 298.35 um
+frozen core                              297.00 x 299.16 um (1,108 rows), at 62.07%
+die                                      303.48 x 303.48 um
+======================================== ===========================================
+
+The frozen core is 0.13% smaller than release 1.3's, so the starting utilization rises from 61.99% to 62.07%.
+
+SRAM arrangement
+~~~~~~~~~~~~~~~~
+
+A column of upright SRAMs holds three (252 um of 299.16 um), and a row of seven needs 7 x 33.25 + 2 x 4 = 240.75 um and four channels, which leaves 14.04 um a channel on the site grid. Two arrangements that hold all 13 were laid out to placement with the same netlist and settings (runs/square.rst, runs rows-1 and columns-1):
+
+rows
+  A north row of seven below a 24 um strip for ingest and the register bank, and a south row of six flush with the south core edge. Pairs face their pins across 14.04 um channels and stand back to back 4 um apart, as in release 1.3. The north row holds frame group 0, depth banks 0 and 1, and depth bank 2 alone at the east end. The south row holds frame group 1 and depth banks 3 and 4, and leaves its east end (47.4 um) to the result packer by the south pins. The band between the rows is 107 um tall.
+
+columns
+  Five columns below the north strip: frame group 0 banks 0 to 2 and group 1 banks 0 to 2 facing across a 14 um channel at the west edge, frame banks 3 of both groups facing east, and depth banks 0 to 2 and 3 to 4 in the east, the short columns leaving the south-east corner to the packer. The lanes sit in a 98.8 um band between the frame and depth columns, and the inner channels open only at their ends.
+
+=================================== ============== ==============
+at placement, ideal clocks, SS      rows           columns
+=================================== ============== ==============
+worst setup slack                   -25.8 ps       -68.3 ps
+total negative slack                -5,114 ps      -23,918 ps
+ends under 30 ps                    1,489          1,598
+lane warp, worst                    -25.8 ps       -68.3 ps
+accumulator loops, worst            -0.3 ps        -31.2 ps
+solver, worst                       -11.5 ps       -38.9 ps
+``res_tready``, worst               +7.6 ps        -10.0 ps
+=================================== ============== ==============
+
+The rows are kept. Their lanes sit in one band between the frame and depth banks, as in release 1.3, so the bank-to-lane reads stay short, while the columns split the datapath into a narrow band whose west half is an SRAM back and whose inner channels carry the frame reads 126 um to their ends. The columns also leave no room by the SRAM pins for the channel stages and the hold buffers of the inner banks.
+
+The band between the rows is 32 um taller than release 1.3's and 28 um narrower, and at release 1.3's placement density of 0.6 the lanes spread over it: the lane classes lost 13 to 16 ps against release 1.3 at placement. At a density of 0.7 the band holds the lanes as compactly as release 1.3 did (lane warp -12.7 ps against -12.4 ps at placement, run rows-2), and the global route's wire length fell from 1,584,501 to 1,497,608 um.
+
+The result packer is held to the south row's free east end, by its pins, during global placement (``placement_regions``). Left to itself it sat 150 um north of its pins, where its inputs from the lanes and the register bank pulled it, and the result paths then spent their budgets on wire: ``res_tready`` missed by 2.4 ps and the outputs kept 7.1 ps after routing (run rows-2). The region is removed before legalization, since the legalizer keeps every cell outside a group out of its region: kept, it pushed the port buffers 50 um from their pins and the clock buffers of the FIFO's gated branch out of the corner, and the tree came out with 92 ps of skew and 140 ps of slew at the FIFO's registers (run rows-6).
+
+Pins
+~~~~
+
+=================================== ===============================================================
+ports                               place
+=================================== ===============================================================
+``pix_*``                           north edge, west half, over ingest and the frame banks;
+                                    ``pix_tdata`` in order
+``apb_*``, ``irq``, ``pclk``,       north edge, east half; ``apb_pwdata`` and ``apb_prdata`` in order
+``presetn``
+``scan_in[15]``, ``scan_out[15]``   north edge with the APB pins, since chain 15 holds the register
+                                    bank's ``pclk`` flops
+``res_*``                           south edge at the south row's free east end; ``res_tdata`` in order
+``clk``, ``rst_n``                  middle of the west edge, between the rows
+other ``scan_*``                    south edge west of the result pins, with ``scan_en``
+=================================== ===============================================================
+
+``clk`` enters the west edge in the middle of the band between the rows, where the register tree's root is reached without crossing an SRAM. The middle of the south edge lies under depth bank 3, whose back would push the root's wire 33 um round it. The scan pins stay on the south edge, so that the clk chains are matched west to east with their scan inputs as in release 1.3, and shift runs at 100 MHz, where their longer wires cost nothing.
+
+Power grid and M7
+~~~~~~~~~~~~~~~~~
+
+The grid keeps release 1.3's layers, widths and pitches (``mesh_pitch`` and ``mesh_offset`` per outline): the M8 and M9 mesh at 21.6 um gives 14 straps of each a layer over the 303.48 um die, against 17 in release 1.3's width, for 13 SRAMs at 6.4 mW and about the same logic. The sign-off's ``ir`` group judges the drop at the specification's 6.4 mW a SRAM. The M7 stripes keep 14 of every 42 tracks: 1,582 of the 4,742 M7 tracks of the square die lie under 113 blockages (33.4%).
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched by location as in release 1.3: 15 clk chains ordered along 10 um strips and matched west to east with their scan inputs on the south edge, and the pclk chain from its pins on the north edge. The first layout has 1,404 flops in each clk chain and 1,073 in the pclk chain.
+
+Clock tree
+~~~~~~~~~~
+
+The SRAM branch is built as in release 1.3, with a trunk for each row and a buffer for each close group of gates. The target stays 145 ps of lead at SS (``sram_clock_lead``), and the clock report holds the lead to 63 ps at FF. The first layout reached 146.3 to 171.4 ps at SS before routing. The skew bound stays 25 ps and the hold margin 5 ps. ``make hold-gap`` measures the flow's hold slack against the sign-off's on the final layout, and the square outline's own margin is raised if the gap reaches it.
+
+Spare cells
+~~~~~~~~~~~
+
+The grid keeps release 1.3's pitch of 40 x 35.1 um and group contents, and is centred on the square core: 8 columns from 11.74 um and 9 rows from 11.34 um, so that the outer sites stand 8.5 and 9.2 um from the core edges against 20 and 17.55 um on release 1.3's grid. Along the north and south edges a row of sites at half the pitch stands a quarter pitch inside the core, over the span of that edge's pins, where the port stages sit. The regions' boxes run from the 2nd to the 98th percentile of their cells, which brings outlying cells of small regions within reach.
+
+The reach of each region is set here, before the final layout, from the slack of the first routed square layout (run rows-1, signoff slack group +1.1 ps) by release 1.2's rule of 18 ps for a gate level and 0.87 ps/um each way:
+
+========= ======================================================== =====
+region    slack on the first square layout                         reach
+========= ======================================================== =====
+registers pclk paths of 10 ns, and the APB read path as in 1.3     25 um
+control   addresses into the banks, +32.6 ps at worst              25 um
+stream    FIFO and record paths; port stages +12.7 to +17.9 ps     30 um
+other     lanes, stores, accumulators, ingest, solver              50 um
+========= ======================================================== =====
+
+The stream keeps release 1.2's 30 um. Its port stages on ``res_tready`` and the result outputs have less slack than one spare gate costs at any distance, and ``make check-spares`` lists any stream cell beyond 30 um with its slack rather than widening the reach.

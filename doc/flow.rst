@@ -74,6 +74,32 @@ The global-route and routed repairs end with an SLVT pass on the paths that stil
 
 ``make slack-classes`` (``flow/slack_classes.tcl``) lists every ``clk`` setup endpoint under ``SLACK_LIMIT`` ps (default 0) at SS on ``CHECK_DB`` and counts them by class: accumulator loops, products to the accumulators, lane warp, sampler and depth multiplies, lane terms and products, solver, SRAM reads and writes, clock gate enables, ports, crossings, resets and the other units. It writes ``slack_classes.txt`` and ``slack_ends.txt``.
 
+Two outlines
+------------
+
+From release 1.4 the flow lays out one synthesized netlist in two outlines, chosen by ``OUTLINE`` on the make command line: ``wide`` (the default) is release 1.3's 1.5:1 die, and ``square`` the derivative for a square slot (Tateyama-EMU floorplan and clocking, section Square derivative). Synthesis runs once, into ``build/tateyama_emu/``, whichever outline asks for it. Each outline has its own build folder, checks, views and sign-off configuration:
+
+=========================== ================================== ==================================
+item                        ``OUTLINE=wide``                   ``OUTLINE=square``
+=========================== ================================== ==================================
+settings                    ``flow/wide/``                     ``flow/square/``
+layout                      ``build/tateyama_emu/``            ``build/tateyama_emu_square/``
+views                       ``build/views/``                   ``build/views_square/``
+committed views             ``views/``                         ``views/square/``
+check folders               ``build/lchecks``, ``checks`` ...  the same with ``_square``
+sign-off configuration      ``signoff/tateyama_emu_1500.toml`` ``signoff/tateyama_emu_square.toml``
+=========================== ================================== ==================================
+
+``flow/settings.tcl`` holds what both outlines share: the barred cells, the layers, the scan chains and the spare groups' contents. It then reads ``flow/$FLOW_OUTLINE/settings.tcl``, and stops if the outline has none. An outline's settings hold everything that its layout may tune: the frozen core and margins, the SRAM arrangement, channels and strips, the placement density, the power mesh, the M7 stripes, the routing adjustment, the pin edges, the spare grid, regions and reach, the clock tree's leaf size, skew bound, SRAM lead and hold margin. The same folder holds the outline's macro and pin placement, which ``flow/macros.tcl`` and ``flow/pins.tcl`` read after their common parts, and the layout hooks in ``tools/`` keep the repair options by outline. The stage digests include only the chosen outline's files, so a change to the square settings never reruns the wide layout. ``flow/wide/`` holds release 1.3's values as released, and ``make final OUTLINE=wide`` gives release 1.3's final DEF, 1205bb58, byte for byte (runs/square.rst, run wide-check).
+
+The square outline differs from the wide one in three repair settings, each from a run in runs/square.rst. Its global placement runs at a target density of 0.7 and holds the result packer in the south-east corner, by its pins, until legalization. Its repairs may size the rising-edge scan flops (``barred_flops``): with the flops held at the size that the scan swap gave them, the warp's launch registers stayed at ``SDFHx1`` with 75 ps from clock to output at SS, and the warp's worst path missed by 4 ps after routing with SLVT on only 14.5% of the cells (run rows-12). And its clock-tree and global-route repairs give SLVT back where the slack allows after their SLVT pass (``slvt_recovery``), which kept the share under the specification's quarter (run rows-10).
+
+An RTL change made for either outline changes the one netlist, so both outlines are then laid out and signed off again.
+
+``make signoff`` and ``make release`` build and sign off both outlines in turn, each with every own check, and go on to the second if the first fails. ``make flow`` builds both final layouts. Any other target acts on the outline that ``OUTLINE`` names.
+
+CI runs the function groups once, on the square configuration, and beside them the square layout through the sign-off's ``slack`` and ``routing`` groups and the wide layout through placement, its floorplan check and its early sign-off, each at 8 threads as it was built.
+
 Where the results go
 --------------------
 

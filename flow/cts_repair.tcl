@@ -18,6 +18,11 @@ set_dont_use $barred_cells
 repair_timing -setup -repair_tns 100 -sequence vt_swap
 set_dont_use $slvt_cells
 
+# Give SLVT back where the slack allows, if the outline asks for it
+if {$slvt_recovery} {
+  repair_timing -recover_power 100
+}
+
 # Repair hold to the margin
 # The layout hooks may keep the repair from padding ends that already meet
 # the margin, which the margin's derivation covers (doc/flow.rst).

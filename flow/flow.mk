@@ -118,11 +118,14 @@ final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png $(FLOW_REPORTS)/hold_buffers
 # The pictures of the records and the README: the routed wires at 0.375 um a
 # pixel, and an overview of the final layout's cells, SRAMs, pins and M4, M5
 # and M7 straps at 0.25 um
+RECORD_PICTURES := $(if $(OUTLINE_SUFFIX),runs/square,runs)
+RECORD_PICTURE_NAME := $(if $(OUTLINE_SUFFIX),,_lanes1)
 .PHONY: record-picture
 record-picture: $(FLOW_DIR)/final.odb flow/picture.tcl
-	PICTURE_ROUTED=1 PICTURE_RESOLUTION=0.375 PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath runs/routed_lanes1.png) \
+	@mkdir -p $(RECORD_PICTURES)
+	PICTURE_ROUTED=1 PICTURE_RESOLUTION=0.375 PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $(RECORD_PICTURES)/routed$(RECORD_PICTURE_NAME).png) \
 	  timeout 600 $(PICTURE) flow/picture.tcl > $(FLOW_LOGS)/record_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/record_picture.log; exit 1; }
-	PICTURE_OVERVIEW=1 PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath runs/overview_lanes1.png) \
+	PICTURE_OVERVIEW=1 PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $(RECORD_PICTURES)/overview$(RECORD_PICTURE_NAME).png) \
 	  timeout 600 $(PICTURE) flow/picture.tcl > $(FLOW_LOGS)/overview_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/overview_picture.log; exit 1; }
 
 # Floorplan and scan targets on the placed design

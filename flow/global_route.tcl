@@ -17,6 +17,11 @@ unset_dont_use $slvt_cells
 set_dont_use $barred_cells
 repair_timing -setup -repair_tns 100 -sequence vt_swap
 set_dont_use $slvt_cells
+
+# Give SLVT back where the slack allows, if the outline asks for it
+if {$slvt_recovery} {
+  repair_timing -recover_power 100
+}
 if {![info exists hold_repair_options]} { set hold_repair_options {} }
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 

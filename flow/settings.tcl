@@ -2,8 +2,9 @@
 
 # Cells barred from synthesis and repair
 # FAx1's inner V1 cuts draw router vias within the kit's corner spacing
-# (V1.S.2), which the LEF does not state.
-set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* FAx1*}
+# (V1.S.2), which the LEF does not state. Each outline adds the scan flops
+# that its repairs may not size.
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* FAx1*}
 
 # Floorplan
 set core_utilization 0.62
@@ -57,3 +58,4 @@ if {![info exists ::env(FLOW_OUTLINE)] || ![file readable flow/$::env(FLOW_OUTLI
 }
 set outline $::env(FLOW_OUTLINE)
 source flow/$outline/settings.tcl
+lappend barred_cells {*}$barred_flops

@@ -5,9 +5,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Bound a module's cells, from its 10th to its 90th percentile
+# Bound a module's cells between the outline's percentiles
 proc module_box {patterns} {
-  global block
+  global block spare_region_span
   set xs {}
   set ys {}
   foreach inst [$block getInsts] {
@@ -24,8 +24,9 @@ proc module_box {patterns} {
   if {[llength $xs] < 10} { error "spares: no cells match $patterns" }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
-  set low [expr {[llength $xs] / 10}]
-  set high [expr {[llength $xs] * 9 / 10}]
+  lassign $spare_region_span low_percent high_percent
+  set low [expr {[llength $xs] * $low_percent / 100}]
+  set high [expr {[llength $xs] * $high_percent / 100}]
   list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]
 }
 

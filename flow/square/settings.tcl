@@ -15,6 +15,14 @@ set pair_gap 4.0
 set north_strip 24.0
 set sram_arrangement rows
 
+# Placement
+set placement_density 0.7
+
+# The result packer stays over the south row's free east end, by its pins
+set placement_regions {
+  packer {u_stream.*} {252.0 2.16 300.24 86.0}
+}
+
 # Power
 set mesh_pitch 21.6
 set mesh_offset 5.0
@@ -23,6 +31,15 @@ set mesh_offset 5.0
 set reserved_tracks 14
 set reserved_period 42
 set routing_adjustment 0.25
+
+# Repair
+# With recovery, the clock-tree and global-route repairs give SLVT back where
+# the slack allows after their SLVT pass.
+set slvt_recovery 1
+
+# Repair may size the rising-edge scan flops, since the warp's launch
+# registers stay at x1 otherwise (75 ps from clock to output at SS).
+set barred_flops {SDFL*}
 
 # Pin edges, as the floorplan check holds them
 # The pclk chain's scan pins stand by the register bank. With columns on
@@ -39,6 +56,7 @@ if {$sram_arrangement eq "columns"} {
 
 # Spare cells
 set spare_pitch {40.0 35.1}
+set spare_region_span {2 98}
 set spare_grid_centred 1
 set spare_edge_sites {north south}
 set spare_reach {

@@ -12,6 +12,11 @@ set widest_channel 30.0
 set west_strip 40.0
 set pair_gap 4.0
 
+# Placement
+set placement_density 0.6
+
+set placement_regions {}
+
 # Power
 set mesh_pitch 21.6
 set mesh_offset 5.0
@@ -20,6 +25,13 @@ set mesh_offset 5.0
 set reserved_tracks 14
 set reserved_period 42
 set routing_adjustment 0.25
+
+# Repair
+# With recovery, the clock-tree and global-route repairs give SLVT back where
+# the slack allows after their SLVT pass. Scan flops keep the size that the
+# scan swap gave them.
+set slvt_recovery 0
+set barred_flops {SDF*}
 
 # Pin edges, as the floorplan check holds them
 set pin_edges {
@@ -32,6 +44,7 @@ set pin_edges {
 # may lie from a group's centre in um (Manhattan). A region without a reach
 # of its own takes the one of other.
 set spare_pitch {40.0 35.1}
+set spare_region_span {10 90}
 set spare_grid_centred 0
 set spare_edge_sites {}
 set spare_reach {
