@@ -178,6 +178,55 @@ proc free_span {x y width} {
   return {}
 }
 
+# Find a site for the cell farthest beyond its region's reach
+# Where the outline asks for it, a cell that lies within its region's reach
+# less the margin of no group gets a group of its own, so that moves after
+# this stage leave it within reach. The cells are those of the regions
+# with a reach of their own.
+set fill_cells {}
+if {$spare_fill_margin ne ""} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    foreach {region patterns} $spare_regions {
+      if {![dict exists $spare_reach $region]} continue
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lassign [$inst getLocation] x y
+          lappend fill_cells [list $x $y $region [expr {([dict get $spare_reach $region] - $spare_fill_margin) * $dbu}]]
+          break
+        }
+      }
+    }
+  }
+  puts "[llength $fill_cells] cells of regions with a reach of their own"
+}
+proc fill_targets {} {
+  global fill_cells fill_nearest centres filled tried
+  set count [llength $centres]
+  set worst -1
+  set worst_gap 0
+  for {set i 0} {$i < [llength $fill_cells]} {incr i} {
+    lassign [lindex $fill_cells $i] x y region limit
+    lassign [lindex $fill_nearest $i] nearest seen
+    foreach centre [lrange $centres $seen end] {
+      set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+      if {$distance < $nearest} { set nearest $distance }
+    }
+    lset fill_nearest $i [list $nearest $count]
+    if {$nearest > $limit && $nearest - $limit > $worst_gap && ![dict exists $tried $i]} {
+      set worst $i
+      set worst_gap [expr {$nearest - $limit}]
+    }
+  }
+  if {$worst < 0 || $filled >= 40} { return {} }
+  incr filled
+  dict set tried $worst 1
+  lassign [lindex $fill_cells $worst] x y region
+  return [list [list $x $y fill-$region]]
+}
+set fill_nearest [lrepeat [llength $fill_cells] [list inf 0]]
+set tried {}
+
 # Build and place each group
 # Gates and ties are dont_touch, so that repair and fill leave them. Flops
 # are fixed but free, since the tree builder stops at a dont_touch flop.
@@ -194,7 +243,15 @@ set groups 0
 set flop_groups 0
 set skipped 0
 set area 0
-foreach target $targets {
+set centres {}
+set filled 0
+set queue $targets
+while {1} {
+  if {![llength $queue]} {
+    set queue [fill_targets]
+    if {![llength $queue]} break
+  }
+  set queue [lassign $queue target]
   lassign $target x y region
   set span [free_span $x $y $group_width]
   if {$span eq ""} {
@@ -204,6 +261,7 @@ foreach target $targets {
     continue
   }
   lassign $span left row_y orient
+  lappend centres [list [expr {$left + $group_width / 2}] [expr {$row_y + $row_height / 2}]]
   set group [incr groups]
   set clock [expr {$x >= [lindex $pclk_box 0] && $x <= [lindex $pclk_box 2] && $y >= [lindex $pclk_box 1] && $y <= [lindex $pclk_box 3] ? "pclk" : "clk"}]
   set low [odb::dbNet_create $block spare_${group}_low]
@@ -256,8 +314,8 @@ foreach target $targets {
   puts [format "  spare group %3d %-7s %-4s at %.2f %.2f um" $group $region $clock [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}]]
 }
 global_connect
-puts [format "Placed %d spare groups, %d with flops, %.1f um^2 (%d sites had no room)" $groups $flop_groups \
-  [expr {$area / double($dbu * $dbu)}] $skipped]
+puts [format "Placed %d spare groups, %d with flops, %.1f um^2 (%d sites had no room, %d groups filled in)" $groups \
+  $flop_groups [expr {$area / double($dbu * $dbu)}] $skipped $filled]
 
 write_db $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def

@@ -59,6 +59,7 @@ set spare_pitch {40.0 35.1}
 set spare_region_span {2 98}
 set spare_grid_centred 1
 set spare_edge_sites {north south}
+set spare_fill_margin 5
 set spare_reach {
   registers 25
   control   25

@@ -47,6 +47,7 @@ set spare_pitch {40.0 35.1}
 set spare_region_span {10 90}
 set spare_grid_centred 0
 set spare_edge_sites {}
+set spare_fill_margin {}
 set spare_reach {
   registers 25
   control   25
