@@ -85,8 +85,9 @@ name = "*"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 
-# Views of the square layout: the committed LEF abstract and timing models
-# are the ones that make views OUTLINE=square writes from its final layout
+# Views of the square layout: the committed LEF abstract, timing models and
+# SDCs by mode are the ones that make views OUTLINE=square writes from its
+# final layout
 [[rebuilt]]
 committed = "views/square/tateyama_emu.lef"
 built = "build/views_square/tateyama_emu.lef"
@@ -94,3 +95,7 @@ built = "build/views_square/tateyama_emu.lef"
 [[rebuilt]]
 committed = "views/square/tateyama_emu_*.lib"
 built = "build/views_square/tateyama_emu_*.lib"
+
+[[rebuilt]]
+committed = "views/square/tateyama_emu_*.sdc"
+built = "build/views_square/tateyama_emu_*.sdc"
