@@ -2,11 +2,11 @@
 
 EQUIV_TOOL := eqcheck
 NETLIST ?= $(FLOW_DIR)/final.v
-EQUIV_STAGES ?= $(FLOW_DIR)/stages
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 3600
 EQUIV_REMOVE_PORTS := scan_out
-EQUIV_JOB ?= check
+EQUIV_JOB ?= check$(OUTLINE_SUFFIX)
 EQUIV_NETLIST_OPTIONS ?= -remove-cells 'spare_*'
 EQUIV_FAULT_PORT := apb_prdata
 
@@ -91,13 +91,13 @@ equiv-netlists:
 # ended before its budget. A refused input, a crash or a timeout fails, since
 # the check then did not run in full.
 equiv-bad-input:
-	$(call equiv_job,bad_input,-plant-fault $(EQUIV_FAULT_PORT))
-	$(call equiv_run,bad_input)
-	@exit_code=$$(cat $(EQUIV_DIR)/bad_input/exit); \
-	if [ "$$exit_code" = 1 ] || { [ "$$exit_code" = 2 ] && grep -q '"budget":null' $(EQUIV_DIR)/bad_input/report.json; }; then \
+	$(call equiv_job,bad_input$(OUTLINE_SUFFIX),-plant-fault $(EQUIV_FAULT_PORT))
+	$(call equiv_run,bad_input$(OUTLINE_SUFFIX))
+	@exit_code=$$(cat $(EQUIV_DIR)/bad_input$(OUTLINE_SUFFIX)/exit); \
+	if [ "$$exit_code" = 1 ] || { [ "$$exit_code" = 2 ] && grep -q '"budget":null' $(EQUIV_DIR)/bad_input$(OUTLINE_SUFFIX)/report.json; }; then \
 	  echo "equiv-bad-input: PASS, the planted fault was not proved equal"; \
 	else \
-	  echo "equiv-bad-input: FAIL, see $(EQUIV_DIR)/bad_input/run.log"; exit 1; \
+	  echo "equiv-bad-input: FAIL, see $(EQUIV_DIR)/bad_input$(OUTLINE_SUFFIX)/run.log"; exit 1; \
 	fi
 
 # The netlist copy on two small cases: a hold buffer on a spare flop's scan
