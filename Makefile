@@ -92,22 +92,25 @@ ci-layout:
 	$(MAKE) --no-print-directory OUTLINE=wide ci-wide
 
 # The square layout to the filled database, the floorplan and scan targets,
-# the early sign-off, the final chains, spares and hold buffer count, the
-# equivalence proof, and the groups that fail on unconstrained endpoints,
-# unmatched constraints, illegal macros, unconnected supplies, unrouted nets
-# and negative slack
+# the early sign-off, the final chains, spares, hold buffer count, SLVT
+# share and clock tree, the equivalence proof, and the groups that fail on
+# unconstrained endpoints, unmatched constraints, illegal macros, unconnected
+# supplies, unrouted nets and negative slack
 ci-square:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory check-chains check-spares check-hold-buffers
+	$(MAKE) --no-print-directory check-chains check-spares check-hold-buffers check-slvt clock-report
 	$(MAKE) --no-print-directory equiv
 	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,macros,grid,routing,slack -j $(SIGNOFF_LAYOUT_CORES) \
 	  --out $(BUILD)/signoff/layout$(OUTLINE_SUFFIX)
 
-# The wide layout through placement, its floorplan check and early sign-off
+# The wide layout through placement, its floorplan check and early sign-off,
+# then to the final layout, which must be release 1.3's byte for byte
 ci-wide:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory $(BUILD)/tateyama_emu/final.odb
+	$(MAKE) --no-print-directory check-digests

@@ -39,16 +39,27 @@ set targets {
     }
     middle_third {clk rst_n}
     rows 1
+    north_strip 0.0
+    halves {}
+    band_pins {}
+    free_end_pins {}
   }
   square {
     aspect 1.0
     edges {
       pix_* north apb_* north irq north pclk north presetn north
       {scan_in\[15\]} north {scan_out\[15\]} north
-      res_* south clk {west south} rst_n {west south} scan_* south
+      res_* south clk west rst_n west scan_* south
     }
-    middle_third {clk rst_n}
-    rows 0
+    middle_third {}
+    rows 1
+    north_strip 24.0
+    halves {
+      pix_* west apb_* east irq east pclk east presetn east
+      {scan_in\[15\]} east {scan_out\[15\]} east
+    }
+    band_pins {clk rst_n}
+    free_end_pins {res_*}
   }
 }
 if {![dict exists $targets $outline]} { error "the floorplan check has no targets for outline $outline" }
@@ -134,7 +145,7 @@ foreach inst $srams {
   set orient [$inst getOrient]
   judge [expr {$orient in {R0 MY MX R180}}] "$name stands upright ($orient)"
   judge [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}] "$name lies in the core"
-  set north [expr {$core_top - [$box yMax] < 0.1 * $dbu}]
+  set north [expr {abs($core_top - [dict get $target north_strip] * $dbu - [$box yMax]) < 0.1 * $dbu}]
   set south [expr {[$box yMin] - $core_bottom < 0.1 * $dbu}]
   set rows [dict get $target rows]
   if {[regexp -nocase {frame.*?(\d+).*?(\d+)} $name -> group bank]} {
@@ -174,6 +185,22 @@ foreach inst $srams {
   judge [expr {$clear >= 10 * $dbu}] [format "%s faces a channel of %.2f um" $name [microns $clear]]
 }
 judge [expr {$frame_east <= $depth_west}] "frame banks lie west of the depth banks"
+
+# Find the band between the rows and the south row's east end
+set band_low [$core yMin]
+set band_high [$core yMax]
+set south_end [$core xMin]
+foreach inst $srams {
+  set box [$inst getBBox]
+  if {[$box yMin] - $core_bottom < 0.1 * $dbu} {
+    set band_low [expr {max($band_low, [$box yMax])}]
+    set south_end [expr {max($south_end, [$box xMax])}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin])}]
+  }
+}
+puts [format "info  band between the rows %.2f to %.2f um, south row ends at %.2f um" \
+  [microns $band_low] [microns $band_high] [microns $south_end]]
 
 # Check the keep-outs around the SRAMs
 set halo [expr {round($macro_halo * $dbu)}]
@@ -241,6 +268,28 @@ foreach bterm [$block getBTerms] {
   if {$name in [dict get $target middle_third] && abs($along) > $length / 6} {
     puts "      $name lies outside the middle third of the $side edge"
     incr misplaced
+  }
+  foreach {pattern half} [dict get $target halves] {
+    if {![string match $pattern $name]} continue
+    set west_half [expr {$x < ([$die xMin] + [$die xMax]) / 2}]
+    if {$west_half != ($half eq "west")} {
+      puts "      $name lies outside the $half half of its edge"
+      incr misplaced
+    }
+    break
+  }
+  if {$name in [dict get $target band_pins]} {
+    set third [expr {($band_high - $band_low) / 3}]
+    if {$y < $band_low + $third || $y > $band_high - $third} {
+      puts "      $name lies outside the middle third of the band between the rows"
+      incr misplaced
+    }
+  }
+  foreach pattern [dict get $target free_end_pins] {
+    if {[string match $pattern $name] && $x < $south_end} {
+      puts "      $name lies west of the south row's east end"
+      incr misplaced
+    }
   }
 }
 judge [expr {$misplaced == 0 && $unmatched == 0}] "signal ports on their edges"

@@ -398,6 +398,21 @@ hold-gap: | $(CHECK_DIR)
 	$(call run_check,flow/hold_ends.tcl,$(CHECK_DB),hold_ends)
 	$(PYTHON) flow/hold_gap.py $(CHECK_DIR)/hold_ends.rpt $(HOLD_GAP_TIMING)
 
+# A spare flop on a clock gate's input net, in a copy of the repaired tree
+# The clock report at SS must fail it.
+BAD_CLOCK := $(BUILD)/clock_bad$(OUTLINE_SUFFIX)
+.PHONY: clock-report-spare-bad-input
+clock-report-spare-bad-input: $(FLOW_DIR)/cts_repair.odb
+	rm -rf $(BAD_CLOCK) && mkdir -p $(BAD_CLOCK)
+	FLOW_IN=$< FLOW_OUT=$(BAD_CLOCK)/bad.odb timeout 600 $(LAYOUT) flow/clock_faults.tcl > $(BAD_CLOCK)/write.log 2>&1 \
+	  || { tail -5 $(BAD_CLOCK)/write.log; echo "FAIL  no faulty tree"; exit 1; }
+	@if CHECK_DIR=$(BAD_CLOCK) CHECK_CORNER=SS CHECK_REPORT=$(BAD_CLOCK)/clock_SS.rpt FLOW_IN=$(BAD_CLOCK)/bad.odb \
+	  timeout $(CHECK_TIMEOUT) $(LAYOUT) flow/clock_report.tcl > $(BAD_CLOCK)/check.log 2>&1; then \
+	  echo "FAIL  the clock report passed a spare flop on a gate's input"; exit 1; fi
+	@grep -E "^FAIL  clk: [1-9][0-9]* of [0-9]+ spare flops clocked outside" $(BAD_CLOCK)/check.log \
+	  || { tail -5 $(BAD_CLOCK)/check.log; echo "FAIL  the clock report missed the spare flop"; exit 1; }
+	@echo "pass  the clock report failed on a spare flop clocked ahead of the leaves"
+
 # Setup endpoints under SLACK_LIMIT ps at SS on CHECK_DB, by class
 # CHECK_IDEAL=1 for a database before the clock tree.
 SLACK_LIMIT ?= 0
@@ -406,3 +421,38 @@ CHECK_IDEAL ?= 0
 slack-classes: | $(CHECK_DIR)
 	$(call run_check,flow/slack_classes.tcl,$(CHECK_DB),slack_classes,CHECK_LIMIT=$(SLACK_LIMIT) CHECK_IDEAL=$(CHECK_IDEAL))
 	@cat $(CHECK_DIR)/slack_classes.txt
+
+# The square configuration's outline goals on the wide layout
+# A copy of the square configuration that names the wide layout's files
+# must fail the goals on the die's width and on its sides' difference.
+GOALS_WIDE := $(BUILD)/goals_wide
+.PHONY: square-goals-bad-input
+square-goals-bad-input: $(BUILD)/tateyama_emu/final.def
+	rm -rf $(GOALS_WIDE) && mkdir -p $(GOALS_WIDE)
+	sed -e 's|build/tateyama_emu_square/final\.|build/tateyama_emu/final.|' signoff/tateyama_emu_square.toml \
+	  > $(GOALS_WIDE)/tateyama_emu_square.toml
+	cmp -s signoff/tateyama_emu_square.toml $(GOALS_WIDE)/tateyama_emu_square.toml \
+	  && { echo "FAIL  the copy still names the square layout"; exit 1; } || true
+	@log=$(GOALS_WIDE)/signoff.log; \
+	if signoff run $(GOALS_WIDE)/tateyama_emu_square.toml --only placement,goals --out $(GOALS_WIDE)/run > $$log 2>&1; then \
+	  cat $$log; echo "FAIL  the square goals passed on the wide layout"; exit 1; fi; \
+	grep -E "^ +fail die_width_um: 371" $$log && grep -E "^ +fail die_side_difference_um" $$log \
+	  || { cat $$log; echo "FAIL  the square goals did not fail on the wide die's width and sides"; exit 1; }; \
+	echo "pass  the square goals failed on the wide layout"
+
+# The layout files of an outline against their committed digests
+# tests/cases/layout_digests/OUTLINE.txt lists a digest and a file of the
+# layout folder a line. Every file must be there and match.
+LAYOUT_DIGESTS ?= tests/cases/layout_digests/$(OUTLINE).txt
+check_digests = set -o pipefail; test -s $(1) || { echo "FAIL  no digest list $(1)"; exit 1; }; \
+	grep -v '^\#' $(1) | sed 's|  |  $(FLOW_DIR)/|' | md5sum --check --strict
+.PHONY: check-digests check-digests-bad-input
+check-digests:
+	@$(call check_digests,$(LAYOUT_DIGESTS)) && echo "pass  $(OUTLINE) layout equals $(LAYOUT_DIGESTS)"
+
+# A list whose placed digest is one digit off must fail
+check-digests-bad-input: FLOW_DIR = $(BUILD)/tateyama_emu
+check-digests-bad-input:
+	@if ( $(call check_digests,tests/cases/layout_digests/wide_bad.txt) ) > /dev/null 2>&1; then \
+	  echo "FAIL  the digest check passed a wrong digest"; exit 1; fi
+	@echo "pass  the digest check refused a wrong digest"

@@ -90,6 +90,10 @@ foreach clock {clk pclk} {
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_memory] || [get_property $cell is_clock_gate] || [get_property $cell is_macro]} continue
+    if {[string match spare_* [get_full_name $cell]]} {
+      lappend spare_pins($clock) $pin
+      continue
+    }
     lappend times [arrival $pin]
     lappend slews [get_property $pin slew_max_rise]
   }
@@ -107,8 +111,38 @@ foreach clock {clk pclk} {
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   set mean($clock) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set spread($clock) [list $low $high]
   lappend lines [format "%-6s %9d %8.1f %8.1f %8.1f %8.1f" $clock [llength $times] $low $mean($clock) $high [expr {$high - $low}]]
   puts [format "info  %s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps" $clock [llength $times] $low $high $mean($clock)]
+}
+
+# Hold each spare flop within the skew bound of its clock's register spread
+# A spare flop on a net ahead of the leaves, such as a clock gate's input,
+# would be clocked early, and a later change could not mend its hold.
+puts "Spare flops"
+set spare_lines {}
+foreach clock {clk pclk} {
+  if {![info exists spare_pins($clock)]} continue
+  lassign $spread($clock) low high
+  set outside 0
+  foreach pin $spare_pins($clock) {
+    set time [arrival $pin]
+    if {$time < $low - $clock_skew || $time > $high + $clock_skew} {
+      incr outside
+      lappend spare_lines [format "%-40s %-6s %8.1f  outside %.1f to %.1f" [get_full_name $pin] $clock $time \
+        [expr {$low - $clock_skew}] [expr {$high + $clock_skew}]]
+    }
+  }
+  set text [format "%s: %d of %d spare flops clocked outside the registers' %.1f to %.1f ps by more than %.1f ps" \
+    $clock $outside [llength $spare_pins($clock)] $low $high $clock_skew]
+  if {$corner ne "SS"} {
+    puts "info  $text"
+  } elseif {$outside == 0} {
+    puts "pass  $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
 }
 
 # Measure each SRAM's clock against the register mean
@@ -183,6 +217,9 @@ puts $report [join $lines \n]
 puts $report ""
 puts $report [format "%-6s %8s %8s" clock slew limit]
 puts $report [join $slew_lines \n]
+puts $report ""
+puts $report [format "%-40s %-6s %8s" "spare flop clock pin" clock arrival]
+puts $report [expr {[llength $spare_lines] ? [join $spare_lines \n] : "every spare flop within the skew bound of its clock's register spread"}]
 puts $report ""
 puts $report [format "%-52s %8s %8s %8s %8s" "SRAM clock pin" arrival offset needed margin]
 puts $report [join $sram_lines \n]

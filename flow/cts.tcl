@@ -67,10 +67,12 @@ proc free_running {net} {
 }
 
 # Hang each spare flop on the leaf of its nearest free-running register
+# A clock gate's input net lies ahead of the leaves, so gates are no choice.
 set leaf_clock {}
 set registers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
   set net [$clock_pin getNet]

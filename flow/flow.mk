@@ -193,15 +193,22 @@ check-views-bad-input: views
 	echo "pass  the views check failed on bad views with $$found faults"
 
 # Faulty floorplans: a stretched die, a pixel pin on the south edge, an SRAM
-# turned by 90 degrees and a cell on an SRAM's pin edge. The check must fail
-# each with its own line.
+# turned by 90 degrees and a cell on an SRAM's pin edge. The square outline
+# adds clk on the south edge, res_tready under the frame banks, pix_tvalid
+# among the APB pins and the north row against the core's edge. The check
+# must fail each with its own line.
 FLOORPLAN_FAULTS := outline:"FAIL  die" pin:"FAIL  signal ports on their edges" \
   orientation:"FAIL  .* stands upright" keepout:"FAIL  [1-9][0-9]* cells within the SRAM halos"
+ifeq ($(OUTLINE),square)
+FLOORPLAN_FAULTS += clock_edge:"clk lies on the south edge, not the west edge" \
+  result_edge:"res_tready lies west of the south row's east end" \
+  pixel_half:"pix_tvalid lies outside the west half of its edge" strip:"FAIL  .*group 0 on the north row"
+endif
 BAD_FLOORPLANS := $(BUILD)/floorplan_bad$(OUTLINE_SUFFIX)
 .PHONY: check-floorplan-bad-input
 check-floorplan-bad-input: $(FLOW_DIR)/placed.def
 	@rm -rf $(BAD_FLOORPLANS) && mkdir -p $(BAD_FLOORPLANS)
-	@for fault in outline pin orientation keepout; do \
+	@for entry in $(FLOORPLAN_FAULTS); do fault=$${entry%%:*}; \
 	  CHECK_FAULT=$$fault FLOW_IN=$(FLOW_DIR)/placed.odb FLOW_OUT=$(BAD_FLOORPLANS)/$$fault.def timeout 600 $(LAYOUT) \
 	    flow/floorplan_faults.tcl > $(BAD_FLOORPLANS)/$$fault.write.log 2>&1 \
 	    || { tail -5 $(BAD_FLOORPLANS)/$$fault.write.log; echo "FAIL  no faulty floorplan $$fault"; exit 1; }; \
@@ -212,4 +219,5 @@ check-floorplan-bad-input: $(FLOW_DIR)/placed.def
 	    > $$log 2>&1; then echo "FAIL  the floorplan check passed the $$fault fault"; exit 1; fi; \
 	  grep -E "$$line" $$log || { tail -5 $$log; echo "FAIL  the floorplan check missed the $$fault fault"; exit 1; }; \
 	done
-	@echo "pass  the floorplan check failed on each of the four faults"
+	@count=0; for entry in $(FLOORPLAN_FAULTS); do count=$$((count + 1)); done; \
+	echo "pass  the floorplan check failed on each of the $$count faults"

@@ -78,6 +78,10 @@ set classes {
     {{cells u_control.*} {cells {u_ingest.* u_stream.*}}}
     {{cells u_stream.*} {cells u_control.*}}
   }}
+  {12 {reset synchronizer to the handshake outputs and scan outputs} {
+    {{cells u_clk_reset.*} {ports {pix_tready res_tvalid}}}
+    {{cells *} {ports {scan_out[*]}}}
+  }}
 }
 
 # Take other classes where a file names them

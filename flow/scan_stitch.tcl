@@ -207,8 +207,9 @@ foreach index [lsort -integer [dict keys $chains]] {
 close $report
 
 # Build a buffer tree for scan_en by location
-# Each buffer drives at most 32 pins of a cluster that halves along its longer
-# side, and the clusters' buffers form the next level up to the port.
+# Each buffer drives at most the outline's number of pins of a cluster that
+# halves along its longer side, and the clusters' buffers form the next
+# level up to the port.
 proc halve {sinks limit} {
   if {[llength $sinks] <= $limit} { return [list $sinks] }
   set xs [lmap sink $sinks { lindex $sink 1 }]
@@ -247,10 +248,10 @@ while {[llength $queue]} {
 puts "scan_en reaches [llength $sinks] pins"
 set level 0
 set buffers 0
-while {[llength $sinks] > 32} {
+while {[llength $sinks] > $scan_enable_fanout} {
   incr level
   set next {}
-  foreach cluster [halve $sinks 32] {
+  foreach cluster [halve $sinks $scan_enable_fanout] {
     set name scan_en_buffer_${level}_[incr buffers]
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block scan_en_${level}_$buffers]

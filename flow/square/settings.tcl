@@ -54,6 +54,11 @@ if {$sram_arrangement eq "columns"} {
   dict set pin_edges rst_n south
 }
 
+# Scan
+# The scan_en tree takes clusters of 24, since placement repair merged
+# clusters of 32 to 65 loads on one square layout, over the 64 allowed.
+set scan_enable_fanout 24
+
 # Spare cells
 set spare_pitch {40.0 35.1}
 set spare_region_span {2 98}

@@ -39,6 +39,9 @@ set pin_edges {
   res_* east clk south rst_n south scan_* south
 }
 
+# Scan
+set scan_enable_fanout 32
+
 # Spare cells
 # The plan derives the pitch and each region's reach, the farthest a cell
 # may lie from a group's centre in um (Manhattan). A region without a reach
