@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table holds the findings of the plan's design review, R1 to R10, cases S1 to S3 from a second reading of the plan, and G1 to G11 from the review of release 1.1's clock gating plan (Tateyama-EMU plan, section Clocking). G1 to G5 came from reading the gating plan against the RTL, and G6 to G11 from a reviewer who had no part in the plan. H1 to H7 are the cases that a review of release 1.2's spare cell and ECO plans found before the work began (Tateyama-EMU floorplan and clocking, section Spare cells, and Tateyama-EMU layout flow, section Functional ECO), and E1 to E12 the findings of a reviewer with no part in those plans, who read them against the specification and timed the first mapping of the change. J1 to J6 are the cases that a review of the 1.5 GHz grade's plan found before the work began (Tateyama-EMU plan, section Timing, and Tateyama-EMU layout flow, section The 1.5 GHz grade), K1 to K10 the findings of a reviewer with no part in those plans, who read them against the specification, the RTL and the measurements of release 1.2's layout at 667 ps, and L1 to L3 the points left from release 1.2's review. Each finding is a concrete case that breaks the plan. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name. The ``eco-*`` targets of H1 to H7 and E1 to E12 are those of release 1.2's commit, d4231f3, where the change's files stay; on the main line the change is in the RTL, and ``make bench-faults`` runs the bad inputs of ``make eco-bench-bad-input``.
+This table holds the findings of the plan's design review, R1 to R10, cases S1 to S3 from a second reading of the plan, and G1 to G11 from the review of release 1.1's clock gating plan (Tateyama-EMU plan, section Clocking). G1 to G5 came from reading the gating plan against the RTL, and G6 to G11 from a reviewer who had no part in the plan. H1 to H7 are the cases that a review of release 1.2's spare cell and ECO plans found before the work began (Tateyama-EMU floorplan and clocking, section Spare cells, and Tateyama-EMU layout flow, section Functional ECO), and E1 to E12 the findings of a reviewer with no part in those plans, who read them against the specification and timed the first mapping of the change. J1 to J6 are the cases that a review of the 1.5 GHz grade's plan found before the work began (Tateyama-EMU plan, section Timing, and Tateyama-EMU layout flow, section The 1.5 GHz grade), K1 to K10 the findings of a reviewer with no part in those plans, who read them against the specification, the RTL and the measurements of release 1.2's layout at 667 ps, and L1 to L3 the points left from release 1.2's review. P1 to P5 are the cases that a review of the square derivative's plan found before the work began (Tateyama-EMU floorplan and clocking, section Square derivative, and Tateyama-EMU layout flow, section Two outlines), Q1 to Q10 the findings of a reviewer with no part in those plans, who read them against the specification, the flow and trial layouts of the square outline, and U1 to U4 the points left from release 1.3's review. Each finding is a concrete case that breaks the plan. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name. The ``eco-*`` targets of H1 to H7 and E1 to E12 are those of release 1.2's commit, d4231f3, where the change's files stay; on the main line the change is in the RTL, and ``make bench-faults`` runs the bad inputs of ``make eco-bench-bad-input``.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +322,98 @@ This table holds the findings of the plan's design review, R1 to R10, cases S1 t
      - minor
      - The 1.2 wording follows doc/release.rst; the 1.3 netlist is proved against its own synthesis and RTL.
      - README and ``make equiv`` on the 1.3 layout
+   * - P1
+     - Neither arrangement first named holds all 13 SRAMs. A core at most 299.24 um tall takes three upright SRAMs in a column (252 um), and a row of seven with 15 um channels needs 300.75 um against 297 um.
+     - serious
+     - A column holds three and a row of seven leaves 14.04 um channels. The plan weighs rows of seven and six below a 24 um north strip against five columns of three, three, two, three and two, with channels and strips set per outline.
+     - ``make check-floorplan OUTLINE=square`` on each candidate's placement (rows-1 and columns-1), and the comparison in runs/square.rst: rows -25.8 ps against columns -68.3 ps at placement
+   * - P2
+     - Settings shared by both outlines move release 1.3's layout: a raised hold margin, another SRAM lead target or repair setting reruns its repairs and changes its 972 hold buffers, final DEF and views.
+     - serious
+     - Every tunable setting is in ``flow/wide/`` or ``flow/square/``, release 1.3's as released; the layout hooks keep the repair options by outline; an RTL change starts a new base for both.
+     - ``make final OUTLINE=wide`` giving final DEF 1205bb58 after each change to the shared scripts (runs/square.rst, wide-check)
+   * - P3
+     - The draft limits differed from the 1.5 GHz grade's only in comments, so release 1.3's 371.79 x 247.86 um layout passed them, for example if the outline variable fell back to its default.
+     - moderate
+     - The locked limits bound width and height to 303.56 um and their difference to 0.27 um.
+     - The sign-off's ``goals`` group on the square layout, and ``make square-goals-bad-input``, in which the square configuration fails its goals on release 1.3's layout (width 371.79 um, sides 123.93 um apart)
+   * - P4
+     - Release 1.3's spare grid, started from the core's south-west corner, leaves its last column 37 um from a 297 um core's east edge, and a cell at an edge up to 54.55 um from a group against reaches of 35 and 50 um.
+     - moderate
+     - The square grid is centred on its core with half-pitch sites along the pin edges, its reach is set before the final layout, and a cell beyond its region's reach less 5 um at the spares stage gets a group of its own. Release 1.3's grid stays as released.
+     - ``make check-spares OUTLINE=square`` on the final layout: every region within its reach (control 16.1 of 25 um, stream 21.5 of 30 um)
+   * - P5
+     - CI with a second full layout would take about 60 minutes against the specification's aim of 30.
+     - moderate
+     - CI runs the function groups once, the square layout through the ``slack`` and ``routing`` groups and the wide one through placement and its early sign-off, each at 8 threads.
+     - A timed CI run in a fresh clone, recorded in the README
+   * - Q1
+     - ``make equiv OUTLINE=square`` looked for the synthesis stages in the square's layout folder, which has none, so CI and the square's own checks stopped there and the square netlist had no own equivalence proof.
+     - serious
+     - The proof takes the stages from the one synthesis folder, and each outline keeps its own job folder.
+     - ``make equiv OUTLINE=square`` and ``make equiv-bad-input OUTLINE=square`` on the final square layout
+   * - Q2
+     - The reset synchronizer closes ``pix_tready`` on the north edge and ``res_tvalid`` in the south-east corner, about 300 um apart; the plan's classes did not measure it (+12.3 ps on one trial layout, against +70.2 ps on release 1.3's).
+     - moderate
+     - ``make move-classes`` gains class 12, the reset synchronizer to the handshake outputs and the scan outputs, and the plan names it. No placement rule for it: the path keeps over +30 ps on the final layout.
+     - ``make move-classes OUTLINE=square`` on the final layout, and the sign-off's ``slack`` group
+   * - Q3
+     - The clock-tree stage hung spare flops on the clock net of their nearest register, clock gates included, so a spare flop could sit on a gate's input net 88 to 194 ps ahead of the register mean, and the checks passed it.
+     - moderate
+     - Clock gates are no choice for a spare flop's leaf. The clock report fails at SS on a spare flop clocked outside its clock's register spread.
+     - ``make clock-report OUTLINE=square`` and ``make clock-report-spare-bad-input`` (a spare flop moved onto a lane gate's input net), and ``make final OUTLINE=wide`` still giving 1205bb58
+   * - Q4
+     - CI stopped release 1.3's layout at placement and compared no digest, while commits edit the shared stage scripts, so a change from the clock tree on could move release 1.3's final DEF with CI passing.
+     - moderate
+     - CI builds release 1.3's layout to its final database and holds its placed and final DEF to committed digests (``make check-digests``).
+     - ``make check-digests OUTLINE=wide`` and ``make check-digests-bad-input``; a trial at a placement density of 0.61 failed the check (runs/square.rst)
+   * - Q5
+     - The square targets of the floorplan check passed ``clk`` on the south edge under a frame bank, result pins under the frame banks, a pixel pin among the APB pins, and a north row flush with the core's edge.
+     - moderate
+     - The check holds the square layout to its rows, the 24 um north strip, ``clk`` and ``rst_n`` in the middle third of the band between the rows on the west edge, the result pins at the south row's free east end, and the pixel and APB pins to their halves of the north edge.
+     - ``make check-floorplan-bad-input OUTLINE=square``, with those four faults beside the outline, pin, orientation and keep-out faults
+   * - Q6
+     - The ``scan_en`` tree met its bound of 64 loads a net only by chance: placement repair merged clusters of 32 into a net of 65 loads on one square layout.
+     - moderate
+     - The square outline builds the tree from clusters of 24.
+     - ``make check-floorplan OUTLINE=square`` and ``make check-chains OUTLINE=square`` on the final layout
+   * - Q7
+     - CI of the square layout ran neither the SLVT check nor the clock report, while trial layouts broke the quarter of SLVT (25.9 to 29.6%) and one clock gate enable fell under the 50 ps floor.
+     - moderate
+     - ``ci-square`` runs ``check-slvt`` and ``clock-report``.
+     - The timed CI run
+   * - Q8
+     - The clock report reads slew only at register pins; the ``clk`` port net reaches the SRAM branch's root buffer with 123 to 131 ps of slew at SS, as in release 1.3.
+     - minor
+     - None in this release: the sign-off's ``clocks`` and ``electrical`` groups pass, and the registers see at most the reported slew. Listed as an open point.
+     - The sign-off's ``clocks`` and ``electrical`` groups
+   * - Q9
+     - The clk scan pins stand under the south row of SRAMs, so their port buffers and chain ends lie up to 400 um of wire away, and the functional mode keeps their 280 ps budget (+19.8 ps on a trial layout).
+     - minor
+     - None: the scan outputs keep over +70 ps on the final layout. ``make move-classes`` measures them (class 12).
+     - ``make move-classes OUTLINE=square`` and the sign-off's ``slack`` group
+   * - Q10
+     - The plan's text disagreed with the records: the spare reach cited a layout that was not kept, the register bank was said to sit in the north strip, and the south edge's middle was said to lie under a depth bank.
+     - minor
+     - The text follows the measurements and the records are committed.
+     - doc/floorplan.rst (Square derivative) and runs/square.rst
+   * - U1
+     - The README's first paragraph still gave the block at 1.41 GHz, and its list of documents named doc/release.rst as releases 1.2, 1.1 and 1.0.
+     - minor
+     - The README opens with release 1.4, both configurations and their clocks.
+     - README
+   * - U2
+     - The register bank's unit bench read ``INT_STATUS`` bit 2 masked, so ``SOLVE_FAILED`` was checked by the block's bench alone.
+     - moderate
+     - The unit bench sends failed-solve records through the record crossing and checks the status bit, its edge, its enable, its clear and ``irq`` under ten named checks, with the mask removed.
+     - ``make io-apb`` (seeds 1 to 4) and ``make apb-bench-bad-input``: 12 of 12 variants of the register bank each caught by their own check
+   * - U3
+     - The stream's spare reach was widened from 30 to 35 um after its check failed on release 1.3's final layout.
+     - moderate
+     - In the square outline each reach is set by the plan from the first routed layout's slack, before the final layout, and the stream keeps 30 um. Cells beyond a reach get a group of their own at the spares stage, and the stage names every site it skips and every group it adds.
+     - ``make check-spares OUTLINE=square`` and the spares stage's log (runs/square.rst)
+   * - U4
+     - The hold margin of 5 ps covered release 1.3's flow-to-sign-off gap of 4.9 ps by 0.1 ps.
+     - moderate
+     - The gap is measured on the square layout; its own margin is raised only if the gap reaches it, and release 1.3's stays.
+     - ``make hold-gap OUTLINE=square`` after the square's record run (runs/square.rst)

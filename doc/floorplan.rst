@@ -237,7 +237,7 @@ SRAM arrangement
 A column of upright SRAMs holds three (252 um of 299.16 um), and a row of seven needs 7 x 33.25 + 2 x 4 = 240.75 um and four channels, which leaves 14.04 um a channel on the site grid. Two arrangements that hold all 13 were laid out to placement with the same netlist and settings (runs/square.rst, runs rows-1 and columns-1):
 
 rows
-  A north row of seven below a 24 um strip for ingest and the register bank, and a south row of six flush with the south core edge. Pairs face their pins across 14.04 um channels and stand back to back 4 um apart, as in release 1.3. The north row holds frame group 0, depth banks 0 and 1, and depth bank 2 alone at the east end. The south row holds frame group 1 and depth banks 3 and 4, and leaves its east end (47.4 um) to the result packer by the south pins. The band between the rows is 107 um tall.
+  A north row of seven below a 24 um strip for ingest and the pixel and APB port stages, and a south row of six flush with the south core edge. Pairs face their pins across 14.04 um channels and stand back to back 4 um apart, as in release 1.3. The north row holds frame group 0, depth banks 0 and 1, and depth bank 2 alone at the east end. The south row holds frame group 1 and depth banks 3 and 4, and leaves its east end (47.4 um) to the result packer by the south pins. The band between the rows is 107 um tall.
 
 columns
   Five columns below the north strip: frame group 0 banks 0 to 2 and group 1 banks 0 to 2 facing across a 14 um channel at the west edge, frame banks 3 of both groups facing east, and depth banks 0 to 2 and 3 to 4 in the east, the short columns leaving the south-east corner to the packer. The lanes sit in a 98.8 um band between the frame and depth columns, and the inner channels open only at their ends.
@@ -277,7 +277,9 @@ ports                               place
 other ``scan_*``                    south edge west of the result pins, with ``scan_en``
 =================================== ===============================================================
 
-``clk`` enters the west edge in the middle of the band between the rows, where the register tree's root is reached without crossing an SRAM. The middle of the south edge lies under depth bank 3, whose back would push the root's wire 33 um round it. The scan pins stay on the south edge, so that the clk chains are matched west to east with their scan inputs as in release 1.3, and shift runs at 100 MHz, where their longer wires cost nothing.
+``clk`` enters the west edge in the middle of the band between the rows, where the register tree's root is reached without crossing an SRAM. The middle of the south edge lies under frame bank 3 of group 1, whose body would push the root's wire round it. The scan pins stay on the south edge, so that the clk chains are matched west to east with their scan inputs as in release 1.3. Most of them stand under the south row, so their port buffers and the chain ends lie up to 400 um of wire away. Shift runs at 100 MHz, but the functional mode keeps the scan ports' 280 ps budget, and ``make move-classes`` measures the scan outputs there (class 12).
+
+The register bank is not held to the north strip: the placer puts it in the band below the north row, where its configuration fans out to the lanes and the pass control, and its APB paths have nanoseconds to reach the north pins (class 8). The reset synchronizer of ``clk`` closes both ``pix_tready`` on the north edge and ``res_tvalid`` in the south-east corner, about 300 um apart, and sits between them; ``make move-classes`` measures both paths (class 12).
 
 Power grid and M7
 ~~~~~~~~~~~~~~~~~
@@ -287,7 +289,7 @@ The grid keeps release 1.3's layers, widths and pitches (``mesh_pitch`` and ``me
 Scan chains
 ~~~~~~~~~~~
 
-The chains are stitched by location as in release 1.3: 15 clk chains ordered along 10 um strips and matched west to east with their scan inputs on the south edge, and the pclk chain from its pins on the north edge. The first layout has 1,404 flops in each clk chain and 1,073 in the pclk chain.
+The chains are stitched by location as in release 1.3: 15 clk chains ordered along 10 um strips and matched west to east with their scan inputs on the south edge, and the pclk chain from its pins on the north edge. The first layout has 1,404 flops in each clk chain and 1,073 in the pclk chain. The ``scan_en`` tree takes clusters of at most 24 enable pins (``scan_enable_fanout``, 32 in the wide outline), because placement repair merged clusters of 32 into a net of 65 loads on one square layout, over the 64 that the floorplan check allows.
 
 Clock tree
 ~~~~~~~~~~
@@ -299,15 +301,15 @@ Spare cells
 
 The grid keeps release 1.3's pitch of 40 x 35.1 um and group contents, and is centred on the square core: 8 columns from 11.74 um and 9 rows from 11.34 um, so that the outer sites stand 8.5 and 9.2 um from the core edges against 20 and 17.55 um on release 1.3's grid. Along the north and south edges a row of sites at half the pitch stands a quarter pitch inside the core, over the span of that edge's pins, where the port stages sit. The regions' boxes run from the 2nd to the 98th percentile of their cells, which brings outlying cells of small regions within reach.
 
-The reach of each region is set here, before the final layout, from the slack of the first routed square layout (run rows-1, signoff slack group +1.1 ps) by release 1.2's rule of 18 ps for a gate level and 0.87 ps/um each way:
+The reach of each region is set here, before the final layout, by release 1.2's rule of 18 ps for a gate level and 0.87 ps/um each way, from the slack of the routed square layouts rows-1 and rows-2, which had the packer far from its pins and so the least slack on its paths:
 
 ========= ======================================================== =====
 region    slack on the first square layout                         reach
 ========= ======================================================== =====
 registers pclk paths of 10 ns, and the APB read path as in 1.3     25 um
 control   addresses into the banks, +32.6 ps at worst              25 um
-stream    FIFO and record paths; port stages +12.7 to +17.9 ps     30 um
+stream    FIFO and record paths; port stages -2.4 to +17.9 ps      30 um
 other     lanes, stores, accumulators, ingest, solver              50 um
 ========= ======================================================== =====
 
-The stream keeps release 1.2's 30 um. Its port stages on ``res_tready`` and the result outputs have less slack than one spare gate costs at any distance, and ``make check-spares`` lists any stream cell beyond 30 um with its slack rather than widening the reach.
+The stream keeps release 1.2's 30 um. Its port stages on ``res_tready`` and the result outputs had less slack than one spare gate costs at any distance on those layouts. With the packer by its pins, the final layout gives ``res_tready`` about +20 ps and the outputs over +100 ps (runs/square.rst). A cell that lies beyond its region's reach less 5 um at the spares stage gets a group of its own there (``spare_fill_margin``), so that the moves of later stages leave it within reach, and ``make check-spares`` lists any cell that still lies beyond.

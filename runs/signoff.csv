@@ -41,3 +41,18 @@ tateyama_emu_eco,setup_slack_ns,0.014159
 tateyama_emu_eco,synth_cells,122134
 tateyama_emu_eco,timed_endpoints,95334
 tateyama_emu_eco,wire_length_um,1.24534e+06
+tateyama_emu_square,bench_frame_latency_cycles,125497
+tateyama_emu_square,cell_area_um2,20529.6
+tateyama_emu_square,core_area_um2,88850.5
+tateyama_emu_square,die_area_um2,92100.1
+tateyama_emu_square,die_side_difference_um,0
+tateyama_emu_square,excepted_endpoints,2160
+tateyama_emu_square,exceptions,10
+tateyama_emu_square,hold_slack_ns,0.004466
+tateyama_emu_square,max_delays_ns,10.667
+tateyama_emu_square,period_ns,0.667
+tateyama_emu_square,power_mw,142.053
+tateyama_emu_square,setup_slack_ns,0.012153
+tateyama_emu_square,synth_cells,122126
+tateyama_emu_square,timed_endpoints,95366
+tateyama_emu_square,wire_length_um,1.28229e+06
