@@ -13,6 +13,7 @@ import klayout.db as db
 
 WINDOW_UM = 10.0
 SMALL_UM = 1.0
+SUPPLY_VIA_LAYER = (55, 0)
 
 
 def fail(message):
@@ -58,18 +59,31 @@ def macro_boxes(def_path, lef_path):
 
 
 def window_centre(path):
-    """Centre of the small shapes, vias and cut pieces, of one window's GDS"""
+    """Centre of one window, from the supply vias between M5 and M6
+
+    A window holds every shape that it touches, whole, so cells and straps
+    reach past it. The M5 to M6 supply vias stand every 5.4 um each way
+    over cells and SRAMs alike, so the middle of those in a window lies
+    within 2.7 um of its centre. A window without them falls back to the
+    centre of its small shapes."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
+    vias = db.DBox()
     xs, ys = [], []
     for index in layout.layer_indexes():
+        info = layout.get_info(index)
         for shape in top.shapes(index).each():
             box = shape.dbbox()
+            if (info.layer, info.datatype) == SUPPLY_VIA_LAYER:
+                vias += box
             if box.width() < SMALL_UM and box.height() < SMALL_UM:
                 centre = box.center()
                 xs.append(centre.x)
                 ys.append(centre.y)
+    if not vias.empty():
+        centre = vias.center()
+        return path, (centre.x, centre.y)
     if not xs:
         return path, None
     return path, ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
@@ -125,21 +139,42 @@ def main():
     every_file = [path for files in draws.values() for path in files]
     with multiprocessing.Pool(int(os.environ.get("DRC_WINDOW_JOBS", "4"))) as pool:
         centres = dict(pool.map(window_centre, every_file))
+    # A window whose shapes lean to one side, at the core's edge or beside an
+    # SRAM, can land on its neighbour's cell. The windows nearest their
+    # cells' centres are placed first, and a window whose cell is taken goes
+    # to the free neighbouring cell nearest its centre.
     read = {}
+    moved = 0
     for folder, files in draws.items():
         cells = set()
+        placed = []
         for path in files:
             centre = centres[path]
             if centre is None:
                 fail(f"{path} holds no small shape to place it by")
             cell = (int(centre[0] // pitch_x), int(centre[1] // pitch_y))
-            if cell in cells:
-                fail(f"{path} falls on window {cell} a second time in one draw")
             if not (0 <= cell[0] < columns and 0 <= cell[1] < rows):
                 fail(f"{path} lies off the die at {centre}")
+            offset = math.hypot(centre[0] - (cell[0] + 0.5) * pitch_x, centre[1] - (cell[1] + 0.5) * pitch_y)
+            placed.append((offset, path, centre, cell))
+        seen = {}
+        for offset, path, centre, cell in sorted(placed):
+            key = (round(centre[0], 4), round(centre[1], 4))
+            if key in seen:
+                fail(f"{path} and {seen[key]} hold the same window in one draw")
+            seen[key] = path
+            if cell in cells:
+                free = [(math.hypot(centre[0] - (column + 0.5) * pitch_x, centre[1] - (row + 0.5) * pitch_y), (column, row))
+                        for column in range(cell[0] - 1, cell[0] + 2) for row in range(cell[1] - 1, cell[1] + 2)
+                        if 0 <= column < columns and 0 <= row < rows and (column, row) not in cells]
+                if not free:
+                    fail(f"{path} falls on window {cell} a second time in one draw, with no free neighbour")
+                cell = min(free)[1]
+                moved += 1
             cells.add(cell)
             read[cell] = read.get(cell, 0) + 1
         print(f"{folder}: {len(cells)} windows")
+    print(f"{moved} windows placed on a neighbouring cell")
 
     # Map of reads, north row first
     print(f"reads per window, {columns} x {rows} windows of {pitch_x:.2f} x {pitch_y:.2f} um, north at the top")
