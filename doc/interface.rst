@@ -202,3 +202,26 @@ Supplies and IR drop. VDD and VSS are 17 pin shapes each on the block's M9 strap
 Resets. ``rst_n`` and ``presetn`` need no order. Either can be asserted alone or with the other, at any time, for at least 40 ns (16 ``clk`` cycles and 4 ``pclk`` cycles), and each releases through its own two-flop synchronizer (section Resets). Both clocks must run during a reset.
 
 Scan. The block has 16 chains, ``scan_in[k]`` to ``scan_out[k]``, enabled by ``scan_en``. Chains 0 to 14 shift on ``clk`` and hold 1,402 or 1,403 flops each. Since release 1.1 the chains are stitched after the clock tree, so their order differs from release 1.0's, and reports/scan_chains.txt of the build lists it. Chain 15 shifts on ``pclk`` and holds 1,089 flops. The chains include the spare flops (130 in release 1.3), and no chain ends on a spare flop or on ``irq``. The chains invert, because the scan flop has only an inverted output: ``make scan-flush`` shifts a pattern through each and checks it. The shift mode is timed with both clocks at 10 ns (100 MHz), with ``scan_en`` held at 1 (constraints/shift.sdc). The release has no test patterns.
+
+Square slot (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The square derivative is the same block for a square slot, with its own hand-off views in ``views/square/`` and ``make views OUTLINE=square`` writing the full set to ``build/views_square/``. Its macro name is ``tateyama_emu``, as the wide layout's, so an SoC takes one of the two. What differs from the notes above:
+
+- The block is a hard macro of 303.48 x 303.48 um, to be placed unrotated. The pixel stream (west half), APB, ``pclk``, ``presetn``, ``irq``, ``scan_in[15]`` and ``scan_out[15]`` (east half) are on the north edge, toward the scaler. The result stream is on the south edge between 254.9 and 273.2 um from the west corner, toward the DMA's port. ``clk`` and ``rst_n`` are on the west edge, 139.7 um from the south corner, and the other scan pins and ``scan_en`` on the south edge west of the result pins.
+- Layers, straps, the M7 stripes and the port budgets are as above. The M7 stripes are 113 of 14 tracks every 42 over the full height, 1,582 of the 4,742 tracks. On the final layout 2,624 tracks (55.3%) carry none of the block's wires, and the LEF abstract leaves 2,590 (54.6%) open.
+- VDD and VSS are 14 pin shapes each on the M9 straps. The static drop inside the block with ideal supplies at those pins is 1.14% (8.0 mV) on VDD and 1.16% (8.1 mV) on VSS at the workload's activity, with 6.4 mW a SRAM (sign-off ``ir``, signoff-12). The top's grid may lose at most 1.86% on VDD and 1.84% on VSS up to the block's pins. The block takes 142.05 mW at the workload at 667 ps, 92.9 mW of it in the SRAMs (an estimate).
+- Chains 0 to 14 hold 1,401 or 1,402 flops each and chain 15 holds 1,103, spare flops included. The base layers hold 147 groups of spare cells (256.7 um2), none in use.
+
+Clock insertion delay at the registers of the square layout (``make clock-report OUTLINE=square``), as measured above. The sign-off's ``clock_arrival_clk_func_SS`` for the same layout is 406.5 ps at SS, 301.5 ps at TT and 242.9 ps at FF, and 203.2, 158.0 and 131.8 ps for ``pclk``.
+
+======= ======== ========== ========= ========= ========= ===========
+clock   corner   registers  min (ps)  mean (ps) max (ps)  spread (ps)
+======= ======== ========== ========= ========= ========= ===========
+clk     SS       20,940     392.9     405.1     428.7     35.8
+clk     FF       20,940     231.5     240.4     254.4     22.9
+pclk    SS       1,059      196.1     199.8     205.7     9.7
+pclk    FF       1,059      126.7     128.5     133.1     6.3
+======= ======== ========== ========= ========= ========= ===========
+
+The register counts leave out the spare flops, which the clock report holds to within the 25 ps skew bound of these spreads. On the square layout the tightest port path is again ``res_tready`` into the output stage, +12.9 ps at SS on the flow's extraction (runs/square.rst), and the sign-off's worst slack is +12.2 ps.

@@ -1,7 +1,65 @@
 Tateyama-EMU releases
 =====================
 
-Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7. Release 1.3 (commit d09a733) is the 1.5 GHz speed grade, signed off with ``clk`` at 667 ps and ``pclk`` at 100 MHz under ``signoff/tateyama_emu_1500.toml``, with release 1.2's function in the RTL. Release 1.2 (commit d4231f3) is the 1.41 GHz grade, signed off at 709 ps; release 1.1 (commit e7b1cd8) and release 1.0 (commit 6d41294) came before it. An older release's own checkout no longer passes the sign-off's ``lock`` group, which compares it with the limits and testbench locked today.
+Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7. Release 1.4 adds the square derivative, the same block at the same grade in a square die under ``signoff/tateyama_emu_square.toml``, beside release 1.3's layout. Release 1.3 (commit d09a733) is the 1.5 GHz speed grade, signed off with ``clk`` at 667 ps and ``pclk`` at 100 MHz under ``signoff/tateyama_emu_1500.toml``, with release 1.2's function in the RTL. Release 1.2 (commit d4231f3) is the 1.41 GHz grade, signed off at 709 ps; release 1.1 (commit e7b1cd8) and release 1.0 (commit 6d41294) came before it. An older release's own checkout no longer passes the sign-off's ``lock`` group, which compares it with the limits and testbench locked today.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the square derivative of release 1.3 for a second flight SoC, whose slot is square, with the scaler to the north and the DMA's port to the south. It lays out release 1.3's RTL and synthesized netlist, unchanged, in a square die under its own configuration, ``signoff/tateyama_emu_square.toml``, and keeps release 1.3's layout building byte for byte on the main line under ``signoff/tateyama_emu_1500.toml``. Both layouts carry the macro name ``tateyama_emu``, since each SoC takes one of them. The floorplan is in doc/floorplan.rst (Square derivative) and the flow's changes in doc/flow.rst (Two outlines).
+
+What changed
+~~~~~~~~~~~~
+
+- ``OUTLINE`` chooses the layout: ``wide`` (release 1.3's) or ``square``. Both read one synthesized netlist, and each has its own build folder, checks, views and sign-off configuration. Every setting that a layout may tune is kept in ``flow/wide/`` or ``flow/square/``, release 1.3's as released. ``make signoff``, ``make release`` and ``make flow`` build both.
+- The square die is 303.48 x 303.48 um (92,100 um2), with the pixel stream, APB, ``pclk``, ``presetn`` and ``irq`` on the north edge, the result stream on the south edge at the south row's free east end, ``clk`` and ``rst_n`` on the west edge between the SRAM rows, and the scan pins on the south edge (``scan_in[15]`` and ``scan_out[15]`` north). The SRAMs stand in a north row of seven below a 24 um strip and a south row of six, with 14.04 um channels.
+- The square layout's own settings, each from a run (runs/square.rst): placement density 0.7, the result packer held by its pins during global placement, scan flops that repair may size, SLVT given back after the tree and at global route, a ``scan_en`` tree of clusters of 24, and a spare grid centred on the core with half-pitch sites along the pin edges and a group for any cell beyond its region's reach.
+- Shared by both outlines, with release 1.3's layout unchanged: a spare flop never hangs on a clock gate's input net, and the spares stage names every site it skips.
+- New own checks: the floorplan check's square targets with eight faults (``check-floorplan-bad-input``), the clock report's spare flop item (``clock-report-spare-bad-input``), ``make check-digests`` on release 1.3's placed and final DEF, ``make square-goals-bad-input``, ``make move-classes`` (path classes that the floorplan moves), and the register bank's unit bench on ``SOLVE_FAILED`` (``make apb-bench-bad-input``).
+- CI runs the function groups once, the square layout to its ``routing`` and ``slack`` groups, and release 1.3's layout to its final database, which must equal release 1.3's.
+
+The two outlines
+~~~~~~~~~~~~~~~~
+
+Release 1.3's figures are those of signoff-10 (runs/signoff.rst), the square's those of signoff-12, the record run of the square layout, and of its own checks (runs/square.rst).
+
+================================ ======================== ======================== ===================
+figure                           release 1.3 (signoff-10) square (signoff-12)      target of 1.4
+================================ ======================== ======================== ===================
+configuration                    tateyama_emu_1500        tateyama_emu_square      SIGNOFF PASS both,
+                                                                                   release bars
+die                              371.79 x 247.86 um,      303.48 x 303.48 um,      square within a
+                                 92,151.9 um2             92,100.1 um2             row, <= 92,152 um2
+pins                             pixel, APB, ``irq``      pixel, APB, ``pclk``,
+                                 west; result east        ``presetn``, ``irq``
+                                                          north; result south
+SRAMs                            rows of 7 and 6, 21.11   rows of 7 and 6, 14.04
+                                 um channels, 40 um west  um channels, 24 um north
+                                 strip                    strip
+``clk`` period                   667 ps                   667 ps                   667 ps
+setup, every corner and mode     +6.9 ps (func, SS)       +12.2 ps (func, SS)      >= 0
+hold, every corner and mode      +3.6 ps (func, FF)       +4.5 ps (FF)             >= 0
+accumulator loops, one cycle     +30.7 ps                 +35.1 ps                 >= 0
+frame latency                    125,497 cycles           125,497 cycles           <= 141,000 cycles
+SLVT share                       15.7%                    21.7%                    <= 25%
+power at the workload (estimate) 141.1 mW                 142.05 mW                <= 150 mW
+static IR drop (estimate)        1.58%, 1.24%             1.14%, 1.16%             <= 3% per rail
+hold buffers                     972                      1,137                    <= 2,000
+clock slew at the registers, SS  45.1 ps                  40.1 ps                  <= 66.7 ps
+clock insertion, SS mean of the  390.2 ps                 405.1 ps                 --
+registers (clock report)
+SRAM lead, SS and FF             140.2 to 154.4 ps,       148.3 to 175.8 ps,       >= 63 ps at FF
+                                 71.0 to 85.7 ps          75.5 to 99.7 ps
+M7 free of the block's wires     51.6%                    55.3%                    a third
+spare cells                      115 groups, 1.0%         147 groups, 256.7 um2    1% to 2%
+                                                          (1.3%)
+signal wire                      1,258,597 um             1,282,290 um (+1.9%)     stated
+synthesized cells                122,126                  122,126                  --
+coverage, lines and branches     99.89%, 99.85%           99.89%, 99.85%           >= 90%
+mutants, all and control         96.7%, 90%               96.7%, 90%               85%, 70%
+================================ ======================== ======================== ===================
+
+The square layout's wire runs north to south where release 1.3's ran west to east along its rows, and its vertical layers carry 108,284 um more (runs/square.rst, Wire length).
 
 Release 1.3
 -----------

@@ -166,6 +166,8 @@ Two checks in checks/ cover what the bench cannot see at the ports in two-state 
 
 ``make checks-bad-input`` shows both checks failing on faulty inputs. The scan flush gets a netlist with a cut chain, a scan input swapped between two chains and a flop held out of shift mode. The reset check gets a copy of the RTL in which ``res_stream`` lacks a reset.
 
+The register bank's unit bench (``tests/units/apb_tb.sv``, ``make io-apb``) drives ``apb_regs`` alone. From release 1.4 it also sends failed-solve records through the record crossing, as the result stream does, and its model predicts ``INT_STATUS`` bit 2 in every comparison. Ten named checks cover ``SOLVE_FAILED``: it sets on a failed-solve record and not on a good one, on the same ``pclk`` edge as ``FRAME_DONE``, with ``irq`` on that edge when enabled; writes of 0 leave it; a write of 1 to bit 2 clears bit 2 alone; an event wins over a clear on the same edge, and a clear wins when the record is good; ``INT_ENABLE`` bit 2 gates ``irq``; ``presetn`` clears it and ``rst_n`` alone does not. ``make apb-bench-bad-input`` builds the bench on twelve one-line variants of the register bank, and each new check must fail on its own variant.
+
 Checking the bench
 ------------------
 
