@@ -77,19 +77,23 @@ signoff release:
 	if [ -n "$$failed" ]; then echo "$@ failed for:$$failed"; exit 1; fi; echo "$@ passed for $(OUTLINES)"
 
 # Continuous integration
-# The function groups need only the sources, so they run beside the layout
-# builds, each on about half of the cores. Lines of the two stay whole.
+# The function groups need only the sources, so they run beside the square
+# layout, each on about half of the cores, and the wide layout follows them
+# on theirs. Lines of the two stay whole.
 SIGNOFF_LAYOUT_CORES ?= 8
-.PHONY: ci ci-function ci-layout ci-square ci-wide
+.PHONY: ci ci-function ci-square ci-wide
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-function ci-layout
+	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-function-wide ci-square-outline
 
 ci-function: vectors-check
 	$(MAKE) --no-print-directory OUTLINE=square signoff-function
 
-ci-layout:
-	$(MAKE) --no-print-directory OUTLINE=square ci-square
+.PHONY: ci-function-wide ci-square-outline
+ci-function-wide: ci-function
 	$(MAKE) --no-print-directory OUTLINE=wide ci-wide
+
+ci-square-outline:
+	$(MAKE) --no-print-directory OUTLINE=square ci-square
 
 # The square layout to the filled database, the floorplan and scan targets,
 # the early sign-off, the final chains, spares, hold buffer count, SLVT

@@ -98,7 +98,7 @@ An RTL change made for either outline changes the one netlist, so both outlines 
 
 ``make signoff`` and ``make release`` build and sign off both outlines in turn, each with every own check, and go on to the second if the first fails. ``make flow`` builds both final layouts. Any other target acts on the outline that ``OUTLINE`` names.
 
-CI runs the function groups once, on the square configuration, and beside them the square layout through the sign-off's ``slack`` and ``routing`` groups and the wide layout through placement, its floorplan check and its early sign-off, each at 8 threads as it was built.
+CI runs the function groups once, on the square configuration, and beside them the square layout through the sign-off's ``slack`` and ``routing`` groups. The wide layout follows the function groups on their cores, through placement, its floorplan check and its early sign-off to its final database, whose placed and final DEF must equal release 1.3's. Each layout runs at 8 threads, as it was built.
 
 Where the results go
 --------------------
