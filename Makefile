@@ -96,14 +96,14 @@ ci-square-outline:
 	$(MAKE) --no-print-directory OUTLINE=square ci-square
 
 # The square layout to the filled database, the floorplan and scan targets,
-# the early sign-off, the final chains, spares, hold buffer count, SLVT
-# share and clock tree, the equivalence proof, and the groups that fail on
-# unconstrained endpoints, unmatched constraints, illegal macros, unconnected
-# supplies, unrouted nets and negative slack
+# the final chains, spares, hold buffer count, SLVT share and clock tree,
+# the equivalence proof, and the groups that fail on unconstrained
+# endpoints, unmatched constraints, illegal macros, unconnected supplies,
+# unrouted nets and negative slack. Its early sign-off stays a target of its
+# own (make early), since the full constrained and sdc groups follow here.
 ci-square:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory check-chains check-spares check-hold-buffers check-slvt clock-report
 	$(MAKE) --no-print-directory equiv
