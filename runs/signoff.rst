@@ -212,6 +212,11 @@ drc                         ``3 of 3 items passed``, 190 of 950 windows, 107,525
 
 The own checks that followed passed but one: floorplan, routed layers and M7 (33.5% reserved, 51.6% of the tracks free of the block's wires, 50.9% open in the abstract), the clock report at SS, TT and FF (slew up to 45.1 ps against 66.7, SRAM leads 140.2 to 154.4 ps at SS and 71.0 to 85.7 ps at FF, gate enables +76.8 ps at worst at SS), accumulator loops (+30.7 ps), exceptions, chains, hold buffers (972), SLVT (15.7%), views, scan flush, reset check and equivalence. ``make check-spares`` failed the stream's reach (33 cells of the output stage 30.1 to 33.3 um from a group, against 30 um); the reach was derived again from this layout's slack (Tateyama-EMU plan, section Timing) as 35 um, and the check then passed on the same DEF. ``make hold-gap`` against this run's timing: median gap -0.3 ps, worst -4.9 ps (at ``lane[0].u_lane.u_served_delay``), within the 5 ps margin. The check lines are in ``reports/signoff_10.txt``.
 
+signoff-11 and signoff-12 (square derivative, release 1.4)
+----------------------------------------------------------
+
+Both are ``make signoff-outline OUTLINE=square SIGNOFF_FLAGS=--record`` under ``signoff/tateyama_emu_square.toml``, which includes the square's locked limits with goals on the die's width, height and squareness. signoff-11 signed off the layout rows-15 (final DEF e71aa77e) with ``SIGNOFF PASS tateyama_emu_square: 29 passed`` and goals 7 of 7, but its own checks ran while the next layout was built in the same folder and are not a record. signoff-12 signed off rows-16, the layout of release 1.4 (final DEF 07d390e6), in 24.8 minutes: ``SIGNOFF PASS tateyama_emu_square: 29 passed; not applicable: frozen, antenna, levels, faults, record``, setup +12.2 ps, hold +4.5 ps, 142.05 mW, IR 1.14% and 1.16%, goals 7 of 7, and every own check of the square layout passed. Its figures replaced signoff-11's in ``signoff.csv``. runs/square.rst gives its table, and the output's check lines are in ``reports/signoff_12.txt``.
+
 release-4 (clean checkout of d09a733, release 1.3, release bars)
 -----------------------------------------------------------------
 
@@ -243,6 +248,8 @@ A window over cells that no draw read can still hold a violation that the deck w
 On the release 1.1 layout (gate-2), the draw of signoff-7 and three more (``signoff run ... --only drc --seed N`` for seeds 2 to 4) each passed, and together they read 413 of the 950 windows (43.5% of the die). Of the 537 left unread, 377 lie mostly over the SRAMs and 160 over cells (``reports/drc_windows_1_1.txt``). The release run's draw is the same as signoff-7's. The draws of release 1.0 read its own layout, so they count for 1.1 only where the two layouts agree, which is not checked.
 
 On the release 1.3 layout (grade-3), the draw of signoff-10 and four more (``signoff run signoff/tateyama_emu_1500.toml --only drc --seed N --out build/signoff/drc_seedN`` for seeds 2 to 5, with ``-j 4`` to ``-j 6`` beside other runs, 18 to 34 minutes each) each ended ``PASS drc 3 of 3 items passed``, with 107,525 to 110,627 markers in the 15 or 16 rules that stock blocks break too. Together they read 437 of the 950 windows (46.0% of the die); of the 513 left unread, 376 lie mostly over the SRAMs and 137 over cells (``reports/drc_windows_1_3.txt``). The release run's draw is the same as signoff-10's.
+
+On the square layout (rows-16), the draw of signoff-12 and four more (``signoff run signoff/tateyama_emu_square.toml --only drc --seed N --out build/signoff/drc_square_seedN`` for seeds 2 to 5, about 9 minutes each on an idle machine) each passed. Together they read 447 of the 961 windows (46.5% of the die); of the 514 left unread, 348 lie mostly over the SRAMs and 166 over cells, 78 of those in the three rows of windows along the north strip (``reports/drc_windows_square.txt``). The map first stopped on a window that fell on its neighbour's cell, and ``flow/drc_windows.py`` now places windows by their supply vias (runs/square.rst).
 
 release-1 (clean checkout of 6d41294, release bars)
 ---------------------------------------------------
