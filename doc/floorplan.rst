@@ -313,3 +313,5 @@ other     lanes, stores, accumulators, ingest, solver              50 um
 ========= ======================================================== =====
 
 The stream keeps release 1.2's 30 um. Its port stages on ``res_tready`` and the result outputs had less slack than one spare gate costs at any distance on those layouts. With the packer by its pins, the final layout gives ``res_tready`` about +20 ps and the outputs over +100 ps (runs/square.rst). A cell that lies beyond its region's reach less 5 um at the spares stage gets a group of its own there (``spare_fill_margin``), so that the moves of later stages leave it within reach, and ``make check-spares`` lists any cell that still lies beyond.
+
+On the released square layout the stage had 166 sites: 72 on the grid, 84 at half pitch over the regions (solver 40, ingest 16, control 10, stream 10, registers 8) and 10 along the pin edges (8 north, 2 south). It placed 146 of them and skipped 20, 14 on the grid and 6 over ingest, each with no free row span within 20 um because it lies over an SRAM row. One cell of the pass control then got a group of its own, so the layout holds 147 groups, 67 with flops, in 256.7 um2 (1.3% of the standard-cell area).
