@@ -1,7 +1,7 @@
 Tateyama-EMU releases
 =====================
 
-Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7. Release 1.4 adds the square derivative, the same block at the same grade in a square die under ``signoff/tateyama_emu_square.toml``, beside release 1.3's layout. Release 1.3 (commit d09a733) is the 1.5 GHz speed grade, signed off with ``clk`` at 667 ps and ``pclk`` at 100 MHz under ``signoff/tateyama_emu_1500.toml``, with release 1.2's function in the RTL. Release 1.2 (commit d4231f3) is the 1.41 GHz grade, signed off at 709 ps; release 1.1 (commit e7b1cd8) and release 1.0 (commit 6d41294) came before it. An older release's own checkout no longer passes the sign-off's ``lock`` group, which compares it with the limits and testbench locked today.
+Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7. Release 1.4 (commit 90c36b4) adds the square derivative, the same block at the same grade in a square die under ``signoff/tateyama_emu_square.toml``, beside release 1.3's layout. Release 1.3 (commit d09a733) is the 1.5 GHz speed grade, signed off with ``clk`` at 667 ps and ``pclk`` at 100 MHz under ``signoff/tateyama_emu_1500.toml``, with release 1.2's function in the RTL. Release 1.2 (commit d4231f3) is the 1.41 GHz grade, signed off at 709 ps; release 1.1 (commit e7b1cd8) and release 1.0 (commit 6d41294) came before it. An older release's own checkout no longer passes the sign-off's ``lock`` group, which compares it with the limits and testbench locked today.
 
 Release 1.4
 -----------
@@ -60,6 +60,26 @@ mutants, all and control         96.7%, 90%               96.7%, 90%            
 ================================ ======================== ======================== ===================
 
 The square layout's wire runs north to south where release 1.3's ran west to east along its rows, and its vertical layers carry 108,284 um more (runs/square.rst, Wire length).
+
+Sign-off
+~~~~~~~~
+
+signoff-12 is ``make signoff-outline OUTLINE=square SIGNOFF_FLAGS=--record`` on the square layout: ``SIGNOFF PASS tateyama_emu_square: 29 passed``, goals 7 of 7, and every own check passed (runs/square.rst). The release run release-5 is ``make release`` in a fresh clone of 90c36b4, the release commit: ``SIGNOFF PASS tateyama_emu_1500: 30 passed`` and ``SIGNOFF PASS tateyama_emu_square: 30 passed`` under the release bars, ``record`` 16 of 16 against signoff-10 and 17 of 17 against signoff-12, every own check of both layouts passed, the same final DEFs (1205bb58 and 07d390e6), 60.0 minutes. The DRC deck read the square layout in signoff-12's draw and four more (seeds 2 to 5), 46.5% of the die, and every draw passed (runs/signoff.rst, DRC windows).
+
+Open points
+~~~~~~~~~~~
+
+- CI with both layouts took 33.3 minutes on f0bdcf9 (ci-1), over the specification's aim of 30. The wide layout now runs beside the square one and the square lane leaves out its early sign-off; CI2_TEXT The sign-off's layout groups on the square layout take about 18 minutes of it.
+- ``res_tready`` keeps +12.9 ps into the square's output stage on the flow's extraction, against +23.7 ps on release 1.3's: the output stage's clock arrives about 55 ps before the mean that the input delay counts from. No spare gate fits on these paths at any distance.
+- The square layout's SRAM lead is 75.5 to 99.7 ps at FF against the 63 ps needed, more than release 1.3's, which costs hold on the SRAM read data; it has 1,137 hold buffers.
+- The clock report reads slew at the register pins only. The ``clk`` port's net reaches the SRAM branch's root buffer with 123 to 131 ps of slew at SS, as in release 1.3 (review finding Q8).
+- The clk scan pins stand under the south row of SRAMs, with chain ends up to 400 um of wire away; the scan outputs keep +72.6 ps in the functional mode (Q9).
+- The reset synchronizer of ``clk`` closes ``pix_tready`` and ``res_tvalid`` from between the two edges; no placement rule holds it, and the paths keep +49.1 ps on the final layout (Q2).
+- The square layout's repair settings (placement density 0.7, sized scan flops, SLVT given back, ``scan_en`` clusters of 24, spare fill) are not applied to release 1.3's layout, which stays as released.
+- The DRC map places 3 of the 965 windows of the square's draws on a neighbouring cell, by the rule in ``flow/drc_windows.py``; release 1.3's map was made before that rule.
+- signoff-11's own checks ran while the next layout was built in the same folder, and are not a record; signoff-12's are.
+- The register bank bench's same-edge check reads every second edge, so a one-edge slip of ``SOLVE_FAILED`` is caught in about 84% of its tries in one run.
+- The open points of release 1.3 stand, but for the register bank bench's masked bit and the stream's widened reach, which release 1.4 settles for the square layout (U2, U3); release 1.3's own layout keeps its 35 um stream reach.
 
 Release 1.3
 -----------

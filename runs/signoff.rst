@@ -227,6 +227,16 @@ The release run of release 1.3 is ``make release`` in a fresh clone of d09a733 b
 
 The final DEF (md5 1205bb58) and the synthesized netlist (f0fba138) are byte for byte those of signoff-10. The check lines are in ``reports/release_4.txt``.
 
+release-5 (clean checkout of 90c36b4, release 1.4, release bars)
+-----------------------------------------------------------------
+
+The release run of release 1.4 is ``make release`` in a fresh clone of 90c36b4 beside the project's lock, with an empty build folder. It synthesized the design once at 667 ps, built the wide layout, wrote its views, signed it off under the release bars and ran its own checks, then did the same for the square layout, in 60.0 minutes, and ended with exit 0 and ``release passed for wide square``:
+
+- ``SIGNOFF PASS tateyama_emu_1500: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` 16 of 16 against signoff-10's figures, ``rebuilt`` 3 of 3 against ``views/`` and goals 3 of 3. Every own check of the wide layout passed, the clock report's new spare flop item and the floorplan check's new targets included.
+- ``SIGNOFF PASS tateyama_emu_square: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` 17 of 17 against signoff-12's figures, ``rebuilt`` 5 of 5 against ``views/square/`` and goals 7 of 7. Every own check of the square layout passed.
+
+The synthesized netlist (md5 f0fba138) is release 1.3's, and the final DEFs are byte for byte those of signoff-10 (1205bb58) and signoff-12 (07d390e6). The check lines are in ``reports/release_5.txt``.
+
 DRC windows
 -----------
 
