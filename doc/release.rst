@@ -69,7 +69,7 @@ signoff-12 is ``make signoff-outline OUTLINE=square SIGNOFF_FLAGS=--record`` on 
 Open points
 ~~~~~~~~~~~
 
-- CI with both layouts took 33.3 minutes on f0bdcf9 (ci-1), over the specification's aim of 30. The wide layout now runs beside the square one and the square lane leaves out its early sign-off; CI2_TEXT The sign-off's layout groups on the square layout take about 18 minutes of it.
+- CI with both layouts took 33.3 minutes on f0bdcf9 (ci-1), over the specification's aim of 30. The wide layout now runs beside the square one and the square lane leaves out its early sign-off, and CI of the release commit passed in 23.8 minutes (ci-2). The sign-off's layout groups on the square layout take about 18 minutes of it, so the margin to the aim is small.
 - ``res_tready`` keeps +12.9 ps into the square's output stage on the flow's extraction, against +23.7 ps on release 1.3's: the output stage's clock arrives about 55 ps before the mean that the input delay counts from. No spare gate fits on these paths at any distance.
 - The square layout's SRAM lead is 75.5 to 99.7 ps at FF against the 63 ps needed, more than release 1.3's, which costs hold on the SRAM read data; it has 1,137 hold buffers.
 - The clock report reads slew at the register pins only. The ``clk`` port's net reaches the SRAM branch's root buffer with 123 to 131 ps of slew at SS, as in release 1.3 (review finding Q8).

@@ -158,4 +158,4 @@ ci-1 and ci-2: CI with both layouts
 
 ci-1 is ``.ci/run`` in a fresh clone of f0bdcf9 under /work with an empty ``HOME``, on an idle machine: exit 0 in 33.3 minutes, over the specification's aim of 30. The function groups were done after 6 minutes. The square lane took 27.1: 8.8 for the flow, its early sign-off (3.3 minutes), its checks and its equivalence proof, then 18.3 for the sign-off's layout groups, whose ``constrained`` and ``sdc`` items end last (``routing`` ended after 13.9). The wide layout followed it and added 6.1 minutes, with its placed and final DEF equal to release 1.3's.
 
-Fix: the wide layout now runs on the function groups' cores once they are done, beside the square lane, and the square lane leaves out its early sign-off, whose ``constrained`` and ``sdc`` groups it runs again on the final layout (fa180c8, 90c36b4). ci-2 times the run again on the release commit (see the README).
+Fix: the wide layout now runs on the function groups' cores once they are done, beside the square lane, and the square lane leaves out its early sign-off, whose ``constrained`` and ``sdc`` groups it runs again on the final layout (fa180c8, 90c36b4). ci-2 is ``.ci/run`` in a fresh clone of 90c36b4, the release commit, with an empty ``HOME``, on an idle machine: exit 0 in 23.8 minutes. The square lane's sign-off groups ended 18.1 minutes after they started (``routing`` after 13.3), and the wide layout's placed and final DEF equalled release 1.3's.
