@@ -83,8 +83,8 @@ offset name             type reset      fields
 0x000  ID               RO   0x54454D55 block identifier
 0x004  CTRL             RW   0          bit 0 COMMIT (write 1), reads as BUSY
 0x008  STATUS           RO   0          bits 15:0 records received, bits 31:16 malformed frames, both since ``presetn`` and wrapping
-0x00C  INT_STATUS       W1C  0          bit 0 FRAME_DONE, bit 1 MALFORMED, bit 2 SOLVE_FAILED (release 1.2)
-0x010  INT_ENABLE       RW   0          bit 0 FRAME_DONE, bit 1 MALFORMED, bit 2 SOLVE_FAILED (release 1.2)
+0x00C  INT_STATUS       W1C  0          bit 0 FRAME_DONE, bit 1 MALFORMED, bit 2 SOLVE_FAILED (release 1.2), bit 3 CRC_DONE (result CRC layout)
+0x010  INT_ENABLE       RW   0          bit 0 FRAME_DONE, bit 1 MALFORMED, bit 2 SOLVE_FAILED (release 1.2), bit 3 CRC_DONE (result CRC layout)
 0x020  FOCAL            RW   0x0A00     bits 15:0 focal length f in pixels, Q12.4 (default 160.0)
 0x024  INV_FOCAL        RW   0xCCCD     bits 15:0 round(2^23 / f) (default for f = 160)
 0x028  CENTER           RW   0x0077009F bits 10:0 cx2 = 2 cx, bits 26:16 cy2 = 2 cy, in full-resolution half pixels
@@ -106,6 +106,8 @@ offset name             type reset      fields
 0x11C  REC_WZ           RO   0
 0x120  REC_DIVERGENCE   RO   0          divergence of the snapshot
 0x124  REC_RHO_MEAN     RO   0          mean inverse depth of the snapshot
+0x130  CRC_FRAME        RO   0          result CRC layout only: frame number of the last CRC; a read takes a snapshot (section Result CRC)
+0x134  CRC_VALUE        RO   0          result CRC layout only: CRC of the snapshot
 ====== ================ ==== ========== =====================================================================
 
 The per-level registers hold, for level L, bits 4:0 the term shift ``ts``, bits 9:5 the residual shift ``rs``, bits 14:10 the normal-matrix shift ``ns`` and bits 18:16 the update shift ``us``. The update is in the motion's own units when us = rs + 8 + L - ts, which the defaults (ts = 9, rs = 1, ns = 2, 0, 0 and us = 0, 1, 2 for L0, L1, L2) keep. A term shift of 8 clips the rotation terms of windows with gradients above 32. The plan derives this.
@@ -124,12 +126,42 @@ Release 1.2 adds one interrupt; nothing else changes (the other registers, the s
 - ``INT_ENABLE`` bit 2 ``SOLVE_FAILED`` (RW, reset 0). Writes keep only the defined bits, so ``INT_ENABLE`` reads back bits 2:0 and ``INT_STATUS`` bits 2:0; bits 31:3 of both read 0.
 - ``irq`` is high while ``INT_STATUS & INT_ENABLE`` is non-zero over the three bits. It is a register output: it rises on the same edge as the status bit that raises it (or on the edge that writes the enable), and falls on the edge of the clearing write.
 
+Result CRC (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds a CRC of each frame's result stream to the square layout, as a change of its released layout (configuration ``tateyama_emu_square_crc``). The wide layout and the square layout of release 1.4 stay without it and read the new addresses and bits as below for an unchanged bank. Nothing else changes: the map, the record, every ``res_*`` output, ``pix_tready``, ``apb_pready``, every other register and interrupt bit, the frame latency and the timing of every port stay as in release 1.4.
+
+The CRC is CRC-32 as in IEEE 802.3: the reflected polynomial 0xEDB88320, an initial remainder of 0xFFFFFFFF, bytes taken least significant bit first, and the final remainder complemented. The CRC of the nine ASCII bytes ``123456789`` is 0xCBF43926.
+
+It covers every byte of every beat of one frame that the DMA accepts (``res_tvalid`` and ``res_tready`` high at a ``clk`` edge), from the beat with ``res_tuser`` to the beat with ``res_tlast``, both included: 9,605 beats and 76,840 bytes, map and record alike. Within a beat the bytes are taken from ``res_tdata[7:0]`` up to ``res_tdata[63:56]``. A beat with ``res_tuser`` always starts a new CRC. ``res_tready`` low for any length of time changes only when the CRC is finished, never its value.
+
+========== ====== ==== ===== ===============================================================================
+register   offset type reset fields
+========== ====== ==== ===== ===============================================================================
+CRC_FRAME  0x130  RO   0     frame number of the latest CRC, as in record word 0. A read copies the latest CRC into a snapshot
+CRC_VALUE  0x134  RO   0     CRC of the snapshot
+========== ====== ==== ===== ===============================================================================
+
+- When the ``res_tlast`` beat is accepted, the CRC and its frame number cross to ``pclk`` into a latest copy, and ``INT_STATUS`` bit 3 ``CRC_DONE`` is set on the ``pclk`` edge that loads it. The copy arrives within 4 ``pclk`` and 4 ``clk`` cycles of the beat, so it can arrive before or after the record's ``FRAME_DONE`` of the same frame.
+- A read of ``CRC_FRAME`` returns the latest copy's frame number and copies its CRC into the snapshot on the same edge, as a read of ``REC_FRAME`` does for the record. Reads of ``CRC_VALUE`` return the snapshot. To read one frame's CRC, read ``CRC_FRAME`` first and ``CRC_VALUE`` after it.
+- Writes to 0x130 and 0x134 end with ``apb_pslverr`` and change nothing, as for every read-only register. Reads end without it.
+- ``INT_STATUS`` bit 3 is W1C and ``INT_ENABLE`` bit 3 is RW, both reset to 0. ``irq`` is high while ``INT_STATUS & INT_ENABLE`` is non-zero over bits 3:0, with the timing of section Failed-solve interrupt. Bits 31:4 of both registers read 0.
+- ``rst_n`` clears the CRC in progress and the frame count, so a frame whose stream ``rst_n`` cuts sets no ``CRC_DONE``, and the next frame's number is 0, as in the record. A CRC that is crossing when ``rst_n`` is asserted is dropped.
+- ``presetn`` clears the latest copy, the snapshot and bits 3 of ``INT_STATUS`` and ``INT_ENABLE``. A CRC that is crossing when ``presetn`` is asserted, or that is finished while it is asserted, is dropped.
+- Both resets together clear all of the above. After either or both end, the first ``pclk`` cycle can carry a read of 0x130 or 0x134, which returns 0 after ``presetn``.
+- A CRC that is finished while the one before it is still crossing waits and crosses next. A newer CRC replaces a waiting one. The latest copy always holds the newest CRC that crossed.
+
+The release 1.4 layouts read 0 at 0x130 and 0x134 and end those reads with ``apb_pslverr``, as unmapped addresses. They read bits 3 of ``INT_STATUS`` and ``INT_ENABLE`` as 0.
+
 Where requests meet
 -------------------
 
 - A write and a status event on ``INT_STATUS`` in the same pclk cycle: the event wins and the bit stays set.
 - Release 1.2: a write of 1 to ``INT_STATUS`` bit 2 in the cycle in which a record with a failed solve arrives: the event wins and ``SOLVE_FAILED`` stays set, as ``FRAME_DONE`` does. A clear of bit 2 alone in the cycle in which a record without a failed solve arrives clears bit 2 and leaves ``FRAME_DONE`` set.
 - Two records that reach the register bank before software reads ``REC_FRAME``: the latest copy holds the newer one, and the snapshot is untouched until the next ``REC_FRAME`` read.
+- Release 1.5: a CRC that arrives in the cycle of a write of 1 to ``INT_STATUS`` bit 3: the event wins and ``CRC_DONE`` stays set. A clear of bit 3 in the cycle in which a record arrives clears bit 3 and leaves ``FRAME_DONE`` set, and the same holds the other way round.
+- Release 1.5: a read of ``CRC_FRAME`` in the cycle in which a new CRC arrives returns the older frame number and snapshots the older CRC, so the pair stays whole. The newer one is in the latest copy for the next read.
+- Release 1.5: a CRC that arrives before software has read the one before it replaces the latest copy. ``CRC_DONE`` stays set, and the snapshot is unchanged until the next read of ``CRC_FRAME``.
 - A commit while busy: refused with ``apb_pslverr``, the committed set is unchanged.
 - A commit while a frame is in progress: the core copies the set within a few cycles and applies it at the next frame start. The frame in progress is unaffected.
 
