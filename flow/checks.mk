@@ -267,6 +267,38 @@ foreach inst [$block getInsts] {
 write_db $::env(FLOW_OUT)
 endef
 
+# Bad clock slew: an accumulator's leaf buffer and the pclk root buffer
+# swapped to the weakest buffer. The leaf's registers then exceed the clock
+# slew limit, and the root's net its Liberty max_transition.
+define spoil_slew
+read_db $::env(FLOW_IN)
+set block [ord::get_db_block]
+set weak [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+
+# Swap a clock buffer to the weakest buffer
+proc weaken {inst} {
+  global weak
+  puts "[$inst getName]: [[$inst getMaster] getName] swapped to [$weak getName]"
+  $inst swapMaster $weak
+}
+
+# Weaken the leaf buffer of an accumulator register
+foreach inst [$block getInsts] {
+  if {[string match {u_accum.acc*} [$inst getName]]} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { weaken [$iterm getInst] }
+    }
+    break
+  }
+}
+
+# Weaken the pclk root buffer
+foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
+  weaken [$iterm getInst]
+}
+write_db $::env(FLOW_OUT)
+endef
+
 # Bad constraints: five exceptions that each touch an accumulator
 define bad_exceptions
 
@@ -285,7 +317,8 @@ define bad_period
 create_clock -name clk -period 300 [get_ports clk]
 endef
 
-$(CHECK_DIR)/spoil_routed.tcl $(CHECK_DIR)/spoil_clock.tcl $(CHECK_DIR)/spoil_chains.tcl $(CHECK_DIR)/spoil_hold.tcl $(CHECK_DIR)/spoil_slvt.tcl: $(CHECK_DIR)/spoil_%.tcl: flow/checks.mk | $(CHECK_DIR)
+$(CHECK_DIR)/spoil_routed.tcl $(CHECK_DIR)/spoil_clock.tcl $(CHECK_DIR)/spoil_chains.tcl $(CHECK_DIR)/spoil_hold.tcl $(CHECK_DIR)/spoil_slvt.tcl \
+$(CHECK_DIR)/spoil_slew.tcl: $(CHECK_DIR)/spoil_%.tcl: flow/checks.mk | $(CHECK_DIR)
 	$(file > $@,$(value spoil_$*))
 
 $(CHECK_DIR)/bad_func.sdc: constraints/func.sdc flow/checks.mk | $(CHECK_DIR)
@@ -301,6 +334,10 @@ $(CHECK_DIR)/bad_routed.odb: $(CHECK_DIR)/spoil_routed.tcl FORCE
 $(CHECK_DIR)/bad_clock.odb: $(CHECK_DIR)/spoil_clock.tcl FORCE
 	FLOW_IN=$(TREE_DB) FLOW_OUT=$@ timeout $(CHECK_TIMEOUT) env $(LAYOUT) $< > $(CHECK_DIR)/spoil_clock.log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/spoil_clock.log; exit 1; }
+
+$(CHECK_DIR)/bad_slew.odb: $(CHECK_DIR)/spoil_slew.tcl FORCE
+	FLOW_IN=$(TREE_DB) FLOW_OUT=$@ timeout $(CHECK_TIMEOUT) env $(LAYOUT) $< > $(CHECK_DIR)/spoil_slew.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/spoil_slew.log; exit 1; }
 
 $(CHECK_DIR)/bad_chains.def: $(CHECK_DIR)/spoil_chains.tcl FORCE
 	FLOW_IN=$(CHECK_DB) FLOW_OUT=$@ CHECK_CHAINS_REPORT=$(FLOW_REPORTS)/scan_chains.txt timeout $(CHECK_TIMEOUT) env $(LAYOUT) $< \
@@ -334,7 +371,16 @@ endef
 
 ROUTED_FAULTS := ^FAIL  ([0-9]+ signal nets above|M8 and M9 carry|[0-9]+ of [0-9]+ M7 tracks|[0-9]+ signal shapes on the reserved|[0-9]+ supply shapes on the reserved)
 
-layout-checks-bad-input: $(CHECK_DIR)/bad_routed.odb $(CHECK_DIR)/bad_clock.odb $(CHECK_DIR)/bad_func.sdc $(CHECK_DIR)/bad_period.sdc
+# The clock report on weakened clock buffers, at SS in both modes
+# The tree before routing is timed on estimated wires, since a swapped
+# master's pins no longer meet the routed wires.
+SLEW_FAULTS := ^FAIL  (func|shift) (registers: [0-9]+ pins, worst slew|buffers: [0-9]+ pins over their Liberty)
+
+.PHONY: clock-report-slew-bad-input
+clock-report-slew-bad-input: $(CHECK_DIR)/bad_slew.odb
+	$(call expect_failure,slew,flow/clock_report.tcl,$(CHECK_DIR)/bad_slew.odb,CHECK_CORNER=SS CHECK_REPORT=$(CHECK_DIR)/bad_slew.rpt,$(SLEW_FAULTS),4)
+
+layout-checks-bad-input: clock-report-slew-bad-input $(CHECK_DIR)/bad_routed.odb $(CHECK_DIR)/bad_clock.odb $(CHECK_DIR)/bad_func.sdc $(CHECK_DIR)/bad_period.sdc
 	$(call expect_failure,routed,flow/check_routed.tcl,$(CHECK_DIR)/bad_routed.odb,,$(ROUTED_FAULTS),5)
 	$(call expect_failure,clock,flow/clock_report.tcl,$(CHECK_DIR)/bad_clock.odb,CHECK_CORNER=FF CHECK_REPORT=$(CHECK_DIR)/bad_clock.rpt,^FAIL  u_.*u_macro early by,13)
 	$(call expect_failure,enables,flow/clock_report.tcl,$(CHECK_DB),CHECK_CORNER=SS CHECK_SDC=$(CHECK_DIR)/bad_period.sdc CHECK_REPORT=$(CHECK_DIR)/bad_enables.rpt,^FAIL  .* enable slack .* less than,24)

@@ -208,6 +208,155 @@ foreach gate [get_cells -quiet -filter "is_clock_gate == 1" *] {
   }
 }
 
+# Sort the clock tree pins by class
+# The walk starts at the clock ports and goes on through buffers and clock
+# gates. The port nets' loads form the root class, whatever their cells.
+set classes {root buffers gates registers macros other}
+foreach class $classes { set tree($class) {} }
+set root_loads {}
+set nets {}
+foreach port {clk pclk} {
+  set port_net [get_nets [[[$block findBTerm $port] getNet] getName]]
+  foreach pin [get_pins -quiet -of_objects $port_net -filter "direction == input"] {
+    lappend root_loads $port $pin
+    set is_root([get_full_name $pin]) 1
+  }
+  lappend nets $port_net
+}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      set class buffers
+    } elseif {[get_property $cell is_clock_gate]} {
+      set class gates
+    } elseif {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+      set class macros
+    } elseif {[get_property $cell is_sequential]} {
+      set class registers
+    } else {
+      set class other
+    }
+    if {[info exists is_root([get_full_name $pin])]} {
+      lappend tree(root) $pin
+    } else {
+      lappend tree($class) $pin
+    }
+    if {$class in {buffers gates}} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend tree($class) $output
+        lappend nets [get_nets -of_objects $output]
+      }
+    }
+  }
+}
+
+# Refuse a walk that misses registers
+set walked {}
+foreach pin [concat $tree(root) $tree(registers)] { dict set walked [get_full_name $pin] 1 }
+set missed 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_memory] || [get_property $cell is_clock_gate] || [get_property $cell is_macro]} continue
+  if {![dict exists $walked [get_full_name $pin]]} { incr missed }
+}
+if {$missed} { stop "$missed register clock pins lie off the trees walked from clk and pclk" }
+set counts {}
+foreach class $classes {
+  if {[llength $tree($class)]} { lappend counts "[llength $tree($class)] $class" }
+}
+puts "info  clock tree pins by class: [join $counts {, }]"
+
+# Read the timer's slew checks back from its report
+# The Liberty max_transition of a pin shows only in this report. A pin
+# without a limit is left out of it.
+proc slew_checks {file args} {
+  report_check_types -max_slew -verbose {*}$args > $file
+  if {![file readable $file]} { stop "no slew check report $file" }
+  set checks {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^Pin (\S+) [\^v]$} $line -> pin]} {
+      set name $pin
+    } elseif {[regexp {^max slew\s+(-?[0-9.]+)$} $line -> limit]} {
+      if {![dict exists $checks $name] || $limit < [dict get $checks $name]} { dict set checks $name $limit }
+    }
+  }
+  close $channel
+  return $checks
+}
+
+# Find the worst slew, rising or falling, of a list of pins
+proc worst_slew {pins} {
+  set worst -1.0
+  set at ""
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set at $pin
+    }
+  }
+  list $worst $at
+}
+
+# Measure every tree pin in each mode
+# Registers are held to the clock slew limit of the first mode, the other
+# classes only to their Liberty limits. Shift mode replaces the first mode,
+# so it comes last.
+set first_mode [expr {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne "" ? [file rootname [file tail $::env(CHECK_SDC)]] : "func"}]
+puts "Clock tree slews"
+set tree_lines {}
+set root_lines {}
+foreach mode [list $first_mode shift] {
+  if {$mode eq "shift"} {
+    set_mode shift
+    read_sdc constraints/shift.sdc
+    set_propagated_clock [all_clocks]
+  }
+
+  # State the slew at the port nets' loads
+  set loads {}
+  foreach {port pin} $root_loads {
+    set slew [get_property $pin slew_max]
+    lappend root_lines [format "%-6s %-6s %-40s %8.1f" $mode $port [get_full_name $pin] $slew]
+    if {$port eq "clk"} { lappend loads [format "%s %.1f ps" [get_full_name $pin] $slew] }
+  }
+  puts "info  $mode: clk port net's loads [join $loads {, }]"
+
+  # Judge each class by its worst pin and the timer's violators
+  set violators [slew_checks $work/slew_violators_${corner}_$mode.txt -violators]
+  foreach class $classes {
+    if {[llength $tree($class)] == 0} continue
+    lassign [worst_slew $tree($class)] slew pin
+    set name [get_full_name $pin]
+    set limits [slew_checks $work/slew_limits_$corner.txt -net [get_full_name [get_nets -of_objects $pin]] -max_count 100000]
+    if {[dict size $limits] == 0} { stop "no slew check read for the net of $name" }
+    set limit [expr {[dict exists $limits $name] ? [format %.1f [dict get $limits $name]] : "none"}]
+    set over {}
+    foreach member $tree($class) {
+      if {[dict exists $violators [get_full_name $member]]} { lappend over [get_full_name $member] }
+    }
+    set held [expr {$class eq "registers" ? [format %.1f $clock_slew_limit] : $limit}]
+    lappend tree_lines [format "%-6s %-10s %6d %8.1f %8s  %s" $mode $class [llength $tree($class)] $slew $held $name]
+
+    set text [format "%s %s: %d pins, worst slew %.1f ps at %s" $mode $class [llength $tree($class)] $slew $name]
+    if {$class ne "registers"} {
+      puts "info  $text, Liberty limit $limit"
+    } elseif {$slew <= $clock_slew_limit} {
+      puts [format "pass  %s, at most %.1f ps" $text $clock_slew_limit]
+    } else {
+      puts [format "FAIL  %s, more than %.1f ps" $text $clock_slew_limit]
+      incr failures
+    }
+    if {[llength $over]} {
+      puts "FAIL  $mode $class: [llength $over] pins over their Liberty max_transition, [lindex $over 0] first"
+      incr failures
+    }
+  }
+}
+
 # Write the corner's tables
 set report [open $::env(CHECK_REPORT) w]
 puts $report "Clock tree at $corner, [file tail $::env(FLOW_IN)]"
@@ -226,6 +375,13 @@ puts $report [join $sram_lines \n]
 puts $report ""
 puts $report [format "%-52s %-6s %8s" "clock gate enable" clock setup]
 puts $report [join $gate_lines \n]
+puts $report ""
+puts $report "Clock tree slews, the worse of rise and fall. Registers are held to the limit, other classes to the Liberty max_transition."
+puts $report [format "%-6s %-10s %6s %8s %8s  %s" mode class pins worst limit pin]
+puts $report [join $tree_lines \n]
+puts $report ""
+puts $report [format "%-6s %-6s %-40s %8s" mode port "port net load" slew]
+puts $report [join $root_lines \n]
 close $report
 puts "info  tables in $::env(CHECK_REPORT)"
 

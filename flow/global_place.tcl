@@ -10,6 +10,28 @@ set dbu [$block getDbUnitsPerMicron]
 # outside a group out of its region, which would push the unit's port,
 # repair and clock buffers away from it.
 foreach {unit patterns box} $placement_regions {
+
+  # Take the south SRAM row's free east end where the region names it
+  # The box runs from the row's east end and top, each rounded down to the
+  # micron, to the core's south-east corner.
+  if {$box eq "south_row_east"} {
+    set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+    set row_east 0.0
+    set row_top 0.0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set sram [$inst getBBox]
+      if {[$sram yMin] / double($dbu) < $die_height / 4} {
+        set row_east [expr {max($row_east, [$sram xMax] / double($dbu))}]
+        set row_top [expr {max($row_top, [$sram yMax] / double($dbu))}]
+      }
+    }
+    if {$row_east == 0.0} { error "region $unit: no SRAM in the south row" }
+    set core [$block getCoreArea]
+    set box [list [expr {floor($row_east + 1e-6)}] [expr {[$core yMin] / double($dbu)}] \
+      [expr {[$core xMax] / double($dbu)}] [expr {floor($row_top + 1e-6)}]]
+  }
+
   set region [odb::dbRegion_create $block $unit]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]

@@ -20,7 +20,7 @@ set placement_density 0.7
 
 # The result packer stays over the south row's free east end, by its pins
 set placement_regions {
-  packer {u_stream.*} {252.0 2.16 300.24 86.0}
+  packer {u_stream.*} south_row_east
 }
 
 # Power
