@@ -100,6 +100,68 @@ An RTL change made for either outline changes the one netlist, so both outlines 
 
 CI runs the function groups once, on the square configuration, and beside them the square layout through the sign-off's ``slack`` and ``routing`` groups. The wide layout follows the function groups on their cores, through placement, its floorplan check and its early sign-off to its final database, whose placed and final DEF must equal release 1.3's. Each layout runs at 8 threads, as it was built.
 
+Result CRC ECO (release 1.5)
+----------------------------
+
+Release 1.5 adds the result CRC (Tateyama-EMU interface, section Result CRC) to the square layout as a change of release 1.4's final database, under the configuration ``signoff/tateyama_emu_square_crc.toml``. The frozen design stays as it is: ``rtl/``, ``model/``, ``tb/``, ``constraints/`` and the layout scripts of both outlines are unchanged, and ``make final`` still gives both released DEFs. The change is one patch, ``eco/crc.patch``, which ``make crc-source`` applies without fuzz to a copy of the sources in ``build/crc/src``. Its stages run in ``build/tateyama_emu_square_crc/``.
+
+The patched RTL adds three modules. ``result_crc`` sits by the result port: a free-running copy of ``res_tdata``, ``res_tuser`` and ``res_tlast``, one flop for the accepted beat, the 32-bit remainder and a frame count. ``crc_crossing`` holds the finished CRC and its frame number on ``clk`` and sends them to ``pclk`` under a four-phase handshake, built as the record's. ``crc_registers`` holds the latest copy, the snapshot, ``CRC_DONE`` and its enable, and gives three terms to the register bank's outputs: the read data of the new addresses and bits, a read of 0x130 or 0x134 (which masks the base's error for an unmapped address), and the new ``irq`` term. The register bank ORs the first term into ``apb_prdata``, masks ``apb_pslverr`` with the second and ORs the third into ``irq``'s next state, so that the existing read mux, error and interrupt logic stay as they are. ``crc_registers`` carries the ``keep_hierarchy`` attribute, so that synthesis leaves its outputs as nets of their own, which the ECO finds.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+A synthesis of the patched copy with the project's synthesis script gives the cones below. They are the fan-in of every new register and of each of the three terms, back to existing registers and input ports (``flow/eco_cones.py``, ``build/crc/cones/crc.figures``).
+
+=============================== ======= ======= =====================================================
+part                            cells   flops   placed by
+=============================== ======= ======= =====================================================
+``u_crc``, the CRC unit          955     171     the result port's stage, south-east corner
+logic at the top                 105     0       the port stage (``res_tdata`` copies, accepted beat)
+``u_regs``, decode copies        69      0       the register bank, north strip, east half
+``u_regs.u_crc_crossing``        75      71      between the two, by their connections
+``u_regs.u_crc_registers``       276     98      the register bank and the APB pins
+front gates                      35      0       the existing outputs that they feed
+=============================== ======= ======= =====================================================
+
+That is 340 flops, 239 on ``clk`` and 101 on ``pclk``, and 1,515 logic cells with the front gates, plus the clock leaves and repair buffers that the layout adds. The count exceeds the estimate of 235 to 267 flops for two reasons. The unit keeps its own 32-bit frame count rather than reading the record's across the die, and it reduces each beat to its 32-bit share of the remainder in a registered stage of its own (32 flops and their markers), so that the remainder's loop holds only the parity of the remainder. The leaves of the cones are 10 APB address bits and the other APB inputs, ``res_tready``, the 66 port registers of the result stream and ``out_valid``, the stream and bank resets, and the two ready synchronizers of the register bank.
+
+Stages
+~~~~~~
+
+``make crc-final`` runs these stages, each into a database of its own:
+
+1. ``crc-synth``: synthesis of the patched copy (``build/crc/synth``) and the cones (``flow/eco_cones.py``). The script stops if a base register is missing from the patched netlist, if a term reaches more than one output, or if new logic reaches a base cell other than through a term. It writes the change as a list of cells and connections. The same change applied to the base's synthesized netlist (``flow/eco_cones.py netlist``) is the reference of the equivalence proof and the sign-off's ``files.synth``. A synthesis of the patched copy builds the datapath anew (123,881 cells against 122,139), and neither checker decided the base's multipliers against a new synthesis in release 1.2's change.
+2. ``crc-insert`` (``flow/crc_insert.tcl``) opens the square's ``final.odb``. It takes out the fill, creates each cell (flops as their scan twins) and connects it: an input port behind its pin buffer, an existing register at its output pin. Each term goes in front of its output: an ``OR2`` between the read mux and each ``apb_prdata`` pin buffer and before ``irq``'s D input, and an inverter and ``AND2`` before the ``apb_pslverr`` pin buffer. The new cells are placed by their connections: a base net that a new cell only loads pulls it toward the net's driver, a new net toward all its pins, and thirty rounds of averaging settle the rest. The detailed placer then legalizes them with every base cell locked, and the stage stops if a base cell moved.
+3. The same stage hangs the new flops on the clock tree (section below) and splices them into the scan chains (section below).
+4. ``crc-route`` (``flow/crc_route.tcl``) routes the changed nets (every net of a new cell, and every base net that gained or lost a pin) from new guides, with the other nets' wires kept, extracts the layout and times both corners. It then repairs the change alone: every base cell and every unchanged net is held, so repair sizes only new cells and buffers only changed nets, for slew, setup and hold with the square's 5 ps margin. Base cells stay locked through repair and legalization. The nets that repair touched are routed again and the layout is extracted again.
+5. ``crc-final`` fills the rows and writes ``final.def``, ``final.v`` and the GDS, as the base's final stage does. Gaps that the change left alone get their old fill cells back, under the same names.
+
+Every stage logs what it added, removed, moved and reconnected, in ``reports/crc_change.txt``.
+
+Clock leaves
+~~~~~~~~~~~~
+
+The result FIFO, the packer and the record sit behind clock gates that close while the stream is idle or stalled, so a new ``clk`` flop on one of their leaves would miss the beats sent while the gate is closed, and a new flop may hang only on a free-running leaf (design review W3). A leaf is free when the climb from its buffer to the clock port passes buffers alone. The stage takes only leaves that clock plain registers, not the SRAM branch, whose leaves run 145 ps early at SS. The accepted-beat flop is a port register: it hangs on the leaf of ``u_stream.out_valid`` and sits by the ``res_tready`` pin buffer, under the port registers' 30 ps skew bound. Each other new flop goes to the nearest free register leaf of its clock, by the leaf's flop centroid. A leaf that gets four flops or fewer takes them itself. Where more go to one leaf, copies of that leaf's buffer, on the same branch and placed beside it, take them in groups of at most 12, so that they see about the insertion delay of the neighbouring leaf. ``make crc-check-clock-leaves`` checks on the ECO database that every new flop's clock climbs to its port through buffers alone, and fails on a copy in which one new flop is moved to a gated leaf.
+
+Scan
+~~~~
+
+Each clock's new flops are shared among the nearest chains of that clock, each chain taking what brings all of its clock's chains to one length or the next: the 239 ``clk`` flops among chains 0 to 14, 15 or 16 each, and the 101 ``pclk`` flops into chain 15, the only ``pclk`` chain. Each chain's new flops go in as one run, ordered nearest first, in front of the chain flop nearest the run. The longest chain then holds 1,418 flops, against 1,402 in the base and the 1,430 that 2% allows (design review W4), and chain 15 holds 1,204. Each new flop takes the scan enable net of the nearest base flop whose net has fewer than 40 loads, under the chain check's 64. No chain gains a new end. The scan flush and the chain check run on the ECO database.
+
+Timing of the new paths at 667 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The accepted beat: ``res_tready`` passes its pin buffer and one ``AND3`` into the beat flop, about 60 ps at SS against the 291 ps that the port budget leaves. It adds one gate input to the pin buffer's net, which carries the square's tightest input path (+12.9 ps into the output stage), about 1 ps of load, with the gate placed by the buffer. The beat takes the stream's own valid rather than ``res_tvalid``, which ``rst_n``'s synchronizer closes: that net runs from the west edge, and a load on it by the result port slowed ``res_tvalid`` and ``pix_tready`` by 12 ps in the first layout.
+- The CRC update: each remainder bit is the parity of up to 32 remainder bits and of the beat's share, written out as parities of fixed masks so that synthesis builds balanced trees (a written loop of shifts gave a chain 424 ps late at synthesis). The beat's share, the parity of up to 64 data bits, is registered a cycle before, so the loop holds about six gate levels. The first layout with the share in the loop missed by 106 ps after repair, since the synthesis of the whole block, out of reach at 667 ps in the lanes, builds the new logic for a longer period. The frame count adds a byte a cycle, for the same reason.
+- The accepted beat is a port register with a minimum input delay of 0, so hold repair puts a chain of buffers ahead of it, as it does ahead of the output stage's registers.
+- The crossing: ``constraints/crossings.sdc`` bounds every path between ``clk`` and ``pclk`` to one ``clk`` period with the latency ignored, and false-paths hold there. That covers the new handshake and its held data without a new constraint, so the patch changes no constraint file. The sign-off configuration lists the new synchronizers and held data.
+- The ``apb_prdata`` select: the new read data comes from the address through ``crc_registers``'s decode and the front ``OR2``, inside the 1 ns that the 4.5 ns port budgets leave in the 10 ns ``pclk`` period. The ``OR2`` adds about 20 ps to every read path.
+
+Frozen table
+~~~~~~~~~~~~
+
+The ECO database is held to the square's final database by the sign-off's ``frozen`` group with ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree`` kept (design review W2). Its ``except`` list names each class of change that the group reports, with a reason: the fill cells taken out where new cells stand, the cells added by the change and by its repair, the flops added as sinks of base leaves and the leaf buffers added on base branches, and the base pins reconnected in scan links and in front of outputs. No name pattern covers more than the change's own names (``crc_eco.*``, ``clkbuf_crc_*``, ``u_crc.*``, ``u_regs.u_crc_*``).
+
 Where the results go
 --------------------
 

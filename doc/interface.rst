@@ -142,7 +142,7 @@ CRC_FRAME  0x130  RO   0     frame number of the latest CRC, as in record word 0
 CRC_VALUE  0x134  RO   0     CRC of the snapshot
 ========== ====== ==== ===== ===============================================================================
 
-- When the ``res_tlast`` beat is accepted, the CRC and its frame number cross to ``pclk`` into a latest copy, and ``INT_STATUS`` bit 3 ``CRC_DONE`` is set on the ``pclk`` edge that loads it. The copy arrives within 4 ``pclk`` and 4 ``clk`` cycles of the beat, so it can arrive before or after the record's ``FRAME_DONE`` of the same frame.
+- When the ``res_tlast`` beat is accepted, the CRC and its frame number cross to ``pclk`` into a latest copy, and ``INT_STATUS`` bit 3 ``CRC_DONE`` is set on the ``pclk`` edge that loads it. The copy arrives within 6 ``clk`` cycles and 4 ``pclk`` cycles of the beat, so it can arrive before or after the record's ``FRAME_DONE`` of the same frame.
 - A read of ``CRC_FRAME`` returns the latest copy's frame number and copies its CRC into the snapshot on the same edge, as a read of ``REC_FRAME`` does for the record. Reads of ``CRC_VALUE`` return the snapshot. To read one frame's CRC, read ``CRC_FRAME`` first and ``CRC_VALUE`` after it.
 - Writes to 0x130 and 0x134 end with ``apb_pslverr`` and change nothing, as for every read-only register. Reads end without it.
 - ``INT_STATUS`` bit 3 is W1C and ``INT_ENABLE`` bit 3 is RW, both reset to 0. ``irq`` is high while ``INT_STATUS & INT_ENABLE`` is non-zero over bits 3:0, with the timing of section Failed-solve interrupt. Bits 31:4 of both registers read 0.
