@@ -1,0 +1,54 @@
+# Release 1.5 change: the result CRC, as a patched copy of the sources
+
+CRC_DIR := $(BUILD)/crc
+CRC_SRC := $(CRC_DIR)/src
+CRC_PATCH := eco/crc.patch
+CRC_NEW_RTL := rtl/crc_crossing.sv rtl/crc_registers.sv rtl/result_crc.sv
+CRC_RTL_FILES := $(CRC_SRC)/rtl/tateyama_pkg.sv \
+  $(addprefix $(CRC_SRC)/,$(sort $(filter-out rtl/tateyama_pkg.sv,$(RTL_FILES)) $(CRC_NEW_RTL)))
+CRC_SYNTH_DIR := $(CRC_DIR)/synth
+CRC_CONES := $(CRC_DIR)/cones
+
+.PHONY: crc-source crc-synth
+
+# Copy the frozen sources and apply the patch without fuzz
+$(CRC_SRC)/.done: $(RTL_FILES) $(wildcard tb/*.sv tb/*.mk tb/cells/*.sv model/*.c model/*.h model/model.mk constraints/*.sdc) \
+    design.json $(CRC_PATCH)
+	rm -rf $(CRC_SRC) && mkdir -p $(CRC_SRC)
+	cp -r rtl tb model constraints design.json $(CRC_SRC)/
+	@echo "crc: applying $(CRC_PATCH)"
+	patch -d $(CRC_SRC) -p1 -F 0 --batch --no-backup-if-mismatch < $(CRC_PATCH)
+	@for file in $(CRC_RTL_FILES); do test -f $$file || { echo "crc: the patch gives no $$file"; exit 1; }; done
+	touch $@
+
+# The design description of the patched copy, for the change's sign-off
+$(CRC_DIR)/design.json: $(CRC_SRC)/.done eco/design.py
+	$(PYTHON) eco/design.py $(CRC_SRC)/design.json $(CRC_SRC) $@
+
+crc-source: $(CRC_SRC)/.done $(CRC_DIR)/design.json
+
+# Synthesize the patched copy with the project's script
+$(CRC_SYNTH_DIR)/synth.digest: $(CRC_SRC)/.done FORCE
+	@mkdir -p $(CRC_SYNTH_DIR)/logs
+	@{ echo '$(SYNTHESIZE) LANES=$(LANES)'; sha256sum $(CRC_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CRC_SYNTH_DIR)/synth.v: $(CRC_SYNTH_DIR)/synth.digest
+	@echo "synthesis of the patched copy: $(words $(CRC_RTL_FILES)) files"
+	SYNTH_OUT=$(CRC_SYNTH_DIR) SYNTH_TOP=tateyama_emu SYNTH_RTL="$(CRC_RTL_FILES)" \
+	SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_SDC=constraints/func.sdc SYNTH_THREADS=$(TOOL_THREADS) \
+	timeout $(STAGE_TIMEOUT) $(SYNTHESIZE) > $(CRC_SYNTH_DIR)/logs/synth.log 2>&1 \
+	  || { tail -20 $(CRC_SYNTH_DIR)/logs/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area)" $(CRC_SYNTH_DIR)/logs/synth.log
+
+# Cones of the change, and the same change in the base's netlist
+# The changed netlist is the reference of the equivalence proof and the
+# sign-off's synthesized netlist.
+$(CRC_CONES)/crc.change: $(CRC_SYNTH_DIR)/synth.v $(SYNTH_DIR)/synth.v flow/eco_cones.py
+	@mkdir -p $(CRC_CONES)
+	$(PYTHON) flow/eco_cones.py $(SYNTH_DIR)/synth.v $(CRC_SYNTH_DIR)/synth.v u_regs.u_crc_registers $(CRC_CONES)/crc
+
+$(CRC_DIR)/synth_crc.v: $(CRC_CONES)/crc.change $(SYNTH_DIR)/synth.v
+	$(PYTHON) flow/eco_cones.py netlist $(SYNTH_DIR)/synth.v $< $@
+
+crc-synth: $(CRC_DIR)/synth_crc.v
