@@ -14,10 +14,16 @@ else ifeq ($(OUTLINE),square)
 LAYOUT_NAME := tateyama_emu_square
 OUTLINE_SUFFIX := _square
 SIGNOFF_CONFIG := signoff/tateyama_emu_square.toml
+else ifeq ($(OUTLINE),square_crc)
+LAYOUT_NAME := tateyama_emu_square_crc
+OUTLINE_SUFFIX := _square_crc
+SIGNOFF_CONFIG := signoff/tateyama_emu_square_crc.toml
+SETTINGS_OUTLINE := square
+CHANGE_BASE := $(BUILD)/tateyama_emu_square
 else
-$(error OUTLINE is wide or square, not '$(OUTLINE)')
+$(error OUTLINE is wide, square or square_crc, not '$(OUTLINE)')
 endif
-export FLOW_OUTLINE := $(OUTLINE)
+export FLOW_OUTLINE := $(or $(SETTINGS_OUTLINE),$(OUTLINE))
 
 .PHONY: all
 all: vectors-check bench flow
@@ -37,6 +43,8 @@ include flow/spares.mk
 include flow/measure.mk
 include checks/checks.mk
 include tb/faults.mk
+include eco/eco.mk
+include eco/layout.mk
 
 # Sign-off groups that need only the sources
 SIGNOFF_FUNCTION_CORES ?= 7
@@ -46,8 +54,11 @@ signoff-function:
 	  --out $(BUILD)/signoff/function
 
 # Own checks on the final layout and netlist
+# The change of a released layout proves its netlist against the patched copy
+# and checks its new flops' clock leaves.
 .PHONY: own-checks
-own-checks: check-floorplan layout-checks check-spares check-views scan-flush reset-check equiv
+own-checks: check-floorplan layout-checks check-spares check-views scan-flush reset-check \
+  $(if $(CHANGE_BASE),crc-equiv crc-check-clock-leaves crc-check-clock-shift,equiv)
 
 # Whole sign-off of one outline: every group in both modes, then the own checks
 # Make goes on past a failed check, so that every check is run and reported.
@@ -69,7 +80,7 @@ release-outline: final views
 
 # Both outlines, one after the other
 # The second outline is built and signed off even if the first fails.
-OUTLINES := wide square
+OUTLINES := wide square square_crc
 signoff release:
 	@failed=""; for outline in $(OUTLINES); do \
 	  $(MAKE) --no-print-directory OUTLINE=$$outline $@-outline || failed="$$failed $$outline"; \

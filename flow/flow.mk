@@ -7,7 +7,7 @@ FLOW_LOGS := $(FLOW_DIR)/logs
 FLOW_REPORTS := $(FLOW_DIR)/reports
 RTL_FILES ?= rtl/tateyama_pkg.sv $(filter-out rtl/tateyama_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-OUTLINE_FILES := $(sort $(wildcard flow/$(OUTLINE)/*.tcl))
+OUTLINE_FILES := $(sort $(wildcard flow/$(FLOW_OUTLINE)/*.tcl))
 LAYOUT_COMMON := flow/open.tcl flow/settings.tcl $(OUTLINE_FILES) $(LAYOUT_HOOKS) $(SDC_FILES)
 
 export PLATFORM_DIR
@@ -57,6 +57,8 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).digest
 	  > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }
 endef
 
+# A change of a released layout has stages of its own (eco/layout.mk)
+ifndef CHANGE_BASE
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/synth.v))
 $(eval $(call layout_stage,macros,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pins,$(FLOW_DIR)/macros.odb))
@@ -79,6 +81,7 @@ $(eval $(call layout_stage,final,$(FLOW_DIR)/eco.odb))
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/detail_place.odb
 	cp $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/placed.odb
 	cp $(FLOW_DIR)/detail_place.def $@
+endif
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) timeout 600 $(PICTURE) flow/picture.tcl \
@@ -129,8 +132,9 @@ record-picture: $(FLOW_DIR)/final.odb flow/picture.tcl
 	  timeout 600 $(PICTURE) flow/picture.tcl > $(FLOW_LOGS)/overview_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/overview_picture.log; exit 1; }
 
 # Floorplan and scan targets on the placed design
+FLOORPLAN_NETLIST ?= $(SYNTH_DIR)/synth.v
 check-floorplan: $(FLOW_DIR)/placed.def
-	FLOW_IN=$< CHECK_NETLIST=$(SYNTH_DIR)/synth.v timeout 600 $(LAYOUT) flow/check_floorplan.tcl
+	FLOW_IN=$< CHECK_NETLIST=$(FLOORPLAN_NETLIST) timeout 600 $(LAYOUT) flow/check_floorplan.tcl
 
 # Constraints and taps before routing
 early: $(FLOW_DIR)/placed.def
@@ -199,7 +203,7 @@ check-views-bad-input: views
 # must fail each with its own line.
 FLOORPLAN_FAULTS := outline:"FAIL  die" pin:"FAIL  signal ports on their edges" \
   orientation:"FAIL  .* stands upright" keepout:"FAIL  [1-9][0-9]* cells within the SRAM halos"
-ifeq ($(OUTLINE),square)
+ifeq ($(FLOW_OUTLINE),square)
 FLOORPLAN_FAULTS += clock_edge:"clk lies on the south edge, not the west edge" \
   result_edge:"res_tready lies west of the south row's east end" \
   pixel_half:"pix_tvalid lies outside the west half of its edge" strip:"FAIL  .*group 0 on the north row"
@@ -215,7 +219,7 @@ check-floorplan-bad-input: $(FLOW_DIR)/placed.def
 	done
 	@for entry in $(FLOORPLAN_FAULTS); do \
 	  fault=$${entry%%:*}; line=$${entry#*:}; log=$(BAD_FLOORPLANS)/$$fault.log; \
-	  if FLOW_IN=$(BAD_FLOORPLANS)/$$fault.def CHECK_NETLIST=$(SYNTH_DIR)/synth.v timeout 600 $(LAYOUT) flow/check_floorplan.tcl \
+	  if FLOW_IN=$(BAD_FLOORPLANS)/$$fault.def CHECK_NETLIST=$(FLOORPLAN_NETLIST) timeout 600 $(LAYOUT) flow/check_floorplan.tcl \
 	    > $$log 2>&1; then echo "FAIL  the floorplan check passed the $$fault fault"; exit 1; fi; \
 	  grep -E "$$line" $$log || { tail -5 $$log; echo "FAIL  the floorplan check missed the $$fault fault"; exit 1; }; \
 	done
