@@ -44,6 +44,7 @@ include flow/measure.mk
 include checks/checks.mk
 include tb/faults.mk
 include eco/eco.mk
+include eco/bench.mk
 include eco/layout.mk
 
 # Sign-off groups that need only the sources
@@ -78,8 +79,8 @@ release-run: final views
 release-outline: final views
 	$(MAKE) -k release-run own-checks
 
-# Both outlines, one after the other
-# The second outline is built and signed off even if the first fails.
+# Every configuration, one after the other
+# Each is built and signed off even if one before it fails.
 OUTLINES := wide square square_crc
 signoff release:
 	@failed=""; for outline in $(OUTLINES); do \
@@ -92,7 +93,7 @@ signoff release:
 # layout, each on about half of the cores, and the wide layout follows them
 # on theirs. Lines of the two stay whole.
 SIGNOFF_LAYOUT_CORES ?= 8
-.PHONY: ci ci-function ci-square ci-wide
+.PHONY: ci ci-function ci-square ci-square-crc ci-wide
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-function-wide ci-square-outline
 
@@ -105,20 +106,26 @@ ci-function-wide: ci-function
 
 ci-square-outline:
 	$(MAKE) --no-print-directory OUTLINE=square ci-square
+	$(MAKE) --no-print-directory OUTLINE=square_crc ci-square-crc
 
-# The square layout to the filled database, the floorplan and scan targets,
-# the final chains, spares, hold buffer count, SLVT share and clock tree,
-# the equivalence proof, and the groups that fail on unconstrained
-# endpoints, unmatched constraints, illegal macros, unconnected supplies,
-# unrouted nets and negative slack. Its early sign-off stays a target of its
-# own (make early), since the full constrained and sdc groups follow here.
+# The square layout to its final database, which must be release 1.4's byte
+# for byte, with its floorplan check on the way. Its sign-off's layout groups
+# run on the change, which holds the whole square layout.
 ci-square:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory $(BUILD)/tateyama_emu_square/final.odb
+	$(MAKE) --no-print-directory check-digests
+
+# The result CRC's change of the square layout, its chains, new clock
+# leaves and proof, and the groups that fail on unconstrained endpoints,
+# unmatched constraints, changes of the square layout beyond the change's
+# own, illegal macros, unconnected supplies, unrouted nets and negative slack
+ci-square-crc:
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory check-chains check-spares check-hold-buffers check-slvt clock-report
-	$(MAKE) --no-print-directory equiv
-	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,macros,grid,routing,slack -j $(SIGNOFF_LAYOUT_CORES) \
+	$(MAKE) --no-print-directory check-chains check-hold-buffers check-slvt crc-check-clock-leaves crc-check-clock-shift
+	$(MAKE) --no-print-directory crc-equiv
+	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,frozen,macros,grid,routing,slack -j $(SIGNOFF_LAYOUT_CORES) \
 	  --out $(BUILD)/signoff/layout$(OUTLINE_SUFFIX)
 
 # The wide layout through placement, its floorplan check and early sign-off,

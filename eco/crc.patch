@@ -256,7 +256,7 @@ diff -ruN a/rtl/crc_registers.sv b/rtl/crc_registers.sv
 diff -ruN a/rtl/result_crc.sv b/rtl/result_crc.sv
 --- a/rtl/result_crc.sv
 +++ b/rtl/result_crc.sv
-@@ -0,0 +1,175 @@
+@@ -0,0 +1,187 @@
 +// Result stream CRC
 +module result_crc (
 +  input  logic        clk,
@@ -427,9 +427,21 @@ diff -ruN a/rtl/result_crc.sv b/rtl/result_crc.sv
 +
 +  assign value = ~remainder;
 +
++  // Arm the checks after a reset
++  // The checks sample state that is unknown until a reset has cleared it.
++  logic reset_held = 1'b0;
++  logic checks_armed = 1'b0;
++
++  always_ff @(posedge clk) begin
++    reset_held <= rst;
++    if (rst && reset_held) begin
++      checks_armed <= 1'b1;
++    end
++  end
++
 +  // Never take a CRC that does not wait, and never read a count in motion
-+  a_taken_ready: assert property (@(posedge clk) disable iff (rst) taken |-> ready);
-+  a_count_settled: assert property (@(posedge clk) disable iff (rst) ready |-> frame_carry == '0);
++  a_taken_ready: assert property (@(posedge clk) disable iff (rst || !checks_armed) taken |-> ready);
++  a_count_settled: assert property (@(posedge clk) disable iff (rst || !checks_armed) ready |-> frame_carry == '0);
 +
 +endmodule
 diff -ruN a/rtl/tateyama_emu.sv b/rtl/tateyama_emu.sv

@@ -52,3 +52,42 @@ $(CRC_DIR)/synth_crc.v: $(CRC_CONES)/crc.change $(SYNTH_DIR)/synth.v
 	$(PYTHON) flow/eco_cones.py netlist $(SYNTH_DIR)/synth.v $< $@
 
 crc-synth: $(CRC_DIR)/synth_crc.v
+
+# The cone copy on small netlists: the good change passes, and each of its
+# three stops fires on a change made for it
+CRC_CONE_CASES := tests/cases/eco_cones
+CRC_CONE_FAULTS := missing_register:"base register r1.* is not in the patched netlist" \
+  two_outputs:"term net t reaches .* not one output" new_reaches_base:"new logic reaches the base cell g3"
+.PHONY: crc-cones-bad-input
+crc-cones-bad-input:
+	@mkdir -p $(CRC_DIR)/cone_cases
+	$(PYTHON) flow/eco_cones.py $(CRC_CONE_CASES)/base.v $(CRC_CONE_CASES)/good.v u_new.u_terms $(CRC_DIR)/cone_cases/good \
+	  > $(CRC_DIR)/cone_cases/good.log 2>&1 || { cat $(CRC_DIR)/cone_cases/good.log; echo "FAIL  the cone copy stopped on a good change"; exit 1; }
+	@for entry in $(CRC_CONE_FAULTS); do case=$${entry%%:*}; line=$${entry#*:}; log=$(CRC_DIR)/cone_cases/$$case.log; \
+	  if $(PYTHON) flow/eco_cones.py $(CRC_CONE_CASES)/base.v $(CRC_CONE_CASES)/$$case.v u_new.u_terms \
+	    $(CRC_DIR)/cone_cases/$$case > $$log 2>&1; then echo "FAIL  the cone copy passed $$case"; exit 1; fi; \
+	  grep -E "^FAIL  $$line" $$log || { cat $$log; echo "FAIL  the cone copy missed $$case"; exit 1; }; \
+	done
+	@echo "pass  the cone copy took the good change and stopped on each of the three faults"
+
+# The patched model and the CRCs of the test cases
+# The patched model writes each case's crc.hex beside its results, and
+# reads every other file back unchanged, so the committed crc.hex files come
+# from make crc-vectors and make crc-vectors-check holds them to the model.
+CRC_MODEL_DIR := $(CRC_DIR)/model
+CRC_MODEL_BIN := $(CRC_MODEL_DIR)/emu_model
+.PHONY: crc-model crc-vectors crc-vectors-check
+$(CRC_MODEL_BIN): $(CRC_SRC)/.done
+	mkdir -p $(CRC_MODEL_DIR)
+	gcc $(MODEL_CFLAGS) -o $@ $(wildcard $(CRC_SRC)/model/*.c) -lm
+
+crc-model: $(CRC_MODEL_BIN)
+
+crc-vectors: $(CRC_MODEL_BIN)
+	$(CRC_MODEL_BIN) selftest
+	$(CRC_MODEL_BIN) generate $(CASES_DIR)
+	$(CRC_MODEL_BIN) replay $(CASES_DIR)
+
+crc-vectors-check: $(CRC_MODEL_BIN)
+	$(CRC_MODEL_BIN) selftest
+	$(CRC_MODEL_BIN) replay $(CASES_DIR)

@@ -43,6 +43,13 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.digest
 	FLOW_IN=$(FLOW_DIR)/routed.odb FLOW_OUT=$(FLOW_DIR)/final timeout $(STAGE_TIMEOUT) $(LAYOUT) flow/final.tcl \
 	  > $(FLOW_LOGS)/final.log 2>&1 || { tail -20 $(FLOW_LOGS)/final.log; exit 1; }
 
+# The changed layout's cells, the change's own in red
+MARK_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef)
+$(FLOW_DIR)/marked.png: $(FLOW_DIR)/final.odb flow/mark_picture.py
+	timeout 600 $(PYTHON) flow/mark_picture.py $(FLOW_DIR)/final.def $(CRC_CELLS).routed $@ $(MARK_LEFS) \
+	  > $(FLOW_LOGS)/marked_picture.log 2>&1 || { tail -5 $(FLOW_LOGS)/marked_picture.log; exit 1; }
+final: $(FLOW_DIR)/marked.png
+
 # The floorplan check reads the changed layout before fill, without its
 # signal wires, against the changed netlist
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/routed.odb flow/crc_unrouted.tcl
@@ -57,15 +64,22 @@ check-floorplan check-floorplan-bad-input: $(CRC_DIR)/synth_crc.v
 final: $(CRC_DIR)/synth_crc.v $(CRC_DIR)/design.json
 crc-final: final
 
-# The equivalence proof and the reset check read the patched copy
-# The proof compares the changed layout's netlist with the patched RTL, with
-# the base synthesis's stages as hints: the datapath is the base's.
+# The reset check reads the patched copy
 CHECKS_RTL := $(CRC_RTL_FILES)
 reset-check: $(CRC_SRC)/.done
 
+# Equivalence in two proofs: the changed layout's netlist against the
+# changed synthesized netlist, whose new cones come from the patched copy's
+# synthesis, and that synthesis against the patched RTL with its own stages
+# as hints. A direct proof of the layout's netlist against the patched RTL
+# had the base's stages only, which no longer match the patched design, and
+# left 108 points of the lanes' products undecided after an hour.
 .PHONY: crc-equiv crc-check-clock-leaves crc-check-clock-leaves-bad-input
-crc-equiv: $(CRC_SRC)/.done $(FLOW_DIR)/final.odb
-	$(MAKE) --no-print-directory OUTLINE=$(OUTLINE) equiv RTL_FILES="$(CRC_RTL_FILES)"
+crc-equiv: $(CRC_SRC)/.done $(FLOW_DIR)/final.odb $(CRC_DIR)/synth_crc.v $(CRC_SYNTH_DIR)/synth.v
+	$(MAKE) --no-print-directory OUTLINE=$(OUTLINE) equiv-netlists EQUIV_JOB=crc_layout \
+	  NETLIST=$(FLOW_DIR)/final.v EQUIV_GOLDEN=$(CRC_DIR)/synth_crc.v
+	$(MAKE) --no-print-directory OUTLINE=$(OUTLINE) equiv EQUIV_JOB=crc_patched RTL_FILES="$(CRC_RTL_FILES)" \
+	  NETLIST=$(CRC_SYNTH_DIR)/synth.v EQUIV_STAGES=$(CRC_SYNTH_DIR)/stages EQUIV_NETLIST_OPTIONS=
 
 # New flops hang on free-running leaves only, and the accepted-beat flop on
 # the result port's leaf by the res_tready pin buffer
