@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table holds the findings of the plan's design review, R1 to R10, cases S1 to S3 from a second reading of the plan, and G1 to G11 from the review of release 1.1's clock gating plan (Tateyama-EMU plan, section Clocking). G1 to G5 came from reading the gating plan against the RTL, and G6 to G11 from a reviewer who had no part in the plan. H1 to H7 are the cases that a review of release 1.2's spare cell and ECO plans found before the work began (Tateyama-EMU floorplan and clocking, section Spare cells, and Tateyama-EMU layout flow, section Functional ECO), and E1 to E12 the findings of a reviewer with no part in those plans, who read them against the specification and timed the first mapping of the change. J1 to J6 are the cases that a review of the 1.5 GHz grade's plan found before the work began (Tateyama-EMU plan, section Timing, and Tateyama-EMU layout flow, section The 1.5 GHz grade), K1 to K10 the findings of a reviewer with no part in those plans, who read them against the specification, the RTL and the measurements of release 1.2's layout at 667 ps, and L1 to L3 the points left from release 1.2's review. P1 to P5 are the cases that a review of the square derivative's plan found before the work began (Tateyama-EMU floorplan and clocking, section Square derivative, and Tateyama-EMU layout flow, section Two outlines), Q1 to Q10 the findings of a reviewer with no part in those plans, who read them against the specification, the flow and trial layouts of the square outline, and U1 to U4 the points left from release 1.3's review. Each finding is a concrete case that breaks the plan. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name. The ``eco-*`` targets of H1 to H7 and E1 to E12 are those of release 1.2's commit, d4231f3, where the change's files stay; on the main line the change is in the RTL, and ``make bench-faults`` runs the bad inputs of ``make eco-bench-bad-input``.
+This table holds the findings of the plan's design review, R1 to R10, cases S1 to S3 from a second reading of the plan, and G1 to G11 from the review of release 1.1's clock gating plan (Tateyama-EMU plan, section Clocking). G1 to G5 came from reading the gating plan against the RTL, and G6 to G11 from a reviewer who had no part in the plan. H1 to H7 are the cases that a review of release 1.2's spare cell and ECO plans found before the work began (Tateyama-EMU floorplan and clocking, section Spare cells, and Tateyama-EMU layout flow, section Functional ECO), and E1 to E12 the findings of a reviewer with no part in those plans, who read them against the specification and timed the first mapping of the change. J1 to J6 are the cases that a review of the 1.5 GHz grade's plan found before the work began (Tateyama-EMU plan, section Timing, and Tateyama-EMU layout flow, section The 1.5 GHz grade), K1 to K10 the findings of a reviewer with no part in those plans, who read them against the specification, the RTL and the measurements of release 1.2's layout at 667 ps, and L1 to L3 the points left from release 1.2's review. P1 to P5 are the cases that a review of the square derivative's plan found before the work began (Tateyama-EMU floorplan and clocking, section Square derivative, and Tateyama-EMU layout flow, section Two outlines), Q1 to Q10 the findings of a reviewer with no part in those plans, who read them against the specification, the flow and trial layouts of the square outline, and U1 to U4 the points left from release 1.3's review. W1 to W6 are the cases that a review of release 1.5's plan found before the work began (Tateyama-EMU interface, section Result CRC, and Tateyama-EMU layout flow, section Result CRC ECO), and X1 to X14 the findings of a reviewer with no part in those plans, who read them against the specification, the patched RTL, the ECO scripts and the first trial layouts of the change. Each finding is a concrete case that breaks the plan. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test=`` value (doc/verification.rst), own make targets by their name. The ``eco-*`` targets of H1 to H7 and E1 to E12 are those of release 1.2's commit, d4231f3, where the change's files stay; on the main line the change is in the RTL, and ``make bench-faults`` runs the bad inputs of ``make eco-bench-bad-input``.
 
 .. list-table::
    :header-rows: 1
@@ -417,3 +417,103 @@ This table holds the findings of the plan's design review, R1 to R10, cases S1 t
      - moderate
      - The gap is measured on the square layout; its own margin is raised only if the gap reaches it, and release 1.3's stays.
      - ``make hold-gap OUTLINE=square`` after the square's record run (runs/square.rst)
+   * - W1
+     - ``apb_prdata`` is combinational from the read select. Copying only registers' fan-in cones leaves the new read cases out, so a read of 0x130 returns 0, and copying the port's whole cone replaces a read mux of several hundred gates.
+     - serious
+     - The new registers sit in a module of their own (``crc_registers``, kept whole in synthesis), whose three outputs are the new read data, a read of 0x130 or 0x134 and the new ``irq`` term. The ECO copies their cones and adds each at the last stage: an ``OR2`` in front of each ``apb_prdata`` pin buffer and before ``irq``'s D input, and an inverter and ``AND2`` in front of ``apb_pslverr``'s. ``flow/eco_cones.py`` stops if a term reaches more than one output or new logic reaches a base cell other than through a term.
+     - the patched bench's reads and writes of 0x130, 0x134 and bits 3 (``make crc-bench``), the sign-off's ``equiv`` and ``rtl`` groups on the ECO netlist, ``make crc-equiv``
+   * - W2
+     - The ``frozen`` table named only resized and moved cells, while the ECO removes fill, adds sinks and leaf buffers to the tree and reroutes the nets that gain loads.
+     - serious
+     - ``keep`` holds ports, pins, pin order, outline, placement and clock tree. ``except`` names the tree's added classes by the change's own names (``clkbuf_crc_*``, ``clknet_crc_*`` and the new flops), with a reason. The fill taken out and put back is not reported as a placement change.
+     - the ``frozen`` group of ``tateyama_emu_square_crc`` and its figures (runs/crc.rst)
+   * - W3
+     - The result FIFO, packer and record sit behind clock gates. A CRC flop on one of their leaves would miss the beats sent while the gate is closed, and the scan flush would not see it.
+     - moderate
+     - New ``clk`` flops hang only on copies of free-running register leaves. The accepted-beat flop hangs on ``u_stream.out_valid``'s leaf by the ``res_tready`` pin buffer.
+     - ``make crc-check-clock-leaves`` and its bad input (a new flop moved to a FIFO leaf), the patched bench's DMA stalls during the record beats, the sign-off's port skew item
+   * - W4
+     - The ECO adds about 250 flops, not 100, so one chain taking them grows 7%, and 100 sinks fill several leaves.
+     - moderate
+     - 340 flops from the synthesis of the patched copy (doc/flow.rst, section Result CRC ECO). Each chain takes what brings its clock's chains to one length or the next: longest 1,418 against 1,430. The flops go on 22 new leaves of at most 16 flops.
+     - ``make check-chains OUTLINE=square_crc``, ``make scan-flush OUTLINE=square_crc``, the clock report
+   * - W5
+     - ``CRC_DONE`` sets bit 3 after every frame, so reads of ``INT_STATUS`` and ``INT_ENABLE``, reads of 0x130 and 0x134 and ``irq`` differ from the base.
+     - minor
+     - The trace comparison masks exactly those: bit 3 of ``apb_prdata`` on reads of 0x00C and 0x010, ``apb_prdata`` and ``apb_pslverr`` on reads of 0x130 and 0x134, and ``irq`` while ``INT_ENABLE`` bit 3 is 1, and compares every other output at every edge.
+     - ``make crc-trace`` and ``make crc-trace-bad-input``
+   * - W6
+     - The ``clk`` port net reaches the SRAM branch's root buffer with 123 to 131 ps of slew at SS, and the clock report reads only the registers.
+     - minor
+     - The clock report reads every pin of both trees at SS and FF in both modes on all three layouts and states the root's figure. The fix, a clock entry buffer by the ``clk`` pin, waits for the next layout of the base (doc/release.rst, section 1.5, open points).
+     - ``make clock-report`` for each outline and ``make clock-report-slew-bad-input``
+   * - X1
+     - The accepted-beat flop takes ``res_tready`` with a minimum input delay of 0 from an early port leaf, so hold repair puts seven buffers ahead of it and leaves a few ps of setup in the flow's session.
+     - serious
+     - Kept as the specification of the change asks: a port register by the pin buffer, on the port stage's leaf, behind a tap so that ``res_tready``'s net gains one short branch. A beat derived two cycles late from the output stage's registers would take no load from ``res_tready`` and was weighed, but it is not the registered port that the change specifies. The sign-off times the path at each corner alone.
+     - the sign-off's ``slack`` group at SS and FF in both modes (runs/crc.rst), ``make crc-check-clock-leaves``
+   * - X2
+     - Leaf copies hung on the base branches loaded one branch from 9 to 21 leaves and a ``pclk`` branch from 5 to 14, moving every base register below them, and the new ``pclk`` flops arrived far after the base's.
+     - serious
+     - On ``clk`` the leaf copies hang on a copy of their branch's buffer beside it, so each base net of the tree gains one load. ``make crc-check-clock-shift`` compares every base clock pin's arrival with release 1.4's at SS and FF and holds the new flops to their clock's base spread and the 25 ps skew bound.
+     - ``make crc-check-clock-shift`` and its bad input, the clock report, the sign-off's ``clocks`` group
+   * - X3
+     - The routing stage reroutes every base net that gained a load (resets, scan enables, result port registers, APB inputs, clock nets), and repair may buffer them and re-drive their base loads.
+     - moderate
+     - Each base net that the change reads gains one tap beside its driver, which drives the change's loads. Repair holds every base cell and net and buffers new nets only. The routing stage notes the net of every base pin on a changed net before repair and stops if one moved; it stopped once on a trial before the taps, with 14 base pins re-driven. The base nets with a new tap are still rerouted whole, since the router takes a net as a whole.
+     - the route stage's check (runs/crc.rst), the sign-off's ``slack`` group at each corner
+   * - X4
+     - The scan runs were ordered by distance alone, so neighbouring flops in a run sat on different leaves, and the worst shift hold was on such a link.
+     - moderate
+     - Each run is ordered leaf by leaf, nearest first from the flop it goes in front of.
+     - the hold buffer report by class and the sign-off's shift mode hold
+   * - X5
+     - The sign-off's ``files.synth`` is the base netlist with the same change file applied as the layout, so a cone-copy error would be in both, and the direct proof against the patched RTL had no verdict after ten minutes.
+     - moderate
+     - The deciding proof is the ECO netlist against the patched RTL (``make crc-equiv``), with the base synthesis's stages as hints. runs/crc.rst gives its outcome and time.
+     - ``make crc-equiv``, the sign-off's ``rtl`` group, and ``make crc-cones-bad-input`` for the cone copy's three stops
+   * - X6
+     - The ``frozen`` table had no ``except`` list, and the fill names of touched gaps fall outside the change's own names.
+     - moderate
+     - The first ``frozen`` run reported only the clock tree, with the new buffers and flops under the change's own names. The fill is put back by the final stage under its old names where gaps are unchanged, and the group does not report fill.
+     - the ``frozen`` group (runs/crc.rst)
+   * - X7
+     - ``make check-floorplan OUTLINE=square_crc`` read the routed DEF, which the check refuses, and sized the base's netlist.
+     - moderate
+     - The check reads a copy of the ECO's routed database without its signal wires (``flow/crc_unrouted.tcl``) against the changed netlist.
+     - ``make check-floorplan OUTLINE=square_crc``
+   * - X8
+     - The specification did not say to the cycle what a reset does to a CRC around its last beat or during its crossing.
+     - moderate
+     - A CRC is in flight from its last beat's acceptance until the ``pclk`` edge that loads it, and one in flight at a reset either arrives whole or not at all (Tateyama-EMU interface, section Result CRC). Software must not count on one ``CRC_DONE`` for each ``FRAME_DONE`` around a reset.
+     - the patched bench's reset runs with a whole-or-none checker (``make crc-bench``)
+   * - X9
+     - A finished CRC that waits behind a busy crossing is dropped at the next frame's first beat, not kept until it crosses.
+     - minor
+     - The specification now states the rule as built, and that with ``pclk`` at 1 MHz or faster every CRC crosses.
+     - the CRC unit bench's drop case (``make crc-unit``)
+   * - X10
+     - "The timing of every port stays as in release 1.4" is not so: ``res_tready`` and the result port registers gain a tap, every ``apb_prdata`` bit an ``OR2``.
+     - moderate
+     - The specification says every port keeps its budget, and the integration notes give the changed layout's figures.
+     - ``make check-views OUTLINE=square_crc``, the sign-off's ``rebuilt`` group
+   * - X11
+     - The masks of the trace comparison must cover ``apb_pslverr`` on reads of 0x130 and 0x134, and masking ``irq`` while enable bit 3 is 1 stops checking the base interrupt then.
+     - minor
+     - ``apb_pslverr`` of those reads is masked with their read data. ``irq`` is masked exactly as design review W5 states, and the patched bench checks ``irq`` against the model at every edge.
+     - ``make crc-trace``, ``make crc-trace-bad-input``
+   * - X12
+     - The patch held only RTL when the plan was reviewed, and several checks had no bad input.
+     - moderate
+     - The model, the bench and the unit bench were added, each new check with a bad input.
+     - ``make crc-bench``, ``make crc-unit``, ``make crc-bench-bad-input`` and the bad inputs named in runs/crc.rst
+   * - X13
+     - ``crc_taken`` makes a one-cycle round trip from the CRC unit by the result port to the crossing by the register bank and back.
+     - minor
+     - Left as built: the path meets timing after repair. Registering the take would add a cycle and a case where the remainder changes under a pending take.
+     - the sign-off's ``slack`` group
+   * - X14
+     - CI does not run the ECO, and its 30 minute aim is at risk.
+     - minor
+     - CI runs the ECO's stages through its ``frozen``, ``slack`` and ``routing`` groups, timed in a fresh clone (README).
+     - a timed CI run (runs/crc.rst)

@@ -131,9 +131,9 @@ Stages
 ``make crc-final`` runs these stages, each into a database of its own:
 
 1. ``crc-synth``: synthesis of the patched copy (``build/crc/synth``) and the cones (``flow/eco_cones.py``). The script stops if a base register is missing from the patched netlist, if a term reaches more than one output, or if new logic reaches a base cell other than through a term. It writes the change as a list of cells and connections. The same change applied to the base's synthesized netlist (``flow/eco_cones.py netlist``) is the reference of the equivalence proof and the sign-off's ``files.synth``. A synthesis of the patched copy builds the datapath anew (123,881 cells against 122,139), and neither checker decided the base's multipliers against a new synthesis in release 1.2's change.
-2. ``crc-insert`` (``flow/crc_insert.tcl``) opens the square's ``final.odb``. It takes out the fill, creates each cell (flops as their scan twins) and connects it: an input port behind its pin buffer, an existing register at its output pin. Each term goes in front of its output: an ``OR2`` between the read mux and each ``apb_prdata`` pin buffer and before ``irq``'s D input, and an inverter and ``AND2`` before the ``apb_pslverr`` pin buffer. The new cells are placed by their connections: a base net that a new cell only loads pulls it toward the net's driver, a new net toward all its pins, and thirty rounds of averaging settle the rest. The detailed placer then legalizes them with every base cell locked, and the stage stops if a base cell moved.
+2. ``crc-insert`` (``flow/crc_insert.tcl``) opens the square's ``final.odb``. It takes out the fill, creates each cell (flops as their scan twins) and connects it. Each base net that the change reads (an input port behind its pin buffer, an existing register's output, a scan link or scan enable net) gains one tap, a ``BUFx2`` beside its driver, which drives all of the change's loads on it. The base net then gains one short branch, and every long wire of the change is a new net. Each term goes in front of its output: an ``OR2`` between the read mux and each ``apb_prdata`` pin buffer and before ``irq``'s D input, and an inverter and ``AND2`` before the ``apb_pslverr`` pin buffer. The new cells are placed by their connections: a new cell pulls toward every pin of its nets, taps and front gates stand by the cells they serve, and thirty rounds of averaging settle the rest. The detailed placer then legalizes them with every base cell locked, and the stage stops if a base cell moved.
 3. The same stage hangs the new flops on the clock tree (section below) and splices them into the scan chains (section below).
-4. ``crc-route`` (``flow/crc_route.tcl``) routes the changed nets (every net of a new cell, and every base net that gained or lost a pin) from new guides, with the other nets' wires kept, extracts the layout and times both corners. It then repairs the change alone: every base cell and every unchanged net is held, so repair sizes only new cells and buffers only changed nets, for slew, setup and hold with the square's 5 ps margin. Base cells stay locked through repair and legalization. The nets that repair touched are routed again and the layout is extracted again.
+4. ``crc-route`` (``flow/crc_route.tcl``) routes the changed nets (every net of a new cell, and every base net that gained or lost a pin) from new guides, with the other nets' wires kept, extracts the layout and times both corners. It then repairs the change alone: every base cell and every base net is held, so repair sizes only new cells and buffers only new nets, for slew, setup and hold with the square's 5 ps margin, with an SLVT pass on the paths that still fail. Base cells stay locked through repair and legalization. The stage notes the net on every base pin of a changed net before repair and stops if repair moved one. The nets that repair touched are routed again and the layout is extracted again.
 5. ``crc-final`` fills the rows and writes ``final.def``, ``final.v`` and the GDS, as the base's final stage does. Gaps that the change left alone get their old fill cells back, under the same names.
 
 Every stage logs what it added, removed, moved and reconnected, in ``reports/crc_change.txt``.
@@ -141,12 +141,12 @@ Every stage logs what it added, removed, moved and reconnected, in ``reports/crc
 Clock leaves
 ~~~~~~~~~~~~
 
-The result FIFO, the packer and the record sit behind clock gates that close while the stream is idle or stalled, so a new ``clk`` flop on one of their leaves would miss the beats sent while the gate is closed, and a new flop may hang only on a free-running leaf (design review W3). A leaf is free when the climb from its buffer to the clock port passes buffers alone. The stage takes only leaves that clock plain registers, not the SRAM branch, whose leaves run 145 ps early at SS. The accepted-beat flop is a port register: it hangs on the leaf of ``u_stream.out_valid`` and sits by the ``res_tready`` pin buffer, under the port registers' 30 ps skew bound. Each other new flop goes to the nearest free register leaf of its clock, by the leaf's flop centroid. A leaf that gets four flops or fewer takes them itself. Where more go to one leaf, copies of that leaf's buffer, on the same branch and placed beside it, take them in groups of at most 12, so that they see about the insertion delay of the neighbouring leaf. ``make crc-check-clock-leaves`` checks on the ECO database that every new flop's clock climbs to its port through buffers alone, and fails on a copy in which one new flop is moved to a gated leaf.
+The result FIFO, the packer and the record sit behind clock gates that close while the stream is idle or stalled, so a new ``clk`` flop on one of their leaves would miss the beats sent while the gate is closed, and a new flop may hang only on a free-running leaf (design review W3). A leaf is free when the climb from its buffer to the clock port passes buffers alone. The stage takes only leaves that clock plain registers, not the SRAM branch, whose leaves run 145 ps early at SS. The accepted-beat flop is a port register: it hangs on the leaf of ``u_stream.out_valid`` and sits by the ``res_tready`` pin buffer, under the port registers' 30 ps skew bound. The other new flops are gathered into groups of neighbours of one clock, at most 16 on ``clk`` and 8 on ``pclk``. Each group hangs on a copy of the nearest free register leaf's buffer, placed at the group's centre. The leaf copies under one branch hang on one copy of that branch's buffer, placed beside it on the same net. The new flops then sit as deep in the tree as their neighbours, no base leaf or branch gains a sink but the port stage's leaf, and each base net of the tree gains one load for every 16 new leaves below it. A first layout that hung the copies on the base branches themselves loaded one branch from 9 to 21 leaves and delayed every port register under it, and one with four leaves to a branch copy moved base registers by up to 12.9 ps at SS. ``make crc-check-clock-shift`` compares every base clock pin's arrival with release 1.4's at SS and FF (at most 10 ps apart) and holds the new flops to their clock's base register spread and the 25 ps skew bound. ``make crc-check-clock-leaves`` checks on the ECO database that every new flop's clock climbs to its port through buffers alone, and fails on a copy in which one new flop is moved to a gated leaf.
 
 Scan
 ~~~~
 
-Each clock's new flops are shared among the nearest chains of that clock, each chain taking what brings all of its clock's chains to one length or the next: the 239 ``clk`` flops among chains 0 to 14, 15 or 16 each, and the 101 ``pclk`` flops into chain 15, the only ``pclk`` chain. Each chain's new flops go in as one run, ordered nearest first, in front of the chain flop nearest the run. The longest chain then holds 1,418 flops, against 1,402 in the base and the 1,430 that 2% allows (design review W4), and chain 15 holds 1,204. Each new flop takes the scan enable net of the nearest base flop whose net has fewer than 40 loads, under the chain check's 64. No chain gains a new end. The scan flush and the chain check run on the ECO database.
+Each clock's new flops are shared among the nearest chains of that clock, each chain taking what brings all of its clock's chains to one length or the next: the 239 ``clk`` flops among chains 0 to 14, 15 or 16 each, and the 101 ``pclk`` flops into chain 15, the only ``pclk`` chain. Each chain's new flops go in as one run, ordered nearest first, in front of the chain flop nearest the run. The longest chain then holds 1,418 flops, against 1,402 in the base and the 1,430 that 2% allows (design review W4), and chain 15 holds 1,204. Each run is ordered leaf by leaf, so that neighbours in the chain share a leaf. Each new flop takes the scan enable through a tap of the nearest base enable net that has room, under the chain check's 64 loads. No chain gains a new end. The scan flush and the chain check run on the ECO database.
 
 Timing of the new paths at 667 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -129,7 +129,7 @@ Release 1.2 adds one interrupt; nothing else changes (the other registers, the s
 Result CRC (release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 adds a CRC of each frame's result stream to the square layout, as a change of its released layout (configuration ``tateyama_emu_square_crc``). The wide layout and the square layout of release 1.4 stay without it and read the new addresses and bits as below for an unchanged bank. Nothing else changes: the map, the record, every ``res_*`` output, ``pix_tready``, ``apb_pready``, every other register and interrupt bit, the frame latency and the timing of every port stay as in release 1.4.
+Release 1.5 adds a CRC of each frame's result stream to the square layout, as a change of its released layout (configuration ``tateyama_emu_square_crc``). The wide layout and the square layout of release 1.4 stay without it and read the new addresses and bits as below for an unchanged bank. Nothing else changes: the map, the record, every ``res_*`` output, ``pix_tready``, ``apb_pready``, every other register and interrupt bit and the frame latency stay as in release 1.4, and every port keeps its budget (section Integration notes gives the changed layout's figures).
 
 The CRC is CRC-32 as in IEEE 802.3: the reflected polynomial 0xEDB88320, an initial remainder of 0xFFFFFFFF, bytes taken least significant bit first, and the final remainder complemented. The CRC of the nine ASCII bytes ``123456789`` is 0xCBF43926.
 
@@ -146,10 +146,12 @@ CRC_VALUE  0x134  RO   0     CRC of the snapshot
 - A read of ``CRC_FRAME`` returns the latest copy's frame number and copies its CRC into the snapshot on the same edge, as a read of ``REC_FRAME`` does for the record. Reads of ``CRC_VALUE`` return the snapshot. To read one frame's CRC, read ``CRC_FRAME`` first and ``CRC_VALUE`` after it.
 - Writes to 0x130 and 0x134 end with ``apb_pslverr`` and change nothing, as for every read-only register. Reads end without it.
 - ``INT_STATUS`` bit 3 is W1C and ``INT_ENABLE`` bit 3 is RW, both reset to 0. ``irq`` is high while ``INT_STATUS & INT_ENABLE`` is non-zero over bits 3:0, with the timing of section Failed-solve interrupt. Bits 31:4 of both registers read 0.
-- ``rst_n`` clears the CRC in progress and the frame count, so a frame whose stream ``rst_n`` cuts sets no ``CRC_DONE``, and the next frame's number is 0, as in the record. A CRC that is crossing when ``rst_n`` is asserted is dropped.
-- ``presetn`` clears the latest copy, the snapshot and bits 3 of ``INT_STATUS`` and ``INT_ENABLE``. A CRC that is crossing when ``presetn`` is asserted, or that is finished while it is asserted, is dropped.
+- A CRC is in flight from the acceptance of its ``res_tlast`` beat until the ``pclk`` edge that loads it into the latest copy. A CRC in flight when either reset is asserted either arrives whole, with its own frame number, or not at all. Which of the two depends on the cycle, so software must not count on one ``CRC_DONE`` for each ``FRAME_DONE`` around a reset.
+- ``rst_n`` clears the CRC in progress and the frame count, so a frame whose stream ``rst_n`` cuts sets no ``CRC_DONE``, and the next frame's number is 0, as in the record.
+- ``presetn`` clears the latest copy, the snapshot and bits 3 of ``INT_STATUS`` and ``INT_ENABLE``. A CRC that is finished while it is asserted, or in the few cycles of each clock in which its release crosses, is dropped.
 - Both resets together clear all of the above. After either or both end, the first ``pclk`` cycle can carry a read of 0x130 or 0x134, which returns 0 after ``presetn``.
-- A CRC that is finished while the one before it is still crossing waits and crosses next. A newer CRC replaces a waiting one. The latest copy always holds the newest CRC that crossed.
+- A finished CRC waits while the crossing carries the one before it, and crosses next. It waits in the unit's remainder, so the next frame's first accepted beat drops it, and the newer CRC crosses in its place. A crossing takes 4 ``pclk`` cycles and a frame's stream at least 9,605 ``clk`` cycles, so with ``pclk`` at 1 MHz or faster every CRC crosses. The latest copy always holds the newest CRC that crossed.
+- ``CRC_FRAME`` and ``CRC_VALUE`` read 0 after ``presetn``, and 0 is also a valid frame number and CRC. ``CRC_DONE`` alone tells that a CRC has arrived.
 
 The release 1.4 layouts read 0 at 0x130 and 0x134 and end those reads with ``apb_pslverr``, as unmapped addresses. They read bits 3 of ``INT_STATUS`` and ``INT_ENABLE`` as 0.
 

@@ -1,0 +1,61 @@
+Runs of the result CRC ECO
+==========================
+
+These runs made the result CRC (Tateyama-EMU interface, section Result CRC) as a change of release 1.4's square layout, final DEF 07d390e6 (Tateyama-EMU layout flow, section Result CRC ECO). Each started from that database. Timing is the layout tool's own after routing and extraction, in one session with SS and FF loaded, unless a line names the sign-off. Runs crc-1 to crc-4 ran the stage scripts by hand from a working tree, crc-5 ran ``make OUTLINE=square_crc final`` in the checkout, and crc-6 to crc-9 in a trial checkout with the scripts of the working tree. Every run used 8 threads.
+
+crc-1: first cones and leaves
+-----------------------------
+
+The patched RTL folded each beat into the remainder in the cycle after it was taken, and counted frames with one 32-bit adder. The stage copied 302 flops and 1,476 logic cells, placed them by their connections (5.7 um of legalization on average, 25 um at most) and hung each group of new flops on a copy of the nearest free leaf's buffer at the group's centre. Routed, before any repair:
+
+- setup -274.7 ps, from ``u_crc.remainder[25]`` to ``u_crc.remainder[23]``: an ``SDFHx1`` driving eight loads with 328 ps of slew, then nine gates.
+- hold -67.9 ps, on new scan links.
+- The leaf copies put their flops between 343 and 473 ps at SS, against 393 to 429 ps for the base registers. Copies placed at their groups' centres, far from the branch they hung on, and one beside an SRAM leaf, which runs 145 ps early.
+
+Fix: the leaf copies sit beside the leaf they copy, on plain register leaves only, with groups of at most 12; the routed stage repairs the change alone.
+
+crc-2: repair of the change alone
+---------------------------------
+
+Repair sized 35 cells and added 48 hold buffers, and left setup at -120.0 ps (hold +3.5 ps). The worst paths were the frame count's 32-bit increment (-120 ps, 17 gate levels) and the remainder loop (-106 ps). Synthesis of the whole patched copy misses 667 ps in the lanes and builds for what is in reach, so it built the new logic for a longer period too, and repair of the change alone cannot restructure it.
+
+Fix in the RTL: the beat's share of the remainder, the parity of up to 64 data bits, is registered a cycle before the loop, and the frame count adds a byte a cycle with registered carries. The unit grew to 171 flops, the change to 340.
+
+crc-3: the accepted beat
+------------------------
+
+After repair the change's own paths met, but the base's ``res_tready`` paths into the output stage read -39.3 ps, and ``res_tvalid`` from the reset synchronizer -12.2 ps. The new gate that takes ``res_tready`` had been placed toward ``u_clk_reset`` on the west edge, since it also read the synchronizer's output, and its wire loaded the pin buffer's net with 14.9 fF. Fix: the beat takes the stream's own valid, which the reset closes a cycle later, and the gate stands by the pin buffer; repair ends with an SLVT pass on the change.
+
+crc-4: +3.3 ps
+--------------
+
+Setup +3.3 ps and hold +2.0 ps. The accepted-beat path read +1.6 ps with seven hold buffers ahead of the beat flop (``res_tready`` has a minimum input delay of 0).
+
+crc-5: through make
+-------------------
+
+``make OUTLINE=square_crc final`` in the checkout, with the ``irq`` term carrying the bank's reset (the equivalence checker had found ``irq`` set by a ``CRC_DONE`` left from before ``presetn``). Setup +3.5 ps, hold +5.0 ps. The sign-off's layout groups (run crc_try2, ``--only`` the layout groups) passed ``slack`` at every corner and mode (+12.2 ps setup, +4.5 ps hold, the base's worst paths), ``equiv``, ``crossings``, ``structure``, ``placement``, ``routing`` and ``sdc``, and failed:
+
+- ``frozen``: ``clock_tree``, 372 changes, all new buffers and flops (no ``except`` list yet).
+- ``electrical``: a scan link from a base flop to a run 167 um away, buffered by repair to 410 ps of slew; and ``apb_pwrite``, whose pin buffer is a repair buffer that the stage did not find by name, so the new decode read the port directly.
+- ``clocks``: 34 new ``pclk`` flops at 78 ps of clock slew at TT, on leaf copies far from their flops.
+
+The design review's findings X1 to X14 (doc/design_review.rst) came from this state.
+
+crc-6 to crc-9: taps and branch copies
+--------------------------------------
+
+Each base net that the change reads now gains a tap beside its driver, repair holds every base net, and the routing stage checks that no base pin changed net. On the first try it stopped: repair had buffered a scan link's base net and re-driven 14 base pins. With the taps it kept all 1,560.
+
+The leaf copies hang on copies of their branch's buffer. Measured with ``make crc-check-clock-shift`` against the base at SS:
+
+========= =============================================== ================= ================== ===================
+run       clock leaves                                    base pins moved   new clk flops      new pclk flops
+========= =============================================== ================= ================== ===================
+crc-6     branch copies beside their branch, groups of 16 7.6 ps at most    422.9 to 448.2 ps  236.6 to 259.9 ps
+crc-7     branch copies at their leaves' centre           21.6 ps at most   424.2 to 451.7 ps  243.1 to 259.2 ps
+crc-8     pclk leaf copies on the base branches           18.3 ps at most   423.5 to 448.1 ps  226.7 to 252.3 ps
+crc-9     four leaves to a branch copy, pclk groups of 8  12.9 ps at most   420.6 to 453.0 ps  224.2 to 263.2 ps
+========= =============================================== ================= ================== ===================
+
+The base registers span 421.4 to 457.8 ps on ``clk`` and 210.5 to 221.0 ps on ``pclk``. Two placements that pulled the CRC registers toward the record's latest copy, and the CRC unit toward the port stage, left the ``apb_prdata`` read path 48.8 ps short and the remainder loop 18 ps short, and were dropped. The new ``pclk`` flops lie between the CRC unit and the APB pins, far from the ``pclk`` tree's branches, and arrive 17 to 50 ps after the latest base ``pclk`` register at SS whatever the leaves. ``pclk`` runs at 10 ns, and the paths into and out of them are timed and repaired for hold, so their arrival is stated, not bounded. The layout keeps crc-6's tree with ``pclk`` groups of 8, one branch copy per base branch.
