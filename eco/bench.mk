@@ -13,29 +13,30 @@ define crc_build
 	@$(call SIM_BUILD,$(TB_TOP),$(1),$(2)) > $(1)/build.log 2>&1 || { tail -n 40 $(1)/build.log; exit 1; }
 endef
 
-# Run one bench run and add its verdict to the folder's summary:
-# $(call crc_run,run,binary folder,plusargs,log folder)
-define crc_run
-	@echo "Running $(1)"
-	@start=$$(date +%s.%N); \
-	$(call SIM_RUN,$(2),$(3) +period_ns=$(TB_PERIOD_NS)) > $(4)/$(1).log 2>&1; \
-	finish=$$(date +%s.%N); \
-	if [ "$$($(call SIM_LAST_LINE,$(4)/$(1).log))" = "BENCH PASS" ] \
-		&& ! grep -q "BENCH FAIL" $(4)/$(1).log \
-		&& ! $(call SIM_FAILED,$(4)/$(1).log); then verdict=PASS; else verdict=FAIL; fi; \
-	printf "%-14s %s %6.1f s  %s\n" $(1) $$verdict $$(echo "$$finish - $$start" | bc) \
-		"$$(grep -m 1 FIGURE $(4)/$(1).log)" | tee -a $(4)/summary.txt
-
-endef
-
 $(CRC_BENCH_DIR)/simulation: $(CRC_SRC)/.done
 	$(call crc_build,$(CRC_BENCH_DIR),$(CRC_BENCH_RTL) $(CRC_BENCH_TB),the patched bench)
 
-# The runs of the patched bench, each with the CRC's checks
-crc-bench: $(CRC_BENCH_DIR)/simulation
+# The runs of the patched bench, as the change's sign-off runs them
+# Each run takes the plusargs of the patched copy's design description.
+crc-bench: $(CRC_BENCH_DIR)/simulation $(CRC_DIR)/design.json
 	@mkdir -p $(CRC_BENCH_DIR)/logs
 	@rm -f $(CRC_BENCH_DIR)/logs/summary.txt
-	$(foreach run,$(TB_RUNS),$(call crc_run,$(run),$(CRC_BENCH_DIR),$(TB_ARGS_$(run)) +crc,$(CRC_BENCH_DIR)/logs))
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  $(CRC_DIR)/design.json > $(CRC_BENCH_DIR)/runs.txt
+	@test -s $(CRC_BENCH_DIR)/runs.txt || { echo "FAIL  no bench runs in $(CRC_DIR)/design.json"; exit 1; }
+	@while read -r plusargs; do \
+	  run=$$(echo "$$plusargs" | sed -e 's/+verilator+seed+/seed/' -e 's/+verilator[^ ]*//g' -e 's/+crc[^ ]*//g' \
+	    -e 's/+test=//' -e 's/+seed=/s/g' -e 's/  */_/g' -e 's/_$$//'); \
+	  echo "Running $$run"; start=$$(date +%s.%N); \
+	  $(call SIM_RUN,$(CRC_BENCH_DIR),$$plusargs +period_ns=$(TB_PERIOD_NS)) > $(CRC_BENCH_DIR)/logs/$$run.log 2>&1 < /dev/null; \
+	  finish=$$(date +%s.%N); \
+	  if [ "$$($(call SIM_LAST_LINE,$(CRC_BENCH_DIR)/logs/$$run.log))" = "BENCH PASS" ] \
+	    && ! grep -q "BENCH FAIL" $(CRC_BENCH_DIR)/logs/$$run.log \
+	    && ! $(call SIM_FAILED,$(CRC_BENCH_DIR)/logs/$$run.log); then verdict=PASS; else verdict=FAIL; fi; \
+	  printf "%-22s %s %6.1f s\n" $$run $$verdict $$(echo "$$finish - $$start" | bc) | tee -a $(CRC_BENCH_DIR)/logs/summary.txt; \
+	done < $(CRC_BENCH_DIR)/runs.txt
 	@echo "Bench summary"
 	@cat $(CRC_BENCH_DIR)/logs/summary.txt
+	@[ $$(wc -l < $(CRC_BENCH_DIR)/logs/summary.txt) -eq $$(wc -l < $(CRC_BENCH_DIR)/runs.txt) ] \
+	  || { echo "FAIL  not every run has a verdict"; exit 1; }
 	@! grep -q " FAIL " $(CRC_BENCH_DIR)/logs/summary.txt

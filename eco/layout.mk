@@ -5,6 +5,7 @@ ifdef CHANGE_BASE
 CRC_CELLS := $(FLOW_DIR)/new_cells.txt
 CRC_TOUCHED := $(FLOW_DIR)/touched_nets.txt
 CRC_CHANGE_LOG := $(FLOW_REPORTS)/crc_change.txt
+CRC_ROUTE_LOG := $(FLOW_REPORTS)/crc_route.txt
 
 .PHONY: crc-base crc-final
 crc-base:
@@ -28,11 +29,11 @@ $(FLOW_DIR)/routed.digest: $(FLOW_DIR)/inserted.odb FORCE
 
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/routed.digest
 	@echo "crc: routing and repair of the changed nets"
-	FLOW_IN=$(FLOW_DIR)/inserted.odb FLOW_OUT=$(FLOW_DIR)/routed CRC_LOG=$(CRC_CHANGE_LOG) \
+	FLOW_IN=$(FLOW_DIR)/inserted.odb FLOW_OUT=$(FLOW_DIR)/routed CRC_LOG=$(CRC_ROUTE_LOG) \
 	  CRC_TOUCHED=$(CRC_TOUCHED) CRC_CELLS=$(CRC_CELLS) \
 	  timeout $(STAGE_TIMEOUT) $(LAYOUT) flow/crc_route.tcl > $(FLOW_LOGS)/crc_route.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/crc_route.log; exit 1; }
-	@grep -E "^(Routing|Routed|Repair)" $(CRC_CHANGE_LOG)
+	@grep -E "^(Routing|Routed|Repair)" $(CRC_ROUTE_LOG)
 
 # Fill and write the final design as the base's final stage does
 $(FLOW_DIR)/final.digest: $(FLOW_DIR)/routed.odb FORCE
@@ -50,6 +51,15 @@ $(FLOW_DIR)/marked.png: $(FLOW_DIR)/final.odb flow/mark_picture.py
 	  > $(FLOW_LOGS)/marked_picture.log 2>&1 || { tail -5 $(FLOW_LOGS)/marked_picture.log; exit 1; }
 final: $(FLOW_DIR)/marked.png
 
+# The pictures of the change's records, with the marked cells
+RECORD_PICTURES := runs/crc
+RECORD_PICTURE_NAME :=
+.PHONY: record-marked
+record-picture: record-marked
+record-marked: $(FLOW_DIR)/marked.png
+	@mkdir -p $(RECORD_PICTURES)
+	cp $(FLOW_DIR)/marked.png $(RECORD_PICTURES)/marked.png
+
 # The floorplan check reads the changed layout before fill, without its
 # signal wires, against the changed netlist
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/routed.odb flow/crc_unrouted.tcl
@@ -63,6 +73,11 @@ check-floorplan check-floorplan-bad-input: $(CRC_DIR)/synth_crc.v
 # patched copy's design description
 final: $(CRC_DIR)/synth_crc.v $(CRC_DIR)/design.json
 crc-final: final
+
+# The spare check reads the spares stage of the base, whose spares the
+# change leaves unused
+SPARES_LOG := $(CHANGE_BASE)/logs/spares.log
+SPARES_PLACED := $(CHANGE_BASE)/spares.def
 
 # The reset check reads the patched copy
 CHECKS_RTL := $(CRC_RTL_FILES)

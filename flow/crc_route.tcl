@@ -5,7 +5,7 @@ set timing_corners {SS FF}
 source flow/open.tcl
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
-set log [open $::env(CRC_LOG) a]
+set log [open $::env(CRC_LOG) w]
 
 proc note {text} {
   global log
@@ -80,9 +80,11 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -field
 # buffers only new nets.
 set held {}
 set base_cells {}
+set base_status {}
 foreach inst [$block getInsts] {
   if {[dict exists $new_cells $inst]} continue
   dict set base_cells $inst [$inst getLocation]
+  dict set base_status $inst [$inst getPlacementStatus]
   if {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
@@ -107,7 +109,9 @@ foreach net [dict keys $changed] {
   }
 }
 
-foreach inst [dict keys $base_cells] { $inst setPlacementStatus LOCKED }
+foreach inst [dict keys $base_cells] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
@@ -138,7 +142,7 @@ set added 0
 set moved 0
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells $inst]} {
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus [dict get $base_status $inst]
     if {[$inst getLocation] ne [dict get $base_cells $inst]} {
       incr moved
       note "moved: [$inst getName] [[$inst getMaster] getName] from [dict get $base_cells $inst] to [$inst getLocation]"
