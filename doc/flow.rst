@@ -128,20 +128,20 @@ That is 340 flops, 239 on ``clk`` and 101 on ``pclk``, and 1,515 logic cells wit
 Stages
 ~~~~~~
 
-``make crc-final`` runs these stages, each into a database of its own:
+``make final OUTLINE=square_crc`` runs these stages, each into a database of its own, and ``make views OUTLINE=square_crc`` writes the change's views:
 
-1. ``crc-synth``: synthesis of the patched copy (``build/crc/synth``) and the cones (``flow/eco_cones.py``). The script stops if a base register is missing from the patched netlist, if a term reaches more than one output, or if new logic reaches a base cell other than through a term. It writes the change as a list of cells and connections. The same change applied to the base's synthesized netlist (``flow/eco_cones.py netlist``) is the reference of the equivalence proof and the sign-off's ``files.synth``. A synthesis of the patched copy builds the datapath anew (123,881 cells against 122,139), and neither checker decided the base's multipliers against a new synthesis in release 1.2's change.
+1. ``crc-synth``: synthesis of the patched copy (``build/crc/synth``) and the cones (``flow/eco_cones.py``). The script stops if a base register is missing from the patched netlist, if a term reaches more than one output, or if new logic reaches a base cell other than through a term. It writes the change as a list of cells and connections. The same change applied to the base's synthesized netlist (``flow/eco_cones.py netlist``) is the reference of the equivalence proof and the sign-off's ``files.synth``. A synthesis of the patched copy builds the datapath anew (123,793 cells against 122,139), and neither checker decided the base's multipliers against a new synthesis in release 1.2's change.
 2. ``crc-insert`` (``flow/crc_insert.tcl``) opens the square's ``final.odb``. It takes out the fill, creates each cell (flops as their scan twins) and connects it. Each base net that the change reads (an input port behind its pin buffer, an existing register's output, a scan link or scan enable net) gains one tap, a ``BUFx2`` beside its driver, which drives all of the change's loads on it. The base net then gains one short branch, and every long wire of the change is a new net. Each term goes in front of its output: an ``OR2`` between the read mux and each ``apb_prdata`` pin buffer and before ``irq``'s D input, and an inverter and ``AND2`` before the ``apb_pslverr`` pin buffer. The new cells are placed by their connections: a new cell pulls toward every pin of its nets, taps and front gates stand by the cells they serve, and thirty rounds of averaging settle the rest. The detailed placer then legalizes them with every base cell locked, and the stage stops if a base cell moved.
 3. The same stage hangs the new flops on the clock tree (section below) and splices them into the scan chains (section below).
 4. ``crc-route`` (``flow/crc_route.tcl``) routes the changed nets (every net of a new cell, and every base net that gained or lost a pin) from new guides, with the other nets' wires kept, extracts the layout and times both corners. It then repairs the change alone: every base cell and every base net is held, so repair sizes only new cells and buffers only new nets, for slew, setup and hold with the square's 5 ps margin, with an SLVT pass on the paths that still fail. Base cells stay locked through repair and legalization. The stage notes the net on every base pin of a changed net before repair and stops if repair moved one. The nets that repair touched are routed again and the layout is extracted again.
 5. ``crc-final`` fills the rows and writes ``final.def``, ``final.v`` and the GDS, as the base's final stage does. Gaps that the change left alone get their old fill cells back, under the same names.
 
-Every stage logs what it added, removed, moved and reconnected, in ``reports/crc_change.txt``.
+The insertion stage logs what it added, moved and reconnected in ``reports/crc_change.txt``, and the routing stage what it routed and repaired in ``reports/crc_route.txt``.
 
 Clock leaves
 ~~~~~~~~~~~~
 
-The result FIFO, the packer and the record sit behind clock gates that close while the stream is idle or stalled, so a new ``clk`` flop on one of their leaves would miss the beats sent while the gate is closed, and a new flop may hang only on a free-running leaf (design review W3). A leaf is free when the climb from its buffer to the clock port passes buffers alone. The stage takes only leaves that clock plain registers, not the SRAM branch, whose leaves run 145 ps early at SS. The accepted-beat flop is a port register: it hangs on the leaf of ``u_stream.out_valid`` and sits by the ``res_tready`` pin buffer, under the port registers' 30 ps skew bound. The other new flops are gathered into groups of neighbours of one clock, at most 16 on ``clk`` and 8 on ``pclk``. Each group hangs on a copy of the nearest free register leaf's buffer, placed at the group's centre. The leaf copies under one branch hang on one copy of that branch's buffer, placed beside it on the same net. The new flops then sit as deep in the tree as their neighbours, no base leaf or branch gains a sink but the port stage's leaf, and each base net of the tree gains one load for every 16 new leaves below it. A first layout that hung the copies on the base branches themselves loaded one branch from 9 to 21 leaves and delayed every port register under it, and one with four leaves to a branch copy moved base registers by up to 12.9 ps at SS. ``make crc-check-clock-shift`` compares every base clock pin's arrival with release 1.4's at SS and FF (at most 10 ps apart) and holds the new flops to their clock's base register spread and the 25 ps skew bound. ``make crc-check-clock-leaves`` checks on the ECO database that every new flop's clock climbs to its port through buffers alone, and fails on a copy in which one new flop is moved to a gated leaf.
+The result FIFO, the packer and the record sit behind clock gates that close while the stream is idle or stalled, so a new ``clk`` flop on one of their leaves would miss the beats sent while the gate is closed, and a new flop may hang only on a free-running leaf (design review W3). A leaf is free when the climb from its buffer to the clock port passes buffers alone. The stage takes only leaves that clock plain registers, not the SRAM branch, whose leaves run 145 ps early at SS. The accepted-beat flop is a port register: it hangs on the leaf of ``u_stream.out_valid`` and sits by the ``res_tready`` pin buffer, under the port registers' 30 ps skew bound. The other new flops are gathered into groups of neighbours of one clock, at most 16 on ``clk`` and 8 on ``pclk``. Each group hangs on a copy of the nearest free register leaf's buffer, placed at the group's centre. The leaf copies under one branch hang on one copy of that branch's buffer, placed beside it on the same net. The new flops then sit as deep in the tree as their neighbours, no base leaf or branch gains a sink but the port stage's leaf, and each base net of the tree gains one load for every 16 new leaves below it. A first layout that hung the copies on the base branches themselves loaded one branch from 9 to 21 leaves and delayed every port register under it, and one with four leaves to a branch copy moved base registers by up to 12.9 ps at SS. ``make crc-check-clock-shift`` compares every base clock pin's arrival with release 1.4's at SS and FF (at most 10 ps apart) and holds the new ``clk`` flops to the base register spread and the 25 ps skew bound. The new ``pclk`` flops lie away from the ``pclk`` tree's branches and arrive up to 46.8 ps after its latest register at SS whatever the leaves (runs/crc.rst), so their arrival is stated, not bounded. ``make crc-check-clock-leaves`` checks on the ECO database that every new flop's clock climbs to its port through buffers alone, and fails on a copy in which one new flop is moved to a gated leaf.
 
 Scan
 ~~~~
@@ -151,7 +151,7 @@ Each clock's new flops are shared among the nearest chains of that clock, each c
 Timing of the new paths at 667 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The accepted beat: ``res_tready`` passes its pin buffer and one ``AND3`` into the beat flop, about 60 ps at SS against the 291 ps that the port budget leaves. It adds one gate input to the pin buffer's net, which carries the square's tightest input path (+12.9 ps into the output stage), about 1 ps of load, with the gate placed by the buffer. The beat takes the stream's own valid rather than ``res_tvalid``, which ``rst_n``'s synchronizer closes: that net runs from the west edge, and a load on it by the result port slowed ``res_tvalid`` and ``pix_tready`` by 12 ps in the first layout.
+- The accepted beat: ``res_tready`` passes its pin buffer, a tap and one ``AND3`` into the beat flop, about 80 ps at SS against the 291 ps that the port budget leaves. The tap stands by the pin buffer, whose net carries the square's tightest input path (+12.9 ps into the output stage), and adds one gate input to it. The beat takes the stream's own valid rather than ``res_tvalid``, which ``rst_n``'s synchronizer closes: that net runs from the west edge, and a load on it by the result port slowed ``res_tvalid`` and ``pix_tready`` by 12 ps in the first layout.
 - The CRC update: each remainder bit is the parity of up to 32 remainder bits and of the beat's share, written out as parities of fixed masks so that synthesis builds balanced trees (a written loop of shifts gave a chain 424 ps late at synthesis). The beat's share, the parity of up to 64 data bits, is registered a cycle before, so the loop holds about six gate levels. The first layout with the share in the loop missed by 106 ps after repair, since the synthesis of the whole block, out of reach at 667 ps in the lanes, builds the new logic for a longer period. The frame count adds a byte a cycle, for the same reason.
 - The accepted beat is a port register with a minimum input delay of 0, so hold repair puts a chain of buffers ahead of it, as it does ahead of the output stage's registers.
 - The crossing: ``constraints/crossings.sdc`` bounds every path between ``clk`` and ``pclk`` to one ``clk`` period with the latency ignored, and false-paths hold there. That covers the new handshake and its held data without a new constraint, so the patch changes no constraint file. The sign-off configuration lists the new synchronizers and held data.
@@ -160,7 +160,7 @@ Timing of the new paths at 667 ps
 Frozen table
 ~~~~~~~~~~~~
 
-The ECO database is held to the square's final database by the sign-off's ``frozen`` group with ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree`` kept (design review W2). Its ``except`` list names each class of change that the group reports, with a reason: the fill cells taken out where new cells stand, the cells added by the change and by its repair, the flops added as sinks of base leaves and the leaf buffers added on base branches, and the base pins reconnected in scan links and in front of outputs. No name pattern covers more than the change's own names (``crc_eco.*``, ``clkbuf_crc_*``, ``u_crc.*``, ``u_regs.u_crc_*``).
+The ECO database is held to the square's final database by the sign-off's ``frozen`` group with ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree`` kept (design review W2). The group reported only the clock tree (372 changes in the first layout): the leaf and branch copies and the new flops as new sinks. The ``except`` list names those classes by the change's own names, each with its reason in the configuration: ``clkbuf_crc_*`` for the buffer copies, and ``u_crc.*``, ``u_regs.u_crc_crossing.*`` and ``u_regs.u_crc_registers.*`` for the new flops. The fill taken out and put back, the taps, the new logic and the repair buffers on new nets, and the rerouted nets are outside the kept items, and the group's figures state them: 2,082 cells added, none removed, resized or moved, and 4,133 nets rerouted.
 
 Where the results go
 --------------------

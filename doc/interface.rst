@@ -259,3 +259,27 @@ pclk    FF       1,059      126.7     128.5     133.1     6.3
 ======= ======== ========== ========= ========= ========= ===========
 
 The register counts leave out the spare flops, which the clock report holds to within the 25 ps skew bound of these spreads. On the square layout the tightest port path is again ``res_tready`` into the output stage, +12.9 ps at SS on the flow's extraction (runs/square.rst), and the sign-off's worst slack is +12.2 ps.
+
+Result CRC layout (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result CRC layout is the square layout with the change of section Result CRC, built by ``make final OUTLINE=square_crc`` from release 1.4's final database, with its hand-off views in ``views/square_crc/`` and the full set in ``build/views_square_crc/``. The outline, the pins and their order, the placement of every cell of release 1.4's layout and its clock tree are release 1.4's, which the sign-off's ``frozen`` group holds, and the LEF's 257 pins equal those of ``views/square/``. An SoC that has integrated the square layout takes the new views in its place. What differs from the square slot's notes:
+
+- ``CRC_FRAME`` (0x130), ``CRC_VALUE`` (0x134) and ``CRC_DONE`` (bit 3 of ``INT_STATUS`` and ``INT_ENABLE``), as section Result CRC gives them. ``irq`` is still a register output, and its D input gains one ``OR2``.
+- Every ``apb_prdata`` bit gains an ``OR2`` ahead of its pin buffer, and ``apb_pslverr`` an ``AND2``: about 20 ps inside the 1 ns that the APB budgets leave, timed by the sign-off and in the views.
+- ``res_tready``'s pin buffer gains a tap for the accepted-beat register, and the result port's registers a tap each for the CRC's copy. The port budgets are unchanged, and the sign-off times them at each corner.
+- Chains 0 to 14 hold 1,417 or 1,418 flops and chain 15 holds 1,204, spare flops included. The scan flush runs through all of them.
+- The change adds 340 flops and 2,082 cells in all, 2.3% of the cells, and the block takes 142.90 mW at the workload (an estimate), 0.85 mW more than release 1.4's square layout.
+
+Clock insertion delay at the registers of the result CRC layout, as measured above (``make clock-report OUTLINE=square_crc``, signoff-13's build), the new flops included. The new ``clk`` flops hang on copies of register leaves and branches and arrive within the base's spread. The 101 new ``pclk`` flops lie between the CRC unit and the APB pins, away from the ``pclk`` tree's branches, and arrive up to 46.8 ps after the latest ``pclk`` register of release 1.4's square layout at SS and 39.5 ps at FF, which widens the ``pclk`` spread below. ``pclk`` runs at 10 ns, and every path into and out of those flops is timed and repaired for hold. The top level's ``pclk`` balance takes the mean, which moves by 4.7 ps at SS and 3.7 ps at FF.
+
+======= ======== ========== ========= ========= ========= ===========
+clock   corner   registers  min (ps)  mean (ps) max (ps)  spread (ps)
+======= ======== ========== ========= ========= ========= ===========
+clk     SS       21,179     393.1     405.5     429.3     36.2
+clk     FF       21,179     231.5     240.7     254.7     23.2
+pclk    SS       1,160      197.0     204.5     252.5     55.5
+pclk    FF       1,160      127.4     132.2     172.6     45.2
+======= ======== ========== ========= ========= ========= ===========
+
+The ``clk`` port's net reaches the SRAM branch's root buffer with 129.3 ps of slew at SS on both square layouts and 131.7 ps on the wide one (``make clock-report``, its table of the root). That is within the buffer's Liberty limit of 320 ps but twice the registers' 66.7 ps. It is an open point of every released tree (doc/release.rst). The fix, a clock entry buffer by the ``clk`` pin, changes the base layers, so it waits for the next layout of the base, which lays out both outlines again.

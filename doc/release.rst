@@ -1,7 +1,69 @@
 Tateyama-EMU releases
 =====================
 
-Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7. Release 1.4 (commit 90c36b4) adds the square derivative, the same block at the same grade in a square die under ``signoff/tateyama_emu_square.toml``, beside release 1.3's layout. Release 1.3 (commit d09a733) is the 1.5 GHz speed grade, signed off with ``clk`` at 667 ps and ``pclk`` at 100 MHz under ``signoff/tateyama_emu_1500.toml``, with release 1.2's function in the RTL. Release 1.2 (commit d4231f3) is the 1.41 GHz grade, signed off at 709 ps; release 1.1 (commit e7b1cd8) and release 1.0 (commit 6d41294) came before it. An older release's own checkout no longer passes the sign-off's ``lock`` group, which compares it with the limits and testbench locked today.
+Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7. Release 1.5 adds the result CRC to the square layout as a change of its released database, under ``signoff/tateyama_emu_square_crc.toml``, beside both layouts of release 1.4. Release 1.4 (commit 90c36b4) adds the square derivative, the same block at the same grade in a square die under ``signoff/tateyama_emu_square.toml``, beside release 1.3's layout. Release 1.3 (commit d09a733) is the 1.5 GHz speed grade, signed off with ``clk`` at 667 ps and ``pclk`` at 100 MHz under ``signoff/tateyama_emu_1500.toml``, with release 1.2's function in the RTL. Release 1.2 (commit d4231f3) is the 1.41 GHz grade, signed off at 709 ps; release 1.1 (commit e7b1cd8) and release 1.0 (commit 6d41294) came before it. An older release's own checkout no longer passes the sign-off's ``lock`` group, which compares it with the limits and testbench locked today.
+
+Release 1.5
+-----------
+
+Release 1.5 adds a CRC-32 of each frame's result stream, readable over APB, for the second flight SoC, which checks every result map that its DMA writes (Tateyama-EMU interface, section Result CRC). That SoC integrates the square layout, so the change is made on release 1.4's square database: the RTL, model and bench changes are one patch, ``eco/crc.patch``, applied to a copy of the sources, and a scripted stage adds the change's cells to a copy of the square's final layout with every cell of it in place (Tateyama-EMU layout flow, section Result CRC ECO). Release 1.3's wide layout and release 1.4's square layout stay as released, and the main line still builds both final DEFs byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+- ``CRC_FRAME`` (0x130), ``CRC_VALUE`` (0x134) and ``CRC_DONE`` (bit 3 of ``INT_STATUS`` and ``INT_ENABLE``) in the configuration ``tateyama_emu_square_crc`` only. The other two configurations read them as before.
+- ``OUTLINE=square_crc`` builds the change from the square's final database: the patched copy's synthesis and cones, the cells placed by their connections behind taps of the base nets they read, the new flops on copies of free-running leaves and branches and spread over the chains, the changed nets routed and repaired alone. Its own checks are those of the square layout on the changed database, the clock leaves of the new flops, the clock arrival of every base register against release 1.4's, and the proof in two steps against the patched RTL.
+- The clock report reads every pin of both trees at SS and FF in both modes on all three layouts and states the root's slew. The square's packer region is derived from the south row by query, with the same result.
+- CI's square lane holds the square layout to release 1.4's DEFs and runs the change through its ``frozen``, ``slack`` and ``routing`` groups.
+
+The base and the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The square layout's figures are those of signoff-12 (runs/square.rst), the change's those of signoff-13, its record run, and of its own checks (runs/crc.rst).
+
+================================ ======================== ============================ ===================
+figure                           square (signoff-12)      result CRC (signoff-13)      target of 1.5
+================================ ======================== ============================ ===================
+configuration                    tateyama_emu_square      tateyama_emu_square_crc      SIGNOFF PASS with
+                                                                                       ``frozen``
+die, pins, placement and tree    --                       release 1.4's, kept by       unchanged
+                                                          ``frozen``
+cells added, removed, resized,   --                       2,082, 0, 0, 0               stated
+moved
+nets rerouted                    --                       4,133                        stated
+new flops and chains             --                       340 flops, longest chain     <= 1,430
+                                                          1,418
+setup, every corner and mode     +12.2 ps (func, SS)      +12.4 ps (func, SS)          >= 0
+hold, every corner and mode      +4.5 ps (FF)             +4.3 ps (FF)                 >= 0
+accumulator loops, one cycle     +35.1 ps                 +35.0 ps                     >= 0
+frame latency                    125,497 cycles           125,497 cycles               unchanged
+SLVT share                       21.7%                    21.4%                        <= 25%
+power at the workload (estimate) 142.05 mW                142.90 mW                    <= 150 mW
+static IR drop (estimate)        1.14%, 1.16%             1.14%, 1.16%                 <= 3% a rail
+hold buffers                     1,137                    1,161                        <= 2,000
+clock slew at the registers, SS  40.1 ps                  48.6 ps                      <= 66.7 ps
+``clk`` root slew, SS            129.3 ps                 129.3 ps                     stated
+``pclk`` insertion, SS mean      199.8 ps                 204.5 ps (new flops to       --
+and max                          and 205.7 ps             252.5 ps)
+signal wire                      1,282,290 um             1,324,975 um (+3.3%)         stated
+================================ ======================== ============================ ===================
+
+Sign-off
+~~~~~~~~
+
+signoff-13 is ``make signoff-outline OUTLINE=square_crc SIGNOFF_FLAGS=--record`` on the change's layout (final DEF 0742ad74), whose figures are in ``signoff.csv`` (runs/signoff.rst). The release run, ``make release`` in a fresh clone of the release commit, signs off all three configurations under the release bars (runs/signoff.rst).
+
+Open points
+~~~~~~~~~~~
+
+- The ``clk`` port's net reaches the SRAM branch's root buffer with 129.3 ps of slew at SS on both square layouts and 131.7 ps on the wide one, twice the registers' 66.7 ps (design review W6, Q8). The fix, a clock entry buffer by the ``clk`` pin, changes the base layers and waits for the next layout of the base, which lays out both outlines again.
+- The 101 new ``pclk`` flops arrive up to 46.8 ps after the latest ``pclk`` register of the square layout at SS (39.5 ps at FF). They lie between the CRC unit and the APB pins, away from the ``pclk`` tree's branches, and no arrangement of the leaf copies tried brought them within the 25 ps skew bound (runs/crc.rst, crc-6 to crc-9). ``pclk`` runs at 10 ns and their paths are timed and repaired for hold; ``make crc-check-clock-shift`` states their arrival and bounds only the ``clk`` flops'.
+- The base's clock pins move by up to 8.2 ps at SS and 4.6 ps at FF under the change, from the branch copies' loads on four nets of the tree; the own check allows 10 ps, and the sign-off times every path.
+- The accepted-beat register takes ``res_tready`` as the change asks, behind seven hold buffers (its minimum input delay is 0), with 1.6 ps of setup in the flow's own timing and a pass in the sign-off's at every corner (design review X1).
+- The proof against the patched RTL is made in two steps (the layout's netlist against the changed netlist, and the patched synthesis against the patched RTL); a direct proof had only the base synthesis's hints and left the lanes' products undecided after an hour. The sign-off's ``rtl`` group compares the layout's netlist with the patched RTL and settles the same products by random runs (design review X5).
+- The router rerouted 4,133 nets, more than the 2,231 that the change touched, since it moves neighbours of the nets it routes.
+- The bench reads each CRC within 4 ``clk`` and 4 ``pclk`` cycles of its last beat, a tighter bound than the 6 ``clk`` cycles of the specification, and the RTL meets it. A CRC arriving after ``presetn`` was never seen, since the RTL drops every one in flight there (doc/verification.rst).
+- The specification's rules for a CRC in flight at a reset and for a waiting CRC were rewritten after the review to what the RTL does (design review X8, X9).
 
 Release 1.4
 -----------

@@ -357,3 +357,28 @@ The write that meets the record depends on the frame's timing repeating from one
 ``irq`` is checked one idle ``pclk`` cycle after the enable is written, so the checks do not show that it rises on the edge of the enabling write. That it falls on the edge of the clearing write is checked.
 
 The trace comparison masks ``irq`` in every cycle, so it would not show a change of ``irq`` caused by bits 0 and 1. The checks of release 1.1 cover those.
+
+Release 1.5 checks
+------------------
+
+The result CRC (Tateyama-EMU interface, section Result CRC) is checked by the bench of the patched copy, ``build/crc/src/tb``, which ``eco/crc.patch`` makes from the frozen bench. Its checks run only with ``+crc``, which the change's run list adds to every run, so the same bench runs unchanged on the release 1.4 RTL. ``reset_apb`` also takes ``+crc_sweep_step=2``, which sweeps ``presetn`` over every second cycle of the crossing and keeps the twelve runs under 40 seconds together. ``make crc-bench`` runs them as the change's sign-off does. The patched model writes each frame's frame number and CRC to ``crc.hex`` in each case folder (``make crc-vectors``), and ``make crc-vectors-check`` replays them.
+
+================================ ============ ==================================================================================================
+check                            runs         what it holds
+================================ ============ ==================================================================================================
+``crc_selftest``                 every run    the bench's own CRC function gives 0xCBF43926 for ``123456789``
+``crc_vectors``                  every run    ``crc.hex`` equals the bench's CRC of each frame of ``results.hex``
+``crc_monitor``                  every run    the CRC of the beats seen accepted at the port equals the model's
+``crc_done_set``                 every run    ``CRC_DONE`` is set when a CRC arrives
+``crc_frame_register``           every run    ``CRC_FRAME`` after each arrival equals the frame's number
+``crc_value_register``           every run    ``CRC_VALUE`` after it equals the frame's CRC
+``crc_every_frame``              every run    every finished CRC is read or cut by a reset, none replaced unread
+``crc_done_status``              every run    bit 3 in every ``INT_STATUS`` read of the frozen checks
+``crc_enable_readback`` and 11   apb          enable, reset values, responses of reads and writes at 0x130 and 0x134, bits 31:4, ``irq``,
+more                                          W1C, the snapshot, the latest copy, and three requests that meet on one edge
+``crc_done_early``               backpressure ``CRC_DONE`` stays clear while the last beat waits, with stalls in the map and at every record beat
+``crc_cut_stream``               reset_core   ``rst_n`` in the map and on the waiting last beat sets no ``CRC_DONE``
+``crc_presetn_drop`` and 2 more  reset_apb    ``presetn`` at each cycle after the last beat, recovery, and a read in the first cycle after it
+``crc_core_reset`` and 3 more    reset_both   each reset alone and both at 40 ns from a random start, a CRC in flight arriving whole or not at all
+``crc_waiting``                  malformed    at a slow ``pclk``, a waiting CRC crosses next, or is dropped by the next frame's first beat
+================================ ============ ==================================================================================================

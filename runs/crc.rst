@@ -59,3 +59,24 @@ crc-9     four leaves to a branch copy, pclk groups of 8  12.9 ps at most   420.
 ========= =============================================== ================= ================== ===================
 
 The base registers span 421.4 to 457.8 ps on ``clk`` and 210.5 to 221.0 ps on ``pclk``. Two placements that pulled the CRC registers toward the record's latest copy, and the CRC unit toward the port stage, left the ``apb_prdata`` read path 48.8 ps short and the remainder loop 18 ps short, and were dropped. The new ``pclk`` flops lie between the CRC unit and the APB pins, far from the ``pclk`` tree's branches, and arrive 17 to 50 ps after the latest base ``pclk`` register at SS whatever the leaves. ``pclk`` runs at 10 ns, and the paths into and out of them are timed and repaired for hold, so their arrival is stated, not bounded. The layout keeps crc-6's tree with ``pclk`` groups of 8, one branch copy per base branch.
+
+crc-10: the released layout
+---------------------------
+
+crc-9's stages in the checkout (``make final OUTLINE=square_crc``), final DEF 0742ad74. The spare check of the own checks found 2,486 spare cells no longer fixed: the routing stage had set every base cell back to placed after locking it, where release 1.4's layout holds 11,319 fixed cells (taps, spares, SRAMs). The stage now restores each cell's own status, and the rerun gave the same wires with 11,319 fixed cells. The layout rebuilds byte for byte from the committed files (0742ad74 twice), and the change's first layout without the fix (349f0b06) had passed every layout group of the sign-off.
+
+========================================= ==============
+crc-10, flow's timing after the stage     figure
+========================================= ==============
+setup, SS (the base's ``res_tready``      -1.1 ps
+paths in the flow's session)
+hold, FF                                  +4.7 ps
+cells added by the stages                 2,050
+repair buffers                            32
+base pins on changed nets, re-driven      0 of 1,560
+legalization of the new cells             4.9 um mean, 20.8 um at most
+new leaves and branch copies              22 and 6
+base clock pins moved, SS and FF          8.2 and 4.6 ps at most
+========================================= ==============
+
+The flow's session reads the base's ``res_tready`` paths 1 to 7 ps worse than the sign-off, whose input delay counts from its own extracted clock mean; the sign-off's ``slack`` group passed every corner and mode on this layout (signoff-13).

@@ -56,3 +56,18 @@ tateyama_emu_square,setup_slack_ns,0.012153
 tateyama_emu_square,synth_cells,122126
 tateyama_emu_square,timed_endpoints,95366
 tateyama_emu_square,wire_length_um,1.28229e+06
+tateyama_emu_square_crc,bench_frame_latency_cycles,125497
+tateyama_emu_square_crc,cell_area_um2,20840.1
+tateyama_emu_square_crc,core_area_um2,88850.5
+tateyama_emu_square_crc,die_area_um2,92100.1
+tateyama_emu_square_crc,die_side_difference_um,0
+tateyama_emu_square_crc,excepted_endpoints,2424
+tateyama_emu_square_crc,exceptions,10
+tateyama_emu_square_crc,hold_slack_ns,0.004318
+tateyama_emu_square_crc,max_delays_ns,10.667
+tateyama_emu_square_crc,period_ns,0.667
+tateyama_emu_square_crc,power_mw,142.9
+tateyama_emu_square_crc,setup_slack_ns,0.012356
+tateyama_emu_square_crc,synth_cells,123981
+tateyama_emu_square_crc,timed_endpoints,96726
+tateyama_emu_square_crc,wire_length_um,1.32498e+06

@@ -237,6 +237,11 @@ The release run of release 1.4 is ``make release`` in a fresh clone of 90c36b4 b
 
 The synthesized netlist (md5 f0fba138) is release 1.3's, and the final DEFs are byte for byte those of signoff-10 (1205bb58) and signoff-12 (07d390e6). The check lines are in ``reports/release_5.txt``.
 
+signoff-13 (result CRC, release 1.5)
+------------------------------------
+
+``make signoff-outline OUTLINE=square_crc SIGNOFF_FLAGS=--record`` under ``signoff/tateyama_emu_square_crc.toml``, which includes the square's locked limits, reads the patched copy through ``build/crc/design.json``, takes the changed synthesized netlist as ``files.synth`` and holds the layout to release 1.4's square layout with ``frozen``. It signed off crc-10, final DEF 0742ad74 (runs/crc.rst), in 38.1 minutes: ``SIGNOFF PASS tateyama_emu_square_crc: 30 passed; not applicable: antenna, levels, faults, record``, with the patched bench 16 of 16 items, ``frozen`` 7 of 7 (372 clock-tree changes, all under the change's own names), setup +12.4 ps, hold +4.3 ps, 142.90 mW, IR 1.14% and 1.16%, goals 10 of 10, the draw of mutants with six in the new logic, all caught, and every own check of the change passed. Its figures are the change's rows in ``signoff.csv``, and the output's check lines are in ``reports/signoff_13.txt``. The layout groups had passed the same layout before its placement statuses were restored (crc_try3, final DEF 349f0b06), with the same figures.
+
 DRC windows
 -----------
 
