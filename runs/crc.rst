@@ -80,3 +80,8 @@ base clock pins moved, SS and FF          8.2 and 4.6 ps at most
 ========================================= ==============
 
 The flow's session reads the base's ``res_tready`` paths 1 to 7 ps worse than the sign-off, whose input delay counts from its own extracted clock mean; the sign-off's ``slack`` group passed every corner and mode on this layout (signoff-13).
+
+ci-3: CI with the change
+------------------------
+
+``.ci/run`` in a fresh clone of a14b6f0 under /work, with an empty ``HOME`` and build folder, on an idle machine: exit 0 in 27.0 minutes. The function groups of the square configuration passed on 7 cores and the wide layout followed them to its final database, equal to release 1.3's digests. The square lane built the square layout to its final database, equal to release 1.4's digests, then the change: its stages, its chains (1,417 and 1,418 flops, chain 15 1,204), 1,161 hold buffers, SLVT, the new clock leaves and clock arrivals, the two proofs (30 s for the patched synthesis against the patched RTL), and the sign-off's ``constrained``, ``sdc``, ``frozen``, ``macros``, ``grid``, ``routing`` and ``slack`` groups on it, ``SIGNOFF PARTIAL tateyama_emu_square_crc: 7 passed``. The ``routing`` group took 14.1 minutes of the lane.
