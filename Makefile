@@ -46,6 +46,9 @@ include tb/faults.mk
 include eco/eco.mk
 include eco/bench.mk
 include eco/layout.mk
+include eco/trace.mk
+include eco/crc_faults.mk
+include tests/units/crc.mk
 
 # Sign-off groups that need only the sources
 SIGNOFF_FUNCTION_CORES ?= 7

@@ -382,3 +382,16 @@ more                                          W1C, the snapshot, the latest copy
 ``crc_core_reset`` and 3 more    reset_both   each reset alone and both at 40 ns from a random start, a CRC in flight arriving whole or not at all
 ``crc_waiting``                  malformed    at a slow ``pclk``, a waiting CRC crosses next, or is dropped by the next frame's first beat
 ================================ ============ ==================================================================================================
+
+The unit bench of the CRC unit (``make crc-unit``, ``tests/units/result_crc_tb.sv``) runs ``result_crc`` alone against a cycle model of it for four seeds. Its reference CRC gives 0xCBF43926 for ``123456789``, and a frame of 9,605 counting beats gives 0x548FC1CF, the value that Python's ``zlib.crc32`` gives for the same bytes. It checks, under named checks, a known frame, the three cycles to ``ready``, random stalls of ``res_tvalid`` and ``res_tready``, back-to-back frames, ``rst`` in the middle of a frame, a fall of the peer's ready and a newer CRC that replaces a waiting one. Frames of the unit bench are at least five beats long, since the frame count is still settling before that, which the unit's own assertion reports. ``make crc-unit-bad-input`` shows three faults of the unit (a stall counted as a beat, the peer's ready ignored, the frame count kept through ``rst``) each reported by its own check.
+
+``make crc-bench-bad-input`` applies each of 16 faults under ``tests/cases/crc_faults/`` to a copy of the patched RTL, builds the patched bench on it and runs the runs that must catch it: the value (wrong initial remainder, no complement, bytes in the wrong order, a stall counted as a beat, the frame count kept through ``rst_n``, the unit on a gated clock), the register bank (``CRC_DONE`` not W1C, a clear that beats the event, ``presetn`` keeping the copy, no snapshot, ``CRC_VALUE`` reading the latest copy, an error on reads of 0x130, ``irq`` without bit 3 or with it unmasked, the enable not written) and the crossing (a CRC in flight kept through ``rst_n``). Each must fail its runs under the check named for it, and the runs must pass on the unbroken copy first. The sign-off's draw of mutants put six in the new logic (signoff-13), and all six were caught.
+
+``make crc-trace`` runs the patched bench with ``+crc`` on the patched RTL and on release 1.4's RTL (with ``+report_only_new``), logs every output port and the APB inputs at every ``clk`` and ``pclk`` edge, and compares the two under exactly the masks of design review W5: bit 3 of ``apb_prdata`` on reads of 0x00C and 0x010, ``apb_prdata`` and ``apb_pslverr`` on reads of 0x130 and 0x134, and ``irq`` while the patched design's ``INT_ENABLE`` bit 3 is 1. ``make crc-trace-bad-input`` shows four changes under the masks passing it and five outside them (``res_tvalid`` a ``clk`` edge late, ``irq`` flipped with enable bit 3 low, ``INT_STATUS`` bit 2, ``STATUS`` bit 3, a cut trace) failing it.
+
+Known weaknesses of the release 1.5 checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trace comparison is equal in 10 of the 12 runs and fails in ``apb`` and ``reset_apb``, where it stays as a listed miss. In those two runs the patched bench times some of its accesses from the arrival of a CRC (a race of three requests on one edge in ``apb``, and the ``presetn`` sweep over the crossing in ``reset_apb``). On release 1.4's RTL no CRC arrives, so the bench takes another path, and the APB inputs first differ at ``clk`` cycle 679,442 in ``apb`` and 1,957,478 in ``reset_apb``. The outputs before those points are equal under the masks. A bench that fixes the timing of those sections on the base would make the two runs comparable.
+
+The bench reads each CRC within 4 ``clk`` and 4 ``pclk`` cycles of its last beat, a tighter bound than the specification's 6 ``clk`` cycles, and the RTL meets it. A CRC in flight at ``presetn`` was dropped in every run (32 of 32 in ``reset_apb``), so the whole-or-none check has seen only one of its outcomes there. Frames without a model CRC (flat frames, the failed-solve frames and ``reset_core``'s shape frame) are checked against the monitor's CRC of the accepted beats alone. The trace runs use the run list's options with ``+crc``, so ``reset_apb`` sweeps every ``clk`` cycle there, where the change's run list takes every second.
