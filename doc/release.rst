@@ -1,7 +1,7 @@
 Tateyama-EMU releases
 =====================
 
-Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7. Release 1.5 adds the result CRC to the square layout as a change of its released database, under ``signoff/tateyama_emu_square_crc.toml``, beside both layouts of release 1.4. Release 1.4 (commit 90c36b4) adds the square derivative, the same block at the same grade in a square die under ``signoff/tateyama_emu_square.toml``, beside release 1.3's layout. Release 1.3 (commit d09a733) is the 1.5 GHz speed grade, signed off with ``clk`` at 667 ps and ``pclk`` at 100 MHz under ``signoff/tateyama_emu_1500.toml``, with release 1.2's function in the RTL. Release 1.2 (commit d4231f3) is the 1.41 GHz grade, signed off at 709 ps; release 1.1 (commit e7b1cd8) and release 1.0 (commit 6d41294) came before it. An older release's own checkout no longer passes the sign-off's ``lock`` group, which compares it with the limits and testbench locked today.
+Tateyama-EMU is handed to chip integration as one flat hard macro in ASAP7. Release 1.5 (commit 61cbcb3) adds the result CRC to the square layout as a change of its released database, under ``signoff/tateyama_emu_square_crc.toml``, beside both layouts of release 1.4. Release 1.4 (commit 90c36b4) adds the square derivative, the same block at the same grade in a square die under ``signoff/tateyama_emu_square.toml``, beside release 1.3's layout. Release 1.3 (commit d09a733) is the 1.5 GHz speed grade, signed off with ``clk`` at 667 ps and ``pclk`` at 100 MHz under ``signoff/tateyama_emu_1500.toml``, with release 1.2's function in the RTL. Release 1.2 (commit d4231f3) is the 1.41 GHz grade, signed off at 709 ps; release 1.1 (commit e7b1cd8) and release 1.0 (commit 6d41294) came before it. An older release's own checkout no longer passes the sign-off's ``lock`` group, which compares it with the limits and testbench locked today.
 
 Release 1.5
 -----------
@@ -51,7 +51,7 @@ signal wire                      1,282,290 um             1,324,975 um (+3.3%)  
 Sign-off
 ~~~~~~~~
 
-signoff-13 is ``make signoff-outline OUTLINE=square_crc SIGNOFF_FLAGS=--record`` on the change's layout (final DEF 0742ad74), whose figures are in ``signoff.csv`` (runs/signoff.rst). The release run, ``make release`` in a fresh clone of the release commit, signs off all three configurations under the release bars (runs/signoff.rst).
+signoff-13 is ``make signoff-outline OUTLINE=square_crc SIGNOFF_FLAGS=--record`` on the change's layout (final DEF 0742ad74), whose figures are in ``signoff.csv`` (runs/signoff.rst). The release run release-6 is ``make release`` in a fresh clone of 61cbcb3, the release commit: ``SIGNOFF PASS tateyama_emu_1500: 30 passed``, ``SIGNOFF PASS tateyama_emu_square: 30 passed`` and ``SIGNOFF PASS tateyama_emu_square_crc: 31 passed`` under the release bars, every own check of the three layouts passed, the same final DEFs (1205bb58, 07d390e6 and 0742ad74), 114.5 minutes (runs/signoff.rst). The unit bench, the trace comparison and the bench's bad inputs of the change landed after the release commit on the same patch (895eea4): ``make crc-unit`` passes, ``make crc-trace`` equals the base in 10 of 12 runs with ``apb`` and ``reset_apb`` a listed miss, and ``make crc-bench-bad-input`` catches 16 of 16 faults.
 
 Open points
 ~~~~~~~~~~~

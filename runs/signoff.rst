@@ -242,6 +242,17 @@ signoff-13 (result CRC, release 1.5)
 
 ``make signoff-outline OUTLINE=square_crc SIGNOFF_FLAGS=--record`` under ``signoff/tateyama_emu_square_crc.toml``, which includes the square's locked limits, reads the patched copy through ``build/crc/design.json``, takes the changed synthesized netlist as ``files.synth`` and holds the layout to release 1.4's square layout with ``frozen``. It signed off crc-10, final DEF 0742ad74 (runs/crc.rst), in 38.1 minutes: ``SIGNOFF PASS tateyama_emu_square_crc: 30 passed; not applicable: antenna, levels, faults, record``, with the patched bench 16 of 16 items, ``frozen`` 7 of 7 (372 clock-tree changes, all under the change's own names), setup +12.4 ps, hold +4.3 ps, 142.90 mW, IR 1.14% and 1.16%, goals 10 of 10, the draw of mutants with six in the new logic, all caught, and every own check of the change passed. Its figures are the change's rows in ``signoff.csv``, and the output's check lines are in ``reports/signoff_13.txt``. The layout groups had passed the same layout before its placement statuses were restored (crc_try3, final DEF 349f0b06), with the same figures.
 
+release-6 (release 1.5)
+-----------------------
+
+``make release`` in a fresh clone of 61cbcb3 under /work, beside the lock, with ``build/`` a link to an empty folder, in 114.5 minutes, against release-5's 60.0 minutes for two layouts. The change's layout and sign-off add about 40 minutes, and a run of ``make crc-bench-bad-input`` (37 minutes) shared the machine at the start. A first try stopped when the machine's disk filled, with the wide layout's sign-off under way, and was started again from an empty folder.
+
+- ``SIGNOFF PASS tateyama_emu_1500: 30 passed; not applicable: frozen, antenna, levels, faults``, every own check of the wide layout passed.
+- ``SIGNOFF PASS tateyama_emu_square: 30 passed; not applicable: frozen, antenna, levels, faults``, every own check of the square layout passed.
+- ``SIGNOFF PASS tateyama_emu_square_crc: 31 passed; not applicable: antenna, levels, faults``, with ``frozen`` 7 of 7, ``record`` 17 of 17 against signoff-13's figures, ``rebuilt`` 5 of 5 against ``views/square_crc/`` and goals 10 of 10. Every own check of the change passed.
+
+The synthesized netlist (md5 f0fba138) is release 1.3's, the change's netlist in the base's names (``files.synth``) 05c15252, and the final DEFs are byte for byte 1205bb58, 07d390e6 and 0742ad74. The check lines are in ``reports/release_6.txt``.
+
 DRC windows
 -----------
 
