@@ -93,8 +93,9 @@ signoff release:
 
 # Continuous integration
 # The function groups need only the sources, so they run beside the square
-# layout, each on about half of the cores, and the wide layout follows them
-# on theirs. Lines of the two stay whole.
+# layout, each on about half of the cores. The result CRC's vectors, patched
+# bench and unit bench follow them, then the wide layout on their cores.
+# Lines of the two stay whole.
 SIGNOFF_LAYOUT_CORES ?= 8
 .PHONY: ci ci-function ci-square ci-square-crc ci-wide
 ci:
@@ -102,6 +103,7 @@ ci:
 
 ci-function: vectors-check
 	$(MAKE) --no-print-directory OUTLINE=square signoff-function
+	$(MAKE) --no-print-directory crc-vectors-check crc-bench crc-unit
 
 .PHONY: ci-function-wide ci-square-outline
 ci-function-wide: ci-function
