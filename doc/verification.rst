@@ -361,7 +361,7 @@ The trace comparison masks ``irq`` in every cycle, so it would not show a change
 Release 1.5 checks
 ------------------
 
-The result CRC (Tateyama-EMU interface, section Result CRC) is checked by the bench of the patched copy, ``build/crc/src/tb``, which ``eco/crc.patch`` makes from the frozen bench. Its checks run only with ``+crc``, which the change's run list adds to every run, so the same bench runs unchanged on the release 1.4 RTL. ``reset_apb`` also takes ``+crc_sweep_step=2``, which sweeps ``presetn`` over every second cycle of the crossing and keeps the twelve runs under 40 seconds together. ``make crc-bench`` runs them as the change's sign-off does. The patched model writes each frame's frame number and CRC to ``crc.hex`` in each case folder (``make crc-vectors``), and ``make crc-vectors-check`` replays them.
+The result CRC (Tateyama-EMU interface, section Result CRC) is checked by the bench of the patched copy, ``build/crc/src/tb``, which ``eco/crc.patch`` makes from the frozen bench. Its checks run only with ``+crc``, which the change's run list adds to every run, so the same bench runs unchanged on the release 1.4 RTL. ``reset_apb`` also takes ``+crc_sweep_step=2``, which sweeps ``presetn`` over every second cycle of the crossing and keeps the twelve runs under 40 seconds together. ``make crc-bench`` runs them as the change's sign-off does, and CI runs it with ``make crc-vectors-check`` and ``make crc-unit``. The patched model writes each frame's frame number and CRC to ``crc.hex`` in each case folder (``make crc-vectors``), and ``make crc-vectors-check`` replays them.
 
 ================================ ============ ==================================================================================================
 check                            runs         what it holds

@@ -85,3 +85,8 @@ ci-3: CI with the change
 ------------------------
 
 ``.ci/run`` in a fresh clone of a14b6f0 under /work, with an empty ``HOME`` and build folder, on an idle machine: exit 0 in 27.0 minutes. The function groups of the square configuration passed on 7 cores and the wide layout followed them to its final database, equal to release 1.3's digests. The square lane built the square layout to its final database, equal to release 1.4's digests, then the change: its stages, its chains (1,417 and 1,418 flops, chain 15 1,204), 1,161 hold buffers, SLVT, the new clock leaves and clock arrivals, the two proofs (30 s for the patched synthesis against the patched RTL), and the sign-off's ``constrained``, ``sdc``, ``frozen``, ``macros``, ``grid``, ``routing`` and ``slack`` groups on it, ``SIGNOFF PARTIAL tateyama_emu_square_crc: 7 passed``. The ``routing`` group took 14.1 minutes of the lane.
+
+ci-4: CI with the CRC's benches
+-------------------------------
+
+After the release, the function lane also runs ``make crc-vectors-check``, ``make crc-bench`` (the twelve runs of the patched bench) and ``make crc-unit`` (four seeds), about 3 minutes on one core in a fresh clone. ``.ci/run`` in a fresh clone of 6c7a552 under /work, with an empty ``HOME`` and build folder, on an idle machine: exit 0 in 29.2 minutes, 0.8 minutes within the aim of 30. The patched model replayed every case's CRCs, the patched bench passed 12 of 12 runs and the unit bench its four seeds. The square lane stays the longer one and ended last, with ``SIGNOFF PARTIAL tateyama_emu_square_crc: 7 passed`` (``routing`` 928 s, ``constrained`` and ``sdc`` 1,156 s into its sign-off); it took 2.2 minutes more than in ci-3, since the CRC's benches and the wide layout now share the cores with it for longer.
