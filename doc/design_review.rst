@@ -470,7 +470,7 @@ This table holds the findings of the plan's design review, R1 to R10, cases S1 t
    * - X5
      - The sign-off's ``files.synth`` is the base netlist with the same change file applied as the layout, so a cone-copy error would be in both, and the direct proof against the patched RTL had no verdict after ten minutes.
      - moderate
-     - The deciding proof is the ECO netlist against the patched RTL (``make crc-equiv``), with the base synthesis's stages as hints. runs/crc.rst gives its outcome and time.
+     - ``make crc-equiv`` proves the layout's netlist equal to the changed netlist (``synth_crc.v``), and a separate synthesis of the patched copy equal to the patched RTL. Nothing formal ties the changed netlist to the patched RTL: the sign-off's ``rtl`` group compares them, with 1,595 of 70,739 compare points (the lanes' products) resting on random cycles. A direct proof against the patched RTL had no verdict after an hour. runs/crc.rst gives the outcomes and times.
      - ``make crc-equiv``, the sign-off's ``rtl`` group, and ``make crc-cones-bad-input`` for the cone copy's three stops
    * - X6
      - The ``frozen`` table had no ``except`` list, and the fill names of touched gaps fall outside the change's own names.

@@ -6,13 +6,13 @@ Tateyama-EMU takes 160x120 8-bit luma frames on one AXI4-Stream port, estimates 
 Ports
 -----
 
-``LANES`` is the only parameter (default 2, legal 1 to 3). It changes the throughput and which windows the bank-conflict rule drops, not the ports.
+``LANES`` is the only parameter (default 1, the delivered macro's; legal 1 to 3). It changes the throughput and which windows the bank-conflict rule drops, not the ports.
 
 ============== ===== ====== ===== ===============================================
 port           dir   width  clock meaning
 ============== ===== ====== ===== ===============================================
 clk            in    1            core clock, 1.5 GHz (1.41 GHz up to release 1.2)
-rst_n          in    1            core reset, active low, asynchronous assertion
+rst_n          in    1            core reset, active low, at any time (section Resets)
 pix_tdata      in    64     clk   eight pixels, pixel k in bits 8k+7:8k, leftmost in the lowest byte
 pix_tvalid     in    1      clk   beat valid
 pix_tready     out   1      clk   beat accepted when high together with ``pix_tvalid``
@@ -23,8 +23,8 @@ res_tvalid     out   1      clk   beat valid
 res_tready     in    1      clk   beat taken when high together with ``res_tvalid``
 res_tlast      out   1      clk   last beat of a frame (last record beat)
 res_tuser      out   1      clk   first beat of a frame (first map beat)
-pclk           in    1            APB clock, up to 100 MHz, asynchronous to ``clk``
-presetn        in    1            APB reset, active low, asynchronous assertion
+pclk           in    1            APB clock, 1 MHz to 100 MHz, asynchronous to ``clk``
+presetn        in    1            APB reset, active low, at any time (section Resets)
 apb_paddr      in    12     pclk  byte address, bits 1:0 ignored
 apb_psel       in    1      pclk  select
 apb_penable    in    1      pclk  access phase
@@ -70,12 +70,12 @@ The frame number counts the frames that produced output since ``rst_n``, from 0.
 APB3 port
 ---------
 
-The port is an APB3 slave. A transfer has a setup phase (``apb_psel`` high, ``apb_penable`` low) and an access phase (``apb_penable`` high), as in the reference document *Improving Bug Visibility using System-Level Assertions and Transactions*, section 2.7.3. APB3 adds ``apb_pready`` and ``apb_pslverr``. The register bank has no wait states: outside its reset, ``apb_pready`` is high in every access phase, and a transfer always ends in its first access cycle. ``apb_pslverr`` is high for an access to an unmapped address, for a write to a read-only register, and for a commit while a commit is in flight. A write with an error changes nothing. Reads of unmapped addresses return 0.
+The port is an APB3 slave. A transfer has a setup phase (``apb_psel`` high, ``apb_penable`` low) and an access phase (``apb_penable`` high), as in the reference document *Improving Bug Visibility using System-Level Assertions and Transactions*, section 2.7.3. APB3 adds ``apb_pready`` and ``apb_pslverr``. ``apb_pready`` is low while ``presetn`` is low and rises on the third ``pclk`` edge after ``presetn`` rises, so a transfer begun in the first cycle after the release, or held in its access phase across it, waits one cycle and then completes whole. At all other times the bank has no wait states: ``apb_pready`` is high in every access phase, and a transfer ends in its first access cycle. ``apb_pslverr`` is high for an access to an unmapped address, for a write to a read-only register, and for a commit while a commit is in flight. A write with an error changes nothing. Reads of unmapped addresses return 0.
 
 Registers
 ---------
 
-Configuration registers take effect only through a commit. Writes keep only the defined field bits, and read back as written. Software writes them (the working set), then writes 1 to ``CTRL.COMMIT``. The commit copies the working set into a committed set, which is held unchanged until the core has copied it. The core takes the copy within a few cycles (see Crossings), and starts using it at the next frame start. ``CTRL.BUSY`` reads 1 from the commit until the copy is acknowledged. A commit while ``CTRL.BUSY`` is 1 ends with ``apb_pslverr`` and is ignored. Writes to the working set while busy are allowed and change only the working set. A frame is processed with exactly one committed set, never with a mix: the set that the core holds when the frame's first beat (``pix_tuser``) is taken.
+Configuration registers take effect only through a commit. Writes keep only the defined field bits, and read back as written. Software writes them (the working set), then writes 1 to ``CTRL.COMMIT``. The commit copies the working set into a committed set, which is held unchanged until the core has copied it. The core takes the copy within the bound of section Crossings, and starts using it at the next frame start. ``CTRL.BUSY`` reads 1 from the commit until the copy is acknowledged, and after each reset until the core holds the committed set again (section Resets). A commit while ``CTRL.BUSY`` is 1 ends with ``apb_pslverr`` and is ignored. Writes to the working set while busy are allowed and change only the working set. A frame is processed with exactly one committed set, never with a mix: the set that the core holds when the frame's first beat (``pix_tuser``) is taken.
 
 ====== ================ ==== ========== =====================================================================
 offset name             type reset      fields
@@ -112,7 +112,7 @@ offset name             type reset      fields
 
 The per-level registers hold, for level L, bits 4:0 the term shift ``ts``, bits 9:5 the residual shift ``rs``, bits 14:10 the normal-matrix shift ``ns`` and bits 18:16 the update shift ``us``. The update is in the motion's own units when us = rs + 8 + L - ts, which the defaults (ts = 9, rs = 1, ns = 2, 0, 0 and us = 0, 1, 2 for L0, L1, L2) keep. A term shift of 8 clips the rotation terms of windows with gradients above 32. The plan derives this.
 
-The record registers show one frame at a time. The core sends each frame's record across when the frame ends, into a latest copy. A read of ``REC_FRAME`` copies the whole latest record into a snapshot and returns its frame number, and the other ``REC_*`` addresses return the snapshot. To read one frame's record whole, read ``REC_FRAME`` first and the rest after it. A record that arrives between your reads changes only the latest copy. Writes to RO registers end with ``apb_pslverr``.
+The record registers show one frame at a time. The core sends each frame's record across once its last beat is queued for the result port, into a latest copy, so ``FRAME_DONE`` can be set before the ``res_tlast`` beat is accepted; it is set at the latest 8 ``pclk`` cycles and 16 ``clk`` cycles after that beat. ``FRAME_DONE`` does not mark the DMA's completion. A read of ``REC_FRAME`` copies the whole latest record into a snapshot and returns its frame number, and the other ``REC_*`` addresses return the snapshot. To read one frame's record whole, read ``REC_FRAME`` first and the rest after it. A record that arrives between your reads changes only the latest copy. Writes to RO registers end with ``apb_pslverr``.
 
 ``irq`` is high while ``INT_STATUS & INT_ENABLE`` is non-zero. ``FRAME_DONE`` is set when a record arrives in the latest copy, and ``MALFORMED`` when the core reports a malformed frame. Writing 1 to a status bit clears it. A set and a clear in the same cycle leave it set.
 
@@ -150,7 +150,7 @@ CRC_VALUE  0x134  RO   0     CRC of the snapshot
 - ``rst_n`` clears the CRC in progress and the frame count, so a frame whose stream ``rst_n`` cuts sets no ``CRC_DONE``, and the next frame's number is 0, as in the record.
 - ``presetn`` clears the latest copy, the snapshot and bits 3 of ``INT_STATUS`` and ``INT_ENABLE``. A CRC that is finished while it is asserted, or in the few cycles of each clock in which its release crosses, is dropped.
 - Both resets together clear all of the above. After either or both end, the first ``pclk`` cycle can carry a read of 0x130 or 0x134, which returns 0 after ``presetn``.
-- A finished CRC waits while the crossing carries the one before it, and crosses next. It waits in the unit's remainder, so the next frame's first accepted beat drops it, and the newer CRC crosses in its place. A crossing takes 4 ``pclk`` cycles and a frame's stream at least 9,605 ``clk`` cycles, so with ``pclk`` at 1 MHz or faster every CRC crosses. The latest copy always holds the newest CRC that crossed.
+- A crossing takes 4 ``pclk`` cycles and a frame's stream at least 9,605 ``clk`` cycles, so every CRC has crossed before the next one is finished. The latest copy always holds the newest CRC that crossed.
 - ``CRC_FRAME`` and ``CRC_VALUE`` read 0 after ``presetn``, and 0 is also a valid frame number and CRC. ``CRC_DONE`` alone tells that a CRC has arrived.
 
 The release 1.4 layouts read 0 at 0x130 and 0x134 and end those reads with ``apb_pslverr``, as unmapped addresses. They read bits 3 of ``INT_STATUS`` and ``INT_ENABLE`` as 0.
@@ -165,26 +165,28 @@ Where requests meet
 - Release 1.5: a read of ``CRC_FRAME`` in the cycle in which a new CRC arrives returns the older frame number and snapshots the older CRC, so the pair stays whole. The newer one is in the latest copy for the next read.
 - Release 1.5: a CRC that arrives before software has read the one before it replaces the latest copy. ``CRC_DONE`` stays set, and the snapshot is unchanged until the next read of ``CRC_FRAME``.
 - A commit while busy: refused with ``apb_pslverr``, the committed set is unchanged.
-- A commit while a frame is in progress: the core copies the set within a few cycles and applies it at the next frame start. The frame in progress is unaffected.
+- A commit while a frame is in progress: the core copies the set within the bound of section Crossings and applies it at the next frame start. The frame in progress is unaffected.
 
 Resets
 ------
 
-Each reset asserts asynchronously and releases on its own clock through two synchronizer flops. While a reset is asserted, the ports behind it accept nothing: ``pix_tready`` and ``res_tvalid`` are low while ``rst_n`` is low, and ``apb_pready`` is low while ``presetn`` is low. They fall without waiting for a clock edge.
+Each reset reaches its two synchronizer flops asynchronously and is released on its own clock through them. ``pix_tready`` and ``res_tvalid`` fall as soon as ``rst_n`` falls, and ``apb_pready`` as soon as ``presetn`` falls, without waiting for a clock edge, and the ports behind a reset accept nothing while it is low. The registers behind each reset clear on the second edge of its clock after it falls.
 
 ========= ========================================= ==============================================================
 reset     minimum low time                           what it does alone
 ========= ========================================= ==============================================================
 rst_n     16 clk cycles and 4 pclk cycles (40 ns)    clears the core: any frame in flight and its results, the result stream, the motion and the frame count. The depth store keeps its contents but the next frame has no previous frame. The register bank keeps its registers. A commit in flight is dropped and CTRL.BUSY clears. After release, the core takes the committed set again, and ``pix_tready`` stays low until it holds it (within 8 pclk cycles and 8 clk cycles of the release).
-presetn   4 pclk cycles and 16 clk cycles (40 ns)    clears the register bank to its reset values, the interrupt and the record copies. The core keeps running its frame with the set it holds. After release, the bank sends its reset-value committed set to the core, which applies it at the next frame start.
+presetn   4 pclk cycles and 16 clk cycles (40 ns)    clears the register bank to its reset values, the interrupt and the record copies, on the second pclk edge after presetn falls; until then ``irq`` keeps following ``INT_STATUS & INT_ENABLE``. The core keeps running its frame with the set it holds. After release, the bank sends its reset-value committed set to the core, which applies it at the next frame start.
 ========= ========================================= ==============================================================
 
-After either reset ends, the first cycle can carry a transfer. A frame offered in the first clk cycle after ``rst_n`` rises waits on ``pix_tready`` and is then processed with the committed set.
+After either reset ends, the first cycle can carry a transfer, which after ``presetn`` waits one cycle (section APB3 port). ``CTRL.BUSY`` reads 1 until the core holds the committed set again, within 12 ``pclk`` cycles and 16 ``clk`` cycles of the release, and a commit meanwhile ends with ``apb_pslverr`` and is ignored. While ``rst_n`` is low a commit is accepted and ``CTRL.BUSY`` reads 0, and the core takes that set after the release. A frame offered in the first clk cycle after ``rst_n`` rises waits on ``pix_tready`` and is then processed with the committed set.
 
 Crossings
 ---------
 
-Configuration, records and events cross between the clocks as held data under a four-phase request and acknowledge handshake, each signal through two synchronizer flops. The committed set and the record stay unchanged while their request is high. Each domain's reset state crosses to the other through its own synchronizer, and a reset on either side returns both halves of every handshake to idle.
+Configuration, records and events cross between the clocks as held data under a four-phase request and acknowledge handshake, each signal through two synchronizer flops. The committed set and the record stay unchanged while their request is high. Each domain's reset state crosses to the other through its own synchronizer, and a reset on either side returns both halves of every handshake to idle, so a record or a malformed report in flight when either reset is asserted arrives whole or not at all.
+
+After a commit, the core holds the committed set, and ``CTRL.BUSY`` reads 0, within 8 ``pclk`` cycles and 16 ``clk`` cycles. A malformed frame is counted in ``STATUS``, and ``MALFORMED`` set, within 12 ``pclk`` cycles and 16 ``clk`` cycles of the beat that makes it malformed. The record's bound is in section Registers, the CRC's in section Result CRC.
 
 Integration notes
 -----------------
@@ -196,7 +198,7 @@ The hand-off views are built by ``make views`` and described in doc/flow.rst (se
 - The timing models are of the func mode at SS and FF. They include the block's clock tree (``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk`` and ``pclk``), so the top balances its own tree against them. They leave out the block's bounded crossing paths, and so can be tighter there than the block's own timing.
 - ``apb_prdata`` and ``apb_pslverr`` depend combinationally on the APB address, ``apb_psel``, ``apb_penable``, ``apb_pwrite`` and, for ``apb_pslverr``, ``apb_pwdata``, within the ``pclk`` cycle of the access phase; the models carry these arcs.
 - The SRAM views are typical-only, so every figure through an SRAM is an estimate (the sign-off derates them by 10%).
-- Release 1.3 is the 1.5 GHz grade: ``clk`` at 667 ps (1.5 GHz), ``pclk`` up to 100 MHz as before. The outline, pins, layers and port budgets outside the block are release 1.2's. ``SOLVE_FAILED`` (section Registers), added by release 1.2 as a change in metal only, is in the RTL and synthesized with the rest of the register bank; ``irq`` is still a register output with the same budget.
+- Release 1.3 is the 1.5 GHz grade: ``clk`` at 667 ps (1.5 GHz), ``pclk`` from 1 MHz to 100 MHz. The outline, pins, layers and port budgets outside the block are release 1.2's. ``SOLVE_FAILED`` (section Registers), added by release 1.2 as a change in metal only, is in the RTL and synthesized with the rest of the register bank; ``irq`` is still a register output with the same budget.
 - The base layers hold 115 groups of spare cells for later changes (Tateyama-EMU floorplan and clocking, section Spare cells), none in use. ``make spare-report`` lists every spare with its place, clock and chain.
 
 The figures below are those of release 1.3's layout (grade-3), from its record run signoff-10 and its own checks (doc/release.rst), unless a row says otherwise. Release 1.2's, 1.1's and 1.0's are in the same section of those releases' commits (d4231f3, e7b1cd8, 6d41294).

@@ -36,7 +36,7 @@ Options of ``run``:
 ================================= =====================================================================
 option                            meaning
 ================================= =====================================================================
-``--lanes N``                     ``LANES`` from 1 to 3 (default 2)
+``--lanes N``                     ``LANES`` from 1 to 3 (default 2; the macro has 1)
 ``--frames N``                    offer N frames of the scene (the workload scene has 12)
 ``--set ADDR=DATA``               an extra register write before frame 0, after the case's own writes
 ``--saturations``                 prints the saturation count of every narrowing over the run

@@ -157,7 +157,7 @@ Frame record
 The record gives the frame number, the flags, the final motion, the divergence and the mean inverse depth::
 
     S         = sum of rho' over all 19,200 pixels
-    rho_mean  = rne(S * 3495, 26)              (S / 19,200, Q4.12)
+    rho_mean  = rne(S * 3495, 26)              (about S / 19,200, Q4.12)
     div       = N(rho_mean * c, 12, 32)        (Q8.12, c = -tw_2 of the final pass)
 
 A frame without a previous frame has zero motion, so its divergence is 0. A positive divergence means the camera approaches the scene.

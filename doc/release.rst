@@ -46,6 +46,9 @@ clock slew at the registers, SS  40.1 ps                  48.6 ps               
 ``pclk`` insertion, SS mean      199.8 ps                 204.5 ps (new flops to       --
 and max                          and 205.7 ps             252.5 ps)
 signal wire                      1,282,290 um             1,324,975 um (+3.3%)         stated
+DRC, LVS                         clean on five draws,     clean on one draw, 193 of    clean
+                                 46.5% of the die read;   961 windows (20.1%) read;
+                                 LVS traced               LVS traced
 ================================ ======================== ============================ ===================
 
 Sign-off

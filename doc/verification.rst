@@ -6,7 +6,7 @@ The block is verified at its ports by one self-checking testbench, ``tateyama_em
 Testbench
 ---------
 
-The core clock period comes from ``+period_ns`` (0.709 ns when it is not given, the 1.41 GHz grade). Every make target passes ``TB_PERIOD_NS`` (0.667), and the sign-off passes design.json's ``clk`` period (0.667 ns), so every run of the 1.5 GHz grade is at 667 ps. ``pclk`` runs at 10 ns with a start phase that ``+seed`` sets, so that runs with different seeds meet the clock crossings at different phases. The malformed run slows it to 200 ns for a while, which the interface allows because ``pclk`` may run at any rate up to 100 MHz. ``+seed`` also seeds the bench's own random numbers, which are drawn the same way in every simulator.
+The core clock period comes from ``+period_ns`` (0.709 ns when it is not given, the 1.41 GHz grade). Every make target passes ``TB_PERIOD_NS`` (0.667), and the sign-off passes design.json's ``clk`` period (0.667 ns), so every run of the 1.5 GHz grade is at 667 ps. ``pclk`` runs at 10 ns with a start phase that ``+seed`` sets, so that runs with different seeds meet the clock crossings at different phases. The malformed run slows it to 200 ns (5 MHz) for a while, within the interface's range of 1 MHz to 100 MHz, and its CRC case to 20 us, below that range (section Release 1.5 checks). ``+seed`` also seeds the bench's own random numbers, which are drawn the same way in every simulator.
 
 Inputs change on the falling edge of their clock, and monitors sample on the rising edge. The pixel driver offers the beats of a frame in order and waits on ``pix_tready``. Before frame N it makes the configuration writes of that frame from config.hex, commits them and polls ``CTRL`` until ``BUSY`` reads 0. The APB master makes one transfer at a time, with an idle cycle between transfers unless a run asks for back-to-back transfers.
 
@@ -239,6 +239,8 @@ In four-state simulation the clock gate model passes edges on an unknown enable,
 
 ``make port-trace`` compares only the nine runs from known starts, and the bench's latency figure comes from the workload run alone.
 
+The bench holds the crossings to looser limits than the interface gives. It polls ``CTRL.BUSY`` for up to 40 reads after a commit and other registers for up to 100 reads, so no run shows the bounds of the interface's sections Registers, Resets and Crossings: ``CTRL.BUSY`` back to 0 within 8 ``pclk`` and 16 ``clk`` cycles of a commit and within 12 and 16 of a reset's release, ``MALFORMED`` within 12 and 16 of the beat that makes a frame malformed, and ``FRAME_DONE`` within 8 and 16 of the ``res_tlast`` beat. Those bounds, and ``irq`` following ``INT_STATUS & INT_ENABLE`` up to the second ``pclk`` edge after ``presetn`` falls, are read from the RTL's synchronizers and handshakes; no check of the project measures them by name. ``reset_apb`` holds an access across the release of ``presetn`` (design review S3) and checks that it completes whole, not the edge on which ``apb_pready`` rises.
+
 Release 1.2 checks
 ------------------
 
@@ -380,7 +382,7 @@ more                                          W1C, the snapshot, the latest copy
 ``crc_cut_stream``               reset_core   ``rst_n`` in the map and on the waiting last beat sets no ``CRC_DONE``
 ``crc_presetn_drop`` and 2 more  reset_apb    ``presetn`` at each cycle after the last beat, recovery, and a read in the first cycle after it
 ``crc_core_reset`` and 3 more    reset_both   each reset alone and both at 40 ns from a random start, a CRC in flight arriving whole or not at all
-``crc_waiting``                  malformed    at a slow ``pclk``, a waiting CRC crosses next, or is dropped by the next frame's first beat
+``crc_waiting``                  malformed    at a ``pclk`` of 20 us, below the interface's range, a waiting CRC crosses next or is dropped by the next frame's first beat
 ================================ ============ ==================================================================================================
 
 The unit bench of the CRC unit (``make crc-unit``, ``tests/units/result_crc_tb.sv``) runs ``result_crc`` alone against a cycle model of it for four seeds. Its reference CRC gives 0xCBF43926 for ``123456789``, and a frame of 9,605 counting beats gives 0x548FC1CF, the value that Python's ``zlib.crc32`` gives for the same bytes. It checks, under named checks, a known frame, the three cycles to ``ready``, random stalls of ``res_tvalid`` and ``res_tready``, back-to-back frames, ``rst`` in the middle of a frame, a fall of the peer's ready and a newer CRC that replaces a waiting one. Frames of the unit bench are at least five beats long, since the frame count is still settling before that, which the unit's own assertion reports. ``make crc-unit-bad-input`` shows three faults of the unit (a stall counted as a beat, the peer's ready ignored, the frame count kept through ``rst``) each reported by its own check.
