@@ -19,3 +19,7 @@ SIM_LAST_LINE = grep -v -e '^- ' -e '^%Error' -e '^Aborting' $(1) | tail -n 1
 
 # Lines of a run log that the simulator writes on a failed assertion: $(call SIM_FAILED,log)
 SIM_FAILED = grep -q -e '%Error' -e 'Aborting' $(1)
+
+# Keep equal registers apart, so that a random start gives each register the
+# value drawn for its own name whatever else the build holds
+SIM_KEEP_REGISTERS := -fno-dedup
