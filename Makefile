@@ -58,11 +58,12 @@ signoff-function:
 	  --out $(BUILD)/signoff/function
 
 # Own checks on the final layout and netlist
-# The change of a released layout proves its netlist against the patched copy
-# and checks its new flops' clock leaves.
+# The change of a released layout proves its netlist against the patched copy,
+# checks its new flops' clock leaves and arrivals, and compares the patched
+# RTL's ports with the base's under the same stimulus.
 .PHONY: own-checks
 own-checks: check-floorplan layout-checks check-spares check-views scan-flush reset-check \
-  $(if $(CHANGE_BASE),crc-equiv crc-check-clock-leaves crc-check-clock-shift,equiv)
+  $(if $(CHANGE_BASE),crc-equiv crc-check-clock-leaves crc-check-clock-shift crc-trace,equiv)
 
 # Whole sign-off of one outline: every group in both modes, then the own checks
 # Make goes on past a failed check, so that every check is run and reported.
