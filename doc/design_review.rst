@@ -441,7 +441,7 @@ This table holds the findings of the plan's design review, R1 to R10, cases S1 t
      - ``CRC_DONE`` sets bit 3 after every frame, so reads of ``INT_STATUS`` and ``INT_ENABLE``, reads of 0x130 and 0x134 and ``irq`` differ from the base.
      - minor
      - The trace comparison masks exactly those: bit 3 of ``apb_prdata`` on reads of 0x00C and 0x010, ``apb_prdata`` and ``apb_pslverr`` on reads of 0x130 and 0x134, and ``irq`` while ``INT_ENABLE`` bit 3 is 1, and compares every other output at every edge.
-     - ``make crc-trace``: 10 of the 12 runs equal under the masks; ``apb`` and ``reset_apb`` stay a listed miss, since the bench times some accesses there from a CRC's arrival, which the base never shows (doc/verification.rst). ``make crc-trace-bad-input``
+     - ``make crc-trace``, one of the result CRC layout's own checks: both designs replay the patched bench run's recorded inputs, and all 12 runs are equal under the masks (runs/crc.rst, crc-11). ``make crc-trace-bad-input``
    * - W6
      - The ``clk`` port net reaches the SRAM branch's root buffer with 123 to 131 ps of slew at SS, and the clock report reads only the registers.
      - minor

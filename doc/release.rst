@@ -12,7 +12,7 @@ What changed
 ~~~~~~~~~~~~
 
 - ``CRC_FRAME`` (0x130), ``CRC_VALUE`` (0x134) and ``CRC_DONE`` (bit 3 of ``INT_STATUS`` and ``INT_ENABLE``) in the configuration ``tateyama_emu_square_crc`` only. The other two configurations read them as before.
-- ``OUTLINE=square_crc`` builds the change from the square's final database: the patched copy's synthesis and cones, the cells placed by their connections behind taps of the base nets they read, the new flops on copies of free-running leaves and branches and spread over the chains, the changed nets routed and repaired alone. Its own checks are those of the square layout on the changed database, the clock leaves of the new flops, the clock arrival of every base register against release 1.4's, and the proof in two steps against the patched RTL.
+- ``OUTLINE=square_crc`` builds the change from the square's final database: the patched copy's synthesis and cones, the cells placed by their connections behind taps of the base nets they read, the new flops on copies of free-running leaves and branches and spread over the chains, the changed nets routed and repaired alone. Its own checks are those of the square layout on the changed database, the clock leaves of the new flops, the clock arrival of every base register against release 1.4's, the proof in two steps against the patched RTL, and, since 2cab2b6, the trace comparison of the patched RTL's ports with the base's under one recorded stimulus.
 - The clock report reads every pin of both trees at SS and FF in both modes on all three layouts and states the root's slew. The square's packer region is derived from the south row by query, with the same result.
 - CI's square lane holds the square layout to release 1.4's DEFs and runs the change through its ``frozen``, ``slack`` and ``routing`` groups. CI passed in 27.0 minutes in a fresh clone (ci-3).
 
@@ -54,7 +54,7 @@ DRC, LVS                         clean on five draws,     clean on one draw, 193
 Sign-off
 ~~~~~~~~
 
-signoff-13 is ``make signoff-outline OUTLINE=square_crc SIGNOFF_FLAGS=--record`` on the change's layout (final DEF 0742ad74), whose figures are in ``signoff.csv`` (runs/signoff.rst). The release run release-6 is ``make release`` in a fresh clone of 61cbcb3, the release commit: ``SIGNOFF PASS tateyama_emu_1500: 30 passed``, ``SIGNOFF PASS tateyama_emu_square: 30 passed`` and ``SIGNOFF PASS tateyama_emu_square_crc: 31 passed`` under the release bars, every own check of the three layouts passed, the same final DEFs (1205bb58, 07d390e6 and 0742ad74), 114.5 minutes (runs/signoff.rst). The unit bench, the trace comparison and the bench's bad inputs of the change landed after the release commit on the same patch (895eea4): ``make crc-unit`` passes, ``make crc-trace`` equals the base in 10 of 12 runs with ``apb`` and ``reset_apb`` a listed miss, and ``make crc-bench-bad-input`` catches 16 of 16 faults.
+signoff-13 is ``make signoff-outline OUTLINE=square_crc SIGNOFF_FLAGS=--record`` on the change's layout (final DEF 0742ad74), whose figures are in ``signoff.csv`` (runs/signoff.rst). The release run release-6 is ``make release`` in a fresh clone of 61cbcb3, the release commit: ``SIGNOFF PASS tateyama_emu_1500: 30 passed``, ``SIGNOFF PASS tateyama_emu_square: 30 passed`` and ``SIGNOFF PASS tateyama_emu_square_crc: 31 passed`` under the release bars, every own check of the three layouts passed, the same final DEFs (1205bb58, 07d390e6 and 0742ad74), 114.5 minutes (runs/signoff.rst). The unit bench, the trace comparison and the bench's bad inputs of the change landed after the release commit on the same patch (895eea4): ``make crc-unit`` passes, ``make crc-trace`` equals the base in 12 of 12 runs, with both designs driven by the patched bench run's recorded inputs, and has joined the change's own checks (runs/crc.rst, crc-11), and ``make crc-bench-bad-input`` catches 16 of 16 faults.
 
 Open points
 ~~~~~~~~~~~

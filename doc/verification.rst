@@ -220,7 +220,7 @@ The interface specification does not say what the unused bits of a register read
 
 A commit refused while busy is issued back to back with the accepted one, because that is the only spacing at which ``BUSY`` is certain to be set. The working set at that point equals the committed set, so the run cannot see whether a refused commit would copy it. The run then writes the working set and commits a third time, and expects the committed value that the third commit's ``apb_pslverr`` implies.
 
-The transfer started in the first ``pclk`` cycle after ``presetn`` rises may see wait states while the reset synchronizer releases. The bench allows up to three.
+A transfer started in the first ``pclk`` cycle after ``presetn`` rises waits one cycle while the reset synchronizer releases (Tateyama-EMU interface, section APB3 port). The bench allows up to three wait states there.
 
 Known weaknesses
 ----------------
@@ -239,7 +239,7 @@ In four-state simulation the clock gate model passes edges on an unknown enable,
 
 ``make port-trace`` compares only the nine runs from known starts, and the bench's latency figure comes from the workload run alone.
 
-The bench holds the crossings to looser limits than the interface gives. It polls ``CTRL.BUSY`` for up to 40 reads after a commit and other registers for up to 100 reads, so no run shows the bounds of the interface's sections Registers, Resets and Crossings: ``CTRL.BUSY`` back to 0 within 8 ``pclk`` and 16 ``clk`` cycles of a commit and within 12 and 16 of a reset's release, ``MALFORMED`` within 12 and 16 of the beat that makes a frame malformed, and ``FRAME_DONE`` within 8 and 16 of the ``res_tlast`` beat. Those bounds, and ``irq`` following ``INT_STATUS & INT_ENABLE`` up to the second ``pclk`` edge after ``presetn`` falls, are read from the RTL's synchronizers and handshakes; no check of the project measures them by name. ``reset_apb`` holds an access across the release of ``presetn`` (design review S3) and checks that it completes whole, not the edge on which ``apb_pready`` rises.
+The bench holds the crossings to looser limits than the interface gives. It polls ``CTRL.BUSY`` for up to 40 reads after a commit and other registers for up to 100 reads, so no run shows the bounds of sections Registers, Resets and Crossings of the Tateyama-EMU interface: ``CTRL.BUSY`` back to 0 within 8 ``pclk`` and 16 ``clk`` cycles of a commit and within 12 and 16 of a reset's release, ``MALFORMED`` within 12 and 16 of the beat that makes a frame malformed, and ``FRAME_DONE`` within 8 and 16 of the ``res_tlast`` beat. Those bounds, and ``irq`` following ``INT_STATUS & INT_ENABLE`` up to the second ``pclk`` edge after ``presetn`` falls, are read from the RTL's synchronizers and handshakes; no check of the project measures them by name. ``reset_apb`` holds an access across the release of ``presetn`` (design review S3) and checks that it completes whole, not the edge on which ``apb_pready`` rises.
 
 Release 1.2 checks
 ------------------
@@ -389,11 +389,11 @@ The unit bench of the CRC unit (``make crc-unit``, ``tests/units/result_crc_tb.s
 
 ``make crc-bench-bad-input`` applies each of 16 faults under ``tests/cases/crc_faults/`` to a copy of the patched RTL, builds the patched bench on it and runs the runs that must catch it: the value (wrong initial remainder, no complement, bytes in the wrong order, a stall counted as a beat, the frame count kept through ``rst_n``, the unit on a gated clock), the register bank (``CRC_DONE`` not W1C, a clear that beats the event, ``presetn`` keeping the copy, no snapshot, ``CRC_VALUE`` reading the latest copy, an error on reads of 0x130, ``irq`` without bit 3 or with it unmasked, the enable not written) and the crossing (a CRC in flight kept through ``rst_n``). Each must fail its runs under the check named for it, and the runs must pass on the unbroken copy first. The sign-off's draw of mutants put six in the new logic (signoff-13), and all six were caught.
 
-``make crc-trace`` runs the patched bench with ``+crc`` on the patched RTL and on release 1.4's RTL (with ``+report_only_new``), logs every output port and the APB inputs at every ``clk`` and ``pclk`` edge, and compares the two under exactly the masks of design review W5: bit 3 of ``apb_prdata`` on reads of 0x00C and 0x010, ``apb_prdata`` and ``apb_pslverr`` on reads of 0x130 and 0x134, and ``irq`` while the patched design's ``INT_ENABLE`` bit 3 is 1. ``make crc-trace-bad-input`` shows four changes under the masks passing it and five outside them (``res_tvalid`` a ``clk`` edge late, ``irq`` flipped with enable bit 3 low, ``INT_STATUS`` bit 2, ``STATUS`` bit 3, a cut trace) failing it.
+``make crc-trace`` runs the patched bench with ``+crc`` on the patched RTL, logs every output port and the APB inputs at every ``clk`` and ``pclk`` edge, and records every input port, clocks and resets included, at the end of each time step in which one changes (``tests/units/crc_input_record.sv``). A replay top (``tests/units/crc_replay_tb.sv``) then drives the patched RTL and release 1.4's RTL from that record alone, so that both designs see one stimulus, also where the bench times an access from a CRC's arrival. The replay on the patched RTL must give the bench run's trace line for line, which shows that the record holds the whole stimulus. The replay on the base is compared with that trace under exactly the masks of design review W5: bit 3 of ``apb_prdata`` on reads of 0x00C and 0x010, ``apb_prdata`` and ``apb_pslverr`` on reads of 0x130 and 0x134, and ``irq`` while the patched design's ``INT_ENABLE`` bit 3 is 1. The three builds keep equal registers apart, so that a run from a random start gives each register the same start value in all three. All 12 runs compare equal, in about 6 minutes, and the comparison is one of the result CRC layout's own checks. ``make crc-trace-bad-input`` shows four changes under the masks passing it, five outside them (``res_tvalid`` a ``clk`` edge late, ``irq`` flipped with enable bit 3 low, ``INT_STATUS`` bit 2, ``STATUS`` bit 3, a cut trace) failing it, and three faults of an input record (a ``clk`` edge dropped, the record cut in half, a step that does not parse) each making the replay differ from the bench run or stop.
 
 Known weaknesses of the release 1.5 checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The trace comparison is equal in 10 of the 12 runs and fails in ``apb`` and ``reset_apb``, where it stays as a listed miss. In those two runs the patched bench times some of its accesses from the arrival of a CRC (a race of three requests on one edge in ``apb``, and the ``presetn`` sweep over the crossing in ``reset_apb``). On release 1.4's RTL no CRC arrives, so the bench takes another path, and the APB inputs first differ at ``clk`` cycle 679,442 in ``apb`` and 1,957,478 in ``reset_apb``. The outputs before those points are equal under the masks. A bench that fixes the timing of those sections on the base would make the two runs comparable.
+The trace comparison drives the base from the patched run's inputs, so the base never answers the bench itself: where the bench would react to an output that differs under the masks, the base is compared only along the path that the patched run took. The traces read the ports at clock edges and miss what changes between them. The replay changes the clocks of a time step before every other input, which gave the bench's trace line for line in all 12 runs; a bench that changed an input in the time step of a clock edge that samples it, before that edge, would replay differently, and the line-for-line check would then fail rather than pass. The comparison's builds keep equal registers apart, so their random starts are not those of the sign-off's bench builds. CI does not run the comparison; the own checks of ``make signoff`` do.
 
 The bench reads each CRC within 4 ``clk`` and 4 ``pclk`` cycles of its last beat, a tighter bound than the specification's 6 ``clk`` cycles, and the RTL meets it. A CRC in flight at ``presetn`` was dropped in every run (32 of 32 in ``reset_apb``), so the whole-or-none check has seen only one of its outcomes there. Frames without a model CRC (flat frames, the failed-solve frames and ``reset_core``'s shape frame) are checked against the monitor's CRC of the accepted beats alone. The trace runs use the run list's options with ``+crc``, so ``reset_apb`` sweeps every ``clk`` cycle there, where the change's run list takes every second.

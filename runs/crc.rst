@@ -90,3 +90,29 @@ ci-4: CI with the CRC's benches
 -------------------------------
 
 After the release, the function lane also runs ``make crc-vectors-check``, ``make crc-bench`` (the twelve runs of the patched bench) and ``make crc-unit`` (four seeds), about 3 minutes on one core in a fresh clone. ``.ci/run`` in a fresh clone of 6c7a552 under /work, with an empty ``HOME`` and build folder, on an idle machine: exit 0 in 29.2 minutes, 0.8 minutes within the aim of 30. The patched model replayed every case's CRCs, the patched bench passed 12 of 12 runs and the unit bench its four seeds. The square lane stays the longer one and ended last, with ``SIGNOFF PARTIAL tateyama_emu_square_crc: 7 passed`` (``routing`` 928 s, ``constrained`` and ``sdc`` 1,156 s into its sign-off); it took 2.2 minutes more than in ci-3, since the CRC's benches and the wide layout now share the cores with it for longer.
+
+crc-11: the trace comparison under one stimulus
+-----------------------------------------------
+
+``make crc-trace`` and ``make crc-trace-bad-input`` in a fresh clone of 2cab2b6 under /work, from an empty build folder, after the comparison was changed to drive both designs from the patched bench run's recorded inputs (Tateyama-EMU verification, section Release 1.5 checks). Before the change, the base ran the patched bench itself, and ``apb`` and ``reset_apb`` parted at ``clk`` cycle 679,442 and 1,957,478, where the bench times an access from a CRC's arrival.
+
+============== ========= ======================== ==============
+run            lines     equal only under masks   replay steps
+============== ========= ======================== ==============
+workload       432,899   192                      865,637
+backpressure   440,095   271                      880,028
+apb            827,143   52,528                   1,653,978
+commit         205,815   191                      411,556
+malformed      351,641   591                      703,177
+conflict       126,614   143                      253,183
+limits         279,937   287                      559,772
+reset_core     284,248   399                      568,401
+reset_apb      2,844,325 9,468                    5,687,731
+reset_both     1,116,204 29,614                   2,232,727
+power_up_40    75,421    112                      150,816
+power_up_100   75,421    96                       150,816
+============== ========= ======================== ==============
+
+All 12 runs replayed on the patched RTL to their bench traces line for line and compared equal on the base under the masks: exit 0 in 9.3 minutes, about 3.5 of them building the three simulations. ``make crc-trace-bad-input`` then passed the four masked plants, failed the five others, and the replay failed each of the three plants in an input record (a ``clk`` edge dropped differs at trace line 142,130, the record cut in half ends at line 142,123, a step that does not parse stops the replay): exit 0 in 41 seconds. Without a patched copy (``ECO_SRC`` at a missing folder) the target stops with ``crc-trace FAIL: no patched copy``.
+
+A first try of the replay differed from the bench run in ``power_up_100`` from trace line 2: the simulator had merged the units' equal reset registers under a different survivor in each build (``ingest_rst`` in the bench, ``regs_rst`` in the replay), so the random start gave that register another value. The three builds now keep equal registers apart (``SIM_KEEP_REGISTERS``, tools/), and the same 12 runs then compared equal in the working tree before the commit.
