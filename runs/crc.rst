@@ -116,3 +116,8 @@ power_up_100   75,421    96                       150,816
 All 12 runs replayed on the patched RTL to their bench traces line for line and compared equal on the base under the masks: exit 0 in 9.3 minutes, about 3.5 of them building the three simulations. ``make crc-trace-bad-input`` then passed the four masked plants, failed the five others, and the replay failed each of the three plants in an input record (a ``clk`` edge dropped differs at trace line 142,130, the record cut in half ends at line 142,123, a step that does not parse stops the replay): exit 0 in 41 seconds. Without a patched copy (``ECO_SRC`` at a missing folder) the target stops with ``crc-trace FAIL: no patched copy``.
 
 A first try of the replay differed from the bench run in ``power_up_100`` from trace line 2: the simulator had merged the units' equal reset registers under a different survivor in each build (``ingest_rst`` in the bench, ``regs_rst`` in the replay), so the random start gave that register another value. The three builds now keep equal registers apart (``SIM_KEEP_REGISTERS``, tools/), and the same 12 runs then compared equal in the working tree before the commit.
+
+ci-5: CI on a later host
+------------------------
+
+``.ci/run`` in a fresh clone of a6ffc0f under /work, with an empty ``HOME`` and build folder, on an idle machine of this session's host: exit 0 in 38.4 minutes. The commits since ci-4 change no step that CI runs (the trace comparison is an own check, not a CI step). Every step passed as in ci-4: the function groups (``mutants`` 342 s), the patched bench's 12 runs, the square layout's and the wide layout's digests, and ``SIGNOFF PARTIAL tateyama_emu_square_crc: 7 passed``. The square lane again ended last, with ``routing`` at 1,214 s and ``constrained`` and ``sdc`` at 1,472 s into its sign-off, against 928 s and 1,156 s in ci-4, so the same work ran about 27% slower on this host and CI missed the aim of 30 minutes by 8.4. The CI run of the landing at 1ce08ed took 27.7 minutes (1,664 s) on its own host.
