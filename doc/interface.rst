@@ -179,7 +179,7 @@ rst_n     16 clk cycles and 4 pclk cycles (40 ns)    clears the core: any frame 
 presetn   4 pclk cycles and 16 clk cycles (40 ns)    clears the register bank to its reset values, the interrupt and the record copies, on the second pclk edge after presetn falls; until then ``irq`` keeps following ``INT_STATUS & INT_ENABLE``. The core keeps running its frame with the set it holds. After release, the bank sends its reset-value committed set to the core, which applies it at the next frame start.
 ========= ========================================= ==============================================================
 
-After either reset ends, the first cycle can carry a transfer, which after ``presetn`` waits one cycle (section APB3 port). ``CTRL.BUSY`` reads 1 until the core holds the committed set again, within 12 ``pclk`` cycles and 16 ``clk`` cycles of the release, and a commit meanwhile ends with ``apb_pslverr`` and is ignored. While ``rst_n`` is low a commit is accepted and ``CTRL.BUSY`` reads 0, and the core takes that set after the release. A frame offered in the first clk cycle after ``rst_n`` rises waits on ``pix_tready`` and is then processed with the committed set.
+After either reset ends, the first cycle can carry a transfer, which after ``presetn`` waits one cycle (section APB3 port). ``CTRL.BUSY`` reads 1 until the core holds the committed set again, within 12 ``pclk`` cycles and 16 ``clk`` cycles of the release, and a commit meanwhile ends with ``apb_pslverr`` and is ignored. While ``rst_n`` is low a commit is accepted and ``CTRL.BUSY`` reads 0, and the core takes that set after the release. The register bank sees ``rst_n`` through a two-flop synchronizer on ``pclk``, from the third ``pclk`` edge after ``rst_n`` falls and from the second or third after it rises; until then ``CTRL.BUSY`` and a commit behave as before that edge of ``rst_n``. A frame offered in the first clk cycle after ``rst_n`` rises waits on ``pix_tready`` and is then processed with the committed set.
 
 Crossings
 ---------

@@ -239,7 +239,7 @@ In four-state simulation the clock gate model passes edges on an unknown enable,
 
 ``make port-trace`` compares only the nine runs from known starts, and the bench's latency figure comes from the workload run alone.
 
-The bench holds the crossings to looser limits than the interface gives. It polls ``CTRL.BUSY`` for up to 40 reads after a commit and other registers for up to 100 reads, so no run shows the bounds of sections Registers, Resets and Crossings of the Tateyama-EMU interface: ``CTRL.BUSY`` back to 0 within 8 ``pclk`` and 16 ``clk`` cycles of a commit and within 12 and 16 of a reset's release, ``MALFORMED`` within 12 and 16 of the beat that makes a frame malformed, and ``FRAME_DONE`` within 8 and 16 of the ``res_tlast`` beat. Those bounds, and ``irq`` following ``INT_STATUS & INT_ENABLE`` up to the second ``pclk`` edge after ``presetn`` falls, are read from the RTL's synchronizers and handshakes; no check of the project measures them by name. ``reset_apb`` holds an access across the release of ``presetn`` (design review S3) and checks that it completes whole, not the edge on which ``apb_pready`` rises.
+The bench holds the crossings to looser limits than the interface gives. It polls ``CTRL.BUSY`` for up to 40 reads after a commit and other registers for up to 100 reads, so no run shows the bounds of sections Registers, Resets and Crossings of the Tateyama-EMU interface: ``CTRL.BUSY`` back to 0 within 8 ``pclk`` and 16 ``clk`` cycles of a commit and within 12 and 16 of a reset's release, ``MALFORMED`` within 12 and 16 of the beat that makes a frame malformed, and ``FRAME_DONE`` within 8 and 16 of the ``res_tlast`` beat. Those bounds, ``irq`` following ``INT_STATUS & INT_ENABLE`` up to the second ``pclk`` edge after ``presetn`` falls, and the ``pclk`` edges from which ``CTRL.BUSY`` and a commit follow ``rst_n`` (section Resets), are read from the RTL's synchronizers and handshakes; no check of the project measures them by name. ``reset_apb`` holds an access across the release of ``presetn`` (design review S3) and checks that it completes whole, not the edge on which ``apb_pready`` rises.
 
 Release 1.2 checks
 ------------------
